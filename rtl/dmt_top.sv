@@ -47,4 +47,211 @@ module dmt_top (
   output logic [33:0] scan_out
 );
 
+  // reset synchronizers, one copy for each lane and for each top unit on clk
+  logic [10:0] core_rst_n;
+  logic [1:0]  fabric_rst_n;
+
+  dmt_reset_sync #(
+    .COPIES (11)
+  ) u_core_reset (
+    .clk        (clk),
+    .reset_in_n (rst_n),
+    .rst_n      (core_rst_n)
+  );
+
+  dmt_reset_sync #(
+    .COPIES (2)
+  ) u_fabric_reset (
+    .clk        (hclk),
+    .reset_in_n (hresetn),
+    .rst_n      (fabric_rst_n)
+  );
+
+  // lane buses, lane n in bit n or slice n
+  logic [255:0] tx_data;
+  logic [7:0]   tx_last;
+  logic [7:0]   tx_valid;
+  logic [7:0]   tx_ready;
+  logic [255:0] rx_data;
+  logic [7:0]   rx_last;
+  logic [7:0]   rx_valid;
+  logic [7:0]   rx_ready;
+  logic [7:0]   cfg_req;
+  logic         cfg_write;
+  logic [11:0]  cfg_addr;
+  logic [31:0]  cfg_wdata;
+  logic [7:0]   cfg_ack;
+  logic [255:0] cfg_rdata;
+  logic [7:0]   tap_valid;
+  logic         tap_write;
+  logic [6:0]   tap_addr;
+  logic [63:0]  tap_wdata;
+  logic [7:0]   tap_ready;
+  logic [511:0] tap_rdata;
+  logic [7:0]   tap_pending;
+  logic [7:0]   lane_irq;
+
+  // AHB registers
+  logic        cross_start;
+  logic [2:0]  cross_lane;
+  logic        cross_write;
+  logic [11:0] cross_addr;
+  logic [31:0] cross_wdata;
+  logic        cross_ready;
+  logic        cross_done;
+  logic        cross_error;
+  logic [31:0] cross_rdata;
+  logic        core_ready;
+  logic [7:0]  irq_status;
+  logic        solver_enable;
+  logic        solver_busy;
+  logic [2:0]  solver_lane;
+
+  top_ahb_regs u_ahb_regs (
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .rst_n         (fabric_rst_n[0]),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hwdata        (hwdata),
+    .hready        (hready),
+    .hreadyout     (hreadyout),
+    .hrdata        (hrdata),
+    .hresp         (hresp),
+    .irq           (irq),
+    .cross_start   (cross_start),
+    .cross_lane    (cross_lane),
+    .cross_write   (cross_write),
+    .cross_addr    (cross_addr),
+    .cross_wdata   (cross_wdata),
+    .cross_ready   (cross_ready),
+    .cross_done    (cross_done),
+    .cross_error   (cross_error),
+    .cross_rdata   (cross_rdata),
+    .core_ready    (core_ready),
+    .irq_status    (irq_status),
+    .solver_enable (solver_enable),
+    .solver_busy   (solver_busy),
+    .solver_lane   (solver_lane)
+  );
+
+  // clock-domain crossing
+  logic       core_solver_enable;
+  logic       core_solver_busy;
+  logic [2:0] core_solver_lane;
+
+  top_cdc u_cdc (
+    .hclk               (hclk),
+    .fabric_rst_n       (fabric_rst_n[1]),
+    .start              (cross_start),
+    .lane               (cross_lane),
+    .write              (cross_write),
+    .addr               (cross_addr),
+    .wdata              (cross_wdata),
+    .ready              (cross_ready),
+    .done               (cross_done),
+    .error              (cross_error),
+    .rdata              (cross_rdata),
+    .core_ready         (core_ready),
+    .irq_status         (irq_status),
+    .solver_enable      (solver_enable),
+    .solver_busy        (solver_busy),
+    .solver_lane        (solver_lane),
+    .clk                (clk),
+    .core_rst_n         (core_rst_n[8]),
+    .cfg_req            (cfg_req),
+    .cfg_write          (cfg_write),
+    .cfg_addr           (cfg_addr),
+    .cfg_wdata          (cfg_wdata),
+    .cfg_ack            (cfg_ack),
+    .cfg_rdata          (cfg_rdata),
+    .lane_irq           (lane_irq),
+    .core_solver_enable (core_solver_enable),
+    .core_solver_busy   (core_solver_busy),
+    .core_solver_lane   (core_solver_lane)
+  );
+
+  // host stream distributor
+  top_stream_dist u_stream_dist (
+    .clk           (clk),
+    .rst_n         (core_rst_n[9]),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tid    (s_axis_tid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tid    (m_axis_tid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .tx_data       (tx_data),
+    .tx_last       (tx_last),
+    .tx_valid      (tx_valid),
+    .tx_ready      (tx_ready),
+    .rx_data       (rx_data),
+    .rx_last       (rx_last),
+    .rx_valid      (rx_valid),
+    .rx_ready      (rx_ready)
+  );
+
+  // tap solver
+  top_tap_solver u_tap_solver (
+    .clk         (clk),
+    .rst_n       (core_rst_n[10]),
+    .scan_en     (scan_en),
+    .enable      (core_solver_enable),
+    .busy        (core_solver_busy),
+    .lane        (core_solver_lane),
+    .tap_valid   (tap_valid),
+    .tap_write   (tap_write),
+    .tap_addr    (tap_addr),
+    .tap_wdata   (tap_wdata),
+    .tap_ready   (tap_ready),
+    .tap_rdata   (tap_rdata),
+    .tap_pending (tap_pending)
+  );
+
+  // Lanes. The top's own chains are stitched by the flow, so the RTL passes them straight through.
+  assign scan_out[33:32] = scan_in[33:32];
+
+  for (genvar index = 0; index < 8; index++) begin : g_lane
+    dmt_lane u_lane (
+      .clk         (clk),
+      .rst_n       (core_rst_n[index]),
+      .dac_data    (dac_data[8*index +: 8]),
+      .dac_valid   (dac_valid[index]),
+      .adc_data    (adc_data[8*index +: 8]),
+      .adc_valid   (adc_valid[index]),
+      .tx_data     (tx_data[32*index +: 32]),
+      .tx_last     (tx_last[index]),
+      .tx_valid    (tx_valid[index]),
+      .tx_ready    (tx_ready[index]),
+      .rx_data     (rx_data[32*index +: 32]),
+      .rx_last     (rx_last[index]),
+      .rx_valid    (rx_valid[index]),
+      .rx_ready    (rx_ready[index]),
+      .cfg_req     (cfg_req[index]),
+      .cfg_write   (cfg_write),
+      .cfg_addr    (cfg_addr),
+      .cfg_wdata   (cfg_wdata),
+      .cfg_ack     (cfg_ack[index]),
+      .cfg_rdata   (cfg_rdata[32*index +: 32]),
+      .tap_valid   (tap_valid[index]),
+      .tap_write   (tap_write),
+      .tap_addr    (tap_addr),
+      .tap_wdata   (tap_wdata),
+      .tap_ready   (tap_ready[index]),
+      .tap_rdata   (tap_rdata[64*index +: 64]),
+      .tap_pending (tap_pending[index]),
+      .lane_irq    (lane_irq[index]),
+      .scan_en     (scan_en),
+      .scan_in     (scan_in[4*index +: 4]),
+      .scan_out    (scan_out[4*index +: 4])
+    );
+  end
+
 endmodule
