@@ -1,0 +1,703 @@
+Masherbrum-DMT plan
+===================
+
+Masherbrum-DMT is the eight-lane DFT-spread DMT transform block of a short-reach IM/DD optical
+DSP. Each lane turns host bits into a real 512-sample DMT symbol with a 32-sample cyclic prefix
+for its LED emitter, and turns received converter samples back into host bits. A lane sends and
+receives one symbol every 1,600 cycles of the 1.0 GHz core clock (544 samples each way, 340
+MSa/s). The block is one lane partition (``dmt_lane``), hardened once and placed eight times,
+under a top level (``dmt_top``) that holds the AHB-Lite registers, the host stream distributor
+and a tap solver shared by the lanes. The ports and registers are specified in the chapter
+"Interface". This chapter gives everything behind them, except the transform internals (radix
+orders, digit reversal, twiddles, bank mapper), which are in the chapter "Transforms".
+
+The reference model in ``model/`` computes everything this chapter defines bit for bit, and the
+test vectors of ``tests/cases/`` are generated from it.
+
+
+Data flow
+---------
+
+Transmit starts from the host words of one symbol, which wait in the lane's 64-word transmit
+buffer. At the transmit boundary the lane takes one complete packet, and during the following
+period it builds the symbol in a transmit frame of the transform banks:
+
+1. The map pass cuts the packet into the bits of each data bin and writes one QAM point per
+   bin, subset by subset. Point ``m`` of a subset goes to bin ``first_bin + digit_reverse(m)``.
+2. The spread runs a forward DFT of each subset in place, leaving the subset's spread values
+   in natural bin order. A subset's spread starts as soon as its points are written.
+3. The Hermitian split packs the 255 bins into the 256-point input ``Z[k]``. It multiplies each
+   bin by its 8-bit gain on the way in and clears the unused bins, so the gain costs no pass
+   of its own.
+4. The 256-point IFFT gives ``z[n]`` in digit-reversed order, and the sample interface reads
+   ``x[2n] = Re z[n]`` and ``x[2n+1] = Im z[n]`` through the permutation, prefix first.
+
+Receive is the mirror. The sample interface writes the 512 kept samples of a frame into a
+receive frame, the 256-point FFT runs, and the receive split gives bins 0 to 255 in natural
+order with each bin already multiplied by its complex equalizer tap. The despread runs an
+inverse DFT of each subset in place, and the demap pass reads each subset's points through the
+output permutation as soon as that subset is despread, decides them and packs the bits into the
+64-word receive buffer, from which the host drains them.
+
+The four frames (transmit ping and pong, receive ping and pong) of 256 complex entries share
+the eight banks of 64 words. The butterfly, the bin unit and the sample interface reach the
+banks through ``lane_banks``, which serves the butterfly first, then the sample interface,
+then the bin unit. The butterfly never waits.
+
+
+Formats
+-------
+
+A complex sample or bin has 16-bit two's-complement real and imaginary parts and is packed as
+``{imag[15:0], real[15:0]}``. A bank word holds two entries, half 0 in bits [31:0] (the chapter
+"Transforms" gives which entries share a word). The twiddle format, the per-stage scaling of the butterfly and the bank mapping are given in the
+chapter "Transforms". The per-bin arithmetic of the lane is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Step
+     - Operands
+     - Result, on each part
+   * - Gain
+     - ``x`` bin, ``g`` 8-bit unsigned gain (128 = 1.0)
+     - ``sat16((x * g + 64) >>> 7)``
+   * - Equalize
+     - ``Y`` bin, ``T`` tap with 12 fractional bits (4096 = 1.0)
+     - ``sat16((P + 2**11) >>> 12)`` of the exact complex product ``P = Y * T``
+   * - Training estimate
+     - ``Y`` bin, ``S`` pilot sign pair
+     - ``sat16((P + 1) >>> 1)`` of ``P = Y * conj(S)``
+   * - DAC
+     - ``x`` 16-bit sample, ``s = TX_SHIFT``
+     - ``sat8((x + 2**(s-1)) >>> s)``, no rounding term for ``s = 0``
+   * - ADC
+     - ``a`` 8-bit sample, ``r = RX_SHIFT``
+     - ``sat16(a << r)``
+
+``sat16`` and ``sat8`` clamp to the signed range. ``>>>`` is an arithmetic shift, so every
+rounding here adds one half and then rounds down. The transmit split applies the gain to both
+entries of a pair as it reads them, before its pre-add, with a gain of 0 for every bin whose
+subset field is 31. The receive split equalizes each entry that it writes, after its own
+rounding and saturation, with the tap of that bin. Entry 0 is written as zero by both splits.
+
+The bits of a symbol are taken from its host packet LSB first, word by word. Subsets are taken
+in list order, points of a subset in order ``m = 0`` to ``N - 1``, and each point takes its
+``b`` bits (the subset's loading) as an unsigned value ``v`` whose bit 0 is the first bit taken.
+A packet has ``ceil(bits / 32)`` words. For example a map of 120 + 120 + 12 at 8, 6 and 2 bits
+carries 960 + 720 + 24 = 1,704 bits in 54 words, and the last word uses its low 8 bits.
+
+
+Tone map
+--------
+
+The tone map lives in the lane's 256 x 64 single-port memory, which holds two copies. Copy
+``c`` occupies words ``128c`` to ``128c + 127``. Each direction has its own active copy, and
+the host window always reaches the other one (the shadow copy).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Word
+     - Contents
+   * - 0 to 63
+     - per-bin entries of 13 bits, four to a word in slots ``j`` = 0 to 3 at bits
+       ``[13j + 12 : 13j]``. Word ``w`` holds bins ``2w + 1``, ``255 - 2w``, ``2w + 2`` and
+       ``254 - 2w``, which are the two split pairs that the butterfly issues together. Word 63
+       holds bins 127, 129 and 128, and its slot 3 is unused. Entry bits [7:0] gain, [12:8]
+       subset (0 to 20, or 31 for an unused bin). Bits [63:52] are unused, and bin 0 has no
+       entry.
+   * - 96 to 116
+     - subset ``s`` at word ``96 + s``: [7:0] first bin, [10:8] length code (0: 12, 1: 24,
+       2: 48, 3: 60, 4: 120, 5: 240), [14:12] loading code (0: 0, 1: 1, 2: 2, 3: 4, 4: 6,
+       5: 8 bits a point), [15] valid
+   * - others
+     - unused, kept as written
+
+The per-bin words follow the issue order of the transmit split (chapter "Transforms"), so the
+split reads exactly one tone-map word for each group of two pairs and applies four gains a
+cycle. For example bin 200 is in word 27 (``255 - 2 * 27 = 201`` and ``254 - 2 * 27 = 200``),
+slot 3, at bits [51:39].
+
+The subset list of a copy is read at the switch. It runs from word 96 and ends at the first word
+that is not valid or has length code 6 or 7, after 21 words at most. Loading codes 6 and 7 act
+as 0. A subset of loading 0 carries no bits and sends zero points. The per-bin subset field
+serves only to tell data bins from unused bins (31): the split clears the unused bins, which
+also keeps the training pilots to the data bins. The list alone decides where subsets are and
+what they carry.
+
+A valid map has subsets inside bins 1 to 255 that do not overlap, so their lengths add up to
+252 at most, and marks exactly the bins of its subsets as data bins. The lane does not check
+this. With an invalid map the output of that lane is not specified, but no lane hangs and the
+other lanes are unaffected.
+
+A commit exchanges the roles of the copies. The transmit side starts using the committed copy
+at its next boundary, and the receive side at its own. Each side loads its subset list (21
+registers of 16 bits) from the memory when it switches, so the list of a symbol never changes
+while that symbol is in flight. A receive frame can still be in its demap for up to 180 cycles
+after the next boundary, so the receive side loads the new list when that demap ends, which is
+before the new frame reaches its despread. Until both sides have switched the commit stays busy and the
+shadow copy takes no writes. After reset both sides use copy 0 with an empty list, so the lane
+sends zero symbols and receives nothing until the host writes a map and commits it.
+
+
+QAM map and demap
+-----------------
+
+Loadings of 2, 4, 6 and 8 bits use square QAM with ``M = 2**(b/2)`` levels on each part. The
+low ``b/2`` bits of ``v`` choose the real level and the high ``b/2`` bits the imaginary level.
+The level of a part is ``(2i - M + 1) * d`` where ``i`` is the Gray-decoded value of its bits
+(``i`` is the binary number whose Gray code ``i ^ (i >> 1)`` equals the bits). A loading of 1
+bit uses BPSK on the real part, ``(2v - 1) * d``, and an imaginary part of 0. The amplitudes
+give each loading the same mean power, 4,096 RMS on each part of a QAM point:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loading (bits)
+     - 1
+     - 2
+     - 4
+     - 6
+     - 8
+   * - Step ``d``
+     - 5,793
+     - 4,096
+     - 1,832
+     - 894
+     - 444
+   * - Largest part value
+     - 5,793
+     - 4,096
+     - 5,496
+     - 6,258
+     - 6,660
+
+For example 16-QAM (``b = 4``) with ``v = 0b1101`` has real bits ``01`` (level index 1, value
+``-1832``) and imaginary bits ``11`` (Gray ``11`` is index 2, value ``+1832``).
+
+The spread and the despread each scale by 2 to the minus number of stages, so a point comes back
+from the despread multiplied by ``c = N / 4**stages``. With the radix orders of the chapter
+"Transforms", ``c`` is 0.75 for 12 and 48 points, 0.375 for 24, 0.9375 for 60 and 240, and
+0.46875 for 120. The demap divides by the level spacing with one multiply on each part:
+
+    ``t = (y * q) >>> 18``, ``i = min(max(t + M/2, 0), M - 1)``, bits ``= i ^ (i >> 1)``
+
+with ``q = round(2**18 / (2 * d * c))`` for the subset's length and loading. BPSK decides the
+real part with ``M = 2`` and gives ``v = i``. For ``M = 2`` the decision is the sign and ``q``
+plays no part.
+
+.. list-table:: Demap constant ``q``
+   :header-rows: 1
+
+   * - Length
+     - 1 or 2 bits
+     - 4 bits
+     - 6 bits
+     - 8 bits
+   * - 12, 48
+     - 1
+     - 95
+     - 195
+     - 394
+   * - 24
+     - 1
+     - 191
+     - 391
+     - 787
+   * - 60, 240
+     - 1
+     - 76
+     - 156
+     - 315
+   * - 120
+     - 1
+     - 153
+     - 313
+     - 630
+
+Points of a subset of loading 0 are not demapped and give no bits.
+
+
+Level plan and reset values
+---------------------------
+
+The level plan sets the QAM power, the converter shifts and the headroom of every step so that a
+full 252-bin symbol fills the converters without frequent clipping. The figures are RMS values
+on one part, for random data at equal loading and gains of 1.0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Point in the chain
+     - RMS
+     - Note
+   * - QAM point
+     - 4,096
+     - 12 dB below the 16-bit full scale
+   * - Spread output, 240 or 60 points
+     - 3,970
+     - gain ``sqrt(N) / 2**stages``, which is 0.61 to 0.97 over the lengths
+   * - Transmit sample ``x`` (252 data bins)
+     - 3,935
+     - ``sqrt(504) / 32`` of the bin RMS, 8.3 standard deviations below full scale
+   * - DAC sample at TX_SHIFT = 7
+     - 30.7
+     - clipping at 127 is 4.1 standard deviations. A Gaussian signal would clip one sample in
+       about 50 symbols, and 60 random 252-bin symbols of the model reached 109 at most.
+   * - Receive sample at RX_SHIFT = 7
+     - 3,935
+     - ``a << 7``, so the largest sample is 16,256
+   * - Received bin, flat channel
+     - 3,970
+     - the loopback from bin to bin has a gain of exactly 1 at these shifts
+
+So TX_SHIFT resets to 7 and RX_SHIFT to 7. A lane with fewer data bins or lower gains can take a
+smaller TX_SHIFT, and a weak channel a larger RX_SHIFT. A run of equal points in a long subset
+concentrates the subset's energy in one bin and saturates the spread (240 equal QPSK points give
+a bin of 61,440 before saturation), so hosts are expected to scramble their data.
+
+
+Training
+--------
+
+The pilot of bin ``k`` is the sign pair ``S[k] = (1 - 2 p[2k]) + i (1 - 2 p[2k+1])``, where
+``p[0], p[1], ...`` is the PRBS-9 sequence of ``x**9 + x**5 + 1``. The generator starts at all
+ones, puts out its bit 8 and shifts in bit 8 XOR bit 4 at bit 0, so the sequence starts with
+nine ones (``S[0] = S[1] = S[2] = S[3] = -1 - i``).
+
+The training symbol puts ``4096 * S[k]`` on every data bin ``k`` of the transmit copy and 0 on
+the other bins. The map pass writes the pilots of bins 1 to 255 directly in bin order and the
+spread is skipped. The split then clears the unused bins and applies the gains, so the pilots
+see the same gain as data.
+
+A training frame is processed no further than the split. In place of the equalized bins, the
+receive split writes the estimate ``E[k] = sat16((Y[k] * conj(S[k]) + 1) >>> 1)`` of every bin
+0 to 255 into the tap memory, where ``Y[k]`` is the split's output. This is ``Y[k] / S[k]``
+because ``|S[k]|**2 = 2``. Entry 0 comes out of the split as zero, so ``E[0]`` is zero. Through
+a flat loopback at the reset shifts ``E[k]`` comes out near ``32 * g[k]``, the pilot amplitude
+scaled by the bin's gain.
+
+
+Equalizer taps and solver
+-------------------------
+
+The tap memory (128 x 64, two-port) holds two taps a word as ``{imag, real}`` with 12
+fractional bits, in the pairs of the split. Bin ``k`` from 1 to 127 is the low half of word
+``k`` and bin ``256 - k`` its high half. Bin 0 is the low half of word 0 and bin 128 its high
+half. The receive split reads word ``k`` when it issues pair ``k`` and word 0 for entry 128, one
+word a cycle. After a training frame the same places hold the estimates. The host can write
+taps directly through the TAPS window, for example 4096 (1.0) in every real part to pass the
+bins through unchanged.
+
+The solver turns an estimate ``E`` into the tap ``conj(E) * 2**24 / |E|**2``, which is
+``4096 * 4096 / E``. A bin that sent the pilot and came back unchanged therefore gets a tap of
+1.0, and the equalized bin equals the transmitted spread value. We compute it with one
+normalized reciprocal shared by both parts, which a pipeline can take at one estimate a
+cycle. With ``D = Er**2 + Ei**2`` (32 bits unsigned) and ``n`` the number of leading zeros of
+``D`` in 32 bits:
+
+    ``m = (D << n) >> 16``, so ``2**15 <= m < 2**16``, and ``R = floor((2**31 - 1) / m)``
+
+    ``Tr = sat16((Er * R + 2**(s-1)) >>> s)`` and ``Ti = sat16(-((Ei * R + 2**(s-1)) >>> s))``
+    with ``s = 23 - n``
+
+Note that the imaginary part negates the rounded value, which differs from rounding
+``-Ei * R`` at exact halves. For ``n`` of 23 or more (``D < 512``) every nonzero part
+saturates by its sign, and ``D = 0`` gives a tap of 0. Against the exact quotient the error is
+at most 0.6 LSB for taps below 1.0 and 1.4 LSB up to saturation. The solver writes all 256
+taps, including bin 0 and the unused bins. Its pipeline takes 18 cycles, and a lane takes
+about 296 cycles of tap-bus traffic, so all eight lanes are solved in about 2,370 cycles.
+
+
+Pass schedule
+-------------
+
+Each direction works through one chain of passes per symbol. A chain is tied to one frame, and
+the passes of a chain keep their order. The butterfly takes one command at a time (one stage of
+one subset, one 256-point stage, or a split), and the mapper and the demapper are separate
+engines of the bin unit. The mapper uses only the bin write port of the banks and the demapper
+only the bin read port, so a map pass and a demap pass run at the same time.
+
+.. list-table:: Passes
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Pass
+     - Unit
+     - Work and order
+   * - map
+     - mapper
+     - one point a cycle, subset by subset in list order. The pilots of a training symbol are
+       written the same way, bins 1 to 255.
+   * - spread
+     - butterfly
+     - every stage of a subset in order, subset by subset. A subset's first stage waits for that
+       subset's map. Skipped for a training symbol.
+   * - transmit split
+     - butterfly
+     - two pairs a cycle with the gains applied ahead of the pre-add, after the last spread
+       stage. A group of two pairs whose four entries do not lie in four banks takes two cycles.
+   * - IFFT
+     - butterfly
+     - four stages of 64 cycles
+   * - FFT
+     - butterfly
+     - four stages of 64 cycles, once the frame's last sample is written
+   * - receive split
+     - butterfly
+     - one pair a cycle in the order k = 1 to 127, then entry 128 and entry 0, equalizing each
+       output with the tap of its bin. In a training frame it writes the estimates to the tap
+       memory instead, and the chain ends there.
+   * - despread
+     - butterfly
+     - every stage of a subset in order, subset by subset
+   * - demap
+     - demapper
+     - one point a cycle, subset by subset in list order, each subset once its last despread
+       stage has drained. The words go to the receive buffer.
+
+Streaming the gain and the equalizer through the splits puts two small paths into the
+butterfly. The transmit split multiplies both entries of each pair by their gains between the
+read crossbar and the pre-add (four 16 x 8 products a cycle), and the receive split multiplies
+each scaled output by its tap before the write crossbar (two complex products a cycle). The bin
+unit feeds them from its memories in step with the bank reads: one tone-map word for each group
+of two pairs, and one tap word for each pair, both issued in the cycle of the bank address so
+that they arrive with the bank data three cycles later. In a training frame the receive split
+hands its two outputs of each cycle to the bin unit instead of the banks, and the bin unit forms
+the two estimates (bins ``k`` and ``256 - k``, so the pilot signs are needed in that order) and
+writes them as one tap word. These
+paths add three cycles to the split's loop, so the next command after a split waits for the
+butterfly's ``busy`` to fall. The bin unit keeps the mapper and the demapper and no longer runs
+a gain or equalize pass.
+
+A butterfly stage of radix ``r`` takes ``N / r`` butterflies of ``ceil((r - 1) / 3)`` cycles
+each with three twiddle multipliers (radix 2, 3 and 4 take one cycle, radix 5 two). A pass that
+depends on the previous butterfly pass issues its first butterfly 13 cycles after that pass
+issued its last one, the loop drain. The two splits add three cycles to the drain for the gain
+or equalizer multiply. The bank map of the chapter "Transforms" puts the four entries of every
+group of two pairs in four banks, so the transmit split takes 65 cycles (64 groups and the zero
+write of entry 0). The receive split takes 129 cycles. The tap memory gives one word a cycle,
+so an equalizing split cannot go faster than one pair a cycle.
+
+Windows
+~~~~~~~
+
+A transmit chain may start at its transmit boundary, when DAC sample ``544p - 32`` leaves, and
+must have written the last IFFT output 16 cycles before the first sample of its symbol is read.
+That is 1,678 cycles. The sample interface keeps the 32 prefix values of the symbol it is
+sending (8 bits each) and sends them again at the end of the symbol, so the frame is free 32
+samples (94 cycles) before the symbol ends.
+
+A receive chain starts 8 cycles after its receive boundary, when the frame's last sample has
+been written, and its demap must have read the last point 1,780 cycles after the boundary. The
+sample interface drops the first 32 samples of every frame and holds up to 32 more kept samples
+(8 bits each) while the demap of the frame it would overwrite is still running, so a frame is
+not overwritten before 1,788 cycles after its own boundary. If that hold ever fills, the frame
+being demapped is lost, which the schedule never lets happen.
+
+Chains of one direction can overlap by up to 94 cycles (transmit) or 180 cycles (receive), but
+only in different units, so the butterfly never holds work of two chains of one direction.
+
+Sequencer policy
+~~~~~~~~~~~~~~~~
+
+At every command boundary the butterfly takes the next ready command of the chain whose
+deadline comes first, and the receive chain's deadline counts 128 cycles early there because
+its demap still follows its last butterfly pass. With the windows above this is one rule: the
+receive chain goes first when it started no more than 33 cycles after the transmit chain, and
+the older chain of a direction always goes first. A chain whose next command is not ready
+(waiting for a drain or for the mapper) leaves the butterfly to the other chain. The butterfly
+never idles while a command is ready, and never preempts a command.
+
+Cycle table
+~~~~~~~~~~~
+
+The butterfly work of one period at three multipliers, for the worst tone maps, in cycles:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 13 13 13 13 13 13
+
+   * - Tone map
+     - Spread
+     - Split and IFFT
+     - FFT and split
+     - Despread
+     - Drains
+     - Total
+   * - 240 + 12
+     - 303
+     - 321
+     - 385
+     - 303
+     - 256
+     - 1,568
+   * - 120 + 120 + 12
+     - 363
+     - 321
+     - 385
+     - 363
+     - 350
+     - 1,782
+   * - 21 x 12
+     - 147
+     - 321
+     - 385
+     - 147
+     - 1,002
+     - 2,002
+
+The drains column is the sum of the drains of every dependent butterfly pass, the bound when
+nothing is overlapped with them. Without the drains the work is 1,312, 1,432 and 1,000 cycles.
+Most drains are hidden under the other direction's commands, and those of 21 x 12 under the
+stages of the other subsets, as the busy figures below show. Bank-port stalls
+never slow the butterfly, but they slow the map and demap passes behind it. The cycle model
+estimates them by giving the butterfly ``r`` random banks on each port in each cycle of a
+radix-``r`` command (2.5 for radix 5, 4 for a split), and a bin access waits while its bank is
+taken.
+
+The cycle model (``model/schedule.py``) runs eight periods at every receive offset of the
+period in steps of 16 cycles, with the receive boundary that many cycles after the start of a
+transmit symbol. Its figures are the worst over all offsets. Busy is the most cycles in one
+transmit period with a butterfly command or a butterfly in the loop, the figure of the BUSY
+register. A margin is the smallest slack of a chain to its deadline.
+
+.. list-table:: Chosen schedule, three multipliers, 13-cycle loop
+   :header-rows: 1
+
+   * - Tone map
+     - Busy
+     - Transmit chain
+     - Transmit margin
+     - Receive chain
+     - Receive margin
+     - Failing offsets
+   * - 240 + 12
+     - 1,520
+     - 1,547
+     - 131
+     - 1,578
+     - 194
+     - 0 of 100
+   * - 120 + 120 + 12
+     - 1,596
+     - 1,582
+     - 96
+     - 1,618
+     - 154
+     - 0 of 100
+   * - 21 x 12
+     - 1,356
+     - 1,097
+     - 581
+     - 1,179
+     - 593
+     - 0 of 100
+
+So every deadline holds at every offset with at least 96 cycles to spare. The tightest case is
+120 + 120 + 12, where the butterfly is busy for up to 1,596 cycles of a period, so its BUSY
+figure sits just below the 1,600 of the goal. Two runs show how much the margin depends on the
+loop and on the split:
+
+.. list-table:: Sensitivity, worst over the three tone maps
+   :header-rows: 1
+   :widths: 52 16 16 16
+
+   * - Run
+     - Transmit margin
+     - Receive margin
+     - Failing offsets
+   * - chosen schedule
+     - 96
+     - 154
+     - 0 of 300
+   * - loop of 14 cycles and one idle cycle between commands
+     - 68
+     - 97
+     - 0 of 300
+   * - transmit split of 107 cycles (a bank map with 42 split groups in conflict)
+     - 54
+     - 49
+     - 0 of 300
+   * - the previous two together
+     - -70
+     - 8
+     - 6 of 300 (120 + 120 + 12, offsets 1,440 to 1,520)
+
+The schedule therefore needs the conflict-free split groups of the bank map and a sequencer that
+issues back-to-back commands, and it tolerates one of the two being lost.
+
+Plans that were rejected
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan of the architecture (separate gain and equalize passes of 255 and 256 cycles on one bin
+unit, stage by stage over the subsets, no map or demap overlap, windows of 1,584 and 1,690
+cycles) fails under this policy at 74, 72 and 14 of the 100 offsets of the three tone maps even
+without bank stalls, and at 100, 100 and 75 with them, because a bin pass that runs beside the
+butterfly loses about half its cycles to bank conflicts. An exhaustive search over pass orders
+would do better than one fixed policy without stalls, which explains why the review found a
+smaller failing range, but it cannot recover the cycles lost to stalls. Keeping the gain and
+equalize passes but taking every other part of the chosen schedule (overlap, separate mapper and
+demapper, the policy and the wider windows) still fails at 18, 17 and 0 of 50 offsets without
+stalls and at 41, 50 and 16 with them, so the two multiplications have to leave the bin unit's
+chain. The review's fix as
+given (gain and equalize streamed through the splits, both at two pairs a cycle, map and demap
+overlapped, the plan's windows) passes every offset with 64 cycles of margin, but the tap memory
+cannot feed the four taps a cycle that it needs. The chosen schedule is that fix with the
+receive split at one pair a cycle, plus the 94 cycles of window that the prefix replay and the
+receive hold give each direction.
+
+
+Floorplan and clocking
+----------------------
+
+The lanes stand in two rows of four, with a horizontal spine about 30 um tall between the rows
+that holds all top logic: the AHB unit and crossings at its west end, where the AHB, clock,
+reset and scan pins enter, and the distributor, tap solver, reset synchronizers and clock root
+in the middle. Every lane turns its pin edge to the spine. Three vertical channels of at most
+12 um separate the columns. The middle one brings the host stream pins from the north edge to
+the spine, and the outer two bring the converter pins from the south edge, each serving the two
+columns beside it, so no converter net is longer than about 120 um. Lanes in the north row are
+placed MY (columns 0 and 2) and R0 (columns 1 and 3), those in the south row R180 and MX, so
+every lane has its converter pins next to a converter channel.
+
+Inside a lane the eight banks stand in a row along the back edge with their pins facing west
+and a pin-access channel beside each. The crossbars and the bank mapper sit in front of the
+bank row, the butterfly and twiddle generator in the middle, and the bin unit with the tone-map
+and tap macros and the sample interface along the pin edge. Lane signals use M1 to M5, the
+top's up to M7 (crossing the lanes on M6 and M7), and M8 and M9 carry power only.
+
+``clk`` enters at the west end of the spine, runs as a trunk to the spine's centre and is
+balanced there into the eight lane clock pins (the middle of each pin edge) and the top's own
+registers. The top is balanced against the lanes' registers by flat timing. ``hclk`` clocks
+only the AHB unit. Every flop except the synchronizers' first stages is on a scan chain, four
+chains a lane and two at the top, and in scan shift both clocks run at 100 MHz.
+
+
+Sizes and margins
+-----------------
+
+The figures here are estimates until the first synthesis, which fixes the lane outline. The
+macro sizes come from the kit's abstracts.
+
+.. list-table:: Lane area
+   :header-rows: 1
+   :widths: 50 20 30
+
+   * - Item
+     - Area (um2)
+     - Basis
+   * - eight banks, 8.36 x 28.0 um each
+     - 1,873
+     - ``fakeregfile_64x64``
+   * - tone map, 16.72 x 42.0 um
+     - 702
+     - ``fakeram_256x64``
+   * - taps, 8.36 x 33.6 um
+     - 281
+     - ``fakeregfile_128x64``
+   * - macro keep-out of 2 um around each macro
+     - 1,700
+     - ten macros
+   * - cells of the architecture's estimate
+     - 4,700
+     - with scan, three multipliers and the transmit buffer
+   * - gain multipliers in the transmit split, equalizer multiplier in the receive split
+     - 480
+     - eight 16 x 8 products and one more complex multiplier
+   * - prefix replay and receive hold
+     - 250
+     - 512 flops
+   * - cell area at 54% utilization
+     - 10,000
+     - 5,430 um2 of cells
+   * - total
+     - 14,560
+     -
+
+The lane outline therefore grows from 140 x 100 um to 146 x 100 um. The bank row along the back
+edge needs 8 x 8.36 um plus eight pin-access channels of 3 um, 91 um, so the width is set by
+the cells. The die becomes 4 x 146 + 3 x 12 + 2 x 5 = 630 um wide and 2 x 100 + 30 + 2 x 5 =
+240 um tall.
+
+Port budgets
+~~~~~~~~~~~~
+
+Every budget is part of the 1.0 ns ``clk`` period. The top's share covers its wire and
+buffers, and each lane port is constrained with the rest as its external delay.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 16 16 28
+
+   * - Interface
+     - Outside the block
+     - Top
+     - Lane
+     - Note
+   * - converters (``adc_*``, ``dac_*``)
+     - 650 ps
+     - 60 ps
+     - 290 ps
+     - up to 120 um of M6 and M7 and one buffer at the top. Lane input and output delay 710 ps.
+   * - host streams to lanes (``tx_*``, ``rx_*``)
+     - 450 ps at the top ports, registered in the spine
+     - 600 ps
+     - 400 ps
+     - lane to spine flop, up to 250 um. Lane input and output delay 600 ps.
+   * - configuration and tap bus
+     - (inside)
+     - 600 ps
+     - 400 ps
+     - registered at both ends. Lane input and output delay 600 ps.
+   * - AHB-Lite
+     - 2.0 ns of 4.0 ns
+     - 2.0 ns
+     -
+     - top only, ``hclk``
+
+IR drop
+~~~~~~~
+
+The 2.5% static drop per rail is shared as 0.75% inside a lane and 1.75% at the top, since the
+drops add. At the 0.63 V of the SS corner that is 4.7 mV inside a lane. The ten macros of a lane
+take 16.5 mW, and with about 25 mW of logic (an estimate at typical activity) a lane draws about
+66 mA, so the lane grid must stay below about 0.07 ohm from the lane's M5 straps to the farthest
+cell. The top's 11 mV covers the M6 to M9 mesh from the bumps to the lane straps for all eight
+lanes and the spine.
+
+Timing margins by stage
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage from placement on must meet the setup and hold margins below, on top of zero slack,
+at the corner it analyses. The margin covers what the later stages add: clock skew (about 25 ps
+before the tree exists), routing detours and the estimate error of the RC table (within 20 ps by
+requirement 7), the 5% on-chip variation of sign-off (about 45 ps on a full-cycle path) and the
+10% derate of the typical-only macros (22 ps on a macro output). An endpoint that meets its
+margin after clock tree synthesis or global routing must not fail sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Setup margin
+     - Hold margin
+   * - placement (ideal clocks)
+     - 120 ps
+     - not judged
+   * - clock tree synthesis
+     - 80 ps
+     - 20 ps
+   * - global route
+     - 50 ps
+     - 15 ps
+   * - detailed route, before extraction
+     - 25 ps
+     - 8 ps
+   * - sign-off, extracted
+     - 0 ps
+     - 0 ps
