@@ -4,8 +4,8 @@
 The twiddle tables become rtl/lane_twiddle_table_240.sv and
 rtl/lane_twiddle_table_512.sv, the bank map becomes rtl/lane_bank_map.sv, and
 the split groups that issue both pairs in one cycle become
-rtl/lane_bfly_split_groups.sv.
-Run it from anywhere; it writes next to the model's own checkout.
+rtl/lane_bfly_split_groups.sv. The files are written into the rtl folder of
+the checkout that holds this script.
 """
 
 import pathlib
@@ -31,16 +31,17 @@ def twiddle_table(points):
         "  output logic [14:0] sine",
         ");",
         "",
-        f"  // {{cos, sin}} of 2*pi*index/{points}, 14 fraction bits",
-        f"  localparam logic [29:0] ENTRIES [{len(entries)}] = '{{",
+        f"  // {{cos, sin}} of 2*pi*index/{points}, 14 fraction bits, last entry first",
+        f"  localparam logic [{30 * len(entries) - 1}:0] ENTRIES = {{",
     ]
-    for index, (cosine, sine) in enumerate(entries):
-        separator = "," if index < len(entries) - 1 else ""
-        lines.append(f"    {{15'd{cosine}, 15'd{sine}}}{separator}")
+    for index in reversed(range(len(entries))):
+        cosine, sine = entries[index]
+        separator = "," if index > 0 else ""
+        lines.append(f"    15'd{cosine}, 15'd{sine}{separator}")
     lines += [
         "  };",
         "",
-        "  assign {cosine, sine} = ENTRIES[index];",
+        "  assign {cosine, sine} = ENTRIES[30*index +: 30];",
         "",
         "endmodule",
         "",
@@ -56,21 +57,22 @@ def bank_map():
         "  output logic [2:0] bank",
         ");",
         "",
-        "  // banks of the eight entries of each block of eight, entry 7 in the top bits",
-        "  localparam logic [23:0] PERMUTATIONS [32] = '{",
+        "  // banks of the eight entries of each block of eight, entry 7 in the top bits, last",
+        "  // block first",
+        "  localparam logic [767:0] PERMUTATIONS = {",
     ]
-    for block, banks in enumerate(dmt_transform.BANK_MAP):
+    for block in reversed(range(len(dmt_transform.BANK_MAP))):
         value = 0
-        for entry, bank in enumerate(banks):
+        for entry, bank in enumerate(dmt_transform.BANK_MAP[block]):
             value |= bank << (3 * entry)
-        separator = "," if block < len(dmt_transform.BANK_MAP) - 1 else ""
+        separator = "," if block > 0 else ""
         lines.append(f"    24'o{value:08o}{separator}")
     lines += [
         "  };",
         "",
         "  logic [23:0] permutation;",
         "",
-        "  assign permutation = PERMUTATIONS[index[7:3]];",
+        "  assign permutation = PERMUTATIONS[24*index[7:3] +: 24];",
         "  assign bank = permutation[3*index[2:0] +: 3];",
         "",
         "endmodule",

@@ -1,0 +1,143 @@
+// Write arbitration and write crossbar of the eight transform banks
+//
+// The five butterfly operands, the sample interface and the bin unit share the banks' write
+// ports in that order of priority. Each granted entry is steered to its bank and registered,
+// and the bank writes it in the next cycle. Only one half of a word is ever written in a
+// cycle, so we register the entry once and let the mask pick the half.
+module lane_bank_write (
+  input  logic          clk,
+  input  logic          rst_n,
+
+  // butterfly, operand j in slice j
+  input  logic          bf_wr_valid,
+  input  logic [1:0]    bf_wr_frame,
+  input  logic [2:0]    bf_wr_count,
+  input  logic [39:0]   bf_wr_index,
+  input  logic [159:0]  bf_wr_data,
+
+  // sample interface
+  input  logic          sif_wr_valid,
+  output logic          sif_wr_ready,
+  input  logic [1:0]    sif_wr_frame,
+  input  logic [7:0]    sif_wr_index,
+  input  logic [31:0]   sif_wr_data,
+
+  // bin unit
+  input  logic          bin_wr_valid,
+  output logic          bin_wr_ready,
+  input  logic [1:0]    bin_wr_frame,
+  input  logic [7:0]    bin_wr_index,
+  input  logic [31:0]   bin_wr_data,
+
+  // bank write ports, bank b in slice b
+  output logic [7:0]    ram_wr_en,
+  output logic [47:0]   ram_wr_addr,
+  output logic [511:0]  ram_wr_data,
+  output logic [511:0]  ram_wr_mask
+);
+
+  localparam int REQUESTERS = 7;
+  localparam int SAMPLE = 5;
+  localparam int BIN = 6;
+
+  logic [7:0]  index [REQUESTERS];
+  logic [1:0]  frame [REQUESTERS];
+  logic [31:0] data [REQUESTERS];
+  logic [2:0]  bank [REQUESTERS];
+  logic        request [REQUESTERS];
+  logic        grant [REQUESTERS];
+  logic [7:0]  butterfly_banks;
+  logic [REQUESTERS-1:0] select [8];
+
+  // requesters
+  for (genvar j = 0; j < 5; j++) begin : g_operand
+    assign index[j] = bf_wr_index[8*j +: 8];
+    assign frame[j] = bf_wr_frame;
+    assign data[j] = bf_wr_data[32*j +: 32];
+    assign request[j] = bf_wr_valid && (3'(j) < bf_wr_count);
+  end
+
+  assign index[SAMPLE] = sif_wr_index;
+  assign frame[SAMPLE] = sif_wr_frame;
+  assign data[SAMPLE] = sif_wr_data;
+  assign request[SAMPLE] = sif_wr_valid;
+  assign index[BIN] = bin_wr_index;
+  assign frame[BIN] = bin_wr_frame;
+  assign data[BIN] = bin_wr_data;
+  assign request[BIN] = bin_wr_valid;
+
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_map
+    lane_bank_map u_map (
+      .index (index[r]),
+      .bank  (bank[r])
+    );
+  end
+
+  // priority: butterfly, sample interface, bin unit
+  always_comb begin
+    butterfly_banks = '0;
+    for (int j = 0; j < 5; j++) begin
+      if (request[j]) begin
+        butterfly_banks[bank[j]] = 1'b1;
+      end
+    end
+  end
+
+  assign sif_wr_ready = !butterfly_banks[bank[SAMPLE]];
+  assign bin_wr_ready = !butterfly_banks[bank[BIN]] && !(sif_wr_valid && sif_wr_ready && bank[SAMPLE] == bank[BIN]);
+
+  for (genvar j = 0; j < 5; j++) begin : g_grant
+    assign grant[j] = request[j];
+  end
+
+  assign grant[SAMPLE] = sif_wr_valid && sif_wr_ready;
+  assign grant[BIN] = bin_wr_valid && bin_wr_ready;
+
+  // write crossbar
+  logic [7:0]  write_enable;
+  logic [5:0]  write_address [8];
+  logic [31:0] write_data [8];
+  logic        write_half [8];
+  logic [5:0]  steered_address [8];
+  logic [31:0] steered_data [8];
+  logic        steered_half [8];
+
+  for (genvar b = 0; b < 8; b++) begin : g_bank
+    for (genvar r = 0; r < REQUESTERS; r++) begin : g_requester
+      assign select[b][r] = grant[r] && bank[r] == 3'(b);
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        write_enable[b] <= 1'b0;
+      end else begin
+        write_enable[b] <= |select[b];
+      end
+    end
+
+    always_comb begin
+      steered_address[b] = '0;
+      steered_data[b] = '0;
+      steered_half[b] = 1'b0;
+      for (int r = 0; r < REQUESTERS; r++) begin
+        if (select[b][r]) begin
+          steered_address[b] = steered_address[b] | {frame[r], index[r][7:4]};
+          steered_data[b] = steered_data[b] | data[r];
+          steered_half[b] = steered_half[b] | index[r][3];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      write_address[b] <= steered_address[b];
+      write_data[b] <= steered_data[b];
+      write_half[b] <= steered_half[b];
+    end
+
+    assign ram_wr_en[b] = write_enable[b];
+    assign ram_wr_addr[6*b +: 6] = write_address[b];
+    assign ram_wr_data[64*b +: 64] = {write_data[b], write_data[b]};
+    assign ram_wr_mask[64*b +: 64] = {{32{write_half[b]}}, {32{!write_half[b]}}};
+  end
+
+endmodule
