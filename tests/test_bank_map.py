@@ -102,31 +102,36 @@ def search_cyclic_offsets(butterfly_list=None):
     for (block_a, block_b), values in forbidden.items():
         neighbours[block_a].append((block_b, values, 1))
         neighbours[block_b].append((block_a, values, -1))
-    order = sorted(range(32), key=lambda block: -len(neighbours[block]))
-    offsets = [None] * 32
 
-    def allowed(block, value):
-        for other, values, sign in neighbours[block]:
-            if offsets[other] is None:
-                continue
-            difference = (value - offsets[other]) * sign % 8
-            if difference in values:
-                return False
-        return True
-
-    def extend(depth):
-        if depth == 32:
-            return True
-        block = order[depth]
-        for value in range(8) if depth else range(1):
-            if allowed(block, value):
+    # depth-first search with forward checking, smallest domain first
+    def extend(offsets, domains):
+        open_blocks = [block for block in range(32) if block not in offsets]
+        if not open_blocks:
+            return dict(offsets)
+        block = min(open_blocks, key=lambda candidate: len(domains[candidate]))
+        for value in sorted(domains[block]):
+            pruned = dict(domains)
+            feasible = True
+            for other, values, sign in neighbours[block]:
+                if other in offsets:
+                    continue
+                kept = {v for v in pruned[other] if (value - v) * sign % 8 not in values}
+                if not kept:
+                    feasible = False
+                    break
+                pruned[other] = kept
+            if feasible:
                 offsets[block] = value
-                if extend(depth + 1):
-                    return True
-                offsets[block] = None
-        return False
+                found = extend(offsets, pruned)
+                if found:
+                    return found
+                del offsets[block]
+        return None
 
-    return list(offsets) if extend(0) else None
+    domains = {block: set(range(8)) for block in range(32)}
+    domains[0] = {0}
+    found = extend({}, domains)
+    return [found[block] for block in range(32)] if found else None
 
 
 class BankMapTest(unittest.TestCase):
