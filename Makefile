@@ -1,0 +1,90 @@
+# Masherbrum-DMT build: technology set-up, synthesis, layout and sign-off of dmt_lane and dmt_top
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+SIGNOFF ?= signoff run -j $(NUM_CORES)
+export FLOW_HOME
+
+# ABC can hang with a long TMPDIR when no terminal is set, as in CI.
+export TMPDIR := /tmp
+
+.PHONY: all tech synth synth-lane synth-top cells cts route final views early-lane early-top signoff clean
+
+all: views
+
+# technology set-up
+
+tech: build/tech/tech.mk
+
+build/tech/tech.mk build/tech/tech.tcl build/tech/rc.tcl &: flow/tech/make_tech.tcl
+	tclsh flow/tech/make_tech.tcl build/tech
+
+-include build/tech/tech.mk
+
+# synthesis in OpenROAD-flow-scripts
+
+design_files = $(foreach pattern,$(shell /usr/bin/python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]) if sys.argv[1:] else "")' $(1)),$(sort $(wildcard $(pattern))))
+lane_rtl := $(call design_files,designs/dmt_lane.json)
+top_rtl := $(call design_files,designs/dmt_top.json)
+
+# The platform overwrites DONT_USE_CELLS in its own config, so the list goes on the command line.
+orfs_synth = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth/$(1).mk \
+	WORK_HOME=build/$(1)/orfs RESULTS_DIR=build/$(1)/synth LOG_DIR=build/$(1)/synth/logs \
+	REPORTS_DIR=build/$(1)/synth/reports OBJECTS_DIR=build/$(1)/synth/objects NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(SYNTH_DONT_USE_CELLS)" build/$(1)/synth/1_2_yosys.v
+
+synth: synth-lane synth-top
+
+synth-lane: build/dmt_lane/synth/1_2_yosys.v
+
+synth-top: build/dmt_top/synth/1_2_yosys.v
+
+build/dmt_lane/synth/1_2_yosys.v: build/tech/tech.mk flow/synth/common.mk flow/synth/dmt_lane.mk designs/dmt_lane.json \
+		constraints/dmt_lane.func.sdc $(lane_rtl)
+	rm -rf build/dmt_lane/synth
+	mkdir -p build/dmt_lane
+	@echo "synthesis of dmt_lane in OpenROAD-flow-scripts, log in build/dmt_lane/synth/logs"
+	@$(call orfs_synth,dmt_lane) > build/dmt_lane/synth.log || { tail -30 build/dmt_lane/synth.log; exit 1; }
+	tclsh flow/synth/count_cells.tcl $@ dmt_lane | tee build/dmt_lane/synth/cells.txt
+
+build/dmt_top/synth/1_2_yosys.v: build/tech/tech.mk flow/synth/common.mk flow/synth/dmt_top.mk designs/dmt_top.json \
+		constraints/dmt_top.func.sdc $(top_rtl)
+	rm -rf build/dmt_top/synth
+	mkdir -p build/dmt_top
+	@echo "synthesis of dmt_top in OpenROAD-flow-scripts, log in build/dmt_top/synth/logs"
+	@$(call orfs_synth,dmt_top) > build/dmt_top/synth.log || { tail -30 build/dmt_top/synth.log; exit 1; }
+	tclsh flow/synth/count_cells.tcl $@ dmt_top | tee build/dmt_top/synth/cells.txt
+
+cells: synth
+	@cat build/dmt_lane/synth/cells.txt build/dmt_top/synth/cells.txt
+
+# layout stages
+# The stage rules are in flow/lane/stages.mk (floorplan, place and the lane abstract of both levels).
+# Stages not written yet fail here, and a rule of the same name in stages.mk takes their place.
+
+cts route final views:
+	@echo "$@: the $@ stage of dmt_lane and dmt_top is not written yet" >&2
+	@exit 1
+
+include flow/lane/stages.mk
+
+# sign-off
+# Early runs judge each level's constraints, on the placed lane and on the top's synthesized netlist.
+
+early-lane: build/dmt_lane/3_place.odb
+	$(SIGNOFF) signoff/dmt_lane.toml --early build/dmt_lane/3_place.odb
+
+early-top: build/dmt_top/synth/1_2_yosys.v
+	$(SIGNOFF) signoff/dmt_top.toml --early build/dmt_top/synth/1_2_yosys.v
+
+signoff: views
+	$(SIGNOFF) signoff/dmt_lane.toml
+	$(SIGNOFF) signoff/dmt_top.toml
+
+clean:
+	rm -rf build/tech build/dmt_lane build/dmt_top

@@ -1,0 +1,98 @@
+# Physical design set-up shared by the stages of both levels
+
+set_thread_count 8
+suppress_message STA 1212
+
+proc read_libraries {{corners {slow fast}}} {
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIB_FILES) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc load_stage {odb {corners {slow fast}}} {
+  read_libraries $corners
+  read_db $odb
+  read_sdc $::env(SDC_FILE)
+  source $::env(SET_RC_TCL)
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+}
+
+proc dbu {microns} {
+  return [expr {round($microns * [[ord::get_db_tech] getDbUnitsPerMicron])}]
+}
+
+# Snaps up to a multiple of the step, in database units to avoid rounding drift
+proc snap_up {microns step} {
+  set step [dbu $step]
+  return [um [expr {(([dbu $microns] + $step - 1) / $step) * $step}]]
+}
+
+proc snap_down {microns step} {
+  set step [dbu $step]
+  return [um [expr {([dbu $microns] / $step) * $step}]]
+}
+
+proc master_area {master} {
+  return [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+}
+
+# Instances of one master, in the natural order of their names
+proc instances_of {master_name} {
+  set by_name [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      dict set by_name [$inst getName] $inst
+    }
+  }
+  set found {}
+  foreach name [lsort -dictionary [dict keys $by_name]] {
+    lappend found [dict get $by_name $name]
+  }
+  return $found
+}
+
+proc save_stage {name} {
+  file mkdir $::env(RESULTS)
+  write_db $::env(RESULTS)/$name.odb
+  puts "saved $::env(RESULTS)/$name.odb"
+}
+
+# Figures of a placed stage for the run records, one name and value a line
+proc write_stage_figures {name} {
+  set block [ord::get_db_block]
+  set cells 0
+  set cell_area 0.0
+  set macro_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+      set macro_area [expr {$macro_area + [master_area $master]}]
+    } else {
+      incr cells
+      set cell_area [expr {$cell_area + [master_area $master]}]
+    }
+  }
+  set core [$block getCoreArea]
+  set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  set figures [list \
+    setup_wns_ps [format %.1f [sta::worst_slack -max -corner slow]] \
+    setup_tns_ps [format %.1f [sta::total_negative_slack -max -corner slow]] \
+    hold_wns_fast_ps [format %.1f [sta::worst_slack -min -corner fast]] \
+    hold_wns_slow_ps [format %.1f [sta::worst_slack -min -corner slow]] \
+    hold_tns_ps [format %.1f [sta::total_negative_slack -min]] \
+    cells $cells \
+    cell_area_um2 [format %.1f $cell_area] \
+    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]]
+  set file [open $::env(RESULTS)/reports/${name}_figures.txt w]
+  foreach {key value} $figures {
+    puts $file "$key $value"
+    puts "figure: $key $value"
+  }
+  close $file
+}

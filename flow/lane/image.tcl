@@ -1,0 +1,7 @@
+# Picture of a placed level for the run records
+#   openroad -no_init -exit flow/lane/image.tcl   with IMAGE_DB and IMAGE_PNG
+read_db $::env(IMAGE_DB)
+set die [[ord::get_db_block] getDieArea]
+set resolution [expr {max([$die dx], [$die dy]) / 1400.0 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
+save_image -resolution $resolution -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(IMAGE_PNG)

@@ -1,0 +1,130 @@
+# Physical design stages after synthesis, for the lane and the top
+# Included by the project Makefile. Each stage starts from the database of the stage before and
+# is redone only when that database, its scripts or its constraints change.
+
+# Technology set-up
+# The generated set-up may define any of these. What it leaves out comes from the kit.
+-include build/tech/tech.mk
+
+ASAP7_DIR ?= $(FLOW_HOME)/platforms/asap7
+ASAP7_USE_VT ?= LVT RVT SLVT
+MACRO_NAMES ?= fakeregfile_64x64 fakeram_256x64 fakeregfile_128x64
+
+TECH_LEF ?= $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS ?= $(foreach vt,$(ASAP7_USE_VT),$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+MACRO_LEFS ?= $(foreach macro,$(MACRO_NAMES),$(ASAP7_DIR)/lef/$(macro).lef)
+MACRO_LIBS ?= $(foreach macro,$(MACRO_NAMES),$(ASAP7_DIR)/lib/NLDM/$(macro).lib)
+SLOW_LIB_FILES ?= $(foreach vt,$(ASAP7_USE_VT),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2[12]*.lib*))
+FAST_LIB_FILES ?= $(foreach vt,$(ASAP7_USE_VT),$(wildcard $(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_FF_nldm_2[12]*.lib*))
+PLACE_SITE ?= asap7sc7p5t
+MAKE_TRACKS ?= $(ASAP7_DIR)/openRoad/make_tracks.tcl
+SET_RC_TCL ?= $(ASAP7_DIR)/setRC.tcl
+TAP_CELL_NAME ?= TAPCELL_ASAP7_75t_L
+TAP_DISTANCE_UM ?= 25
+TIELO_CELL_AND_PORT ?= TIELOx1_ASAP7_75t_L L
+TIEHI_CELL_AND_PORT ?= TIEHIx1_ASAP7_75t_L H
+DONT_USE_CELLS ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+OPENROAD ?= openroad
+LANE_DIR ?= build/dmt_lane
+TOP_DIR ?= build/dmt_top
+LANE_NETLIST ?= $(LANE_DIR)/synth/1_2_yosys.v
+TOP_NETLIST ?= $(TOP_DIR)/synth/1_2_yosys.v
+LANE_SDC ?= constraints/dmt_lane.func.sdc
+TOP_SDC ?= constraints/dmt_top.func.sdc
+
+PD_COMMON := flow/lane/common.tcl flow/lane/scan.tcl flow/lane/taps.tcl
+
+# Every stage runs one openroad session on 8 threads with the set-up in its environment.
+# $(1) stage script, $(2) results folder, $(3) log name, $(4) further variables
+define pd_stage
+	@mkdir -p $(2)/logs $(2)/reports
+	env TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLACE_SITE='$(PLACE_SITE)' \
+	  MAKE_TRACKS='$(MAKE_TRACKS)' SET_RC_TCL='$(SET_RC_TCL)' \
+	  TAP_CELL_NAME='$(TAP_CELL_NAME)' TAP_DISTANCE_UM='$(TAP_DISTANCE_UM)' \
+	  TIELO_CELL_AND_PORT='$(TIELO_CELL_AND_PORT)' TIEHI_CELL_AND_PORT='$(TIEHI_CELL_AND_PORT)' \
+	  DONT_USE_CELLS='$(DONT_USE_CELLS)' RESULTS='$(2)' $(4) \
+	  $(OPENROAD) -no_init -exit -threads 8 -log $(2)/logs/$(3).log $(1) > /dev/null
+endef
+
+LANE_ENV = NETLIST='$(LANE_NETLIST)' SDC_FILE='$(LANE_SDC)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
+  SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(MACRO_LIBS)' FAST_LIB_FILES='$(FAST_LIB_FILES) $(MACRO_LIBS)'
+
+TOP_ENV = NETLIST='$(TOP_NETLIST)' SDC_FILE='$(TOP_SDC)' \
+  ADDITIONAL_LEFS='$(MACRO_LEFS) $(LANE_DIR)/dmt_lane.lef' \
+  SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(MACRO_LIBS) $(LANE_DIR)/dmt_lane_slow.lib' \
+  FAST_LIB_FILES='$(FAST_LIB_FILES) $(MACRO_LIBS) $(LANE_DIR)/dmt_lane_fast.lib'
+
+.PHONY: floorplan place lane-floorplan lane-place lane-abstract top-floorplan top-place \
+  check-floorplan check-floorplan-top layout-images
+
+floorplan: lane-floorplan top-floorplan
+place: lane-place top-place
+
+# Lane
+lane-floorplan: $(LANE_DIR)/2_floorplan.odb
+lane-place: $(LANE_DIR)/3_place.odb
+lane-abstract: $(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_fast.lib
+
+$(LANE_DIR)/2_1_floorplan.odb: flow/lane/floorplan.tcl $(PD_COMMON) $(LANE_NETLIST) $(LANE_SDC)
+	$(call pd_stage,$<,$(LANE_DIR),2_1_floorplan,$(LANE_ENV))
+
+$(LANE_DIR)/2_2_macros.odb: flow/lane/macros.tcl $(PD_COMMON) $(LANE_DIR)/2_1_floorplan.odb $(LANE_SDC)
+	$(call pd_stage,$<,$(LANE_DIR),2_2_macros,$(LANE_ENV))
+
+$(LANE_DIR)/2_floorplan.odb: flow/lane/pdn.tcl $(PD_COMMON) $(LANE_DIR)/2_2_macros.odb $(LANE_SDC)
+	$(call pd_stage,$<,$(LANE_DIR),2_3_pdn,$(LANE_ENV))
+
+$(LANE_DIR)/3_place.odb: flow/lane/place.tcl $(PD_COMMON) $(LANE_DIR)/2_floorplan.odb $(LANE_SDC)
+	$(call pd_stage,$<,$(LANE_DIR),3_place,$(LANE_ENV))
+
+# The slow session writes the LEF too.
+$(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_slow.lib &: flow/lane/abstract.tcl $(PD_COMMON) $(LANE_DIR)/3_place.odb
+	$(call pd_stage,$<,$(LANE_DIR),4_abstract_slow,$(LANE_ENV) ABSTRACT_CORNER=slow)
+
+$(LANE_DIR)/dmt_lane_fast.lib: flow/lane/abstract.tcl $(PD_COMMON) $(LANE_DIR)/3_place.odb
+	$(call pd_stage,$<,$(LANE_DIR),4_abstract_fast,$(LANE_ENV) ABSTRACT_CORNER=fast)
+
+# Top
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-place: $(TOP_DIR)/3_place.odb
+
+LANE_VIEWS := $(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_slow.lib $(LANE_DIR)/dmt_lane_fast.lib
+
+$(TOP_DIR)/2_1_floorplan.odb: flow/top/floorplan.tcl $(PD_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS)
+	$(call pd_stage,$<,$(TOP_DIR),2_1_floorplan,$(TOP_ENV))
+
+$(TOP_DIR)/2_floorplan.odb: flow/top/pdn.tcl $(PD_COMMON) $(TOP_DIR)/2_1_floorplan.odb $(TOP_SDC)
+	$(call pd_stage,$<,$(TOP_DIR),2_2_pdn,$(TOP_ENV))
+
+$(TOP_DIR)/3_place.odb: flow/top/place.tcl $(PD_COMMON) $(TOP_DIR)/2_floorplan.odb $(TOP_SDC)
+	$(call pd_stage,$<,$(TOP_DIR),3_place,$(TOP_ENV))
+
+# Floorplan and scan targets
+# check-floorplan holds the placed lane to them and proves on the faulty case that the check
+# fails. check-floorplan-top does the same for the placed top.
+CHECK_FLOORPLAN = $(OPENROAD) -no_init -exit -threads 8 flow/check_floorplan.tcl
+FAULT_CASE := tests/cases/lane_floorplan_faults
+
+check-floorplan: $(LANE_DIR)/3_place.odb $(FAULT_CASE)/make_case.tcl
+	status=0; CHECK_LEVEL=lane CHECK_DB=$(LANE_DIR)/3_place.odb $(CHECK_FLOORPLAN) \
+	  > $(LANE_DIR)/reports/check_floorplan.rpt || status=$$?; \
+	  grep -E '^FAIL|passed' $(LANE_DIR)/reports/check_floorplan.rpt; test $$status -eq 0
+	CASE_SOURCE=$(LANE_DIR)/3_place.odb CASE_OUTPUT=$(LANE_DIR)/floorplan_faults.odb \
+	  $(OPENROAD) -no_init -exit $(FAULT_CASE)/make_case.tcl > $(LANE_DIR)/logs/floorplan_faults.log
+	! CHECK_LEVEL=lane CHECK_DB=$(LANE_DIR)/floorplan_faults.odb $(CHECK_FLOORPLAN) \
+	  > $(LANE_DIR)/reports/check_floorplan_faults.rpt
+	grep -q '^FAIL macro_pins_west' $(LANE_DIR)/reports/check_floorplan_faults.rpt
+	grep -q '^FAIL pins_on_spine_edge' $(LANE_DIR)/reports/check_floorplan_faults.rpt
+	grep -q '^FAIL chain_connects' $(LANE_DIR)/reports/check_floorplan_faults.rpt
+	@echo "the faulty lane fails as it must: $$(grep -c '^FAIL' $(LANE_DIR)/reports/check_floorplan_faults.rpt) items"
+
+check-floorplan-top: $(TOP_DIR)/3_place.odb
+	status=0; CHECK_LEVEL=top CHECK_DB=$(TOP_DIR)/3_place.odb $(CHECK_FLOORPLAN) \
+	  > $(TOP_DIR)/reports/check_floorplan.rpt || status=$$?; \
+	  grep -E '^FAIL|passed' $(TOP_DIR)/reports/check_floorplan.rpt; test $$status -eq 0
+
+# Pictures of the placed levels
+layout-images: $(LANE_DIR)/3_place.odb $(TOP_DIR)/3_place.odb
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(LANE_DIR)/3_place.odb IMAGE_PNG=runs/dmt_lane_place.png $(OPENROAD) -no_init -exit flow/lane/image.tcl
+	QT_QPA_PLATFORM=offscreen IMAGE_DB=$(TOP_DIR)/3_place.odb IMAGE_PNG=runs/dmt_top_place.png $(OPENROAD) -no_init -exit flow/lane/image.tcl

@@ -1,0 +1,44 @@
+# Top scan insertion, placement of the spine logic and placed timing
+source [file join [file dirname [info script]] .. lane common.tcl]
+source [file join [file dirname [info script]] .. lane scan.tcl]
+load_stage $::env(RESULTS)/2_floorplan.odb
+set_dont_use $::env(DONT_USE_CELLS)
+
+# Scan flops
+swap_scan_flops scan_en
+
+# Global placement
+# The lanes are fixed, so the top's own cells settle in the spine and channels between them.
+# Their uniform spread would be under 10% of the free area, so a fixed density of 0.60 keeps
+# them gathered at the lane pins they serve instead of spread over the margins.
+global_placement -timing_driven -density 0.60
+save_stage 3_1_global_place
+
+# Scan chains
+# One chain for each clock, on the two scan port pairs that no lane uses.
+lassign [free_scan_ports] scan_inputs scan_outputs
+if {[llength $scan_inputs] != 2} {
+  error "place: expected two free scan inputs, found $scan_inputs"
+}
+stitch_scan_chains clk [lrange $scan_inputs 0 0] [lrange $scan_outputs 0 0]
+stitch_scan_chains hclk [lrange $scan_inputs 1 1] [lrange $scan_outputs 1 1]
+
+# Electrical repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+
+# Detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Placed timing
+estimate_parasitics -placement
+set reports $::env(RESULTS)/reports
+report_checks -path_delay max -corner slow -group_path_count 5 > $reports/3_place_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/3_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/3_place_electrical.rpt
+write_stage_figures 3_place
+
+save_stage 3_place

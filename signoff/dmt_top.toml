@@ -1,0 +1,87 @@
+include = "signoff/dmt_top.limits.toml"
+design = "designs/dmt_top.json"
+
+[files]
+synth = "build/dmt_top/synth/1_2_yosys.v"
+odb = "build/dmt_top/6_final.odb"
+gds = "build/dmt_top/6_final.gds"
+
+# hresetn is released on an hclk edge as AHB requires, and it clears the AHB unit's address-phase flag
+# directly, so it takes the AHB-Lite budget
+[[timing.port]]
+name = ["hresetn"]
+modes = ["func"]
+input_ns = [0.0, 2.0]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dmt_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dmt_top.shift.sdc"]
+
+# the hardened lane, placed eight times
+[[macro]]
+name = "dmt_lane"
+lef = "build/dmt_lane/dmt_lane.lef"
+gds = "build/dmt_lane/6_final.gds"
+lib = { slow = "build/dmt_lane/dmt_lane_slow.lib", typical = "build/dmt_lane/dmt_lane_typical.lib", fast = "build/dmt_lane/dmt_lane_fast.lib" }
+
+# kit macros inside the lane, simulated by our own models because the kit's have other ports
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the top's flops become scan flops and are stitched into its two chains after placement"
+
+# resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "outside pin, taken by the two-flop core reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in shift the synchronizer's second stage takes scan data through its mux, and the raw reset still reaches only the first stage"
+
+# fabric to core
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.u_fabric.request", "u_ahb_regs.solver_enable"]
+reason = "request toggle of the configuration handshake and the solver enable level, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_fabric.request_lane", "u_cdc.u_fabric.request_write", "u_cdc.u_fabric.request_addr", "u_cdc.u_fabric.request_wdata"]
+reason = "held while the request is high and taken in the core only after the synchronized request"
+
+# core to fabric
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc.u_core.answer", "u_cdc.u_core.core_ready", "u_tap_solver.busy", "lane_irq"]
+reason = "answer of the handshake, core-ready, solver busy and the lane interrupt levels, each through two flops"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc.u_core.answer_rdata", "u_tap_solver.lane"]
+reason = "read data held while the answer is high, and the solver's lane held while busy is high, each taken after its synchronized qualifier"
+
+[power]
+mode = "func"
+workload = "test=workload"

@@ -1,0 +1,417 @@
+`timescale 1ns/1ps
+
+module dmt_lane_tb;
+
+  // clock and reset
+  localparam int LANES = 1;
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+  logic requester_rst_n = 1'b0;
+  real  period_ns = 1.0;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // the requester leaves reset one cycle before the lane, so it can ask in the lane's first cycle
+  always @(posedge clk) rst_n <= requester_rst_n;
+
+  // sample counts of the model cases, from lane 0's DAC samples
+  int case_origin = -1;
+  int case_adc_start = 0;
+  int case_count;
+  int case_adc_index;
+
+  assign case_count = (case_origin < 0) ? -1000000 : u_dac.count[0] - 1 - case_origin;
+  assign case_adc_index = (case_origin < 0) ? -1 : u_dac.count[0] - case_origin - case_adc_start;
+
+  // design under test
+  logic [7:0]  dac_data;
+  logic        dac_valid;
+  logic [7:0]  adc_data;
+  logic        adc_valid;
+  logic [31:0] tx_data;
+  logic [2:0]  tx_id_unused;
+  logic        tx_last;
+  logic        tx_valid;
+  logic        tx_ready;
+  logic [31:0] rx_data;
+  logic        rx_last;
+  logic        rx_valid;
+  logic        rx_ready;
+  logic        cfg_req;
+  logic        cfg_write;
+  logic [11:0] cfg_addr;
+  logic [31:0] cfg_wdata;
+  logic        cfg_ack;
+  logic [31:0] cfg_rdata;
+  logic        tap_valid;
+  logic        tap_write;
+  logic [6:0]  tap_addr;
+  logic [63:0] tap_wdata;
+  logic        tap_ready;
+  logic [63:0] tap_rdata;
+  logic        tap_pending;
+  logic        lane_irq;
+  logic [3:0]  scan_out;
+
+  dmt_lane dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .dac_data    (dac_data),
+    .dac_valid   (dac_valid),
+    .adc_data    (adc_data),
+    .adc_valid   (adc_valid),
+    .tx_data     (tx_data),
+    .tx_last     (tx_last),
+    .tx_valid    (tx_valid),
+    .tx_ready    (tx_ready),
+    .rx_data     (rx_data),
+    .rx_last     (rx_last),
+    .rx_valid    (rx_valid),
+    .rx_ready    (rx_ready),
+    .cfg_req     (cfg_req),
+    .cfg_write   (cfg_write),
+    .cfg_addr    (cfg_addr),
+    .cfg_wdata   (cfg_wdata),
+    .cfg_ack     (cfg_ack),
+    .cfg_rdata   (cfg_rdata),
+    .tap_valid   (tap_valid),
+    .tap_write   (tap_write),
+    .tap_addr    (tap_addr),
+    .tap_wdata   (tap_wdata),
+    .tap_ready   (tap_ready),
+    .tap_rdata   (tap_rdata),
+    .tap_pending (tap_pending),
+    .lane_irq    (lane_irq),
+    .scan_en     (1'b0),
+    .scan_in     (4'd0),
+    .scan_out    (scan_out)
+  );
+
+  // bench components
+  dmt_tb_cfg_master u_cfg (
+    .clk       (clk),
+    .rst_n     (requester_rst_n),
+    .cfg_req   (cfg_req),
+    .cfg_write (cfg_write),
+    .cfg_addr  (cfg_addr),
+    .cfg_wdata (cfg_wdata),
+    .cfg_ack   (cfg_ack),
+    .cfg_rdata (cfg_rdata)
+  );
+
+  dmt_tb_stream_source #(.DEPTH(65536), .SEED(11)) u_tx (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sample_count (case_count),
+    .tdata  (tx_data),
+    .tid    (tx_id_unused),
+    .tlast  (tx_last),
+    .tvalid (tx_valid),
+    .tready (tx_ready)
+  );
+
+  dmt_tb_stream_sink #(.DEPTH(65536), .SEED(12)) u_rx (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sample_count (case_count),
+    .tdata  (rx_data),
+    .tid    (3'd0),
+    .tlast  (rx_last),
+    .tvalid (rx_valid),
+    .tready (rx_ready)
+  );
+
+  dmt_tb_dac_sink #(.LANES(1), .DEPTH(262144)) u_dac (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .dac_data  (dac_data),
+    .dac_valid (dac_valid)
+  );
+
+  dmt_tb_adc_source #(.LANES(1)) u_adc (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .case_index (case_adc_index),
+    .dac_data   (dac_data),
+    .dac_valid  (dac_valid),
+    .adc_data   (adc_data),
+    .adc_valid (adc_valid)
+  );
+
+  dmt_tb_tap_solver #(.SEED(13)) u_solver (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .tap_valid   (tap_valid),
+    .tap_write   (tap_write),
+    .tap_addr    (tap_addr),
+    .tap_wdata   (tap_wdata),
+    .tap_ready   (tap_ready),
+    .tap_rdata   (tap_rdata),
+    .tap_pending (tap_pending)
+  );
+
+  // lane access for the shared sequences
+  task automatic lane_write(input int lane, input logic [11:0] addr, input logic [31:0] data);
+    u_cfg.write(addr, data);
+  endtask
+
+  task automatic lane_read(input int lane, input logic [11:0] addr, output logic [31:0] data);
+    u_cfg.read(addr, data);
+  endtask
+
+  `include "dmt_tb_sequences.svh"
+
+  task automatic reset_lane(input int cycles);
+    @(negedge clk);
+    requester_rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    forget_traffic();
+    requester_rst_n = 1'b1;
+    @(negedge clk);
+    solves_at_reset = u_solver.solves;
+    u_solver.enable = 1'b1;
+  endtask
+
+  // transmit ready and the tap bus stay low in reset
+  always @(posedge clk) begin
+    if (!rst_n && tx_ready && u_dac.reset_cycles >= 1) fail($sformatf("tx_ready high during reset at cycle %0d", cycle));
+  end
+
+  task automatic wait_irq(input int lane, input logic level, input string what);
+    repeat (8) @(negedge clk);
+    if (lane_irq !== level) fail($sformatf("lane_irq is %0d with %s, expected %0d", lane_irq, what, level));
+  endtask
+
+  // cfg_ack and the tap bus stay quiet in reset
+  always @(posedge clk) begin
+    if (!rst_n && cfg_ack && u_dac.reset_cycles >= 1) fail($sformatf("cfg_ack during reset at cycle %0d", cycle));
+  end
+
+  // the stand-in solver writes the taps; the lane drops tap_pending right after the last write
+  int solves_at_reset = 0;
+
+  task automatic wait_taps(input int lane);
+    while (u_solver.solves == solves_at_reset || tap_pending || u_solver.state != 0) @(negedge clk);
+    pending_until[lane] = u_solver.last_write_cycle - 1;
+    clear_from[lane] = u_solver.pending_low_cycle;
+  endtask
+
+  // Model cases: lane 0's part of each case, with the stand-in solver for the top's
+  task automatic case_access(input logic write, input logic [15:0] addr, input logic [31:0] data,
+                             output logic [31:0] rdata, output logic error, output logic done);
+    error = 1'b0;
+    rdata = '0;
+    done = 1'b0;
+    if (addr[15:12] == 4'h8) begin
+      if (write) u_cfg.write(addr[11:0], data);
+      else u_cfg.read(addr[11:0], rdata);
+      done = 1'b1;
+    end else if (addr == 16'h000C && write) begin
+      u_solver.enable = data[0];
+    end
+  endtask
+
+  task automatic reset_for_case();
+    u_adc.mode[0] = u_adc.SILENT;
+    u_solver.idle_percent = 0;
+    reset_lane(20);
+    u_solver.enable = 1'b0;
+  endtask
+
+  // Tests
+
+  task automatic use_loopback(input int delay);
+    rx_delay[0] = delay;
+    u_adc.mode[0] = u_adc.LOOPBACK;
+    u_adc.loop_delay[0] = delay;
+  endtask
+
+  // the tightest map of the cycle table with its receive boundary stepped over the period
+  task automatic test_workload();
+    lane_map[0] = MAP_120_120_12;
+    use_loopback(15 * 34);
+    offset_stride[0] = 34;
+    offset_steps = 16;
+    reset_lane(20);
+    run_workload();
+    if ($test$plusargs("cases")) begin
+      run_case("workload_240_12");
+      run_case("workload_120_120_12_a");
+      run_case("workload_120_120_12_b");
+      run_case("workload_21x12");
+    end
+    print_figure("symbol_cycles", cycles_max);
+    print_figure("busy_cycles", real'(busy_max > case_busy ? busy_max : case_busy));
+  endtask
+
+  // rst_n in mid-traffic, with a configuration write and packets both ways in progress
+  task automatic test_reset();
+    logic [31:0] value;
+    logic [63:0] kept;
+    int p;
+
+    use_loopback(150);
+    reset_lane(20);
+    load_maps();
+    start_transmit(1'b1);
+    get_taps();
+    p = tx_samples(0) / SYMBOL_SAMPLES;
+    lane_read(0, TAPS + 12'd16, value);
+    kept[31:0] = value;
+    lane_read(0, TAPS + 12'd20, value);
+    kept[63:32] = value;
+    wait_tx_samples(0, SYMBOL_SAMPLES * (p + 3));
+    check_rx_stream(0);
+
+    // hold the receive side inside a packet, then wait for the host inside one
+    scan_rx();
+    while (u_rx.count == rx_scan) begin
+      @(negedge clk);
+      scan_rx();
+    end
+    u_rx.stall = 1'b1;
+    while (!(u_tx.tvalid && !u_tx.tlast)) @(negedge clk);
+    fork
+      lane_write(0, TONE + 12'd8, 32'h5555_AAAA);
+    join_none
+    repeat (2) @(negedge clk);
+    if (!cfg_req) fail("bench found no configuration write in flight at the reset");
+    requester_rst_n = 1'b0;
+    repeat (30) @(negedge clk);
+    if (tx_ready || rx_valid || dac_valid || tap_ready) fail("a port is active during reset");
+    u_rx.stall = 1'b0;
+    forget_traffic();
+
+    // a request in the first cycle after reset
+    fork
+      lane_read(0, SHIFTS, value);
+    join_none
+    @(negedge clk);
+    requester_rst_n = 1'b1;
+    @(posedge clk);
+    @(posedge clk);
+    if (!cfg_req || !rst_n) fail("bench did not raise its request in the lane's first cycle after reset");
+    wait (u_cfg.done_count == u_cfg.request_count);
+    @(negedge clk);
+    if (u_cfg.response_data !== SHIFTS_RESET)
+      fail($sformatf("SHIFTS read in the first cycle after reset gives 0x%08h", u_cfg.response_data));
+
+    check_reset_values(0, 1'b1);
+    lane_read(0, TAPS + 12'd16, value);
+    if (value != kept[31:0]) fail($sformatf("tap word 2 low half changed in reset: 0x%08h", value));
+    lane_read(0, TAPS + 12'd20, value);
+    if (value != kept[63:32]) fail($sformatf("tap word 2 high half changed in reset: 0x%08h", value));
+
+    // streams restart with new packets, on the taps that the reset kept
+    load_maps();
+    start_transmit(1'b1);
+    p = tx_first_symbol[0];
+    start_receive(p);
+    wait_tx_samples(0, SYMBOL_SAMPLES * (p + 6) + 200);
+    stop_traffic();
+    expect_flags(2'b00, "after the reset");
+    check_rx_stream(0);
+    if (rx_good[0] < 4) fail($sformatf("only %0d good packets after the reset", rx_good[0]));
+  endtask
+
+  task automatic test_regs();
+    u_adc.mode[0] = u_adc.SILENT;
+    reset_lane(20);
+    test_lane_registers(0, 1'b1);
+  endtask
+
+  // Main
+
+  real watchdog_us = 2000.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ 32'(seed);
+    build_maps();
+    for (int n = 0; n < LANES; n++) begin
+      ctrl_enables[n] = 2'b00;
+      lane_packet_count[n] = 0;
+      rx_log_count[n] = 0;
+      rx_good[n] = 0;
+      rx_zero[n] = 0;
+      rx_delay[n] = 0;
+      lane_map[n] = MAP_240_12;
+      offset_stride[n] = 32;
+    end
+    u_rx.ready_percent = 75;
+    u_tx.idle_percent = 10;
+
+    // the lane's reset is synchronous, so its outputs settle one cycle after rst_n falls
+    u_rx.reset_latency = 1;
+    u_dac.reset_latency = 1;
+    train_for_taps = 1'b0;
+
+    case (test_name)
+      "workload": test_workload();
+      "tonemaps": run_case("tonemaps");
+      "late_host": begin
+        run_case("late_host");
+        exact_edges = 1'b1;
+        edges_only = 1'b1;
+        use_loopback(200);
+        reset_lane(20);
+        test_late_host();
+      end
+      "rx_stall_loopback": begin
+        use_loopback(100);
+        reset_lane(20);
+        test_rx_stall();
+      end
+      "rx_stall": run_case("rx_stall");
+      "commit_loopback": begin
+        use_loopback(300);
+        reset_lane(20);
+        test_commit();
+      end
+      "commit": run_case("commit");
+      "reset": test_reset();
+      "loop": begin
+        use_loopback(200);
+        reset_lane(20);
+        test_loop();
+      end
+      "training": run_case("training");
+      "training_loopback": begin
+        u_solver.idle_percent = 20;
+        use_loopback(260);
+        reset_lane(20);
+        run_training();
+      end
+      "late_host_loopback": begin
+        exact_edges = 1'b1;
+        use_loopback(200);
+        reset_lane(20);
+        test_late_host();
+      end
+      "regs": test_regs();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (10) @(negedge clk);
+    errors += u_cfg.errors + u_rx.errors + u_dac.errors + u_solver.errors;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test_name, watchdog_us);
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,114 @@
+`timescale 1ns/1ps
+
+// ADC senders: silence, each lane's own DAC looped back, or a recorded stream
+module dmt_tb_adc_source #(
+  parameter int LANES = 1,
+  parameter int DEPTH = 8192
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  int                 case_index,
+  input  logic [8*LANES-1:0] dac_data,
+  input  logic [LANES-1:0]   dac_valid,
+  output logic [8*LANES-1:0] adc_data,
+  output logic [LANES-1:0]   adc_valid
+);
+
+  localparam int SILENT = 0;
+  localparam int LOOPBACK = 1;
+  localparam int PLAYBACK = 2;
+
+  int mode [LANES];
+
+  // loopback delay line in samples, read from a negative index while the first samples are zero
+  logic [7:0] loop_data [LANES][1024];
+  int loop_delay [LANES];
+  int loop_head [LANES];
+  int loop_tail [LANES];
+
+  // recorded stream, paced 17 in 50
+  logic [7:0] play_data [DEPTH];
+  int   play_count = 0;
+  int   play_index [LANES];
+  int   play_phase [LANES];
+  logic play_repeat = 1'b0;
+
+  int count [LANES];
+
+  // case samples, line a in the cycle in which lane 0 sends DAC sample adc_start + a
+  logic        case_mode = 1'b0;
+  logic [63:0] case_sample [8192];
+  int          case_lines = 0;
+  logic [8*LANES-1:0] own_data;
+  logic [LANES-1:0]   own_valid;
+  logic               case_valid;
+
+  assign case_valid = case_mode && dac_valid[0] && case_index >= 0 && case_index < case_lines;
+  assign adc_valid = case_mode ? {LANES{case_valid}} : own_valid;
+  assign adc_data = case_mode ? (case_valid ? case_sample[case_index][8*LANES-1:0] : '0) : own_data;
+
+  initial begin
+    own_data = '0;
+    own_valid = '0;
+    for (int n = 0; n < LANES; n++) begin
+      mode[n] = SILENT;
+      loop_delay[n] = 0;
+      loop_head[n] = 0;
+      loop_tail[n] = 0;
+      play_index[n] = 0;
+      play_phase[n] = 0;
+      count[n] = 0;
+    end
+  end
+
+  always @(posedge clk) begin
+    int sum;
+    for (int n = 0; n < LANES; n++) begin
+      own_valid[n] <= 1'b0;
+
+      // sample counts restart with the lanes
+      if (!rst_n) begin
+        count[n] <= 0;
+        loop_head[n] <= -loop_delay[n];
+        loop_tail[n] <= 0;
+        play_index[n] <= 0;
+        play_phase[n] <= 0;
+      end else if (mode[n] == LOOPBACK) begin
+        if (dac_valid[n]) begin
+          loop_data[n][loop_tail[n] & 1023] <= dac_data[8*n +: 8];
+          loop_tail[n] <= loop_tail[n] + 1;
+          own_valid[n] <= 1'b1;
+          if (loop_head[n] == loop_tail[n]) own_data[8*n +: 8] <= dac_data[8*n +: 8];
+          else if (loop_head[n] < 0) own_data[8*n +: 8] <= 8'd0;
+          else own_data[8*n +: 8] <= loop_data[n][loop_head[n] & 1023];
+          loop_head[n] <= loop_head[n] + 1;
+          count[n] <= count[n] + 1;
+        end
+      end else if (mode[n] == PLAYBACK) begin
+        sum = play_phase[n] + 17;
+        play_phase[n] <= (sum >= 50) ? sum - 50 : sum;
+        if (sum >= 50 && play_index[n] < play_count) begin
+          own_valid[n] <= 1'b1;
+          own_data[8*n +: 8] <= play_data[play_index[n]];
+          count[n] <= count[n] + 1;
+          if (play_index[n] + 1 == play_count && play_repeat) play_index[n] <= 0;
+          else play_index[n] <= play_index[n] + 1;
+        end
+      end
+    end
+  end
+
+  // change a running loop's delay: zeros fill a longer delay, a shorter one skips samples
+  task automatic set_delay(input int lane, input int delay_samples);
+    int change;
+    change = delay_samples - (loop_tail[lane] - loop_head[lane]);
+    if (change > 0) begin
+      for (int i = 0; i < change; i++) loop_data[lane][(loop_head[lane] - 1 - i) & 1023] = 8'd0;
+      loop_head[lane] = loop_head[lane] - change;
+    end else begin
+      loop_head[lane] = loop_head[lane] - change;
+    end
+    loop_delay[lane] = delay_samples;
+  endtask
+
+endmodule

@@ -1,0 +1,753 @@
+`timescale 1ns/1ps
+
+module dmt_top_tb;
+
+  localparam int LANES = 8;
+
+  // top registers
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] IRQ_STATUS = 16'h0004;
+  localparam logic [15:0] IRQ_MASK = 16'h0008;
+  localparam logic [15:0] SOLVER = 16'h000C;
+  localparam logic [15:0] CORE_STATUS = 16'h0010;
+  localparam logic [31:0] ID_VALUE = 32'h444D_5401;
+
+  // clocks, asynchronous to each other
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+  real  period_ns = 1.0;
+  real  hclk_ns = 4.01;
+  longint cycle = 0;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    void'($value$plusargs("hclk_ns=%f", hclk_ns));
+    #0.37;
+    forever #(hclk_ns / 2.0) hclk = ~hclk;
+  end
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // resets; the AHB master leaves reset one hclk cycle before the slave
+  logic rst_n = 1'b0;
+  logic master_reset_n = 1'b0;
+  logic hresetn = 1'b0;
+
+  always @(posedge hclk) hresetn <= master_reset_n;
+
+  // sample counts of the model cases, from lane 0's DAC samples
+  int case_origin = -1;
+  int case_adc_start = 0;
+  int case_count;
+  int case_adc_index;
+
+  assign case_count = (case_origin < 0) ? -1000000 : u_dac.count[0] - 1 - case_origin;
+  assign case_adc_index = (case_origin < 0) ? -1 : u_dac.count[0] - case_origin - case_adc_start;
+
+  // design under test
+  logic        hsel;
+  logic [15:0] haddr;
+  logic [1:0]  htrans;
+  logic        hwrite;
+  logic [2:0]  hsize;
+  logic [2:0]  hburst;
+  logic [3:0]  hprot;
+  logic        hmastlock;
+  logic [31:0] hwdata;
+  logic        hreadyout;
+  logic [31:0] hrdata;
+  logic        hresp;
+  logic        irq;
+  logic [31:0] s_axis_tdata;
+  logic [2:0]  s_axis_tid;
+  logic        s_axis_tlast;
+  logic        s_axis_tvalid;
+  logic        s_axis_tready;
+  logic [31:0] m_axis_tdata;
+  logic [2:0]  m_axis_tid;
+  logic        m_axis_tlast;
+  logic        m_axis_tvalid;
+  logic        m_axis_tready;
+  logic [63:0] dac_data;
+  logic [7:0]  dac_valid;
+  logic [63:0] adc_data;
+  logic [7:0]  adc_valid;
+  logic [33:0] scan_out;
+
+  dmt_top dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .hclk          (hclk),
+    .hresetn       (hresetn),
+    .hsel          (hsel),
+    .haddr         (haddr),
+    .htrans        (htrans),
+    .hwrite        (hwrite),
+    .hsize         (hsize),
+    .hburst        (hburst),
+    .hprot         (hprot),
+    .hmastlock     (hmastlock),
+    .hwdata        (hwdata),
+    .hready        (hreadyout),
+    .hreadyout     (hreadyout),
+    .hrdata        (hrdata),
+    .hresp         (hresp),
+    .irq           (irq),
+    .s_axis_tdata  (s_axis_tdata),
+    .s_axis_tid    (s_axis_tid),
+    .s_axis_tlast  (s_axis_tlast),
+    .s_axis_tvalid (s_axis_tvalid),
+    .s_axis_tready (s_axis_tready),
+    .m_axis_tdata  (m_axis_tdata),
+    .m_axis_tid    (m_axis_tid),
+    .m_axis_tlast  (m_axis_tlast),
+    .m_axis_tvalid (m_axis_tvalid),
+    .m_axis_tready (m_axis_tready),
+    .dac_data      (dac_data),
+    .dac_valid     (dac_valid),
+    .adc_data      (adc_data),
+    .adc_valid     (adc_valid),
+    .scan_en       (1'b0),
+    .scan_in       (34'd0),
+    .scan_out      (scan_out)
+  );
+
+  // bench components
+  dmt_tb_ahb_master u_ahb (
+    .hclk           (hclk),
+    .master_reset_n (master_reset_n),
+    .hsel           (hsel),
+    .haddr          (haddr),
+    .htrans         (htrans),
+    .hwrite         (hwrite),
+    .hsize          (hsize),
+    .hburst         (hburst),
+    .hprot          (hprot),
+    .hmastlock      (hmastlock),
+    .hwdata         (hwdata),
+    .hready         (hreadyout),
+    .hrdata         (hrdata),
+    .hresp          (hresp)
+  );
+
+  dmt_tb_stream_source #(.DEPTH(65536), .SEED(21)) u_tx (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sample_count (case_count),
+    .tdata  (s_axis_tdata),
+    .tid    (s_axis_tid),
+    .tlast  (s_axis_tlast),
+    .tvalid (s_axis_tvalid),
+    .tready (s_axis_tready)
+  );
+
+  dmt_tb_stream_sink #(.DEPTH(65536), .SEED(22)) u_rx (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .sample_count (case_count),
+    .tdata  (m_axis_tdata),
+    .tid    (m_axis_tid),
+    .tlast  (m_axis_tlast),
+    .tvalid (m_axis_tvalid),
+    .tready (m_axis_tready)
+  );
+
+  dmt_tb_dac_sink #(.LANES(LANES), .DEPTH(262144)) u_dac (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .dac_data  (dac_data),
+    .dac_valid (dac_valid)
+  );
+
+  dmt_tb_adc_source #(.LANES(LANES)) u_adc (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .case_index (case_adc_index),
+    .dac_data   (dac_data),
+    .dac_valid  (dac_valid),
+    .adc_data   (adc_data),
+    .adc_valid (adc_valid)
+  );
+
+  // AHB access for the shared sequences
+  function automatic logic [15:0] window(input int lane, input logic [11:0] addr);
+    return 16'h8000 + 16'(lane) * 16'h1000 + {4'd0, addr};
+  endfunction
+
+  task automatic lane_write(input int lane, input logic [11:0] addr, input logic [31:0] data);
+    u_ahb.write(window(lane, addr), data);
+  endtask
+
+  task automatic lane_read(input int lane, input logic [11:0] addr, output logic [31:0] data);
+    u_ahb.read(window(lane, addr), data);
+  endtask
+
+  task automatic top_read(input logic [15:0] addr, output logic [31:0] data);
+    u_ahb.read(addr, data);
+  endtask
+
+  task automatic top_write(input logic [15:0] addr, input logic [31:0] data);
+    u_ahb.write(addr, data);
+  endtask
+
+  `include "dmt_tb_sequences.svh"
+
+  task automatic expect_top(input logic [15:0] addr, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    top_read(addr, value);
+    if (value !== expected) fail($sformatf("%s at 0x%04h reads 0x%08h, expected 0x%08h", what, addr, value, expected));
+  endtask
+
+  // a lane interrupt is seen in IRQ_STATUS, and on irq when its mask bit is set
+  task automatic wait_irq(input int lane, input logic level, input string what);
+    logic [31:0] value;
+    top_write(IRQ_MASK, 32'(1) << lane);
+    repeat (4) @(negedge hclk);
+    top_read(IRQ_STATUS, value);
+    if (value[lane] !== level) fail($sformatf("IRQ_STATUS bit %0d is %0d with %s, expected %0d", lane, value[lane], what, level));
+    repeat (4) @(negedge hclk);
+    if (irq !== level) fail($sformatf("irq is %0d with lane %0d %s, expected %0d", irq, lane, what, level));
+    top_write(IRQ_MASK, 32'd0);
+    repeat (4) @(negedge hclk);
+    if (irq !== 1'b0) fail("irq stays high with IRQ_MASK clear");
+  endtask
+
+  // Resets
+
+  int core_reset_latency = 8;
+
+  task automatic wait_core_ready();
+    logic [31:0] value;
+    int polls;
+    polls = 0;
+    do begin
+      top_read(CORE_STATUS, value);
+      polls++;
+    end while (value[0] !== 1'b1 && polls < 100);
+    if (value[0] !== 1'b1) fail("CORE_STATUS never reads 1 after the core reset");
+  endtask
+
+  task automatic reset_core(input int cycles);
+    @(negedge clk);
+    rst_n = 1'b0;
+    repeat (cycles) @(negedge clk);
+    rst_n = 1'b1;
+    forget_traffic();
+    wait_core_ready();
+  endtask
+
+  task automatic start_fabric();
+    @(negedge hclk);
+    master_reset_n = 1'b1;
+    repeat (2) @(negedge hclk);
+  endtask
+
+  // the core's stream and converter outputs are quiet in reset, after the synchronizer
+  int core_reset_cycles = 0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_cycles <= core_reset_cycles + 1;
+      if (core_reset_cycles >= core_reset_latency && s_axis_tready)
+        fail($sformatf("s_axis_tready high during core reset at cycle %0d", cycle));
+    end else begin
+      core_reset_cycles <= 0;
+    end
+  end
+
+  // hreadyout high and OKAY while hresetn is low, after its synchronizer
+  int fabric_reset_cycles = 0;
+
+  always @(posedge hclk) begin
+    if (!hresetn) begin
+      fabric_reset_cycles <= fabric_reset_cycles + 1;
+      if (fabric_reset_cycles >= 3 && (!hreadyout || hresp))
+        fail("hreadyout low or hresp high during fabric reset");
+    end else begin
+      fabric_reset_cycles <= 0;
+    end
+  end
+
+  // Common set-up: loopback on every lane at its own delay, both resets released
+
+  task automatic use_loopback(input int lane, input int delay);
+    rx_delay[lane] = delay;
+    u_adc.mode[lane] = u_adc.LOOPBACK;
+    u_adc.loop_delay[lane] = delay;
+  endtask
+
+  task automatic bring_up();
+    start_fabric();
+    repeat (3) @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+    top_write(SOLVER, 32'd1);
+  endtask
+
+  // poll STATUS.tap_pending; an access spans the moment that the lane answered
+  task automatic wait_taps(input int lane);
+    logic [31:0] value;
+    int start;
+    int polls;
+    pending_until[lane] = frame_close_cycle(lane, training_symbol);
+    polls = 0;
+    forever begin
+      start = int'(cycle);
+      lane_read(lane, STATUS, value);
+      if (!value[2]) break;
+      pending_until[lane] = start;
+      polls++;
+      if (polls == 400) begin
+        fail($sformatf("lane %0d tap_pending still set after %0d polls", lane, polls));
+        break;
+      end
+    end
+    clear_from[lane] = int'(cycle);
+  endtask
+
+  // Model cases, each from reset of both domains
+  task automatic case_access(input logic write, input logic [15:0] addr, input logic [31:0] data,
+                             output logic [31:0] rdata, output logic error, output logic done);
+    u_ahb.access(write, addr, data, 3'd2, rdata, error);
+    done = 1'b1;
+  endtask
+
+  task automatic reset_for_case();
+    @(negedge clk);
+    rst_n = 1'b0;
+    master_reset_n = 1'b0;
+    for (int n = 0; n < LANES; n++) u_adc.mode[n] = u_adc.SILENT;
+    repeat (8) @(negedge hclk);
+    forget_traffic();
+    start_fabric();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+  endtask
+
+  // Tests
+
+  // the lanes of one map share its sixteen offsets, 34 samples apart, each lane stepping down by
+  // the number of lanes of its map
+  task automatic test_workload();
+    int maps [3] = '{MAP_240_12, MAP_120_120_12, MAP_21X12};
+    int group;
+    int index;
+    offset_steps = 8;
+    for (int n = 0; n < LANES; n++) begin
+      group = (LANES - 1 - n % 3) / 3 + 1;
+      index = n / 3;
+      lane_map[n] = maps[n % 3];
+      use_loopback(n, 34 * (index + group * ((15 - index) / group)));
+      offset_stride[n] = 34 * group;
+    end
+    bring_up();
+    run_workload();
+    print_figure("symbol_cycles", cycles_max);
+    print_figure("busy_cycles", real'(busy_max));
+  endtask
+
+  // the solver takes the pending lanes one at a time, lowest first
+  task automatic watch_solver(input int until_sample);
+    logic [31:0] value;
+    int last_lane;
+    int lanes_seen;
+    last_lane = -1;
+    lanes_seen = 0;
+    while (tx_samples(0) < until_sample) begin
+      top_read(SOLVER, value);
+      if (value[12]) begin
+        if (int'(value[11:8]) < last_lane)
+          fail($sformatf("solver went from lane %0d back to lane %0d", last_lane, value[11:8]));
+        if (int'(value[11:8]) != last_lane) lanes_seen++;
+        last_lane = int'(value[11:8]);
+      end
+    end
+    if (lanes_seen < 2) fail($sformatf("SOLVER showed only %0d lanes busy while eight trained", lanes_seen));
+  endtask
+
+  task automatic test_training();
+    for (int n = 0; n < LANES; n++) use_loopback(n, 37 * n + 20);
+    bring_up();
+    load_maps();
+    start_transmit(1'b1);
+    fork
+      watch_solver(SYMBOL_SAMPLES * (tx_samples(0) / SYMBOL_SAMPLES + 5));
+    join_none
+    train_all(1'b1);
+    wait_tx_samples(0, SYMBOL_SAMPLES * (training_symbol + 5));
+    stop_traffic();
+    expect_flags(2'b00, "after training");
+    for (int n = 0; n < LANES; n++) begin
+      check_first_after_training(n);
+      check_rx_stream(n);
+      if (rx_good[n] < 2) fail($sformatf("lane %0d returned only %0d good packets after training", n, rx_good[n]));
+    end
+    check_model_taps();
+  endtask
+
+  // the model's taps for the loopback channel, when the vectors give them
+  task automatic check_model_taps();
+  endtask
+
+  // rst_n alone in mid-traffic, with an AHB write in flight and packets in progress both ways
+  task automatic test_core_reset();
+    logic [31:0] value;
+    logic [31:0] kept_low;
+    logic [31:0] kept_high;
+    logic error;
+    int p;
+    int polls;
+
+    for (int n = 0; n < LANES; n++) use_loopback(n, 40 * n + 100);
+    bring_up();
+    load_maps();
+    start_transmit(1'b1);
+    train_all(1'b1);
+    lane_read(2, TAPS + 12'd80, kept_low);
+    lane_read(2, TAPS + 12'd84, kept_high);
+    wait_tx_samples(0, tx_samples(0) + SYMBOL_SAMPLES);
+
+    // hold m_axis inside a packet, wait for s_axis inside one, and start a lane write
+    scan_rx();
+    while (u_rx.count == rx_scan) begin
+      @(negedge clk);
+      scan_rx();
+    end
+    u_rx.stall = 1'b1;
+    while (!(s_axis_tvalid && !s_axis_tlast)) @(negedge clk);
+    u_ahb.begin_batch();
+    u_ahb.queue(1'b1, window(4, IRQ_ENABLE), 32'h0000_001F, 3'd2);
+    while (!u_ahb.data_active) @(negedge clk);
+    repeat (3) @(negedge clk);
+    rst_n = 1'b0;
+    u_ahb.wait_batch();
+    if (!u_ahb.slot_error[0]) fail("a lane write in flight at the core reset completed without ERROR");
+
+    // in reset: global registers answer, lane windows give ERROR
+    expect_top(ID, ID_VALUE, "ID during core reset");
+    expect_top(CORE_STATUS, 32'd0, "CORE_STATUS during core reset");
+    expect_top(IRQ_STATUS, 32'd0, "IRQ_STATUS during core reset");
+    top_read(SOLVER, value);
+    if (value[12:8] != 0) fail($sformatf("SOLVER reads 0x%08h during core reset", value));
+    u_ahb.access(1'b0, window(1, SHIFTS), 32'd0, 3'd2, value, error);
+    if (!error) fail("lane read during core reset completed without ERROR");
+    u_ahb.access(1'b1, window(6, IRQ_ENABLE), 32'h0000_0003, 3'd2, value, error);
+    if (!error) fail("lane write during core reset completed without ERROR");
+    skip_cycles(100);
+    u_rx.stall = 1'b0;
+    forget_traffic();
+
+    // an access in the first hclk cycle after rst_n rises meets a core still in reset
+    u_ahb.begin_batch();
+    u_ahb.queue(1'b0, window(1, SHIFTS), 32'd0, 3'd2);
+    @(posedge hclk);
+    #0.1;
+    rst_n = 1'b1;
+    u_ahb.wait_batch();
+    if (!u_ahb.slot_error[0] && u_ahb.slot_rdata[0] !== SHIFTS_RESET)
+      fail($sformatf("lane read in the first cycle after the core reset gave OKAY with 0x%08h", u_ahb.slot_rdata[0]));
+    $display("lane read in the first cycle after the core reset: %s", u_ahb.slot_error[0] ? "ERROR" : "OKAY");
+
+    // the access right after CORE_STATUS turns 1 completes
+    polls = 0;
+    do begin
+      u_ahb.begin_batch();
+      u_ahb.queue(1'b0, CORE_STATUS, 32'd0, 3'd2);
+      u_ahb.queue(1'b0, window(1, SHIFTS), 32'd0, 3'd2);
+      u_ahb.wait_batch();
+      polls++;
+    end while (u_ahb.slot_rdata[0] !== 32'd1 && polls < 50);
+    if (u_ahb.slot_rdata[0] !== 32'd1) fail("CORE_STATUS never reads 1 after the core reset");
+    else if (u_ahb.slot_error[1] || u_ahb.slot_rdata[1] !== SHIFTS_RESET)
+      fail("lane read right after CORE_STATUS reads 1 did not complete with SHIFTS");
+
+    // the lanes start over from their reset values, the memories kept
+    for (int n = 0; n < lanes_used; n++) check_reset_values(n, n == 0);
+    expect_read(2, TAPS + 12'd80, kept_low, "tap word 10 low after the core reset");
+    expect_read(2, TAPS + 12'd84, kept_high, "tap word 10 high after the core reset");
+    top_write(SOLVER, 32'd1);
+    load_maps();
+    start_transmit(1'b1);
+    p = tx_first_symbol[0];
+    start_receive(p);
+    wait_tx_samples(0, SYMBOL_SAMPLES * (p + 4) + 200);
+    stop_traffic();
+    expect_flags(2'b00, "after the core reset");
+    for (int n = 0; n < lanes_used; n++) begin
+      check_rx_stream(n);
+      if (rx_good[n] < 3) fail($sformatf("lane %0d returned only %0d good packets after the core reset", n, rx_good[n]));
+    end
+  endtask
+
+  // hresetn alone in mid-traffic: the core keeps streaming and keeps its configuration
+  task automatic test_fabric_reset();
+    logic [31:0] value;
+    logic [31:0] tone_low;
+    int p;
+
+    for (int n = 0; n < LANES; n++) use_loopback(n, 60 * n + 30);
+    bring_up();
+    load_maps();
+    start_transmit(1'b1);
+    train_all(1'b1);
+    top_write(IRQ_MASK, 32'h0000_00A5);
+    lane_read(3, TONE + 12'd16, tone_low);
+    p = tx_samples(0) / SYMBOL_SAMPLES;
+
+    // a lane write in flight when hresetn falls
+    u_ahb.begin_batch();
+    u_ahb.queue(1'b1, window(2, IRQ_ENABLE), 32'h0000_0003, 3'd2);
+    while (!u_ahb.data_active) @(negedge hclk);
+    @(negedge hclk);
+    master_reset_n = 1'b0;
+    u_ahb.wait_batch();
+    repeat (30) @(negedge hclk);
+
+    // the first transfer after release is in the first cycle with hresetn high
+    u_ahb.begin_batch();
+    u_ahb.queue(1'b1, window(5, IRQ_ENABLE), 32'h0000_0005, 3'd2);
+    u_ahb.queue(1'b0, window(5, IRQ_ENABLE), 32'd0, 3'd2);
+    master_reset_n = 1'b1;
+    u_ahb.wait_batch();
+    if (u_ahb.slot_error[0] || u_ahb.slot_error[1] || u_ahb.slot_rdata[1] !== 32'h0000_0005)
+      fail($sformatf("transfers in the first cycles after the fabric reset gave %0d, %0d, 0x%08h",
+                     u_ahb.slot_error[0], u_ahb.slot_error[1], u_ahb.slot_rdata[1]));
+    if (u_ahb.slot_address_cycle[0] != u_ahb.reset_release_cycle)
+      fail("bench did not place its transfer in the first cycle after hresetn rose");
+
+    expect_top(IRQ_MASK, 32'd0, "IRQ_MASK after the fabric reset");
+    top_read(SOLVER, value);
+    if (value[0] || value[12]) fail($sformatf("SOLVER reads 0x%08h after the fabric reset, enable and busy expected 0", value));
+    top_write(SOLVER, 32'd1);
+    top_read(16'h8000 + 16'h2000 + 16'(IRQ_ENABLE), value);
+    if (value != 32'd0 && value != 32'd3) fail($sformatf("lane 2 IRQ_ENABLE reads 0x%08h after a dropped write", value));
+    expect_read(3, TONE + 12'd16, tone_low, "tone word 2 after the fabric reset");
+    for (int n = 0; n < lanes_used; n++) begin
+      expect_read(n, CTRL, 32'h0000_0003, "CTRL after the fabric reset");
+      expect_read(n, RX_OFFSET, 32'(rx_delay[n]), "RX_OFFSET after the fabric reset");
+    end
+
+    // no symbol lost on either side
+    wait_tx_samples(0, SYMBOL_SAMPLES * (p + 4));
+    stop_traffic();
+    expect_flags(2'b00, "after the fabric reset");
+    for (int n = 0; n < lanes_used; n++) check_rx_stream(n);
+  endtask
+
+  // the four tone maps of the cycle table through every lane's loopback
+  task automatic test_tonemaps();
+    int maps [4] = '{MAP_240_12, MAP_120_120_12, MAP_21X12, MAP_48_60};
+    int p;
+    for (int n = 0; n < LANES; n++) begin
+      lane_map[n] = maps[n % 4];
+      use_loopback(n, 50 * n + 10);
+    end
+    bring_up();
+    load_maps();
+    start_transmit(1'b1);
+    train_all(1'b1);
+    p = tx_samples(0) / SYMBOL_SAMPLES;
+    wait_tx_samples(0, SYMBOL_SAMPLES * (p + 3));
+    stop_traffic();
+    expect_flags(2'b00, "with the four tone maps");
+    for (int n = 0; n < LANES; n++) begin
+      check_rx_stream(n);
+      if (rx_good[n] < 2) fail($sformatf("lane %0d returned only %0d good packets", n, rx_good[n]));
+    end
+  endtask
+
+  task automatic test_regs();
+    logic [31:0] value;
+    logic error;
+
+    for (int n = 0; n < LANES; n++) u_adc.mode[n] = u_adc.SILENT;
+    start_fabric();
+
+    // global registers while the core is still in reset
+    expect_top(ID, ID_VALUE, "ID during core reset");
+    expect_top(CORE_STATUS, 32'd0, "CORE_STATUS during core reset");
+    expect_top(IRQ_STATUS, 32'd0, "IRQ_STATUS during core reset");
+    expect_top(SOLVER, 32'd0, "SOLVER during core reset");
+    u_ahb.access(1'b0, window(3, SHIFTS), 32'd0, 3'd2, value, error);
+    if (!error) fail("lane window read during core reset completed without ERROR");
+    u_ahb.access(1'b1, window(3, SHIFTS), 32'h0000_0102, 3'd2, value, error);
+    if (!error) fail("lane window write during core reset completed without ERROR");
+    rst_n = 1'b1;
+    wait_core_ready();
+    for (int n = 0; n < LANES; n++) expect_read(n, BUSY, 32'd0, "BUSY after reset");
+
+    // reset values and access rules
+    expect_top(ID, ID_VALUE, "ID");
+    expect_top(IRQ_STATUS, 32'd0, "IRQ_STATUS");
+    expect_top(IRQ_MASK, 32'd0, "IRQ_MASK");
+    expect_top(SOLVER, 32'd0, "SOLVER");
+    expect_top(CORE_STATUS, 32'd1, "CORE_STATUS");
+    top_write(ID, 32'h0);
+    expect_top(ID, ID_VALUE, "ID after a write");
+    top_write(IRQ_STATUS, 32'hFF);
+    expect_top(IRQ_STATUS, 32'd0, "IRQ_STATUS after a write");
+    top_write(IRQ_MASK, 32'hFFFF_FFFF);
+    expect_top(IRQ_MASK, 32'h0000_00FF, "IRQ_MASK");
+    top_write(IRQ_MASK, 32'h0000_005A);
+    expect_top(IRQ_MASK, 32'h0000_005A, "IRQ_MASK");
+    top_write(IRQ_MASK, 32'd0);
+    top_write(SOLVER, 32'hFFFF_FFFF);
+    expect_top(SOLVER, 32'h0000_0001, "SOLVER with no lane pending");
+    top_write(SOLVER, 32'd0);
+    top_write(CORE_STATUS, 32'd0);
+    expect_top(CORE_STATUS, 32'd1, "CORE_STATUS after a write");
+    top_write(16'h0014, 32'hFFFF_FFFF);
+    expect_top(16'h0014, 32'd0, "unmapped word");
+    top_write(16'h4000, 32'hFFFF_FFFF);
+    expect_top(16'h4000, 32'd0, "unmapped word");
+    top_write(16'h7FFC, 32'hFFFF_FFFF);
+    expect_top(16'h7FFC, 32'd0, "unmapped word");
+
+    // transfers of other sizes end with ERROR and have no effect
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      u_ahb.access(1'b1, IRQ_MASK, 32'h0000_00FF, 3'(size), value, error);
+      if (!error) fail($sformatf("IRQ_MASK write of hsize %0d completed without ERROR", size));
+      u_ahb.access(1'b0, ID, 32'd0, 3'(size), value, error);
+      if (!error) fail($sformatf("ID read of hsize %0d completed without ERROR", size));
+      u_ahb.access(1'b1, window(5, IRQ_ENABLE), 32'h0000_001F, 3'(size), value, error);
+      if (!error) fail($sformatf("lane window write of hsize %0d completed without ERROR", size));
+      u_ahb.access(1'b0, window(5, SHIFTS), 32'd0, 3'(size), value, error);
+      if (!error) fail($sformatf("lane window read of hsize %0d completed without ERROR", size));
+      u_ahb.access(1'b1, 16'h0020, 32'd0, 3'(size), value, error);
+      if (!error) fail($sformatf("unmapped write of hsize %0d completed without ERROR", size));
+    end
+    expect_top(IRQ_MASK, 32'd0, "IRQ_MASK after writes of other sizes");
+    expect_read(5, IRQ_ENABLE, 32'd0, "IRQ_ENABLE after writes of other sizes");
+
+    // back-to-back transfers, with and without withdrawing the one after an ERROR
+    for (int withdraw = 0; withdraw < 2; withdraw++) begin
+      u_ahb.cancel_on_error = withdraw[0];
+      u_ahb.begin_batch();
+      u_ahb.queue(1'b1, IRQ_MASK, 32'h0000_0033, 3'd2);
+      u_ahb.queue(1'b0, IRQ_MASK, 32'd0, 3'd2);
+      u_ahb.queue(1'b1, window(1, IRQ_ENABLE), 32'h0000_0015, 3'd2);
+      u_ahb.queue(1'b0, window(1, IRQ_ENABLE), 32'd0, 3'd2);
+      u_ahb.queue(1'b0, ID, 32'd0, 3'd2);
+      u_ahb.queue(1'b1, IRQ_MASK, 32'h0000_00FF, 3'd1);
+      u_ahb.queue(1'b0, IRQ_MASK, 32'd0, 3'd2);
+      u_ahb.queue(1'b0, window(6, SHIFTS), 32'd0, 3'd0);
+      u_ahb.queue(1'b0, window(1, IRQ_ENABLE), 32'd0, 3'd2);
+      u_ahb.queue(1'b0, window(6, SHIFTS), 32'd0, 3'd2);
+      u_ahb.queue(1'b1, IRQ_MASK, 32'd0, 3'd2);
+      u_ahb.queue(1'b1, window(1, IRQ_ENABLE), 32'd0, 3'd2);
+      u_ahb.wait_batch();
+      if (u_ahb.slot_error[0] || u_ahb.slot_error[1] || u_ahb.slot_error[2] || u_ahb.slot_error[3]
+          || u_ahb.slot_error[4] || u_ahb.slot_error[6] || u_ahb.slot_error[8] || u_ahb.slot_error[9]
+          || u_ahb.slot_error[10] || u_ahb.slot_error[11])
+        fail("an OKAY transfer of the back-to-back sequence ended with ERROR");
+      if (!u_ahb.slot_error[5] || !u_ahb.slot_error[7]) fail("a byte or halfword transfer in the sequence got OKAY");
+      if (u_ahb.slot_rdata[1] !== 32'h33) fail($sformatf("IRQ_MASK read back 0x%08h in the sequence", u_ahb.slot_rdata[1]));
+      if (u_ahb.slot_rdata[3] !== 32'h15) fail($sformatf("IRQ_ENABLE read back 0x%08h in the sequence", u_ahb.slot_rdata[3]));
+      if (u_ahb.slot_rdata[4] !== ID_VALUE) fail("ID read wrong in the sequence");
+      if (u_ahb.slot_rdata[6] !== 32'h33) fail("IRQ_MASK changed by a halfword write");
+      if (u_ahb.slot_rdata[8] !== 32'h15) fail("IRQ_ENABLE read after an ERROR wrong in the sequence");
+      if (u_ahb.slot_rdata[9] !== SHIFTS_RESET) fail("SHIFTS read wrong in the sequence");
+    end
+
+    // lane registers through the windows of the first and last lane
+    test_lane_registers(0, 1'b0);
+    test_lane_registers(7, 1'b0);
+  endtask
+
+  // Main
+
+  real watchdog_us = 4000.0;
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    random_state = random_state ^ 32'(seed);
+    build_maps();
+    for (int n = 0; n < LANES; n++) begin
+      ctrl_enables[n] = 2'b00;
+      lane_packet_count[n] = 0;
+      rx_log_count[n] = 0;
+      rx_good[n] = 0;
+      rx_zero[n] = 0;
+      rx_delay[n] = 0;
+      lane_map[n] = MAP_240_12;
+      offset_stride[n] = 32;
+    end
+    u_rx.ready_percent = 90;
+    u_tx.idle_percent = 5;
+    u_rx.reset_latency = core_reset_latency;
+    u_dac.reset_latency = core_reset_latency;
+
+    case (test_name)
+      "workload": begin
+        run_case("workload_240_12");
+        run_case("workload_120_120_12_a");
+        run_case("workload_120_120_12_b");
+        run_case("workload_21x12");
+        print_figure("symbol_cycles", cycles_max);
+        print_figure("busy_cycles", real'(case_busy));
+      end
+      "tonemaps": run_case("tonemaps");
+      "training": run_case("training");
+      "workload_loopback": test_workload();
+      "tonemaps_loopback": test_tonemaps();
+      "training_loopback": test_training();
+      "commit": run_case("commit");
+      "late_host": run_case("late_host");
+      "rx_stall": run_case("rx_stall");
+      "commit_loopback": begin
+        lanes_used = 3;
+        for (int n = 0; n < LANES; n++) use_loopback(n, 200 + 40 * n);
+        bring_up();
+        test_commit();
+      end
+      "late_host_loopback": begin
+        lanes_used = 3;
+        for (int n = 0; n < LANES; n++) use_loopback(n, 30 + 66 * n);
+        bring_up();
+        test_late_host();
+      end
+      "rx_stall_loopback": begin
+        lanes_used = 4;
+        for (int n = 0; n < LANES; n++) use_loopback(n, 100);
+        bring_up();
+        test_rx_stall();
+      end
+      "core_reset": begin
+        lanes_used = 3;
+        test_core_reset();
+      end
+      "fabric_reset": begin
+        lanes_used = 3;
+        test_fabric_reset();
+      end
+      "regs": test_regs();
+      "loop": begin
+        use_loopback(0, 200);
+        bring_up();
+        test_loop();
+      end
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    repeat (10) @(negedge clk);
+    errors += u_ahb.errors + u_rx.errors + u_dac.errors;
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+  initial begin
+    void'($value$plusargs("watchdog_us=%f", watchdog_us));
+    #(watchdog_us * 1000.0);
+    $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test_name, watchdog_us);
+    $finish;
+  end
+
+endmodule
