@@ -21,7 +21,7 @@
     "plusargs": ["+test=workload"]
   },
   "spec": "doc/plan.rst",
-  "model": "model/dmt_lane.py",
+  "model": "model/dmt_lane_model.py",
   "macros": ["fakeregfile_64x64", "fakeram_256x64", "fakeregfile_128x64"],
   "platform": "asap7",
   "flow": {
