@@ -182,12 +182,14 @@ module dmt_lane #(
   logic [2:0]   cmd_length;
   logic [7:0]   cmd_first_bin;
   logic [1:0]   cmd_stage;
+  logic         cmd_training;
   logic         butterfly_busy;
   logic         bin_start;
   logic [1:0]   bin_pass;
   logic [1:0]   bin_frame;
   logic         bin_training;
   logic         bin_done;
+  logic [4:0]   map_subsets;
 
   lane_sequencer u_sequencer (
     .clk              (clk),
@@ -233,12 +235,14 @@ module dmt_lane #(
     .cmd_length       (cmd_length),
     .cmd_first_bin    (cmd_first_bin),
     .cmd_stage        (cmd_stage),
+    .cmd_training     (cmd_training),
     .bf_busy          (butterfly_busy),
     .bin_start        (bin_start),
     .bin_pass         (bin_pass),
     .bin_frame        (bin_frame),
     .bin_training     (bin_training),
-    .bin_done         (bin_done)
+    .bin_done         (bin_done),
+    .map_subsets      (map_subsets)
   );
 
   // butterfly and banks
@@ -264,6 +268,20 @@ module dmt_lane #(
   logic [7:0]   bin_wr_index;
   logic [31:0]  bin_wr_data;
 
+  // split side words and estimates between the butterfly and the bin unit
+  logic         split_receive_start;
+  logic         split_side_valid;
+  logic         split_side_transmit;
+  logic [6:0]   split_side_word;
+  logic [51:0]  split_gains;
+  logic [63:0]  split_taps;
+  logic [1:0]   split_estimate_valid;
+  logic [6:0]   split_estimate_word;
+  logic [31:0]  split_estimate_low;
+  logic [31:0]  split_estimate_high;
+
+  assign split_receive_start = cmd_valid && cmd_ready && cmd_kind == 2'd2 && !cmd_inverse;
+
   lane_butterfly #(
     .TWIDDLE_MULTIPLIERS (TWIDDLE_MULTIPLIERS)
   ) u_butterfly (
@@ -277,7 +295,17 @@ module dmt_lane #(
     .cmd_length    (cmd_length),
     .cmd_first_bin (cmd_first_bin),
     .cmd_stage     (cmd_stage),
+    .cmd_training  (cmd_training),
     .busy          (butterfly_busy),
+    .split_side_valid     (split_side_valid),
+    .split_side_transmit  (split_side_transmit),
+    .split_side_word      (split_side_word),
+    .split_gains          (split_gains),
+    .split_taps           (split_taps),
+    .split_estimate_valid (split_estimate_valid),
+    .split_estimate_word  (split_estimate_word),
+    .split_estimate_low   (split_estimate_low),
+    .split_estimate_high  (split_estimate_high),
     .bf_rd_valid   (bf_rd_valid),
     .bf_rd_frame   (bf_rd_frame),
     .bf_rd_count   (bf_rd_count),
@@ -340,11 +368,22 @@ module dmt_lane #(
     .rx_last         (rx_last),
     .rx_valid        (rx_valid),
     .rx_ready        (rx_ready),
+    .split_receive_start  (split_receive_start),
+    .split_side_valid     (split_side_valid),
+    .split_side_transmit  (split_side_transmit),
+    .split_side_word      (split_side_word),
+    .split_gains          (split_gains),
+    .split_taps           (split_taps),
+    .split_estimate_valid (split_estimate_valid),
+    .split_estimate_word  (split_estimate_word),
+    .split_estimate_low   (split_estimate_low),
+    .split_estimate_high  (split_estimate_high),
     .bin_start       (bin_start),
     .bin_pass        (bin_pass),
     .bin_frame       (bin_frame),
     .bin_training    (bin_training),
     .bin_done        (bin_done),
+    .map_subsets     (map_subsets),
     .tx_copy         (tx_copy),
     .tx_subset_count (tx_subset_count),
     .tx_subsets      (tx_subsets),

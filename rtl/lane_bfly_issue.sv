@@ -2,10 +2,13 @@
 //
 // A command is taken when the previous one has issued its last butterfly, and its constants
 // are held while counters step through the butterflies in increasing order of operand 0.
-// Each butterfly holds the issue slot for as many cycles as its multiplies need. The split
-// walks its 64 groups of two pairs, one cycle a group where the multipliers and the banks
-// allow it, and ends with the zero write of entry 0. Every slot is registered, so the read
-// request and the twiddle generator start from flops.
+// Each butterfly holds the issue slot for as many cycles as its multiplies need. The transmit
+// split walks its 64 groups of two pairs, one cycle a group where the multipliers and the
+// banks allow it, and the receive split takes one pair a cycle from k = 1 to 127 and then
+// entry 128, because the tap memory gives one word a cycle. Both end with the zero write of
+// entry 0. Every slot is registered, so the read request and the twiddle generator start from
+// flops. A command after a split waits until the split has left the loop (hold), since the
+// split's gain or equalizer stages make its loop three cycles longer than the next one's.
 module lane_bfly_issue #(
   parameter int MULTIPLIERS = 3
 ) (
@@ -21,7 +24,9 @@ module lane_bfly_issue #(
   input  logic [2:0]                cmd_length,
   input  logic [7:0]                cmd_first_bin,
   input  logic [1:0]                cmd_stage,
+  input  logic                      hold,
   output logic                      active,
+  output logic                      prefetch,
 
   // issue slot
   output logic                      slot_valid,
@@ -34,6 +39,8 @@ module lane_bfly_issue #(
   output logic                      slot_pairs,
   output logic                      slot_self,
   output logic                      slot_zero,
+  output logic                      slot_second,
+  output logic                      slot_upper,
   output logic [1:0]                slot_frame,
   output logic [7:0]                slot_base,
   output logic [6:0]                slot_stride,
@@ -106,14 +113,15 @@ module lane_bfly_issue #(
   // split state
   logic [6:0] group_number;
   logic       second;
+  logic [7:0] order;
 
   logic accept;
   logic butterfly_done;
   logic pass_done;
 
-  // Split group g holds the pairs k = a and a + 2 with a = (g mod 2) + 4 * (g div 2), and
-  // entry 128 in place of k = 0. Group 0 issues as one slot with the pair 2 ahead of 128,
-  // so that 128 always sits where a second pair would.
+  // Transmit split group g holds the pairs k = a and a + 2 with a = (g mod 2) + 4 * (g div 2),
+  // and entry 128 in place of k = 0. Group 0 issues as one slot with the pair 2 ahead of 128,
+  // so that 128 always sits where a second pair would. The receive split counts k in order.
   logic [63:0] apart;
   logic [7:0]  first_pair;
   logic [7:0]  second_pair;
@@ -121,6 +129,8 @@ module lane_bfly_issue #(
   logic        zero_slot;
   logic [7:0]  pair;
   logic        self;
+  logic        group_self;
+  logic        upper_gains;
 
   lane_bfly_split_groups u_groups (
     .apart (apart)
@@ -128,22 +138,28 @@ module lane_bfly_issue #(
 
   assign first_pair = group_number[5:0] == '0 ? 8'd128 : {1'b0, group_number[5:1], 1'b0, group_number[0]};
   assign second_pair = {1'b0, group_number[5:1], 1'b1, group_number[0]};
-  assign zero_slot = group_number[6];
-  assign two_pairs = (M > 1) && !second && !zero_slot && apart[group_number[5:0]];
-  assign self = (two_pairs || !second) && !zero_slot && group_number[5:0] == '0;
+  assign zero_slot = pass_inverse ? group_number[6] : order == 8'd129;
+  assign two_pairs = (M > 1) && pass_inverse && !second && !zero_slot && apart[group_number[5:0]];
+  assign group_self = (two_pairs || !second) && !zero_slot && group_number[5:0] == '0;
+  assign self = pass_inverse ? group_self : order == 8'd128;
 
   always_comb begin
-    if (second || (two_pairs && self)) begin
+    if (!pass_inverse) begin
+      pair = order;
+    end else if (second || (two_pairs && self)) begin
       pair = second_pair;
     end else begin
       pair = first_pair;
     end
   end
 
+  // a single pair of the transmit split takes the gains of the second pair of its group
+  assign upper_gains = pass_inverse && !two_pairs && (self || (second && group_number[5:0] != '0));
+
   // slot sequencing
   assign butterfly_done = group == pass_cycles;
   assign pass_done = pass_split ? zero_slot : (butterfly_done && remaining == '0);
-  assign cmd_ready = !active || pass_done;
+  assign cmd_ready = (!active || (pass_done && !pass_split)) && !hold;
   assign accept = cmd_valid && cmd_ready;
 
   always_ff @(posedge clk) begin
@@ -236,11 +252,14 @@ module lane_bfly_issue #(
     end
   end
 
-  // split counters, group 64 stands for the zero write
+  // split counters, group 64 or k = 129 stands for the zero write
   always_ff @(posedge clk) begin
     if (accept) begin
       group_number <= '0;
       second <= 1'b0;
+      order <= 8'd1;
+    end else if (active && pass_split && !pass_inverse) begin
+      order <= order + 8'd1;
     end else if (active && pass_split) begin
       if (two_pairs || second) begin
         group_number <= group_number + 7'd1;
@@ -272,12 +291,14 @@ module lane_bfly_issue #(
     .index  (issue_index)
   );
 
-  // slot registers
+  // slot registers, and the read of the tone-map word of entry 128 ahead of a transmit split
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_valid <= 1'b0;
+      prefetch <= 1'b0;
     end else begin
       slot_valid <= active;
+      prefetch <= accept && cmd_kind == 2'd2 && cmd_inverse;
     end
   end
 
@@ -291,6 +312,8 @@ module lane_bfly_issue #(
     slot_pairs <= two_pairs;
     slot_self <= issue_self;
     slot_zero <= pass_split && zero_slot;
+    slot_second <= second;
+    slot_upper <= upper_gains;
     slot_frame <= pass_frame;
     slot_base <= issue_base;
     slot_stride <= pass_stride;

@@ -6,11 +6,13 @@
 // them to four rows, and the second to two and adds them, which gives rnd14(p) in the upper
 // bits. The third stage saturates it to 16 bits when asked to, because the split's product
 // is not saturated and needs 18 bits, and ends at the caller's register, which picks the
-// operand lane.
+// operand lane. The equalizer uses the same circuit with a two's-complement tap in place of
+// the magnitude and sign (the sign inputs then carry bit 15) and a 12-bit fraction.
 module lane_bfly_multiplier #(
   parameter int INPUT_WIDTH = 16,
+  parameter int FRACTION = 14,
+  parameter bit SIGNED_TWIDDLE = 1'b0,
   localparam int PRODUCT_WIDTH = INPUT_WIDTH + 17,
-  localparam int FRACTION = 14,
   localparam int UPPER_WIDTH = PRODUCT_WIDTH - FRACTION
 ) (
   input  logic                          clk,
@@ -37,22 +39,32 @@ module lane_bfly_multiplier #(
   logic [7:0] imag_digit_negative;
   logic [7:0] imag_negative;
 
+  logic [15:0] real_value;
+  logic [15:0] imag_value;
+  logic        real_sign;
+  logic        imag_sign;
+
+  assign real_value = {SIGNED_TWIDDLE && twiddle_real_negative, twiddle_real};
+  assign imag_value = {SIGNED_TWIDDLE && twiddle_imag_negative, twiddle_imag};
+  assign real_sign = !SIGNED_TWIDDLE && twiddle_real_negative;
+  assign imag_sign = !SIGNED_TWIDDLE && twiddle_imag_negative;
+
   lane_bfly_booth u_booth_real (
-    .value    ({1'b0, twiddle_real}),
+    .value    (real_value),
     .one      (real_one),
     .two      (real_two),
     .negative (real_digit_negative)
   );
 
   lane_bfly_booth u_booth_imag (
-    .value    ({1'b0, twiddle_imag}),
+    .value    (imag_value),
     .one      (imag_one),
     .two      (imag_two),
     .negative (imag_digit_negative)
   );
 
-  assign real_negative = real_digit_negative ^ {8{twiddle_real_negative}};
-  assign imag_negative = imag_digit_negative ^ {8{twiddle_imag_negative}};
+  assign real_negative = real_digit_negative ^ {8{real_sign}};
+  assign imag_negative = imag_digit_negative ^ {8{imag_sign}};
 
   // partial products, real part xr*wr - xi*wi and imaginary part xr*wi + xi*wr
   logic [PRODUCT_WIDTH-1:0] real_partial [16];

@@ -1,12 +1,13 @@
 // Bin unit of the lane
 //
-// Runs one bin pass at a time for the sequencer: map, gain, equalize (or the training
-// estimate) and demap. An iterator walks the bins in order, or the points of each subset at
-// their digit-reversed bins, and issues bank reads that return three cycles after they are
-// accepted. Side words from the tone map or the tap memory are read one cycle after the bank
-// read is accepted, so they arrive with its data. Writes to the banks wait in a queue, and
-// credits keep the queue from overflowing however long the bank port stalls. The unit also
-// holds the transmit and receive buffers, the tone-map and tap memories and the tap bus.
+// Runs one bin pass at a time for the sequencer, the map or the demap. An iterator walks the
+// points of each subset at their digit-reversed bins, or the bins in order for the pilots,
+// and issues bank reads that return three cycles after they are accepted. Writes to the banks
+// wait in a queue, and credits keep the queue from overflowing however long the bank port
+// stalls. The unit also holds the transmit and receive buffers, the tone-map and tap memories
+// and the tap bus, and serves the splits: it returns the tone-map entries of a transmit split
+// group or the tap word of a receive split pair three cycles after the butterfly asks, and
+// turns the outputs of a training frame's receive split into estimates in the tap memory.
 module lane_bin_unit #(
   parameter int CREDITS = 11
 ) (
@@ -24,12 +25,25 @@ module lane_bin_unit #(
   output logic         rx_valid,
   input  logic         rx_ready,
 
+  // splits
+  input  logic         split_receive_start,
+  input  logic         split_side_valid,
+  input  logic         split_side_transmit,
+  input  logic [6:0]   split_side_word,
+  output logic [51:0]  split_gains,
+  output logic [63:0]  split_taps,
+  input  logic [1:0]   split_estimate_valid,
+  input  logic [6:0]   split_estimate_word,
+  input  logic [31:0]  split_estimate_low,
+  input  logic [31:0]  split_estimate_high,
+
   // sequencer
   input  logic         bin_start,
   input  logic [1:0]   bin_pass,
   input  logic [1:0]   bin_frame,
   input  logic         bin_training,
   output logic         bin_done,
+  output logic [4:0]   map_subsets,
   input  logic         tx_copy,
   input  logic [4:0]   tx_subset_count,
   input  logic [293:0] tx_subsets,
@@ -80,8 +94,6 @@ module lane_bin_unit #(
 );
 
   localparam logic [1:0] PASS_MAP = 2'd0;
-  localparam logic [1:0] PASS_GAIN = 2'd1;
-  localparam logic [1:0] PASS_EQUALIZE = 2'd2;
   localparam logic [1:0] PASS_DEMAP = 2'd3;
 
   typedef enum logic [2:0] {
@@ -105,10 +117,7 @@ module lane_bin_unit #(
   logic [1:0] frame;
   logic       training;
   logic       pass_map;
-  logic       pass_gain;
-  logic       pass_equalize;
   logic       pass_demap;
-  logic       estimate;
   logic       linear;
   logic       credit_limited;
   logic       pipeline_busy;
@@ -116,17 +125,13 @@ module lane_bin_unit #(
   logic [2:0] settle_count;
 
   assign pass_map = (pass == PASS_MAP);
-  assign pass_gain = (pass == PASS_GAIN);
-  assign pass_equalize = (pass == PASS_EQUALIZE);
   assign pass_demap = (pass == PASS_DEMAP);
-  assign estimate = pass_equalize && training;
-  assign linear = pass_gain || pass_equalize || (pass_map && training);
-  assign credit_limited = pass_map || pass_gain || (pass_equalize && !training);
+  assign linear = pass_map && training;
+  assign credit_limited = pass_map;
 
   // iterator over all bins, or over the points of each subset at their digit-reversed bins
   iterate_t     iterate;
   logic [7:0]   bin;
-  logic [7:0]   pair_bin;
   logic [4:0]   subset;
   logic [4:0]   subset_count;
   logic [293:0] subsets;
@@ -166,20 +171,8 @@ module lane_bin_unit #(
   );
 
   assign element_valid = (iterate == ITERATE_RUN);
-  // The gain pass walks the bins in the order of the per-bin words, bins 2w+1, 255-2w, 2w+2
-  // and 254-2w of word w, so that one tone-map word serves four bins. Bin 0 is left alone,
-  // since the split writes it as zero.
-  always_comb begin
-    case (bin[1:0])
-      2'd0: pair_bin = {bin[7:2], 1'b0} + 8'd1;
-      2'd1: pair_bin = 8'd255 - {bin[7:2], 1'b0};
-      2'd2: pair_bin = {bin[7:2], 1'b0} + 8'd2;
-      default: pair_bin = 8'd254 - {bin[7:2], 1'b0};
-    endcase
-  end
-
-  assign element_index = !linear ? counter_position : (pass_gain ? pair_bin : bin);
-  assign element_last = !linear ? counter_last : (bin == (pass_gain ? 8'd254 : 8'd255));
+  assign element_index = !linear ? counter_position : bin;
+  assign element_last = !linear ? counter_last : (bin == 8'd255);
   assign credit = !credit_limited || (inflight != 4'(CREDITS));
   assign bin_rd_valid = element_valid && !pass_map && credit;
   assign bin_rd_frame = frame;
@@ -230,9 +223,6 @@ module lane_bin_unit #(
 
   // read returns, three cycles after the accepted read
   logic       read_valid [1:2];
-  logic [7:0] read_index [1:3];
-  logic [5:0] read_word [1:3];
-  logic [1:0] read_slot [1:3];
   logic [2:0] read_loading [1:3];
   logic [2:0] read_length [1:3];
 
@@ -247,56 +237,76 @@ module lane_bin_unit #(
   end
 
   always_ff @(posedge clk) begin
-    read_index[1] <= element_index;
-    read_word[1] <= bin[7:2];
-    read_slot[1] <= bin[1:0];
     read_loading[1] <= entry_loading;
     read_length[1] <= entry_length;
     for (int s = 2; s <= 3; s++) begin
-      read_index[s] <= read_index[s-1];
-      read_word[s] <= read_word[s-1];
-      read_slot[s] <= read_slot[s-1];
       read_loading[s] <= read_loading[s-1];
       read_length[s] <= read_length[s-1];
     end
   end
 
-  // side words: the per-bin entries of four bins, or the tap word of one bin
+  // Split side words. A transmit split group g takes the pair entries of tone-map words
+  // g - 1 and g, which hold its pairs in slots 0 and 1 for odd g and in slots 2 and 3 for
+  // even g. Each request reads word g and keeps the word before it, and the butterfly asks for
+  // word 63 (entry 128 of group 0) ahead of the first group.
   logic        tone_rd_en;
   logic [7:0]  tone_rd_addr;
   logic [63:0] tone_rd_data;
   logic        tap_rd_en;
   logic [6:0]  tap_rd_addr;
-  logic [6:0]  tap_mirror;
   logic [63:0] tap_rd_data;
-  logic        side_new [1:3];
-  logic [63:0] side_word;
+  logic        side_tone [1:2];
+  logic        side_tap [1:2];
+  logic [5:0]  side_word [1:2];
+  logic [51:0] tone_current;
+  logic [51:0] tone_previous;
+  logic [5:0]  tone_word;
 
-  for (genvar s = 1; s <= 3; s++) begin : g_side
-    assign side_new[s] = !pass_gain || (read_slot[s] == 2'd0);
-  end
-
-  assign tone_rd_en = read_valid[1] && pass_gain && side_new[1];
-  assign tone_rd_addr = {tx_copy, 1'b0, read_word[1]};
-
-  // bin k below 128 is the low half of tap word k, and bin 256 - k the high half
-  assign tap_mirror = 7'd0 - read_index[1][6:0];
-  assign tap_rd_en = read_valid[1] && pass_equalize && !training;
-  assign tap_rd_addr = read_index[1][7] ? tap_mirror : read_index[1][6:0];
+  assign tone_rd_en = split_side_valid && split_side_transmit;
+  assign tone_rd_addr = {tx_copy, 1'b0, split_side_word[5:0]};
+  assign tap_rd_en = split_side_valid && !split_side_transmit;
+  assign tap_rd_addr = split_side_word;
 
   always_ff @(posedge clk) begin
-    if (return_valid && side_new[3]) begin
-      side_word <= pass_gain ? tone_rd_data : tap_rd_data;
+    if (!rst_n) begin
+      for (int s = 1; s <= 2; s++) begin
+        side_tone[s] <= 1'b0;
+        side_tap[s] <= 1'b0;
+      end
+    end else begin
+      side_tone[1] <= tone_rd_en;
+      side_tone[2] <= side_tone[1];
+      side_tap[1] <= tap_rd_en;
+      side_tap[2] <= side_tap[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    side_word[1] <= split_side_word[5:0];
+    side_word[2] <= side_word[1];
+    if (side_tone[2]) begin
+      tone_previous <= tone_current;
+      tone_current <= tone_rd_data[51:0];
+      tone_word <= side_word[2];
+    end
+    if (side_tap[2]) begin
+      split_taps <= tap_rd_data;
+    end
+  end
+
+  always_comb begin
+    if (tone_word == '0) begin
+      split_gains = {tone_previous[51:26], tone_current[51:26]};
+    end else if (tone_word[0]) begin
+      split_gains = {tone_current[25:0], tone_previous[25:0]};
+    end else begin
+      split_gains = {tone_current[51:26], tone_previous[51:26]};
     end
   end
 
   // operands
   logic        operand_valid;
-  logic [7:0]  operand_index;
-  logic [1:0]  operand_slot;
   logic [31:0] operand_data;
-  logic [12:0] gain_entry;
-  logic [31:0] tap;
 
   logic [2:0]  operand_loading;
   logic [2:0]  operand_length;
@@ -312,8 +322,6 @@ module lane_bin_unit #(
 
   always_ff @(posedge clk) begin
     operand_data <= bin_rd_data;
-    operand_index <= read_index[3];
-    operand_slot <= read_slot[3];
     operand_loading <= read_loading[3];
     operand_length <= read_length[3];
   end
@@ -337,37 +345,18 @@ module lane_bin_unit #(
     endcase
   end
 
-  assign gain_entry = side_word[13 * operand_slot +: 13];
-  assign tap = operand_index[7] ? side_word[63:32] : side_word[31:0];
-
-  // multiplier: gain by 2**-7, tap by 2**-12, or demap constant by 2**-18 truncated
+  // level multiplier, the demap constant by 2**-18 truncated
   logic        multiply_valid [0:4];
-  logic [7:0]  multiply_index [0:4];
-  logic        multiply_clear [0:4];
   logic [2:0]  multiply_loading [0:4];
   logic [31:0] multiply_a;
-  logic [31:0] multiply_b;
-  logic [1:0]  multiply_shift;
+  logic [9:0]  multiply_b;
   logic [31:0] product;
 
   always_ff @(posedge clk) begin
     multiply_a <= operand_data;
-    if (pass_gain) begin
-      multiply_b <= {24'd0, gain_entry[7:0]};
-      multiply_shift <= 2'd0;
-    end else if (pass_demap) begin
-      multiply_b <= {22'd0, demap_scale};
-      multiply_shift <= 2'd2;
-    end else begin
-      multiply_b <= tap;
-      multiply_shift <= 2'd1;
-    end
-    multiply_index[0] <= operand_index;
-    multiply_clear[0] <= pass_gain && (gain_entry[12:8] == 5'd31);
+    multiply_b <= demap_scale;
     multiply_loading[0] <= operand_loading;
     for (int s = 1; s <= 4; s++) begin
-      multiply_index[s] <= multiply_index[s-1];
-      multiply_clear[s] <= multiply_clear[s-1];
       multiply_loading[s] <= multiply_loading[s-1];
     end
   end
@@ -378,38 +367,87 @@ module lane_bin_unit #(
         multiply_valid[s] <= 1'b0;
       end
     end else begin
-      multiply_valid[0] <= operand_valid && !estimate;
+      multiply_valid[0] <= operand_valid;
       for (int s = 1; s <= 4; s++) begin
         multiply_valid[s] <= multiply_valid[s-1];
       end
     end
   end
 
-  lane_bin_multiplier u_multiplier (
-    .clk       (clk),
-    .a         (multiply_a),
-    .b         (multiply_b),
-    .conjugate (1'b0),
-    .shift     (multiply_shift),
-    .y         (product)
+  lane_bin_level u_level (
+    .clk   (clk),
+    .point (multiply_a),
+    .scale (multiply_b),
+    .level (product)
   );
 
-  // training estimate E = sat16((Y * conj(S) + 1) >>> 1) with S = +-1 +-i
-  logic               pilot_real;
-  logic               pilot_imag;
-  logic signed [17:0] estimate_real;
-  logic signed [17:0] estimate_imag;
-  logic               estimate_valid;
-  logic [7:0]         estimate_index;
-  logic [6:0]         estimate_mirror;
-  logic [31:0]        estimate_data;
+  // Training estimates E = sat16((Y * conj(S) + 1) >>> 1) with S = +-1 +-i. The receive split
+  // hands over bins k and 256 - k of tap word k, in order of k, then bin 128 in the high half
+  // of word 0 and bin 0 in its low half, so one generator steps up from bin 1 and one down
+  // from bin 255.
+  logic        split_lock;
+  logic [1:0]  estimate_in_valid;
+  logic [6:0]  estimate_in_word;
+  logic [31:0] estimate_in_low;
+  logic [31:0] estimate_in_high;
+  logic        pilot_low_real;
+  logic        pilot_low_imag;
+  logic        pilot_high_real;
+  logic        pilot_high_imag;
+  logic        pilot_step;
+  logic        estimate_valid;
+  logic [1:0]  estimate_halves;
+  logic [6:0]  estimate_word;
+  logic [31:0] estimate_low;
+  logic [31:0] estimate_high;
+  logic        estimates_done;
 
-  lane_bin_pilot u_pilot (
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      split_lock <= 1'b0;
+      estimate_in_valid <= '0;
+      estimate_valid <= 1'b0;
+      estimates_done <= 1'b0;
+    end else begin
+      if (split_receive_start) begin
+        split_lock <= 1'b1;
+      end else if ((tap_rd_en && split_side_word == '0) || estimates_done) begin
+        split_lock <= 1'b0;
+      end
+      estimate_in_valid <= split_estimate_valid;
+      estimate_valid <= estimate_in_valid != '0;
+      estimates_done <= estimate_in_valid[0] && !estimate_in_valid[1] && estimate_in_word == '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    estimate_in_word <= split_estimate_word;
+    estimate_in_low <= split_estimate_low;
+    estimate_in_high <= split_estimate_high;
+  end
+
+  assign pilot_step = estimate_in_valid == 2'b11;
+
+  lane_bin_pilot #(
+    .FIRST   (9'h1FC),
+    .REVERSE (1'b0)
+  ) u_pilot_low (
     .clk           (clk),
-    .start         (bin_start),
-    .step          (operand_valid && estimate),
-    .real_negative (pilot_real),
-    .imag_negative (pilot_imag)
+    .start         (split_receive_start),
+    .step          (pilot_step),
+    .real_negative (pilot_low_real),
+    .imag_negative (pilot_low_imag)
+  );
+
+  lane_bin_pilot #(
+    .FIRST   (9'h0FF),
+    .REVERSE (1'b1)
+  ) u_pilot_high (
+    .clk           (clk),
+    .start         (split_receive_start),
+    .step          (pilot_step),
+    .real_negative (pilot_high_real),
+    .imag_negative (pilot_high_imag)
   );
 
   function automatic logic [15:0] saturate_half(input logic signed [17:0] v);
@@ -423,32 +461,36 @@ module lane_bin_unit #(
     return halved[15:0];
   endfunction
 
-  always_comb begin
+  function automatic logic [31:0] pilot_estimate(input logic [31:0] y, input logic real_negative,
+                                                 input logic imag_negative);
     logic signed [17:0] y_real;
     logic signed [17:0] y_imag;
-    y_real = 18'($signed(operand_data[15:0]));
-    y_imag = 18'($signed(operand_data[31:16]));
-    estimate_real = (pilot_real ? -y_real : y_real) + (pilot_imag ? -y_imag : y_imag);
-    estimate_imag = (pilot_real ? -y_imag : y_imag) - (pilot_imag ? -y_real : y_real);
-  end
+    logic signed [17:0] e_real;
+    logic signed [17:0] e_imag;
+    y_real = 18'($signed(y[15:0]));
+    y_imag = 18'($signed(y[31:16]));
+    e_real = (real_negative ? -y_real : y_real) + (imag_negative ? -y_imag : y_imag);
+    e_imag = (real_negative ? -y_imag : y_imag) - (imag_negative ? -y_real : y_real);
+    return {saturate_half(e_imag), saturate_half(e_real)};
+  endfunction
+
+  // bin 128 takes the upward sign, which has reached it after bin 127
+  logic high_real;
+  logic high_imag;
+
+  assign high_real = (estimate_in_valid == 2'b10) ? pilot_low_real : pilot_high_real;
+  assign high_imag = (estimate_in_valid == 2'b10) ? pilot_low_imag : pilot_high_imag;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      estimate_valid <= 1'b0;
-    end else begin
-      estimate_valid <= operand_valid && estimate;
-    end
-  end
-
-  assign estimate_mirror = 7'd0 - estimate_index[6:0];
-
-  always_ff @(posedge clk) begin
-    estimate_index <= operand_index;
-    estimate_data <= {saturate_half(estimate_imag), saturate_half(estimate_real)};
+    estimate_halves <= estimate_in_valid;
+    estimate_word <= estimate_in_word;
+    estimate_low <= pilot_estimate(estimate_in_low, pilot_low_real, pilot_low_imag);
+    estimate_high <= pilot_estimate(estimate_in_high, high_real, high_imag);
   end
 
   // map points
   logic       map_valid [1:2];
+  logic       map_last [1:2];
   logic [7:0] map_index [1:2];
   logic [31:0] map_point;
   logic       mapper_finish;
@@ -466,6 +508,8 @@ module lane_bin_unit #(
   always_ff @(posedge clk) begin
     map_index[1] <= element_index;
     map_index[2] <= map_index[1];
+    map_last[1] <= element_last && !linear;
+    map_last[2] <= map_last[1];
   end
 
   logic [31:0] buffer_head;
@@ -507,17 +551,16 @@ module lane_bin_unit #(
   logic        push;
   logic [7:0]  push_index;
   logic [31:0] push_data;
+  logic        push_last;
+  logic        write_last;
 
   always_comb begin
     push = 1'b0;
     push_index = map_index[2];
     push_data = map_point;
+    push_last = map_valid[2] && map_last[2];
     if (map_valid[2]) begin
       push = 1'b1;
-    end else if (multiply_valid[4] && !pass_demap) begin
-      push = 1'b1;
-      push_index = multiply_index[4];
-      push_data = multiply_clear[4] ? '0 : product;
     end
   end
 
@@ -529,14 +572,27 @@ module lane_bin_unit #(
     .push       (push),
     .push_index (push_index),
     .push_data  (push_data),
+    .push_mark  (push_last),
     .wr_valid   (bin_wr_valid),
     .wr_ready   (bin_wr_ready),
     .wr_index   (bin_wr_index),
     .wr_data    (bin_wr_data),
+    .wr_mark    (write_last),
     .empty      (queue_empty)
   );
 
   assign bin_wr_frame = frame;
+
+  // subsets of the map pass whose points are all in the banks, so their spread may start
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_subsets <= '0;
+    end else if (bin_start && bin_pass == PASS_MAP) begin
+      map_subsets <= '0;
+    end else if (bin_wr_valid && bin_wr_ready && write_last) begin
+      map_subsets <= map_subsets + 5'd1;
+    end
+  end
 
   // The increment and decrement are formed ahead of the handshakes, which only select them.
   logic [3:0] inflight_up;
@@ -600,8 +656,7 @@ module lane_bin_unit #(
   // pass state
   assign pipeline_busy = read_valid[1] || read_valid[2] || return_valid || operand_valid
                          || multiply_valid[0] || multiply_valid[1] || multiply_valid[2]
-                         || multiply_valid[3] || multiply_valid[4] || map_valid[1] || map_valid[2]
-                         || estimate_valid;
+                         || multiply_valid[3] || multiply_valid[4] || map_valid[1] || map_valid[2];
   assign mapper_finish = (state == FINISH) && pass_map;
   assign demapper_finish = (state == FINISH) && pass_demap;
 
@@ -643,9 +698,6 @@ module lane_bin_unit #(
     end
   end
 
-  logic bin_active;
-
-  assign bin_active = (state != IDLE);
   assign bin_done = (state == DONE);
 
   // memories
@@ -675,15 +727,15 @@ module lane_bin_unit #(
   lane_bin_tap_port u_tap_port (
     .clk            (clk),
     .rst_n          (rst_n),
-    .step_lock      (bin_active && pass_equalize),
+    .step_lock      (split_lock),
     .step_rd_en     (tap_rd_en),
     .step_rd_addr   (tap_rd_addr),
     .step_rd_data   (tap_rd_data),
     .step_wr_en     (estimate_valid),
-    .step_wr_addr   (estimate_index[7] ? estimate_mirror : estimate_index[6:0]),
-    .step_wr_data   ({estimate_data, estimate_data}),
-    .step_wr_mask   (estimate_index[7] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}}),
-    .estimates_done (bin_done && estimate),
+    .step_wr_addr   (estimate_word),
+    .step_wr_data   ({estimate_high, estimate_low}),
+    .step_wr_mask   ({{32{estimate_halves[1]}}, {32{estimate_halves[0]}}}),
+    .estimates_done (estimates_done),
     .host_req       (mem_req && !mem_tone),
     .host_write     (mem_write),
     .host_word      (mem_word),

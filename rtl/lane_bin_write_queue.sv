@@ -1,4 +1,5 @@
-// Write queue of the bin unit in front of the bank write port
+// Write queue of the bin unit in front of the bank write port, each entry with a mark that
+// comes out with it
 module lane_bin_write_queue #(
   parameter int DEPTH = 10
 ) (
@@ -8,17 +9,19 @@ module lane_bin_write_queue #(
   input  logic        push,
   input  logic [7:0]  push_index,
   input  logic [31:0] push_data,
+  input  logic        push_mark,
 
   output logic        wr_valid,
   input  logic        wr_ready,
   output logic [7:0]  wr_index,
   output logic [31:0] wr_data,
+  output logic        wr_mark,
   output logic        empty
 );
 
   localparam int POINTER = $clog2(DEPTH);
 
-  logic [39:0]        entries [DEPTH];
+  logic [40:0]        entries [DEPTH];
   logic [POINTER-1:0] head;
   logic [POINTER-1:0] tail;
   logic [POINTER:0]   count;
@@ -27,11 +30,11 @@ module lane_bin_write_queue #(
   assign pop = wr_valid && wr_ready;
   assign wr_valid = (count != '0);
   assign empty = (count == '0);
-  assign {wr_index, wr_data} = entries[head];
+  assign {wr_mark, wr_index, wr_data} = entries[head];
 
   always_ff @(posedge clk) begin
     if (push) begin
-      entries[tail] <= {push_index, push_data};
+      entries[tail] <= {push_mark, push_index, push_data};
     end
   end
 

@@ -2,10 +2,12 @@
 //
 // Steps through the passes of one symbol: bin passes are handed to the bin unit, and each
 // transform is issued stage by stage, every subset's command of a stage before the next stage,
-// so the loop of one subset drains while the others issue. A training symbol skips the spread,
-// and a training frame ends with its estimate step. A stage starts only after this
-// chain's previous commands have drained, which is DRAIN cycles after the last one finished
-// issuing or as soon as the butterfly is idle.
+// so the loop of one subset drains while the others issue. The splits carry the gain and the
+// equalizer, so the bin unit only maps and demaps. A training symbol skips the spread, and a
+// training frame ends with its receive split, which writes the estimates. A stage starts only
+// after this chain's previous commands have drained, which is DRAIN cycles after the last one
+// finished issuing or as soon as the butterfly is idle. The butterfly ends the issue of a
+// split only once the split has left its loop, so a split needs no drain of its own.
 module lane_seq_chain #(
   parameter bit RECEIVE = 1'b0,
   parameter int DRAIN = 16
@@ -40,7 +42,8 @@ module lane_seq_chain #(
   output logic         bin_req,
   output logic [1:0]   bin_pass,
   input  logic         bin_accept,
-  input  logic         bin_done
+  input  logic         bin_done,
+  input  logic [4:0]   map_subsets
 );
 
   localparam logic [1:0] KIND_SUBSET = 2'd0;
@@ -49,11 +52,9 @@ module lane_seq_chain #(
   localparam logic [1:0] KIND_BIN = 2'd3;
 
   localparam logic [1:0] PASS_MAP = 2'd0;
-  localparam logic [1:0] PASS_GAIN = 2'd1;
-  localparam logic [1:0] PASS_EQUALIZE = 2'd2;
   localparam logic [1:0] PASS_DEMAP = 2'd3;
 
-  localparam logic [2:0] LAST_STEP = 3'd4;
+  localparam logic [2:0] LAST_STEP = 3'd3;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -90,8 +91,7 @@ module lane_seq_chain #(
       case (step)
         3'd0: step_kind = KIND_WIDE;
         3'd1: step_kind = KIND_SPLIT;
-        3'd2: step_pass = PASS_EQUALIZE;
-        3'd3: begin
+        3'd2: begin
           step_kind = KIND_SUBSET;
           step_inverse = 1'b1;
         end
@@ -101,8 +101,7 @@ module lane_seq_chain #(
       case (step)
         3'd0: step_pass = PASS_MAP;
         3'd1: step_kind = KIND_SUBSET;
-        3'd2: step_pass = PASS_GAIN;
-        3'd3: begin
+        3'd2: begin
           step_kind = KIND_SPLIT;
           step_inverse = 1'b1;
         end
@@ -115,7 +114,7 @@ module lane_seq_chain #(
   end
 
   // steps that read the subset list: map and spread, or despread and demap
-  assign step_lists = RECEIVE ? (step >= 3'd3) : (step <= 3'd1);
+  assign step_lists = RECEIVE ? (step >= 3'd2) : (step <= 3'd1);
   assign uses_list = (state != IDLE) && step_lists;
 
   // subset entry under the counter
@@ -145,7 +144,7 @@ module lane_seq_chain #(
       end
 
       if (bf_issue_end) begin
-        drain_count <= 5'(DRAIN);
+        drain_count <= (step_kind == KIND_SPLIT) ? 5'd0 : 5'(DRAIN);
       end else if (drain_count != '0) begin
         drain_count <= drain_count - 5'd1;
       end
@@ -181,7 +180,7 @@ module lane_seq_chain #(
           stage_issued <= 1'b0;
           if (training && !RECEIVE && step == 3'd1) begin
             step <= 3'd2;
-          end else if (training && RECEIVE && step == 3'd3) begin
+          end else if (training && RECEIVE && step == 3'd2) begin
             state <= IDLE;
           end else if (step_lists && !list_ready) begin
             state <= STEP;
@@ -193,10 +192,16 @@ module lane_seq_chain #(
           end
         end
 
+        // the spread of a data symbol follows its map subset by subset
         BIN_REQUEST: begin
           if (bin_accept) begin
             bin_req <= 1'b0;
-            state <= BIN_WAIT;
+            if (!RECEIVE && !training && step == '0) begin
+              step <= 3'd1;
+              state <= STEP;
+            end else begin
+              state <= BIN_WAIT;
+            end
           end
         end
 
@@ -218,6 +223,8 @@ module lane_seq_chain #(
             state <= REQUEST;
           end else if (subset == subset_count) begin
             state <= DRAIN_WAIT;
+          end else if (!RECEIVE && stage == '0 && subset >= map_subsets) begin
+            state <= COMMAND;
           end else if (3'(stage) < entry_stages) begin
             bf_req <= 1'b1;
             state <= REQUEST;

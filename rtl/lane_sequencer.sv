@@ -65,6 +65,7 @@ module lane_sequencer #(
   output logic [2:0]   cmd_length,
   output logic [7:0]   cmd_first_bin,
   output logic [1:0]   cmd_stage,
+  output logic         cmd_training,
   input  logic         bf_busy,
 
   // bin passes
@@ -72,7 +73,8 @@ module lane_sequencer #(
   output logic [1:0]   bin_pass,
   output logic [1:0]   bin_frame,
   output logic         bin_training,
-  input  logic         bin_done
+  input  logic         bin_done,
+  input  logic [4:0]   map_subsets
 );
 
   // windows of the chains, the receive one counted 128 cycles early for its demap
@@ -429,7 +431,8 @@ module lane_sequencer #(
       .bin_req        (bin_req_out),
       .bin_pass       (bin_pass_out),
       .bin_accept     (bin_accept[n]),
-      .bin_done       (bin_done_to[n])
+      .bin_done       (bin_done_to[n]),
+      .map_subsets    (map_subsets)
     );
 
     assign chain_frame[n] = frame_out;
@@ -504,7 +507,9 @@ module lane_sequencer #(
   assign {bf_any, bf_pick} = most_urgent(bf_req & ~bf_accept, ahead);
   assign {bin_any, bin_pick} = most_urgent(bin_req, ahead);
 
-  // butterfly command port, held by one chain until accepted
+  // Butterfly command port. The offered command is picked again in every cycle that the
+  // butterfly is not ready, so a command that became ready meanwhile with an earlier deadline
+  // is not stuck behind the one picked when the port was last free.
   logic [1:0] cmd_owner;
   logic [1:0] bin_owner;
   logic       bin_owner_valid;
@@ -518,7 +523,7 @@ module lane_sequencer #(
     if (!rst_n) begin
       cmd_valid <= 1'b0;
       cmd_owner <= '0;
-    end else if (!cmd_valid || cmd_accept) begin
+    end else if (!cmd_valid || cmd_accept || !cmd_ready) begin
       cmd_valid <= bf_any;
       cmd_owner <= bf_pick;
     end
@@ -537,6 +542,7 @@ module lane_sequencer #(
   assign cmd_length = bf_length[cmd_owner];
   assign cmd_first_bin = bf_first_bin[cmd_owner];
   assign cmd_stage = bf_stage[cmd_owner];
+  assign cmd_training = chain_training[cmd_owner];
 
   // end of issue of the command in the butterfly, for its owner's drain
   always_ff @(posedge clk) begin
