@@ -226,7 +226,7 @@ check outline_grid [expr {[on_grid $width 0.432] && [on_grid $height 0.27]}] \
 
 # Utilization
 # Cells (taps included) and macros over the core. The outline starts at 54%, and placement
-# repair may add some, but a placed level above 70% will not route on these layers.
+# repair may add some. Above 70% a placed level is taken as too dense to route.
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -478,7 +478,7 @@ if {$level eq "top"} {
   }
   check lane_count [expr {[llength $lanes] == 8}] "[llength $lanes] lanes"
 
-  # Rows and columns by position, orientations by the plan's table
+  # Rows and columns by position, each copy turned so that its pin edge faces the spine
   set xs [lsort -real -unique [lmap lane $lanes {um [[$lane getBBox] xMin]}]]
   set ys [lsort -real -unique [lmap lane $lanes {um [[$lane getBBox] yMin]}]]
   check lane_array [expr {[llength $xs] == 4 && [llength $ys] == 2}] "columns at $xs, rows at $ys"

@@ -1,6 +1,8 @@
 # Physical design set-up shared by the stages of both levels
 
 set_thread_count 8
+
+# The kit's Liberty puts timing groups on some output pins, which OpenSTA reports at every read.
 suppress_message STA 1212
 
 proc read_libraries {{corners {slow fast}}} {
@@ -88,7 +90,8 @@ proc write_stage_figures {name} {
     hold_tns_ps [format %.1f [sta::total_negative_slack -min]] \
     cells $cells \
     cell_area_um2 [format %.1f $cell_area] \
-    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]]
+    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
+    free_area_utilization_pct [format %.1f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]]
   set file [open $::env(RESULTS)/reports/${name}_figures.txt w]
   foreach {key value} $figures {
     puts $file "$key $value"

@@ -30,8 +30,9 @@ set orientations {north {MY R0 MY R0} south {R180 MX R180 MX}}
 
 # Outline
 # The core stands 0.432 um in from the sides and two rows in from the top and bottom, as in the
-# lane, so that no supply via sits on the die edge.
-set width [snap_up [expr {2 * $margin_x + 4 * $lane_width + 3 * $channel + 0.1}] 0.432]
+# lane, so that no supply via sits on the die edge. The width leaves each column up to one M5
+# pitch for the track alignment below.
+set width [snap_up [expr {2 * $margin_x + 4 * ($lane_width + 0.048) + 3 * $channel}] 0.432]
 set height [snap_up [expr {2 * $margin_y + 2 * $lane_height + $spine}] 0.27]
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list 0.432 0.54 [expr {$width - 0.432}] [expr {$height - 0.54}]] -site $::env(PLACE_SITE)
