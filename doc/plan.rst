@@ -619,10 +619,19 @@ macro sizes come from the kit's abstracts.
      - 14,560
      -
 
-The lane outline therefore grows from 140 x 100 um to 146 x 100 um. The bank row along the back
+The estimate above was taken before the first synthesis, and it is far off. At commit a0ccb8d
+synthesis gives 111,540 cells for the lane (100,255 without buffers and ties, 14,449 flops),
+and 15,450 um2 of cells with their scan twins, against the 4,700 um2 of the architecture. The
+three twiddle multipliers, the radix-3 and radix-5 rotations, the crossbars and the flop
+buffers of the bin unit (transmit and receive buffers of 2,048 flops each) take most of it.
+With three multipliers the lane outline at 54% is 219.0 x 157.7 um. The bank row along the back
 edge needs 8 x 8.36 um plus eight pin-access channels of 3 um, 91 um, so the width is set by
-the cells. The die becomes 4 x 146 + 3 x 12 + 2 x 5 = 630 um wide and 2 x 100 + 30 + 2 x 5 =
-240 um tall.
+the cells. With 12 um channels and a 30 um spine the die is four lanes and three channels wide
+and two lanes and the spine tall, 923.2 x 354.2 um in run top-place-b. The lane's size
+misses the specification's bar of 84,000 synthesized cells (1.5 times 56,000) and stays open.
+Two multipliers would save about 7,000 cells, but the passes of the worst tone map then take
+1,630 to 1,700 cycles, so ``TWIDDLE_MULTIPLIERS`` stays at 3.
+
 
 Port budgets
 ~~~~~~~~~~~~
@@ -641,9 +650,10 @@ buffers, and each lane port is constrained with the rest as its external delay.
      - Note
    * - converters (``adc_*``, ``dac_*``)
      - 650 ps
-     - 60 ps
-     - 290 ps
-     - up to 120 um of M6 and M7 and one buffer at the top. Lane input and output delay 710 ps.
+     - 120 ps
+     - 230 ps
+     - up to 120 um of wire and two BUFx4 stages at the top (43 + 51 ps at SS, about 15 ps of
+       wire RC, 5% derate). Lane input and output delay 770 ps.
    * - host streams to lanes (``tx_*``, ``rx_*``)
      - 450 ps at the top ports, registered in the spine
      - 600 ps

@@ -1,0 +1,67 @@
+Runs
+====
+
+One row a run, newest last. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and
+30 ps setup uncertainty, and hold at the fast corner, in ps. Placement runs have ideal clocks
+and estimated wires. Area is standard-cell area without macros. A run whose commit is given as
+"working tree" ran on files that were committed later, with changes, and is kept for its
+diagnosis only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - lane-place-a
+     - working tree before 5447a3e
+     - dmt_lane
+     - global and detailed placement
+     - -343
+     - -81,946
+     - -9
+     - not routed
+     - not routed
+     - 99,162
+     - 13,048
+   * - top-place-a
+     - working tree before a0ccb8d, lane views from lane-place-a
+     - dmt_top
+     - global and detailed placement
+     - -179
+     - -36,676
+     - -2
+     - not routed
+     - not routed
+     - 35,375
+     - 3,440
+   * - lane-place-b
+     - RTL a0ccb8d, scripts d447652
+     - dmt_lane
+     - global and detailed placement
+     - -267
+     - -83,359
+     - -4
+     - not routed
+     - not routed
+     - 115,881
+     - 15,515
+   * - top-place-b
+     - RTL a0ccb8d, scripts d447652, lane views from lane-place-b
+     - dmt_top
+     - global and detailed placement
+     - -178
+     - -36,931
+     - -1
+     - not routed
+     - not routed
+     - 37,318
+     - 3,689
