@@ -10,27 +10,61 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "dmt_lane_tb",
-    "files": ["tb/dmt_tb_*.sv", "tb/dmt_lane_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "files": [
+      "tb/dmt_tb_*.sv",
+      "tb/dmt_lane_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=loop",
+      "+test=late_host",
+      "+test=late_host_loopback",
+      "+test=rx_stall_loopback",
+      "+test=training_loopback",
+      "+test=commit_loopback"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/dmt_lane_model.py",
-  "macros": ["fakeregfile_64x64", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/synth/dmt_lane.mk",
-    "sdc": ["constraints/dmt_lane.func.sdc"]
+    "sdc": [
+      "constraints/dmt_lane.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["Hardware-Efficient Twiddle Factor Generator for Mixed-Radix-2/3/4/5 FFTs"]
+    "documents": [
+      "Hardware-Efficient Twiddle Factor Generator for Mixed-Radix-2/3/4/5 FFTs"
+    ]
   }
 }

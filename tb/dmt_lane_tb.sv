@@ -241,11 +241,13 @@ module dmt_lane_tb;
     offset_steps = 16;
     reset_lane(20);
     run_workload();
+
+    // lane 0's part of the four workload cases, on request
     if ($test$plusargs("cases")) begin
+      run_case("workload_21x12");
       run_case("workload_240_12");
       run_case("workload_120_120_12_a");
       run_case("workload_120_120_12_b");
-      run_case("workload_21x12");
     end
     print_figure("symbol_cycles", cycles_max);
     print_figure("busy_cycles", real'(busy_max > case_busy ? busy_max : case_busy));

@@ -315,20 +315,26 @@
     while (rx_checked[lane] < rx_log_count[lane]) begin
       number = rx_log_number[lane][rx_checked[lane]];
 
-      // a moved boundary drops frames, and the frame that opens at the new boundary comes next
+      // a moved boundary drops the frame in progress, and the frame that opens at the new boundary follows
       if (number >= 0) symbol = packet_symbol[number];
+      else if (rx_resync_symbol[lane] >= 0 && rx_next_symbol[lane] >= rx_resync_symbol[lane] - 1)
+        symbol = rx_resync_symbol[lane];
       else symbol = rx_next_symbol[lane];
       if (rx_allow_jump[lane] && number >= 0 && symbol >= rx_next_symbol[lane]) begin
         rx_allow_jump[lane] = 1'b0;
-      end else if (rx_resync_symbol[lane] >= 0 && (number < 0 || symbol > rx_next_symbol[lane])) begin
-        if (symbol != rx_resync_symbol[lane])
+      end else if (rx_resync_symbol[lane] >= 0 && symbol >= rx_resync_symbol[lane] - 1) begin
+        if (symbol == rx_resync_symbol[lane] - 1)
+          fail($sformatf("lane %0d returned symbol %0d, whose frame was in progress when RX_OFFSET was written",
+                         lane, symbol));
+        else if (symbol > rx_resync_symbol[lane])
           fail($sformatf("lane %0d resumed with symbol %0d after its receive boundary moved, expected symbol %0d",
                          lane, symbol, rx_resync_symbol[lane]));
-        symbol = rx_resync_symbol[lane];
+        else if (rx_next_symbol[lane] < rx_resync_symbol[lane] - 1)
+          fail($sformatf("lane %0d lost symbols %0d to %0d before its receive boundary moved", lane,
+                         rx_next_symbol[lane], rx_resync_symbol[lane] - 2));
         rx_resync_symbol[lane] = -1;
-      end else if (number >= 0 && symbol != rx_next_symbol[lane]) begin
-        fail($sformatf("lane %0d received host packet %0d of symbol %0d where symbol %0d was due",
-                       lane, number, symbol, rx_next_symbol[lane]));
+      end else if (symbol != rx_next_symbol[lane]) begin
+        fail($sformatf("lane %0d returned symbol %0d where symbol %0d was due", lane, symbol, rx_next_symbol[lane]));
       end
       if (symbol < 0 || symbol >= SYMBOLS) begin
         fail($sformatf("lane %0d received host packet %0d, which the lane should have discarded", lane, number));
@@ -667,8 +673,8 @@
           if (rx_delay[n] >= offset_stride[n]) move_offset(n, rx_delay[n] - offset_stride[n]);
       end
 
-      // the first frame at the new boundary has closed and its chain has run
-      for (int n = 0; n < lanes_used; n++) wait_rx_samples(n, rx_restart[n] + SYMBOL_SAMPLES + 400);
+      // the first frame at the new boundary has closed, its demap has ended and its packet has drained
+      for (int n = 0; n < lanes_used; n++) wait_rx_samples(n, rx_restart[n] + SYMBOL_SAMPLES + 660);
       for (int n = 0; n < lanes_used; n++) begin
         lane_read(n, BUSY, value);
         if (int'(value[10:0]) > busy_max) busy_max = int'(value[10:0]);
@@ -679,6 +685,12 @@
           fail($sformatf("lane %0d flags %s%sat receive offset %0d", n, value[0] ? "tx_underflow " : "",
                          value[1] ? "rx_overflow " : "", rx_delay[n]));
         check_rx_stream(n);
+        if (rx_resync_symbol[n] >= 0) begin
+          fail($sformatf("lane %0d returned no packet for symbol %0d, the first at its new receive boundary, within %0d samples of its frame closing",
+                         n, rx_resync_symbol[n], 660));
+          rx_next_symbol[n] = rx_resync_symbol[n];
+          rx_resync_symbol[n] = -1;
+        end
       end
       $display("workload step %0d: lane 0 receive boundary %0d samples after the transmit symbol start, BUSY up to %0d",
                step, rx_delay[0], busy_max);

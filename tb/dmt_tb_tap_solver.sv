@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// Tap solver stand-in: reads a lane's estimates and writes the model's taps
+// Tap solver stand-in for the lane bench
 module dmt_tb_tap_solver #(
   parameter int SEED = 3
 ) (
