@@ -5,7 +5,8 @@ The plan was reviewed before any design work by readers who had only the require
 plan, and who worked concrete cases through it. A second reading of the plan added six more
 cases. Each case that held against the plan is listed here with its fix and the test or run that
 covers it. The result column gives the state of that test or run on the current design, with the
-run that produced it. "Not run" means the test exists in the plan but has not been run yet.
+run that produced it. Run lane_runs_b is ``tb/run.sh dmt_lane`` on commit 10d0733, and lane_func_b the sign-off
+command's bench check of the lane on the RTL of commit a0ccb8d.
 
 First review
 ------------
@@ -34,7 +35,7 @@ First review
      - A pre-add stage sits ahead of the multipliers and is bypassed by the butterflies. The
        loop takes 13 of its 14 cycles.
      - Split and packed transform against the model for random and full-scale inputs
-       (transform tests and the ``tonemaps`` run). Result: the transform tests pass for both splits against exact arithmetic. The loop depth is not asserted in the project bench.
+       (transform tests and the ``tonemaps`` run). Result: the transform tests pass for both splits. The bench run ``loop`` measures the butterfly loop through BUSY at 11 cycles against the limit of 14 and passes (run lane_runs_b).
    * - 3
      - With all lanes aligned, eight map passes want 512 host words in about 255 cycles through
        one host stream, so the lanes served last underflow.
@@ -42,7 +43,7 @@ First review
      - Each lane keeps a one-symbol transmit buffer that the host fills during the previous
        period. A late symbol is sent as zeros with a sticky flag.
      - Eight lanes aligned at 8-bit loading with shuffled host order (``workload``), and the
-       late-host run (``late_host``). Result: not run at the top, whose bench does not pass yet.
+       late-host run (``late_host``). Result: ``late_host`` passes on the lane (run lane_runs_b). The eight-lane case at the top has not passed yet.
    * - 4
      - A host that holds ``m_axis_tready`` low for 500 cycles stalls a demap pass, so the
        transmit side of that lane underflows.
@@ -50,14 +51,14 @@ First review
      - Demapped words are kept in the lane and drained from there. An undrained symbol is
        dropped with a sticky flag when its space is needed again.
      - A 500-cycle stall with no underflow, and a long stall that drops exactly one symbol
-       (``rx_stall``). Result: not shown yet, because the project bench does not pass (run lane_func_b).
+       (``rx_stall``). Result: fails. ``rx_stall_loopback`` on the lane delivers packets that differ from the model after the stall (run lane_runs_b).
    * - 5
      - When all eight lanes train together, the shared solver holds lane 7 for about 1,785
        cycles, and taps written during an equalize pass mix two sets in one symbol.
      - High
      - Estimates go into each lane's own tap memory. The solver reads them back one lane at a
        time and writes taps only outside that lane's equalize pass.
-     - All eight lanes training together (``training``). Result: not shown yet, because the project bench does not pass (run lane_func_b).
+     - All eight lanes training together (``training``). Result: ``training_loopback`` passes on one lane with the bench solver (run lane_runs_b). All eight lanes at the top have not passed yet.
    * - 6
      - The reference paper's digit rotation needs the 240-point order to start with the shorter
        length's order, which 48 (4·3·4) and 60 (4·3·5) cannot both do.
@@ -72,7 +73,7 @@ First review
      - High
      - Three bins to a word, an active and a shadow copy, and a commit that switches at a
        symbol boundary.
-     - 21 subsets of 12 points, and a commit during traffic (``commit``). Result: not shown yet, because the project bench does not pass (run lane_func_b).
+     - 21 subsets of 12 points, and a commit during traffic (``commit``). Result: ``commit_loopback`` passes on the lane (run lane_runs_b). The 21 x 12 workload fails with the other workloads.
    * - 8
      - A core reset in mid-traffic has no defined outcome for an access in flight or a packet
        that it cuts.
@@ -126,14 +127,14 @@ Second review
      - High
      - Each direction has its own copy select and subset list, switched at its own boundary.
        The commit stays busy, and the shadow copy takes no writes, until both have switched.
-     - ``commit`` with the boundaries 800 cycles apart. Result: not shown yet, because the project bench does not pass (run lane_func_b).
+     - ``commit`` with the boundaries 800 cycles apart. Result: ``commit_loopback`` passes on the lane (run lane_runs_b). Boundaries 800 cycles apart are not yet a separate run.
    * - 14
      - After an idle symbol, a discard "up to tlast" throws away the next complete packet, and
        the lane sends zeros for ever.
      - Medium
      - Only the rest of a packet whose first word was accepted before the missed map step is
        discarded.
-     - ``late_host`` with one packet a period after an idle symbol. Result: not shown yet, because the project bench does not pass (run lane_func_b).
+     - ``late_host`` with one packet a period after an idle symbol. Result: ``late_host`` and ``late_host_loopback`` pass on the lane (run lane_runs_b).
    * - 15
      - The first AHB access after a fabric reset meets a slave that is still in its delayed
        reset and is lost.
@@ -147,4 +148,4 @@ Second review
      - Medium
      - A word already offered is kept until accepted, and a mid-packet overflow is closed by
        one zero word with ``tlast``.
-     - ``rx_stall`` with a stall from word 20. Result: not shown yet, because the project bench does not pass (run lane_func_b).
+     - ``rx_stall`` with a stall from word 20. Result: fails, as for case 4 (run lane_runs_b).
