@@ -35,13 +35,16 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=loop",
+      "+test=tonemaps",
+      "+test=training",
+      "+test=commit",
       "+test=late_host",
-      "+test=late_host_loopback",
-      "+test=rx_stall_loopback",
-      "+test=training_loopback",
-      "+test=commit_loopback"
-    ]
+      "+test=rx_stall",
+      "+test=reset",
+      "+test=regs",
+      "+test=loop"
+    ],
+    "seconds": 34
   },
   "spec": "doc/plan.rst",
   "model": "model/dmt_lane_model.py",

@@ -7,31 +7,78 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "hresetn", "active": "low", "sync": true}
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "dmt_top_tb",
-    "files": ["tb/dmt_tb_*.sv", "tb/dmt_top_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
-    "plusargs": ["+test=workload"]
+    "files": [
+      "tb/dmt_tb_*.sv",
+      "tb/dmt_top_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
+    "plusargs": [
+      "+test=workload",
+      "+test=tonemaps",
+      "+test=training",
+      "+test=commit",
+      "+test=late_host",
+      "+test=rx_stall",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=regs",
+      "+test=loop"
+    ],
+    "seconds": 931
   },
   "spec": "doc/plan.rst",
   "model": "model/dmt_lane_model.py",
-  "macros": ["dmt_lane", "fakeregfile_64x64", "fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "dmt_lane",
+    "fakeregfile_64x64",
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/synth/dmt_top.mk",
-    "sdc": ["constraints/dmt_top.func.sdc"]
+    "sdc": [
+      "constraints/dmt_top.func.sdc"
+    ]
   },
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["Hardware-Efficient Twiddle Factor Generator for Mixed-Radix-2/3/4/5 FFTs"]
+    "documents": [
+      "Hardware-Efficient Twiddle Factor Generator for Mixed-Radix-2/3/4/5 FFTs"
+    ]
   }
 }

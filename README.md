@@ -32,8 +32,10 @@ What is open, in order of weight:
   `size` check fails and the outline is 219 x 158 um instead of 140 x 100 um.
 - The lane's worst placed path (-267 ps) runs from the bin unit's bank request through the bank
   write arbitration and back into the bin unit in one cycle. The ready must be registered.
-- The receive chain overruns its window at receive offsets under 170 samples, so the workload
-  run fails (pending `dmt_lane:bench`). The top bench also runs far over its 40 s budget.
+- Receive words differ from the model where the receive boundary falls 0 to 170 samples after
+  the transmit symbol start, so the workload and tonemaps runs fail at both levels (7 of 9 lane
+  runs and 5 of 10 top runs pass, run bench-b). The top bench takes 931 s against its 40 s budget,
+  mostly in the simulation of the radix rotations.
 - The top's worst placed path (-178 ps) is the shared configuration bus, driven from one register
   at the west end of the spine to all eight lanes. It needs a register stage in the spine.
 - The top's early sign-off stops because the lane has no typical-corner timing view yet.
@@ -55,7 +57,7 @@ What is open, in order of weight:
 | lane cells | 28,000 planned, 84,000 at most synthesized | 111,540 synthesized, 115,881 placed | synthesis and lane-place-b, a0ccb8d |
 | top cells | 15,000 planned, 45,000 at most synthesized | 19,554 synthesized | synthesis, a0ccb8d |
 | lane outline and die | 140 x 100 um and about 610 x 240 um planned | 219.0 x 157.7 um, die 923.2 x 354.2 um | lane-place-b and top-place-b, a0ccb8d |
-| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,553, workload fails at offsets under 170 samples | lane_func_b, a0ccb8d |
+| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,553 (lane) and 1,557 (top); workload fails on receive data at offsets under 170 samples | bench-b, a0ccb8d |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: all offsets fit for 240 + 12, 120 + 120 + 12 and 21 x 12 (worst busy 1,596) | model/schedule.py, 0ab5c47 |
 | static IR drop | 0.75% lane, 1.75% top | not run | |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | not run (no routing) | |
