@@ -15,7 +15,8 @@ export TMPDIR := /tmp
 
 .PHONY: all tech synth synth-lane synth-top cells cts route final views early-lane early-top signoff clean
 
-all: views
+# The default goal stops at placement until the clock tree, routing and view stages exist.
+all: place check-floorplan check-floorplan-top
 
 # technology set-up
 

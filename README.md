@@ -67,9 +67,10 @@ What is open, in order of weight:
 
 | Command | What it does |
 | --- | --- |
-| `make` | technology set-up, synthesis and the placed databases of both levels, from committed files |
+| `make` | technology set-up, synthesis, the placed databases of both levels and their floorplan checks, from committed files |
+| `make early-lane early-top` | early sign-off of each level's constraints and taps |
 | `.ci/run` | the test command: installs what it uses, then runs the checks of every landing |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts |
+| `make signoff` | meant to take every level to GDS and run the sign-off command; it stops now, because the clock tree, routing and view stages are not written |
 
 Results go to `build/`, which may be a link to a scratch disk.
 
