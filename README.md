@@ -34,8 +34,9 @@ What is open, in order of weight:
   write arbitration and back into the bin unit in one cycle. The ready must be registered.
 - Receive words differ from the model where the receive boundary falls 0 to 170 samples after
   the transmit symbol start, so the workload and tonemaps runs fail at both levels (7 of 9 lane
-  runs and 5 of 10 top runs pass, run bench-b). The top bench takes 931 s against its 40 s budget,
-  mostly in the simulation of the radix rotations.
+  runs and 5 of 10 top runs pass, run bench-b). The plan runs the mapper and the demapper at the
+  same time, which the bin unit does not do yet, and that is the likely cause. The top bench
+  takes 931 s against its 40 s budget, mostly in the simulation of the radix rotations.
 - The top's worst placed path (-178 ps) is the shared configuration bus, driven from one register
   at the west end of the spine to all eight lanes. It needs a register stage in the spine.
 - The top's early sign-off stops because the lane has no typical-corner timing view yet.
