@@ -164,7 +164,7 @@ class BankMapTest(unittest.TestCase):
         _, failures = butterfly_conflicts(MAPPINGS["zero"])
         self.assertGreater(len(failures), 0)
 
-    def test_contract_form_has_no_solution(self):
+    def test_simple_form_has_no_solution(self):
         self.assertIsNone(search_cyclic_offsets())
         self.assertIsNone(search_cyclic_offsets(core_butterflies()))
 
