@@ -80,7 +80,7 @@ include flow/lane/stages.mk
 early-lane: build/dmt_lane/3_place.odb
 	$(SIGNOFF) signoff/dmt_lane.toml --early build/dmt_lane/3_place.odb
 
-early-top: build/dmt_top/synth/1_2_yosys.v
+early-top: build/dmt_top/synth/1_2_yosys.v lane-abstract
 	$(SIGNOFF) signoff/dmt_top.toml --early build/dmt_top/synth/1_2_yosys.v
 
 signoff: views

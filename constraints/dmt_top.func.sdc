@@ -71,5 +71,8 @@ set_max_delay -ignore_clock_latency 4000 -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # scan
-# scan_out carries only the last flop of a chain in functional mode, so it is cut here and timed in shift mode.
-set_false_path -to [get_ports {scan_out[*]}]
+# In functional mode scan_out carries the last flop of a chain, which nothing outside captures. It is given
+# 30% of the core period outside, as in shift, rather than a false path, so it stays constrained before the
+# chains exist.
+set_output_delay {*}$core_clock -max 300 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]

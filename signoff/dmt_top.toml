@@ -13,6 +13,13 @@ name = ["hresetn"]
 modes = ["func"]
 input_ns = [0.0, 2.0]
 
+# scan_out in functional mode carries the last flop of a chain, which nothing outside captures. It gets
+# 30% of the core period outside, the share that every port has in shift.
+[[timing.port]]
+name = ["scan_out"]
+modes = ["func"]
+output_ns = [0.0, 0.3]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dmt_top.func.sdc"]

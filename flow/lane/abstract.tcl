@@ -1,5 +1,5 @@
 # Lane views for the top: abstract LEF and a timing model of one corner
-#   ABSTRACT_CORNER is slow or fast. Each corner gets a session of its own, because with both
+#   ABSTRACT_CORNER is slow, typical or fast. Each corner gets a session of its own, because with both
 #   loaded the fast model takes the slow clock-to-output and hides hold misses at the top.
 source [file join [file dirname [info script]] common.tcl]
 set corner $::env(ABSTRACT_CORNER)

@@ -48,12 +48,14 @@ define pd_stage
 endef
 
 LANE_ENV = NETLIST='$(LANE_NETLIST)' SDC_FILE='$(LANE_SDC)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
-  SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(MACRO_LIBS)' FAST_LIB_FILES='$(FAST_LIB_FILES) $(MACRO_LIBS)'
+  SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(MACRO_LIBS)' FAST_LIB_FILES='$(FAST_LIB_FILES) $(MACRO_LIBS)' \
+  TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES) $(MACRO_LIBS)'
 
 TOP_ENV = NETLIST='$(TOP_NETLIST)' SDC_FILE='$(TOP_SDC)' \
   ADDITIONAL_LEFS='$(MACRO_LEFS) $(LANE_DIR)/dmt_lane.lef' \
   SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(MACRO_LIBS) $(LANE_DIR)/dmt_lane_slow.lib' \
-  FAST_LIB_FILES='$(FAST_LIB_FILES) $(MACRO_LIBS) $(LANE_DIR)/dmt_lane_fast.lib'
+  FAST_LIB_FILES='$(FAST_LIB_FILES) $(MACRO_LIBS) $(LANE_DIR)/dmt_lane_fast.lib' \
+  TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES) $(MACRO_LIBS) $(LANE_DIR)/dmt_lane_typical.lib'
 
 .PHONY: floorplan place lane-floorplan lane-place lane-abstract top-floorplan top-place \
   check-floorplan check-floorplan-top layout-images
@@ -64,7 +66,7 @@ place: lane-place top-place
 # Lane
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-place: $(LANE_DIR)/3_place.odb
-lane-abstract: $(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_fast.lib
+lane-abstract: $(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_fast.lib $(LANE_DIR)/dmt_lane_typical.lib
 
 $(LANE_DIR)/2_1_floorplan.odb: flow/lane/floorplan.tcl $(PD_COMMON) $(LANE_NETLIST) $(LANE_SDC)
 	$(call pd_stage,$<,$(LANE_DIR),2_1_floorplan,$(LANE_ENV))
@@ -85,11 +87,15 @@ $(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_slow.lib &: flow/lane/abstract.tcl
 $(LANE_DIR)/dmt_lane_fast.lib: flow/lane/abstract.tcl $(PD_COMMON) $(LANE_DIR)/3_place.odb
 	$(call pd_stage,$<,$(LANE_DIR),4_abstract_fast,$(LANE_ENV) ABSTRACT_CORNER=fast)
 
+$(LANE_DIR)/dmt_lane_typical.lib: flow/lane/abstract.tcl $(PD_COMMON) $(LANE_DIR)/3_place.odb
+	$(call pd_stage,$<,$(LANE_DIR),4_abstract_typical,$(LANE_ENV) ABSTRACT_CORNER=typical)
+
 # Top
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
 
-LANE_VIEWS := $(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_slow.lib $(LANE_DIR)/dmt_lane_fast.lib
+LANE_VIEWS := $(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_slow.lib $(LANE_DIR)/dmt_lane_fast.lib \
+  $(LANE_DIR)/dmt_lane_typical.lib
 
 $(TOP_DIR)/2_1_floorplan.odb: flow/top/floorplan.tcl $(PD_COMMON) $(TOP_NETLIST) $(TOP_SDC) $(LANE_VIEWS)
 	$(call pd_stage,$<,$(TOP_DIR),2_1_floorplan,$(TOP_ENV))
