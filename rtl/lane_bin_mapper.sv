@@ -15,6 +15,7 @@ module lane_bin_mapper (
   input  logic        step,
   input  logic [2:0]  loading,
   input  logic        finish,
+  output logic        idle,
 
   // transmit buffer
   input  logic [31:0] head_data,
@@ -65,6 +66,7 @@ module lane_bin_mapper (
   assign fetch = (state == FIRST) || (state == SECOND) || (step && !pilot_mode && pointer_sum[5]);
   assign pop = (fetch && !ended) || (draining && !ended);
   assign loaded = (state == RUN);
+  assign idle = (state == IDLE) && !draining;
 
   // window of the current and the next word
   always_ff @(posedge clk) begin

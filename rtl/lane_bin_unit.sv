@@ -1,13 +1,20 @@
 // Bin unit of the lane
 //
-// Runs one bin pass at a time for the sequencer, the map or the demap. An iterator walks the
-// points of each subset at their digit-reversed bins, or the bins in order for the pilots,
-// and issues bank reads that return three cycles after they are accepted. Writes to the banks
-// wait in a queue, and credits keep the queue from overflowing however long the bank port
-// stalls. The unit also holds the transmit and receive buffers, the tone-map and tap memories
-// and the tap bus, and serves the splits: it returns the tone-map entries of a transmit split
-// group or the tap word of a receive split pair three cycles after the butterfly asks, and
-// turns the outputs of a training frame's receive split into estimates in the tap memory.
+// Holds two engines that run at the same time. The map engine walks the points of each
+// transmit subset at their digit-reversed bins (or the bins in order for the pilots), cuts
+// them from the transmit buffer and writes them through a queue, with credits that keep the
+// queue from overflowing however long the bank write port stalls. The demap engine walks the
+// receive subsets, issues bank reads that return three cycles after they are accepted and
+// packs the decided bits into the receive buffer. The unit also holds the tone-map and tap
+// memories and the tap bus, and serves the splits: it returns the tone-map entries of a
+// transmit split group or the tap word of a receive split pair three cycles after the
+// butterfly asks, and turns the outputs of a training frame's receive split into estimates in
+// the tap memory.
+//
+// A start with bin_pass 0 goes to the map engine and one with bin_pass 3 to the demap engine.
+// During a demap each start with bin_pass 2 passes one more despread subset to it, and the
+// demap takes a subset only once it has been passed. The map reports its progress only through
+// map_subsets, and bin_done marks the end of a demap.
 module lane_bin_unit #(
   parameter int CREDITS = 11
 ) (
@@ -94,6 +101,7 @@ module lane_bin_unit #(
 );
 
   localparam logic [1:0] PASS_MAP = 2'd0;
+  localparam logic [1:0] PASS_RELEASE = 2'd2;
   localparam logic [1:0] PASS_DEMAP = 2'd3;
 
   typedef enum logic [2:0] {
@@ -111,109 +119,326 @@ module lane_bin_unit #(
     ITERATE_END
   } iterate_t;
 
-  // pass
-  state_t     state;
-  logic [1:0] pass;
-  logic [1:0] frame;
-  logic       training;
-  logic       pass_map;
-  logic       pass_demap;
-  logic       linear;
-  logic       credit_limited;
-  logic       pipeline_busy;
-  logic       queue_empty;
-  logic [2:0] settle_count;
+  // Map engine start. The sequencer may ask for the next map as soon as every subset of the
+  // previous one is in the banks, so the request waits until the engine and the mapper's
+  // discard of a long packet have finished.
+  logic       map_request;
+  logic       map_waiting;
+  logic       map_begin;
+  logic       mapper_idle;
+  state_t     map_state;
+  logic [1:0] map_frame;
+  logic       map_training;
 
-  assign pass_map = (pass == PASS_MAP);
-  assign pass_demap = (pass == PASS_DEMAP);
-  assign linear = pass_map && training;
-  assign credit_limited = pass_map;
-
-  // iterator over all bins, or over the points of each subset at their digit-reversed bins
-  iterate_t     iterate;
-  logic [7:0]   bin;
-  logic [4:0]   subset;
-  logic [4:0]   subset_count;
-  logic [293:0] subsets;
-  logic [13:0]  entry;
-  logic [2:0]   entry_loading;
-  logic [2:0]   entry_length;
-  logic         counter_start;
-  logic [7:0]   counter_position;
-  logic         counter_last;
-  logic         element_valid;
-  logic [7:0]   element_index;
-  logic         element_last;
-  logic         element_step;
-  logic [3:0]   inflight;
-  logic         credit;
-  logic         mapper_loaded;
-  logic         return_valid;
-
-  assign return_valid = bin_rd_rvalid;
-
-  assign subset_count = pass_map ? tx_subset_count : rx_subset_count;
-  assign subsets = pass_map ? tx_subsets : rx_subsets;
-  assign entry = subsets[14 * subset +: 14];
-  assign entry_length = entry[10:8];
-  assign entry_loading = entry[13:11];
-  assign counter_start = (iterate == ITERATE_LOAD) && !linear && (subset != subset_count)
-                         && !(pass_demap && entry_loading == '0);
-
-  lane_bin_reverse_counter u_counter (
-    .clk      (clk),
-    .start    (counter_start),
-    .base     (entry[7:0]),
-    .length   (entry_length),
-    .step     (element_step && !linear),
-    .position (counter_position),
-    .last     (counter_last)
-  );
-
-  assign element_valid = (iterate == ITERATE_RUN);
-  assign element_index = !linear ? counter_position : bin;
-  assign element_last = !linear ? counter_last : (bin == 8'd255);
-  assign credit = !credit_limited || (inflight != 4'(CREDITS));
-  assign bin_rd_valid = element_valid && !pass_map && credit;
-  assign bin_rd_frame = frame;
-  assign bin_rd_index = element_index;
-  assign element_step = pass_map ? (element_valid && credit && mapper_loaded)
-                                 : (bin_rd_valid && bin_rd_ready);
+  assign map_request = bin_start && (bin_pass == PASS_MAP);
+  assign map_begin = map_waiting && (map_state == IDLE) && mapper_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      iterate <= ITERATE_OFF;
-      bin <= '0;
-      subset <= '0;
-    end else if (bin_start) begin
-      iterate <= ITERATE_LOAD;
-      bin <= '0;
-      subset <= '0;
+      map_waiting <= 1'b0;
+      map_frame <= '0;
+      map_training <= 1'b0;
     end else begin
-      case (iterate)
+      if (map_request) begin
+        map_waiting <= 1'b1;
+        map_frame <= bin_frame;
+        map_training <= bin_training;
+      end else if (map_begin) begin
+        map_waiting <= 1'b0;
+      end
+    end
+  end
+
+  // map iterator over the transmit subsets, or over all bins for the pilots
+  iterate_t     map_iterate;
+  logic [7:0]   map_bin;
+  logic [4:0]   map_subset;
+  logic [13:0]  map_entry;
+  logic         map_counter_start;
+  logic [7:0]   map_position;
+  logic         map_position_last;
+  logic         map_element_valid;
+  logic [7:0]   map_element_index;
+  logic         map_element_last;
+  logic         map_step;
+  logic         mapper_loaded;
+  logic [3:0]   inflight;
+  logic         credit;
+
+  assign map_entry = tx_subsets[14 * map_subset +: 14];
+  assign map_counter_start = (map_iterate == ITERATE_LOAD) && !map_training
+                             && (map_subset != tx_subset_count);
+
+  lane_bin_reverse_counter u_map_counter (
+    .clk      (clk),
+    .start    (map_counter_start),
+    .base     (map_entry[7:0]),
+    .length   (map_entry[10:8]),
+    .step     (map_step && !map_training),
+    .position (map_position),
+    .last     (map_position_last)
+  );
+
+  assign map_element_valid = (map_iterate == ITERATE_RUN);
+  assign map_element_index = map_training ? map_bin : map_position;
+  assign map_element_last = map_training ? (map_bin == 8'd255) : map_position_last;
+  assign credit = (inflight != 4'(CREDITS));
+  assign map_step = map_element_valid && credit && mapper_loaded;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_iterate <= ITERATE_OFF;
+      map_bin <= '0;
+      map_subset <= '0;
+    end else if (map_begin) begin
+      map_iterate <= ITERATE_LOAD;
+      map_bin <= '0;
+      map_subset <= '0;
+    end else begin
+      case (map_iterate)
         ITERATE_LOAD: begin
-          if (linear || counter_start) begin
-            iterate <= ITERATE_RUN;
-          end else if (subset == subset_count) begin
-            iterate <= ITERATE_END;
+          if (map_training || map_counter_start) begin
+            map_iterate <= ITERATE_RUN;
           end else begin
-            subset <= subset + 5'd1;
+            map_iterate <= ITERATE_END;
           end
         end
         ITERATE_RUN: begin
-          if (element_step) begin
-            bin <= bin + 8'd1;
-            if (element_last && linear) begin
-              iterate <= ITERATE_END;
-            end else if (element_last) begin
-              subset <= subset + 5'd1;
-              iterate <= ITERATE_LOAD;
+          if (map_step) begin
+            map_bin <= map_bin + 8'd1;
+            if (map_element_last && map_training) begin
+              map_iterate <= ITERATE_END;
+            end else if (map_element_last) begin
+              map_subset <= map_subset + 5'd1;
+              map_iterate <= ITERATE_LOAD;
             end
           end
         end
         ITERATE_END: begin
-          if (state == DONE) begin
-            iterate <= ITERATE_OFF;
+          if (map_state == FINISH) begin
+            map_iterate <= ITERATE_OFF;
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
+
+  // map points, each marked when it ends its subset or the pilots
+  logic        map_valid [1:2];
+  logic        map_last [1:2];
+  logic [7:0]  map_index [1:2];
+  logic [31:0] map_point;
+  logic [31:0] buffer_head;
+  logic        buffer_last;
+  logic        buffer_pop;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_valid[1] <= 1'b0;
+      map_valid[2] <= 1'b0;
+    end else begin
+      map_valid[1] <= map_step;
+      map_valid[2] <= map_valid[1];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    map_index[1] <= map_element_index;
+    map_index[2] <= map_index[1];
+    map_last[1] <= map_element_last;
+    map_last[2] <= map_last[1];
+  end
+
+  lane_bin_mapper u_mapper (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (map_begin),
+    .training  (map_training),
+    .loaded    (mapper_loaded),
+    .step      (map_step),
+    .loading   (map_entry[13:11]),
+    .finish    (map_state == FINISH),
+    .idle      (mapper_idle),
+    .head_data (buffer_head),
+    .head_last (buffer_last),
+    .pop       (buffer_pop),
+    .point     (map_point)
+  );
+
+  lane_bin_tx_buffer u_tx_buffer (
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (scan_en),
+    .tx_data         (tx_data),
+    .tx_last         (tx_last),
+    .tx_valid        (tx_valid),
+    .tx_ready        (tx_ready),
+    .packet_complete (packet_complete),
+    .words_held      (words_held),
+    .discard_start   (discard_start),
+    .head_data       (buffer_head),
+    .head_last       (buffer_last),
+    .pop             (buffer_pop)
+  );
+
+  // bank writes
+  logic write_mark;
+  logic write_done;
+
+  lane_bin_write_queue #(
+    .DEPTH (CREDITS)
+  ) u_queue (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .push       (map_valid[2]),
+    .push_index (map_index[2]),
+    .push_data  (map_point),
+    .push_mark  (map_last[2]),
+    .wr_valid   (bin_wr_valid),
+    .wr_ready   (bin_wr_ready),
+    .wr_index   (bin_wr_index),
+    .wr_data    (bin_wr_data),
+    .wr_mark    (write_mark)
+  );
+
+  assign bin_wr_frame = map_frame;
+  assign write_done = bin_wr_valid && bin_wr_ready;
+
+  // Subsets of the map whose points are all in the banks, so their spread may start. The
+  // pilots of a training symbol count as one subset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_subsets <= '0;
+    end else if (map_request) begin
+      map_subsets <= '0;
+    end else if (write_done && write_mark) begin
+      map_subsets <= map_subsets + 5'd1;
+    end
+  end
+
+  // The increment and decrement are formed ahead of the handshakes, which only select them.
+  logic [3:0] inflight_up;
+  logic [3:0] inflight_down;
+
+  assign inflight_up = inflight + 4'd1;
+  assign inflight_down = inflight - 4'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      inflight <= '0;
+    end else begin
+      case ({map_step, write_done})
+        2'b10: inflight <= inflight_up;
+        2'b01: inflight <= inflight_down;
+        default: ;
+      endcase
+    end
+  end
+
+  // The map ends once its last point has been written. Every step is counted in flight until
+  // its write is accepted, so no other test of the pipeline is needed.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      map_state <= IDLE;
+    end else begin
+      case (map_state)
+        IDLE: begin
+          if (map_begin) begin
+            map_state <= RUN;
+          end
+        end
+        RUN: begin
+          if (map_iterate == ITERATE_END && inflight == '0) begin
+            map_state <= FINISH;
+          end
+        end
+        default: map_state <= IDLE;
+      endcase
+    end
+  end
+
+  // demap engine start and the subsets released to it
+  logic       demap_request;
+  state_t     demap_state;
+  logic [1:0] demap_frame;
+  logic [4:0] demap_released;
+
+  assign demap_request = bin_start && (bin_pass == PASS_DEMAP);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      demap_frame <= '0;
+      demap_released <= '0;
+    end else if (demap_request) begin
+      demap_frame <= bin_frame;
+      demap_released <= '0;
+    end else if (bin_start && bin_pass == PASS_RELEASE) begin
+      demap_released <= demap_released + 5'd1;
+    end
+  end
+
+  // demap iterator over the released receive subsets that carry bits
+  iterate_t     demap_iterate;
+  logic [4:0]   demap_subset;
+  logic [13:0]  demap_entry;
+  logic [2:0]   demap_loading;
+  logic [2:0]   demap_length;
+  logic         demap_released_subset;
+  logic         demap_counter_start;
+  logic         demap_position_last;
+  logic         demap_step;
+  logic         return_valid;
+
+  assign demap_entry = rx_subsets[14 * demap_subset +: 14];
+  assign demap_length = demap_entry[10:8];
+  assign demap_loading = demap_entry[13:11];
+  assign demap_released_subset = (demap_subset < demap_released);
+  assign demap_counter_start = (demap_iterate == ITERATE_LOAD) && demap_released_subset
+                               && (demap_loading != '0);
+
+  lane_bin_reverse_counter u_demap_counter (
+    .clk      (clk),
+    .start    (demap_counter_start),
+    .base     (demap_entry[7:0]),
+    .length   (demap_length),
+    .step     (demap_step),
+    .position (bin_rd_index),
+    .last     (demap_position_last)
+  );
+
+  assign bin_rd_valid = (demap_iterate == ITERATE_RUN);
+  assign bin_rd_frame = demap_frame;
+  assign demap_step = bin_rd_valid && bin_rd_ready;
+  assign return_valid = bin_rd_rvalid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      demap_iterate <= ITERATE_OFF;
+      demap_subset <= '0;
+    end else if (demap_request) begin
+      demap_iterate <= ITERATE_LOAD;
+      demap_subset <= '0;
+    end else begin
+      case (demap_iterate)
+        ITERATE_LOAD: begin
+          if (demap_subset == rx_subset_count) begin
+            demap_iterate <= ITERATE_END;
+          end else if (demap_counter_start) begin
+            demap_iterate <= ITERATE_RUN;
+          end else if (demap_released_subset) begin
+            demap_subset <= demap_subset + 5'd1;
+          end
+        end
+        ITERATE_RUN: begin
+          if (demap_step && demap_position_last) begin
+            demap_subset <= demap_subset + 5'd1;
+            demap_iterate <= ITERATE_LOAD;
+          end
+        end
+        ITERATE_END: begin
+          if (demap_state == DONE) begin
+            demap_iterate <= ITERATE_OFF;
           end
         end
         default: ;
@@ -231,14 +456,14 @@ module lane_bin_unit #(
       read_valid[1] <= 1'b0;
       read_valid[2] <= 1'b0;
     end else begin
-      read_valid[1] <= element_step && !pass_map;
+      read_valid[1] <= demap_step;
       read_valid[2] <= read_valid[1];
     end
   end
 
   always_ff @(posedge clk) begin
-    read_loading[1] <= entry_loading;
-    read_length[1] <= entry_length;
+    read_loading[1] <= demap_loading;
+    read_length[1] <= demap_length;
     for (int s = 2; s <= 3; s++) begin
       read_loading[s] <= read_loading[s-1];
       read_length[s] <= read_length[s-1];
@@ -488,147 +713,23 @@ module lane_bin_unit #(
     estimate_high <= pilot_estimate(estimate_in_high, high_real, high_imag);
   end
 
-  // map points
-  logic       map_valid [1:2];
-  logic       map_last [1:2];
-  logic [7:0] map_index [1:2];
-  logic [31:0] map_point;
-  logic       mapper_finish;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      map_valid[1] <= 1'b0;
-      map_valid[2] <= 1'b0;
-    end else begin
-      map_valid[1] <= element_step && pass_map;
-      map_valid[2] <= map_valid[1];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    map_index[1] <= element_index;
-    map_index[2] <= map_index[1];
-    map_last[1] <= element_last && !linear;
-    map_last[2] <= map_last[1];
-  end
-
-  logic [31:0] buffer_head;
-  logic        buffer_last;
-  logic        buffer_pop;
-
-  lane_bin_mapper u_mapper (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .start     (bin_start && bin_pass == PASS_MAP),
-    .training  (bin_training),
-    .loaded    (mapper_loaded),
-    .step      (element_step && pass_map),
-    .loading   (entry_loading),
-    .finish    (mapper_finish),
-    .head_data (buffer_head),
-    .head_last (buffer_last),
-    .pop       (buffer_pop),
-    .point     (map_point)
-  );
-
-  lane_bin_tx_buffer u_tx_buffer (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .tx_data         (tx_data),
-    .tx_last         (tx_last),
-    .tx_valid        (tx_valid),
-    .tx_ready        (tx_ready),
-    .packet_complete (packet_complete),
-    .words_held      (words_held),
-    .discard_start   (discard_start),
-    .head_data       (buffer_head),
-    .head_last       (buffer_last),
-    .pop             (buffer_pop)
-  );
-
-  // bank writes
-  logic        push;
-  logic [7:0]  push_index;
-  logic [31:0] push_data;
-  logic        push_last;
-  logic        write_last;
-
-  always_comb begin
-    push = 1'b0;
-    push_index = map_index[2];
-    push_data = map_point;
-    push_last = map_valid[2] && map_last[2];
-    if (map_valid[2]) begin
-      push = 1'b1;
-    end
-  end
-
-  lane_bin_write_queue #(
-    .DEPTH (CREDITS)
-  ) u_queue (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .push       (push),
-    .push_index (push_index),
-    .push_data  (push_data),
-    .push_mark  (push_last),
-    .wr_valid   (bin_wr_valid),
-    .wr_ready   (bin_wr_ready),
-    .wr_index   (bin_wr_index),
-    .wr_data    (bin_wr_data),
-    .wr_mark    (write_last),
-    .empty      (queue_empty)
-  );
-
-  assign bin_wr_frame = frame;
-
-  // subsets of the map pass whose points are all in the banks, so their spread may start
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      map_subsets <= '0;
-    end else if (bin_start && bin_pass == PASS_MAP) begin
-      map_subsets <= '0;
-    end else if (bin_wr_valid && bin_wr_ready && write_last) begin
-      map_subsets <= map_subsets + 5'd1;
-    end
-  end
-
-  // The increment and decrement are formed ahead of the handshakes, which only select them.
-  logic [3:0] inflight_up;
-  logic [3:0] inflight_down;
-
-  assign inflight_up = inflight + 4'd1;
-  assign inflight_down = inflight - 4'd1;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      inflight <= '0;
-    end else begin
-      case ({element_step && credit_limited, bin_wr_valid && bin_wr_ready})
-        2'b10: inflight <= inflight_up;
-        2'b01: inflight <= inflight_down;
-        default: ;
-      endcase
-    end
-  end
-
   // demap
-  logic       demapper_idle;
-  logic       demapper_finish;
-  logic       demap_write;
-  logic [5:0] demap_word;
+  logic        demap_pipeline_busy;
+  logic        demapper_idle;
+  logic        demap_write;
+  logic [5:0]  demap_word;
   logic [31:0] demap_data;
-  logic [6:0] demap_words;
+  logic [6:0]  demap_words;
+  logic [2:0]  settle_count;
 
   lane_bin_demapper u_demapper (
     .clk         (clk),
     .rst_n       (rst_n),
-    .start       (bin_start),
-    .point_valid (multiply_valid[4] && pass_demap),
+    .start       (demap_request),
+    .point_valid (multiply_valid[4]),
     .levels      (product),
     .loading     (multiply_loading[4]),
-    .finish      (demapper_finish),
+    .finish      (demap_state == FINISH),
     .idle        (demapper_idle),
     .word_write  (demap_write),
     .word_index  (demap_word),
@@ -640,11 +741,11 @@ module lane_bin_unit #(
     .clk         (clk),
     .rst_n       (rst_n),
     .scan_en     (scan_en),
-    .demap_start (bin_start && bin_pass == PASS_DEMAP),
+    .demap_start (demap_request),
     .demap_write (demap_write),
     .demap_word  (demap_word),
     .demap_data  (demap_data),
-    .demap_end   (state == DONE && pass_demap),
+    .demap_end   (demap_state == DONE),
     .demap_words (demap_words),
     .overflow    (rx_overflow_set),
     .rx_data     (rx_data),
@@ -653,52 +754,44 @@ module lane_bin_unit #(
     .rx_ready    (rx_ready)
   );
 
-  // pass state
-  assign pipeline_busy = read_valid[1] || read_valid[2] || return_valid || operand_valid
-                         || multiply_valid[0] || multiply_valid[1] || multiply_valid[2]
-                         || multiply_valid[3] || multiply_valid[4] || map_valid[1] || map_valid[2];
-  assign mapper_finish = (state == FINISH) && pass_map;
-  assign demapper_finish = (state == FINISH) && pass_demap;
+  // The demap ends once its last point has left the multiplier and its last word is packed.
+  assign demap_pipeline_busy = read_valid[1] || read_valid[2] || return_valid || operand_valid
+                               || multiply_valid[0] || multiply_valid[1] || multiply_valid[2]
+                               || multiply_valid[3] || multiply_valid[4];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state <= IDLE;
-      pass <= '0;
-      frame <= '0;
-      training <= 1'b0;
+      demap_state <= IDLE;
       settle_count <= '0;
     end else begin
-      case (state)
+      case (demap_state)
         IDLE: begin
-          if (bin_start) begin
-            pass <= bin_pass;
-            frame <= bin_frame;
-            training <= bin_training;
-            state <= RUN;
+          if (demap_request) begin
+            demap_state <= RUN;
           end
         end
         RUN: begin
-          if (iterate == ITERATE_END && !pipeline_busy && queue_empty && inflight == '0) begin
-            state <= FINISH;
+          if (demap_iterate == ITERATE_END && !demap_pipeline_busy) begin
+            demap_state <= FINISH;
           end
         end
         FINISH: begin
-          settle_count <= pass_demap ? 3'd3 : 3'd1;
-          state <= SETTLE;
+          settle_count <= 3'd3;
+          demap_state <= SETTLE;
         end
         SETTLE: begin
           if (settle_count != '0) begin
             settle_count <= settle_count - 3'd1;
           end else if (demapper_idle) begin
-            state <= DONE;
+            demap_state <= DONE;
           end
         end
-        default: state <= IDLE;
+        default: demap_state <= IDLE;
       endcase
     end
   end
 
-  assign bin_done = (state == DONE);
+  assign bin_done = (demap_state == DONE);
 
   // memories
   logic [63:0] host_tap_rdata;

@@ -1,12 +1,15 @@
 // Pass chain of one direction
 //
-// Steps through the passes of one symbol: bin passes are handed to the bin unit, and each
-// transform is issued stage by stage, every subset's command of a stage before the next stage,
-// so the loop of one subset drains while the others issue. The splits carry the gain and the
-// equalizer, so the bin unit only maps and demaps. A training symbol skips the spread, and a
-// training frame ends with its receive split, which writes the estimates. A stage starts only
-// after this chain's previous commands have drained, which is DRAIN cycles after the last one
-// finished issuing or as soon as the butterfly is idle. The butterfly ends the issue of a
+// Steps through the passes of one symbol. A subset transform is issued subset by subset in list
+// order, every stage of a subset before the next subset, and a stage waits for the drain of
+// the subset's previous stage, which is DRAIN cycles after it finished issuing or as soon as the
+// butterfly is idle. The chain offers nothing while it waits, so the other chains fill the
+// drain. The splits carry the gain and the equalizer, so the bin unit only maps and demaps. A
+// transmit chain hands its map to the bin unit and goes on at once, and each subset's first
+// spread stage waits for that subset's points (map_subsets). A receive chain asks for its demap
+// as the despread starts, and the demapper takes each subset once subsets_done has passed it. A
+// training symbol skips the spread and its split waits for all the pilots, and a training frame
+// ends with its receive split, which writes the estimates. The butterfly ends the issue of a
 // split only once the split has left its loop, so a split needs no drain of its own.
 module lane_seq_chain #(
   parameter bit RECEIVE = 1'b0,
@@ -25,6 +28,8 @@ module lane_seq_chain #(
   input  logic [293:0] subsets,
   output logic         active,
   output logic         uses_list,
+  output logic         map_owned,
+  output logic [4:0]   subsets_done,
 
   // butterfly commands
   output logic         bf_req,
@@ -40,7 +45,6 @@ module lane_seq_chain #(
 
   // bin passes
   output logic         bin_req,
-  output logic [1:0]   bin_pass,
   input  logic         bin_accept,
   input  logic         bin_done,
   input  logic [4:0]   map_subsets
@@ -50,9 +54,6 @@ module lane_seq_chain #(
   localparam logic [1:0] KIND_WIDE = 2'd1;
   localparam logic [1:0] KIND_SPLIT = 2'd2;
   localparam logic [1:0] KIND_BIN = 2'd3;
-
-  localparam logic [1:0] PASS_MAP = 2'd0;
-  localparam logic [1:0] PASS_DEMAP = 2'd3;
 
   localparam logic [2:0] LAST_STEP = 3'd3;
 
@@ -70,10 +71,9 @@ module lane_seq_chain #(
   logic [2:0] step;
   logic [1:0] step_kind;
   logic       step_inverse;
-  logic [1:0] step_pass;
   logic [4:0] subset;
   logic [1:0] stage;
-  logic       stage_issued;
+  logic       demap_finished;
   logic [7:0] entry_first_bin;
   logic [2:0] entry_length;
   logic [2:0] entry_stages;
@@ -86,7 +86,6 @@ module lane_seq_chain #(
   always_comb begin
     step_kind = KIND_BIN;
     step_inverse = 1'b0;
-    step_pass = PASS_MAP;
     if (RECEIVE) begin
       case (step)
         3'd0: step_kind = KIND_WIDE;
@@ -95,20 +94,20 @@ module lane_seq_chain #(
           step_kind = KIND_SUBSET;
           step_inverse = 1'b1;
         end
-        default: step_pass = PASS_DEMAP;
+        default: ;
       endcase
     end else begin
       case (step)
-        3'd0: step_pass = PASS_MAP;
         3'd1: step_kind = KIND_SUBSET;
         3'd2: begin
           step_kind = KIND_SPLIT;
           step_inverse = 1'b1;
         end
-        default: begin
+        3'd3: begin
           step_kind = KIND_WIDE;
           step_inverse = 1'b1;
         end
+        default: ;
       endcase
     end
   end
@@ -160,98 +159,108 @@ module lane_seq_chain #(
       training <= 1'b0;
       subset <= '0;
       stage <= '0;
-      stage_issued <= 1'b0;
       bf_req <= 1'b0;
       bin_req <= 1'b0;
+      map_owned <= 1'b0;
+      demap_finished <= 1'b0;
     end else begin
+      if (bin_accept) begin
+        bin_req <= 1'b0;
+      end
+      if (bin_done) begin
+        demap_finished <= 1'b1;
+      end
+
       case (state)
         IDLE: begin
           if (start) begin
             step <= '0;
             frame <= start_frame;
             training <= start_training;
+            demap_finished <= 1'b0;
             state <= STEP;
           end
         end
 
+        // The demap is asked for as the despread starts, and the bin unit then follows the
+        // despread subset by subset.
         STEP: begin
           subset <= '0;
           stage <= '0;
-          stage_issued <= 1'b0;
           if (training && !RECEIVE && step == 3'd1) begin
             step <= 3'd2;
           end else if (training && RECEIVE && step == 3'd2) begin
             state <= IDLE;
           end else if (step_lists && !list_ready) begin
             state <= STEP;
+          end else if (RECEIVE && step_kind == KIND_BIN) begin
+            state <= BIN_WAIT;
           end else if (step_kind == KIND_BIN) begin
             bin_req <= 1'b1;
+            map_owned <= 1'b1;
             state <= BIN_REQUEST;
           end else begin
+            bin_req <= RECEIVE && step_kind == KIND_SUBSET;
             state <= COMMAND;
           end
         end
 
-        // the spread of a data symbol follows its map subset by subset
+        // the spread or the training split follows the map in the bin unit
         BIN_REQUEST: begin
           if (bin_accept) begin
-            bin_req <= 1'b0;
-            if (!RECEIVE && !training && step == '0) begin
-              step <= 3'd1;
-              state <= STEP;
-            end else begin
-              state <= BIN_WAIT;
-            end
+            step <= 3'd1;
+            state <= STEP;
           end
         end
 
         BIN_WAIT: begin
-          if (bin_done) begin
-            if (step == LAST_STEP) begin
-              state <= IDLE;
-            end else begin
-              step <= step + 3'd1;
-              state <= STEP;
-            end
+          if (demap_finished || bin_done) begin
+            state <= IDLE;
           end
         end
 
-        // next command of the stage, or the end of the stage
+        // next command, or the end of the step
         COMMAND: begin
-          if (step_kind != KIND_SUBSET) begin
+          if (!RECEIVE && training && step_kind == KIND_SPLIT && map_subsets == '0) begin
+            state <= COMMAND;
+          end else if (step_kind != KIND_SUBSET) begin
             bf_req <= 1'b1;
+            map_owned <= 1'b0;
             state <= REQUEST;
           end else if (subset == subset_count) begin
+            map_owned <= 1'b0;
             state <= DRAIN_WAIT;
           end else if (!RECEIVE && stage == '0 && subset >= map_subsets) begin
             state <= COMMAND;
-          end else if (3'(stage) < entry_stages) begin
+          end else begin
             bf_req <= 1'b1;
             state <= REQUEST;
-          end else begin
-            subset <= subset + 5'd1;
           end
         end
 
+        // A subset's next stage waits for the drain of its previous one, but the next subset
+        // starts at once.
         REQUEST: begin
           if (bf_accept) begin
             bf_req <= 1'b0;
-            stage_issued <= 1'b1;
-            if (step_kind == KIND_SUBSET) begin
+            if (step_kind != KIND_SUBSET) begin
+              state <= DRAIN_WAIT;
+            end else if (3'(stage) + 3'd1 == entry_stages) begin
               subset <= subset + 5'd1;
+              stage <= '0;
               state <= COMMAND;
             end else begin
+              stage <= stage + 2'd1;
               state <= DRAIN_WAIT;
             end
           end
         end
 
-        // the stage drains, then the next stage or step
         DRAIN_WAIT: begin
           if (drained) begin
-            subset <= '0;
-            stage_issued <= 1'b0;
-            if (stage_issued && step_kind != KIND_SPLIT && stage != 2'd3) begin
+            if (step_kind == KIND_SUBSET && subset != subset_count) begin
+              state <= COMMAND;
+            end else if (step_kind == KIND_WIDE && stage != 2'd3) begin
               stage <= stage + 2'd1;
               state <= COMMAND;
             end else if (step == LAST_STEP) begin
@@ -268,6 +277,18 @@ module lane_seq_chain #(
     end
   end
 
+  // Subsets of the despread whose every stage has drained, for the demap. Stages issue in
+  // order and drain alike, so once the last one has drained all the earlier ones have.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      subsets_done <= '0;
+    end else if (state == IDLE) begin
+      subsets_done <= '0;
+    end else if (drained && step_kind == KIND_SUBSET) begin
+      subsets_done <= subset;
+    end
+  end
+
   assign active = (state != IDLE);
 
   // command fields
@@ -277,6 +298,5 @@ module lane_seq_chain #(
   assign bf_length = entry_length;
   assign bf_first_bin = entry_first_bin;
   assign bf_stage = stage;
-  assign bin_pass = step_pass;
 
 endmodule

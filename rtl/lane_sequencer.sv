@@ -5,9 +5,11 @@
 // with the closed frame and start a receive chain once its last sample has landed. Every frame
 // has its own chain, so the chains of one direction can overlap. A commit switches each
 // direction's tone-map copy at its own next boundary, where that direction's subset list is
-// copied again once no chain still reads it. The chains share the butterfly and the bin unit,
-// and the one with the least time left goes first. The busy counter takes the largest number of
-// cycles per transmit period in which the butterfly had work.
+// copied again once no chain still reads it. The chains share the butterfly, where the one
+// with the least time left goes first. The bin unit's mapper serves the transmit chains and its
+// demapper the receive chains, each engine one pass at a time, so a map and a demap run
+// together. The busy counter takes the largest number of cycles per transmit period in which
+// the butterfly had work.
 module lane_sequencer #(
   parameter int DRAIN = 16
 ) (
@@ -80,6 +82,11 @@ module lane_sequencer #(
   // windows of the chains, the receive one counted 128 cycles early for its demap
   localparam logic [10:0] TX_BUDGET = 11'd1678;
   localparam logic [10:0] RX_BUDGET = 11'd1652;
+
+  // bin unit passes, and the strobe that passes one more despread subset to the demapper
+  localparam logic [1:0] PASS_MAP = 2'd0;
+  localparam logic [1:0] PASS_RELEASE = 2'd2;
+  localparam logic [1:0] PASS_DEMAP = 2'd3;
 
   // commit, each direction switching at its own boundary
   logic tx_switched;
@@ -245,9 +252,10 @@ module lane_sequencer #(
   wire [3:0]        bf_accept;
   wire [3:0]        issue_end;
   wire [3:0]        bin_req;
-  wire [3:0][1:0]   bin_pass_req;
   wire [3:0]        bin_accept;
   wire [3:0]        bin_done_to;
+  wire [3:0]        map_owned;
+  wire [3:0][4:0]   subsets_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -392,6 +400,8 @@ module lane_sequencer #(
     logic training_out;
     logic active_out;
     logic uses_list_out;
+    logic map_owned_out;
+    logic [4:0] subsets_done_out;
     logic bf_req_out;
     logic [1:0] bf_kind_out;
     logic bf_inverse_out;
@@ -400,7 +410,6 @@ module lane_sequencer #(
     logic [7:0] bf_first_bin_out;
     logic [1:0] bf_stage_out;
     logic bin_req_out;
-    logic [1:0] bin_pass_out;
 
     lane_seq_chain #(
       .RECEIVE (RECEIVE),
@@ -418,6 +427,8 @@ module lane_sequencer #(
       .subsets        (RECEIVE ? rx_subsets : tx_subsets),
       .active         (active_out),
       .uses_list      (uses_list_out),
+      .map_owned      (map_owned_out),
+      .subsets_done   (subsets_done_out),
       .bf_req         (bf_req_out),
       .bf_kind        (bf_kind_out),
       .bf_inverse     (bf_inverse_out),
@@ -429,7 +440,6 @@ module lane_sequencer #(
       .bf_issue_end   (issue_end[n]),
       .bf_idle        (!bf_busy),
       .bin_req        (bin_req_out),
-      .bin_pass       (bin_pass_out),
       .bin_accept     (bin_accept[n]),
       .bin_done       (bin_done_to[n]),
       .map_subsets    (map_subsets)
@@ -439,6 +449,8 @@ module lane_sequencer #(
     assign chain_training[n] = training_out;
     assign chain_active[n] = active_out;
     assign chain_uses_list[n] = uses_list_out;
+    assign map_owned[n] = map_owned_out;
+    assign subsets_done[n] = subsets_done_out;
     assign bf_req[n] = bf_req_out;
     assign bf_kind[n] = bf_kind_out;
     assign bf_inverse[n] = bf_inverse_out;
@@ -447,15 +459,16 @@ module lane_sequencer #(
     assign bf_first_bin[n] = bf_first_bin_out;
     assign bf_stage[n] = bf_stage_out;
     assign bin_req[n] = bin_req_out;
-    assign bin_pass_req[n] = bin_pass_out;
   end
 
   // time left to each chain's deadline, and the most urgent requester
   logic [10:0] left [4];
   logic [1:0]  bf_pick;
   logic        bf_any;
-  logic [1:0]  bin_pick;
-  logic        bin_any;
+  logic [1:0]  map_pick;
+  logic        map_any;
+  logic [1:0]  demap_pick;
+  logic        demap_any;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -505,14 +518,18 @@ module lane_sequencer #(
   endfunction
 
   assign {bf_any, bf_pick} = most_urgent(bf_req & ~bf_accept, ahead);
-  assign {bin_any, bin_pick} = most_urgent(bin_req, ahead);
+  assign {map_any, map_pick} = most_urgent(bin_req & 4'b0011, ahead);
+  assign {demap_any, demap_pick} = most_urgent(bin_req & 4'b1100, ahead);
 
   // Butterfly command port. The offered command is picked again in every cycle that the
   // butterfly is not ready, so a command that became ready meanwhile with an earlier deadline
   // is not stuck behind the one picked when the port was last free.
   logic [1:0] cmd_owner;
   logic [1:0] bin_owner;
-  logic       bin_owner_valid;
+  logic [1:0] demap_owner;
+  logic       map_busy;
+  logic [1:0] map_owner;
+  logic       demap_busy;
   logic       issue_valid;
   logic [1:0] issue_owner;
   logic       cmd_accept;
@@ -532,8 +549,8 @@ module lane_sequencer #(
   for (genvar n = 0; n < 4; n++) begin : g_accept
     assign bf_accept[n] = cmd_accept && (cmd_owner == 2'(n));
     assign issue_end[n] = issue_valid && cmd_ready && (issue_owner == 2'(n));
-    assign bin_accept[n] = bin_start && (bin_owner == 2'(n));
-    assign bin_done_to[n] = bin_done && (bin_owner == 2'(n));
+    assign bin_accept[n] = bin_start && (bin_pass != PASS_RELEASE) && (bin_owner == 2'(n));
+    assign bin_done_to[n] = bin_done && (demap_owner == 2'(n));
   end
 
   assign cmd_kind = bf_kind[cmd_owner];
@@ -557,27 +574,67 @@ module lane_sequencer #(
     end
   end
 
-  // bin unit, one pass at a time
+  // Bin unit. The map and the demap starts share one strobe with the releases of despread
+  // subsets to the demapper. A release goes first, and when a map and a demap could both start
+  // the earlier deadline goes first, so the other waits a cycle. The mapper is free again once
+  // its chain no longer needs the map's progress count, and the demapper at its done.
+  logic       map_go;
+  logic       demap_go;
+  logic       map_first;
+  logic       release_go;
+  logic [4:0] released;
+
+  assign release_go = demap_busy && (released != subsets_done[demap_owner]);
+  assign map_go = map_any && !map_busy;
+  assign demap_go = demap_any && !demap_busy;
+  assign map_first = map_go && (!demap_go || ahead[4 * map_pick + demap_pick]);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       bin_start <= 1'b0;
-      bin_owner_valid <= 1'b0;
       bin_owner <= '0;
       bin_pass <= '0;
       bin_frame <= '0;
       bin_training <= 1'b0;
+      map_busy <= 1'b0;
+      map_owner <= '0;
+      demap_busy <= 1'b0;
+      demap_owner <= '0;
+      released <= '0;
     end else begin
-      bin_start <= 1'b0;
-      if (!bin_owner_valid && bin_any) begin
-        bin_start <= 1'b1;
-        bin_owner_valid <= 1'b1;
-        bin_owner <= bin_pick;
-        bin_pass <= bin_pass_req[bin_pick];
-        bin_frame <= chain_frame[bin_pick];
-        bin_training <= chain_training[bin_pick];
+      bin_start <= release_go || map_go || demap_go;
+      if (release_go) begin
+        bin_owner <= demap_owner;
+        bin_pass <= PASS_RELEASE;
+        bin_frame <= chain_frame[demap_owner];
+        bin_training <= 1'b0;
+      end else if (map_first) begin
+        bin_owner <= map_pick;
+        bin_pass <= PASS_MAP;
+        bin_frame <= chain_frame[map_pick];
+        bin_training <= chain_training[map_pick];
+      end else if (demap_go) begin
+        bin_owner <= demap_pick;
+        bin_pass <= PASS_DEMAP;
+        bin_frame <= chain_frame[demap_pick];
+        bin_training <= chain_training[demap_pick];
+      end
+
+      if (!release_go && map_first) begin
+        map_busy <= 1'b1;
+        map_owner <= map_pick;
+      end else if (map_busy && !map_owned[map_owner]) begin
+        map_busy <= 1'b0;
+      end
+
+      if (!release_go && !map_first && demap_go) begin
+        demap_busy <= 1'b1;
+        demap_owner <= demap_pick;
+        released <= '0;
       end else if (bin_done) begin
-        bin_owner_valid <= 1'b0;
+        demap_busy <= 1'b0;
+      end else if (release_go) begin
+        released <= released + 5'd1;
       end
     end
   end
