@@ -165,6 +165,10 @@ packet. An AHB access to a lane window during a core reset ends with ERROR, and 
 that is in flight when a core reset starts. The write of such an access may already have
 landed in the lane. The global registers stay accessible, and ``CORE_STATUS`` reads 0.
 
+A lane takes its ``rst_n`` through one register at the pin, so it leaves reset one cycle after
+``rst_n`` rises there. In that cycle its ports still show their reset values and converter
+input is ignored.
+
 While the fabric is in reset (``hresetn`` low) the core keeps its configuration and keeps
 streaming. ``hreadyout`` is high and ``hresp`` is OKAY while ``hresetn`` is low. A
 configuration access that was crossing to a lane when the fabric reset started is dropped
@@ -414,6 +418,12 @@ different lanes may be interleaved on ``s_axis``.
 next lane with a word to offer, counting upward from the lane after the last one served, gets
 the port. A packet is never interleaved with another, and ``m_axis_tid`` is its lane. A
 closing word after an overflow is part of its packet.
+
+Between each lane and ``m_axis`` the top holds up to four words of the lane's packet besides
+the word offered on ``m_axis``. Those words have left the lane's buffer, so an overflow does
+not drop them. Seen at ``m_axis``, the closing word of 0 therefore comes up to four words
+after the word that was offered when the overflow struck, and those four words are the
+packet's next words. The arbiter takes one idle cycle between two packets.
 
 
 Tap bus and solver

@@ -565,6 +565,13 @@ columns beside it, so no converter net is longer than about 120 um. Lanes in the
 placed MY (columns 0 and 2) and R0 (columns 1 and 3), those in the south row R180 and MX, so
 every lane has its converter pins next to a converter channel.
 
+No top path crosses more than half the die in one cycle. The configuration bus leaves the AHB
+unit's crossing through a relay register for the west half (lanes 0, 1, 4 and 5), which passes
+requests for the east half to a second relay (lanes 2, 3, 6 and 7). Each relay behaves toward
+its requester like a lane, so an access takes two more core cycles to a west lane and four more
+to an east lane. The stream distributor grants ``m_axis`` from a register and takes each lane's
+word from that lane's own register slice, so one idle cycle separates two receive packets.
+
 Inside a lane the eight banks stand in a row along the back edge with their pins facing west
 and a pin-access channel beside each. The crossbars and the bank mapper sit in front of the
 bank row, the butterfly and twiddle generator in the middle, and the bin unit with the tone-map

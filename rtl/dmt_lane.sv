@@ -48,6 +48,27 @@ module dmt_lane #(
   output logic [3:0]  scan_out
 );
 
+  // reset retiming
+  // The reset comes from the top's distribution tree with most of the cycle spent, so we
+  // register it at the pin and fan it out from that flop, and the units enter and leave reset
+  // one cycle after the port. The ports that must be idle in reset are held low by the
+  // registered reset itself and the converter output flops take the port's reset, so every
+  // port is quiet from the first reset cycle as before.
+  logic reset_n;
+  logic regs_cfg_ack;
+  logic bin_tx_ready;
+  logic bin_rx_valid;
+  logic bin_tap_ready;
+
+  always_ff @(posedge clk) begin
+    reset_n <= rst_n;
+  end
+
+  assign cfg_ack = regs_cfg_ack && reset_n;
+  assign tx_ready = bin_tx_ready && reset_n;
+  assign rx_valid = bin_rx_valid && reset_n;
+  assign tap_ready = bin_tap_ready && reset_n;
+
   // configuration registers
   logic        mem_req;
   logic        mem_write;
@@ -75,12 +96,12 @@ module dmt_lane #(
 
   lane_regs u_regs (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
     .cfg_req           (cfg_req),
     .cfg_write         (cfg_write),
     .cfg_addr          (cfg_addr),
     .cfg_wdata         (cfg_wdata),
-    .cfg_ack           (cfg_ack),
+    .cfg_ack           (regs_cfg_ack),
     .cfg_rdata         (cfg_rdata),
     .mem_req           (mem_req),
     .mem_write         (mem_write),
@@ -131,7 +152,8 @@ module dmt_lane #(
 
   lane_sample_if u_sample_if (
     .clk               (clk),
-    .rst_n             (rst_n),
+    .rst_n             (reset_n),
+    .port_rst_n        (rst_n),
     .dac_data          (dac_data),
     .dac_valid         (dac_valid),
     .adc_data          (adc_data),
@@ -193,7 +215,7 @@ module dmt_lane #(
 
   lane_sequencer u_sequencer (
     .clk              (clk),
-    .rst_n            (rst_n),
+    .rst_n            (reset_n),
     .scan_en          (scan_en),
     .tx_enable        (tx_enable),
     .rx_enable        (rx_enable),
@@ -286,7 +308,7 @@ module dmt_lane #(
     .TWIDDLE_MULTIPLIERS (TWIDDLE_MULTIPLIERS)
   ) u_butterfly (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .cmd_valid     (cmd_valid),
     .cmd_ready     (cmd_ready),
     .cmd_kind      (cmd_kind),
@@ -320,7 +342,7 @@ module dmt_lane #(
 
   lane_banks u_banks (
     .clk           (clk),
-    .rst_n         (rst_n),
+    .rst_n         (reset_n),
     .bf_rd_valid   (bf_rd_valid),
     .bf_rd_frame   (bf_rd_frame),
     .bf_rd_count   (bf_rd_count),
@@ -358,15 +380,15 @@ module dmt_lane #(
   // bin unit
   lane_bin_unit u_bin_unit (
     .clk             (clk),
-    .rst_n           (rst_n),
+    .rst_n           (reset_n),
     .scan_en         (scan_en),
     .tx_data         (tx_data),
     .tx_last         (tx_last),
     .tx_valid        (tx_valid),
-    .tx_ready        (tx_ready),
+    .tx_ready        (bin_tx_ready),
     .rx_data         (rx_data),
     .rx_last         (rx_last),
-    .rx_valid        (rx_valid),
+    .rx_valid        (bin_rx_valid),
     .rx_ready        (rx_ready),
     .split_receive_start  (split_receive_start),
     .split_side_valid     (split_side_valid),
@@ -409,7 +431,7 @@ module dmt_lane #(
     .tap_write       (tap_write),
     .tap_addr        (tap_addr),
     .tap_wdata       (tap_wdata),
-    .tap_ready       (tap_ready),
+    .tap_ready       (bin_tap_ready),
     .tap_rdata       (tap_rdata),
     .tap_pending     (tap_pending),
     .bin_rd_valid    (bin_rd_valid),

@@ -48,11 +48,11 @@ module dmt_top (
 );
 
   // reset synchronizers, one copy for each lane and for each top unit on clk
-  logic [10:0] core_rst_n;
+  logic [12:0] core_rst_n;
   logic [1:0]  fabric_rst_n;
 
   dmt_reset_sync #(
-    .COPIES (11)
+    .COPIES (13)
   ) u_core_reset (
     .clk        (clk),
     .reset_in_n (rst_n),
@@ -77,9 +77,6 @@ module dmt_top (
   logic [7:0]   rx_valid;
   logic [7:0]   rx_ready;
   logic [7:0]   cfg_req;
-  logic         cfg_write;
-  logic [11:0]  cfg_addr;
-  logic [31:0]  cfg_wdata;
   logic [7:0]   cfg_ack;
   logic [255:0] cfg_rdata;
   logic [7:0]   tap_valid;
@@ -139,9 +136,15 @@ module dmt_top (
   );
 
   // clock-domain crossing
-  logic       core_solver_enable;
-  logic       core_solver_busy;
-  logic [2:0] core_solver_lane;
+  logic [7:0]  spine_req;
+  logic        spine_write;
+  logic [11:0] spine_addr;
+  logic [31:0] spine_wdata;
+  logic        spine_ack;
+  logic [31:0] spine_rdata;
+  logic        core_solver_enable;
+  logic        core_solver_busy;
+  logic [2:0]  core_solver_lane;
 
   top_cdc u_cdc (
     .hclk               (hclk),
@@ -162,17 +165,72 @@ module dmt_top (
     .solver_lane        (solver_lane),
     .clk                (clk),
     .core_rst_n         (core_rst_n[8]),
-    .cfg_req            (cfg_req),
-    .cfg_write          (cfg_write),
-    .cfg_addr           (cfg_addr),
-    .cfg_wdata          (cfg_wdata),
-    .cfg_ack            (cfg_ack),
-    .cfg_rdata          (cfg_rdata),
+    .cfg_req            (spine_req),
+    .cfg_write          (spine_write),
+    .cfg_addr           (spine_addr),
+    .cfg_wdata          (spine_wdata),
+    .cfg_ack            (spine_ack),
+    .cfg_rdata          (spine_rdata),
     .lane_irq           (lane_irq),
     .core_solver_enable (core_solver_enable),
     .core_solver_busy   (core_solver_busy),
     .core_solver_lane   (core_solver_lane)
   );
+
+  // Configuration relays. The west relay serves lanes 0, 1, 4 and 5 and passes the requests of
+  // the east columns to the east relay, so no configuration net spans more than half the spine.
+  logic [7:0]  west_req;
+  logic        west_write;
+  logic [11:0] west_addr;
+  logic [31:0] west_wdata;
+  logic        east_ack;
+  logic [31:0] east_rdata;
+  logic [3:0]  east_req;
+  logic        east_write;
+  logic [11:0] east_addr;
+  logic [31:0] east_wdata;
+
+  top_cfg_relay #(
+    .LANES (8),
+    .PORTS (5)
+  ) u_cfg_west (
+    .clk       (clk),
+    .rst_n     (core_rst_n[11]),
+    .up_req    (spine_req),
+    .up_write  (spine_write),
+    .up_addr   (spine_addr),
+    .up_wdata  (spine_wdata),
+    .up_ack    (spine_ack),
+    .up_rdata  (spine_rdata),
+    .cfg_req   (west_req),
+    .cfg_write (west_write),
+    .cfg_addr  (west_addr),
+    .cfg_wdata (west_wdata),
+    .cfg_ack   ({east_ack, cfg_ack[5:4], cfg_ack[1:0]}),
+    .cfg_rdata ({east_rdata, cfg_rdata[191:128], cfg_rdata[63:0]})
+  );
+
+  top_cfg_relay #(
+    .LANES (4),
+    .PORTS (4)
+  ) u_cfg_east (
+    .clk       (clk),
+    .rst_n     (core_rst_n[12]),
+    .up_req    ({west_req[7:6], west_req[3:2]}),
+    .up_write  (west_write),
+    .up_addr   (west_addr),
+    .up_wdata  (west_wdata),
+    .up_ack    (east_ack),
+    .up_rdata  (east_rdata),
+    .cfg_req   (east_req),
+    .cfg_write (east_write),
+    .cfg_addr  (east_addr),
+    .cfg_wdata (east_wdata),
+    .cfg_ack   ({cfg_ack[7:6], cfg_ack[3:2]}),
+    .cfg_rdata ({cfg_rdata[255:192], cfg_rdata[127:64]})
+  );
+
+  assign cfg_req = {east_req[3:2], west_req[5:4], east_req[1:0], west_req[1:0]};
 
   // host stream distributor
   top_stream_dist u_stream_dist (
@@ -219,6 +277,22 @@ module dmt_top (
   assign scan_out[33:32] = scan_in[33:32];
 
   for (genvar index = 0; index < 8; index++) begin : g_lane
+    logic        cfg_write;
+    logic [11:0] cfg_addr;
+    logic [31:0] cfg_wdata;
+
+    // lane n stands in column n mod 4, and columns 0 and 1 are the west half
+    if (index % 4 < 2) begin : g_west
+      assign cfg_write = west_write;
+      assign cfg_addr = west_addr;
+      assign cfg_wdata = west_wdata;
+    end
+    else begin : g_east
+      assign cfg_write = east_write;
+      assign cfg_addr = east_addr;
+      assign cfg_wdata = east_wdata;
+    end
+
     dmt_lane u_lane (
       .clk         (clk),
       .rst_n       (core_rst_n[index]),

@@ -80,8 +80,23 @@ module lane_bank_read (
     end
   end
 
-  assign sif_rd_ready = !butterfly_banks[bank[SAMPLE]];
-  assign bin_rd_ready = !butterfly_banks[bank[BIN]] && !(sif_rd_valid && sif_rd_ready && bank[SAMPLE] == bank[BIN]);
+  // The sample interface and the bin unit are decoded to one bank each and checked bank by
+  // bank, so the bin unit's grant needs no compare of the two bank numbers behind the sample
+  // interface's grant.
+  logic [7:0] sample_banks;
+  logic [7:0] bin_banks;
+  logic [7:0] sample_blocked;
+  logic [7:0] bin_blocked;
+
+  for (genvar b = 0; b < 8; b++) begin : g_decode
+    assign sample_banks[b] = bank[SAMPLE] == 3'(b);
+    assign bin_banks[b] = bank[BIN] == 3'(b);
+  end
+
+  assign sample_blocked = butterfly_banks;
+  assign bin_blocked = butterfly_banks | ({8{sif_rd_valid}} & sample_banks);
+  assign sif_rd_ready = !(|(sample_banks & sample_blocked));
+  assign bin_rd_ready = !(|(bin_banks & bin_blocked));
 
   for (genvar j = 0; j < 5; j++) begin : g_grant
     assign grant[j] = request[j];
@@ -92,9 +107,12 @@ module lane_bank_read (
 
   // bank address select
   for (genvar b = 0; b < 8; b++) begin : g_bank
-    for (genvar r = 0; r < REQUESTERS; r++) begin : g_requester
-      assign select[b][r] = grant[r] && bank[r] == 3'(b);
+    for (genvar j = 0; j < 5; j++) begin : g_operand
+      assign select[b][j] = request[j] && bank[j] == 3'(b);
     end
+
+    assign select[b][SAMPLE] = sif_rd_valid && sample_banks[b] && !sample_blocked[b];
+    assign select[b][BIN] = bin_rd_valid && bin_banks[b] && !bin_blocked[b];
 
     always_comb begin
       ram_rd_addr[6*b +: 6] = '0;

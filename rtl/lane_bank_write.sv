@@ -1,9 +1,11 @@
 // Write arbitration and write crossbar of the eight transform banks
 //
 // The five butterfly operands, the sample interface and the bin unit share the banks' write
-// ports in that order of priority. Each granted entry is steered to its bank and registered,
-// and the bank writes it in the next cycle. Only one half of a word is ever written in a
-// cycle, so we register the entry once and let the mask pick the half.
+// ports in that order of priority. The sample interface and the bin unit hand their entries
+// to a holding buffer each, whose ready is a flop, and the arbiter takes them from there one
+// cycle later at the earliest. Each granted entry is steered to its bank and registered, and
+// the bank writes it in the next cycle. Only one half of a word is ever written in a cycle,
+// so we register the entry once and let the mask pick the half.
 module lane_bank_write (
   input  logic          clk,
   input  logic          rst_n,
@@ -57,21 +59,45 @@ module lane_bank_write (
     assign request[j] = bf_wr_valid && (3'(j) < bf_wr_count);
   end
 
-  assign index[SAMPLE] = sif_wr_index;
-  assign frame[SAMPLE] = sif_wr_frame;
-  assign data[SAMPLE] = sif_wr_data;
-  assign request[SAMPLE] = sif_wr_valid;
-  assign index[BIN] = bin_wr_index;
-  assign frame[BIN] = bin_wr_frame;
-  assign data[BIN] = bin_wr_data;
-  assign request[BIN] = bin_wr_valid;
-
-  for (genvar r = 0; r < REQUESTERS; r++) begin : g_map
+  for (genvar j = 0; j < 5; j++) begin : g_map
     lane_bank_map u_map (
-      .index (index[r]),
-      .bank  (bank[r])
+      .index (index[j]),
+      .bank  (bank[j])
     );
   end
+
+  // holding buffers of the sample interface and the bin unit
+  lane_bank_write_buffer u_sample_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (sif_wr_valid),
+    .in_ready   (sif_wr_ready),
+    .in_frame   (sif_wr_frame),
+    .in_index   (sif_wr_index),
+    .in_data    (sif_wr_data),
+    .head_valid (request[SAMPLE]),
+    .head_bank  (bank[SAMPLE]),
+    .head_frame (frame[SAMPLE]),
+    .head_index (index[SAMPLE]),
+    .head_data  (data[SAMPLE]),
+    .head_take  (grant[SAMPLE])
+  );
+
+  lane_bank_write_buffer u_bin_buffer (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .in_valid   (bin_wr_valid),
+    .in_ready   (bin_wr_ready),
+    .in_frame   (bin_wr_frame),
+    .in_index   (bin_wr_index),
+    .in_data    (bin_wr_data),
+    .head_valid (request[BIN]),
+    .head_bank  (bank[BIN]),
+    .head_frame (frame[BIN]),
+    .head_index (index[BIN]),
+    .head_data  (data[BIN]),
+    .head_take  (grant[BIN])
+  );
 
   // priority: butterfly, sample interface, bin unit
   always_comb begin
@@ -83,15 +109,26 @@ module lane_bank_write (
     end
   end
 
-  assign sif_wr_ready = !butterfly_banks[bank[SAMPLE]];
-  assign bin_wr_ready = !butterfly_banks[bank[BIN]] && !(sif_wr_valid && sif_wr_ready && bank[SAMPLE] == bank[BIN]);
+  // buffered entries, checked bank by bank
+  logic [7:0] sample_banks;
+  logic [7:0] bin_banks;
+  logic [7:0] sample_blocked;
+  logic [7:0] bin_blocked;
+
+  for (genvar b = 0; b < 8; b++) begin : g_decode
+    assign sample_banks[b] = bank[SAMPLE] == 3'(b);
+    assign bin_banks[b] = bank[BIN] == 3'(b);
+  end
+
+  assign sample_blocked = butterfly_banks;
+  assign bin_blocked = butterfly_banks | ({8{request[SAMPLE]}} & sample_banks);
 
   for (genvar j = 0; j < 5; j++) begin : g_grant
     assign grant[j] = request[j];
   end
 
-  assign grant[SAMPLE] = sif_wr_valid && sif_wr_ready;
-  assign grant[BIN] = bin_wr_valid && bin_wr_ready;
+  assign grant[SAMPLE] = request[SAMPLE] && !(|(sample_banks & sample_blocked));
+  assign grant[BIN] = request[BIN] && !(|(bin_banks & bin_blocked));
 
   // write crossbar
   logic [7:0]  write_enable;

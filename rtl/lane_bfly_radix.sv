@@ -44,7 +44,10 @@ module lane_bfly_radix (
   mode_t mode_0;
   mode_t mode_1;
   mode_t mode_2;
+  logic  odd_2;
 
+  // The radix-3 or radix-5 select of the last stage steers about a hundred multiplexers, so it
+  // gets a flop of its own instead of a gate behind mode_2.
   always_ff @(posedge clk) begin
     mode_0.radix2 <= !split && radix == 3'd2;
     mode_0.radix3 <= !split && radix == 3'd3;
@@ -54,6 +57,7 @@ module lane_bfly_radix (
     mode_0.inverse <= inverse;
     mode_1 <= mode_0;
     mode_2 <= mode_1;
+    odd_2 <= mode_1.radix3 || mode_1.radix5;
   end
 
   // stage 1, sums and differences
@@ -334,7 +338,7 @@ module lane_bfly_radix (
     end
 
     // lane 0
-    if (mode_2.radix3 || mode_2.radix5) begin
+    if (odd_2) begin
       u_real[0] = x0_real_term;
       u_imag[0] = x0_imag_term;
     end else begin
@@ -353,7 +357,7 @@ module lane_bfly_radix (
     end
 
     // lane 1
-    if (mode_2.radix3 || mode_2.radix5) begin
+    if (odd_2) begin
       u_real[1] = x0_real_term;
       u_imag[1] = x0_imag_term;
       v_real[1] = m1_real_2;

@@ -83,10 +83,14 @@ module lane_bfly_rotate #(
     return levels;
   endfunction
 
+  // Every use of the functions above is held in a parameter, so simulators evaluate them once
+  // at elaboration and never per evaluation of the logic.
   localparam int A_ROWS = digits_below(A, 18);
   localparam int B_ROWS = digits_below(B, 18);
   localparam int ROWS = A_ROWS + B_ROWS + 1;
   localparam int LEVELS = level_count(ROWS);
+  localparam int LAST_ROWS = rows_after(ROWS, LEVELS);
+  localparam logic [SUM_WIDTH-1:0] CONSTANT_ROW = constant_row();
 
   logic signed [SUM_WIDTH-1:0] a_wide;
   logic signed [SUM_WIDTH-1:0] b_wide;
@@ -98,24 +102,32 @@ module lane_bfly_rotate #(
   logic [SUM_WIDTH-1:0] rows [ROWS];
 
   for (genvar p = 0; p < 18; p++) begin : g_digit
-    if (digit(A, p) > 0) begin : g_a_plus
-      assign rows[digits_below(A, p)] = a_wide << p;
-    end else if (digit(A, p) < 0) begin : g_a_minus
-      assign rows[digits_below(A, p)] = ~a_wide << p;
+    localparam int A_DIGIT = digit(A, p);
+    localparam int A_ROW = digits_below(A, p);
+    localparam int B_DIGIT = digit(B, p);
+    localparam int B_ROW = A_ROWS + digits_below(B, p);
+
+    if (A_DIGIT > 0) begin : g_a_plus
+      assign rows[A_ROW] = a_wide << p;
+    end else if (A_DIGIT < 0) begin : g_a_minus
+      assign rows[A_ROW] = ~a_wide << p;
     end
 
-    if (digit(B, p) > 0) begin : g_b_plus
-      assign rows[A_ROWS + digits_below(B, p)] = b_wide << p;
-    end else if (digit(B, p) < 0) begin : g_b_minus
-      assign rows[A_ROWS + digits_below(B, p)] = ~b_wide << p;
+    if (B_DIGIT > 0) begin : g_b_plus
+      assign rows[B_ROW] = b_wide << p;
+    end else if (B_DIGIT < 0) begin : g_b_minus
+      assign rows[B_ROW] = ~b_wide << p;
     end
   end
 
-  assign rows[ROWS - 1] = constant_row();
+  assign rows[ROWS - 1] = CONSTANT_ROW;
 
   // carry-save tree
   for (genvar l = 0; l <= LEVELS; l++) begin : g_level
-    logic [SUM_WIDTH-1:0] level_rows [rows_after(ROWS, l)];
+    localparam int LEVEL_ROWS = rows_after(ROWS, l);
+    localparam int INPUT_ROWS = l == 0 ? ROWS : rows_after(ROWS, l - 1);
+
+    logic [SUM_WIDTH-1:0] level_rows [LEVEL_ROWS];
 
     if (l == 0) begin : g_first
       for (genvar r = 0; r < ROWS; r++) begin : g_row
@@ -123,7 +135,7 @@ module lane_bfly_rotate #(
       end
     end else begin : g_compress
       lane_bfly_compress #(
-        .ROWS  (rows_after(ROWS, l - 1)),
+        .ROWS  (INPUT_ROWS),
         .WIDTH (SUM_WIDTH)
       ) u_compress (
         .rows_in  (g_level[l - 1].level_rows),
@@ -138,7 +150,7 @@ module lane_bfly_rotate #(
 
   assign row_a = g_level[LEVELS].level_rows[0];
 
-  if (rows_after(ROWS, LEVELS) == 2) begin : g_two
+  if (LAST_ROWS == 2) begin : g_two
     assign row_b = g_level[LEVELS].level_rows[1];
   end else begin : g_one
     assign row_b = '0;

@@ -1,9 +1,11 @@
 // Lane registers and the configuration port
 //
-// A request is taken once cfg_req has been seen for a cycle, registers answer in the next
-// cycle and the TAPS and TONE windows wait for the bin unit's memory port. 64-bit memory
-// words are written through a staging register per window, and a read returns the addressed
-// half. After each acknowledge we wait for cfg_req to fall before taking the next request.
+// A request is taken once cfg_req has been seen for a cycle, together with the address, write
+// flag and data registered in that same cycle, so no port reaches the decode directly.
+// Registers answer in the next cycle and the TAPS and TONE windows wait for the bin unit's
+// memory port. 64-bit memory words are written through a staging register per window, and a
+// read returns the addressed half. After each acknowledge we wait for cfg_req to fall before
+// taking the next request.
 module lane_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -63,6 +65,9 @@ module lane_regs (
 
   state_t      state;
   logic        request;
+  logic        request_write;
+  logic [11:2] request_address;
+  logic [31:0] request_wdata;
   logic        start;
   logic [9:0]  register_index;
   logic        tap_window;
@@ -81,15 +86,15 @@ module lane_regs (
   logic [4:0]  status_bits;
 
   // request decode
-  assign register_index = cfg_addr[11:2];
-  assign tap_window = (cfg_addr[11:10] == 2'b01);
-  assign tone_window = (cfg_addr[11:10] == 2'b10);
-  assign high_half = cfg_addr[2];
+  assign register_index = request_address[11:2];
+  assign tap_window = (request_address[11:10] == 2'b01);
+  assign tone_window = (request_address[11:10] == 2'b10);
+  assign high_half = request_address[2];
   assign start = request && (state == IDLE);
-  assign write_register = start && cfg_write;
+  assign write_register = start && request_write;
   assign write_tone_dropped = tone_window && high_half && commit_busy;
   assign memory_access = (tap_window || tone_window)
-                         && (!cfg_write || (high_half && !write_tone_dropped));
+                         && (!request_write || (high_half && !write_tone_dropped));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -97,6 +102,13 @@ module lane_regs (
     end else begin
       request <= cfg_req;
     end
+  end
+
+  // The requester holds these stable from cfg_req until cfg_ack.
+  always_ff @(posedge clk) begin
+    request_write <= cfg_write;
+    request_address <= cfg_addr[11:2];
+    request_wdata <= cfg_wdata;
   end
 
   // handshake
@@ -161,7 +173,7 @@ module lane_regs (
       cfg_rdata <= '0;
     end else if (state == MEMORY && mem_ack && !mem_write) begin
       cfg_rdata <= high_half ? mem_rdata[63:32] : mem_rdata[31:0];
-    end else if (start && !cfg_write && !memory_access) begin
+    end else if (start && !request_write && !memory_access) begin
       cfg_rdata <= register_rdata;
     end else begin
       cfg_rdata <= '0;
@@ -171,13 +183,13 @@ module lane_regs (
   // memory request
   always_ff @(posedge clk) begin
     if (start) begin
-      mem_write <= cfg_write;
+      mem_write <= request_write;
       mem_tone <= tone_window;
-      mem_word <= cfg_addr[9:3];
+      mem_word <= request_address[9:3];
     end
   end
 
-  assign mem_wdata = tone_window ? {cfg_wdata, tone_staging} : {cfg_wdata, tap_staging};
+  assign mem_wdata = tone_window ? {request_wdata, tone_staging} : {request_wdata, tap_staging};
 
   // staging registers
   always_ff @(posedge clk) begin
@@ -186,10 +198,10 @@ module lane_regs (
       tone_staging <= '0;
     end else if (write_register && !high_half) begin
       if (tap_window) begin
-        tap_staging <= cfg_wdata;
+        tap_staging <= request_wdata;
       end
       if (tone_window) begin
-        tone_staging <= cfg_wdata;
+        tone_staging <= request_wdata;
       end
     end
   end
@@ -223,23 +235,23 @@ module lane_regs (
       if (write_register) begin
         case (register_index)
           CTRL: begin
-            tx_enable <= cfg_wdata[0];
-            rx_enable <= cfg_wdata[1];
-            if (cfg_wdata[2]) begin
+            tx_enable <= request_wdata[0];
+            rx_enable <= request_wdata[1];
+            if (request_wdata[2]) begin
               tx_train <= 1'b1;
             end
-            if (cfg_wdata[3]) begin
+            if (request_wdata[3]) begin
               rx_train <= 1'b1;
             end
-            commit_start <= cfg_wdata[4] && !commit_busy;
+            commit_start <= request_wdata[4] && !commit_busy;
           end
-          IRQ_ENABLE: irq_enable <= cfg_wdata[4:0];
+          IRQ_ENABLE: irq_enable <= request_wdata[4:0];
           SHIFTS: begin
-            tx_shift <= cfg_wdata[3:0];
-            rx_shift <= cfg_wdata[11:8];
+            tx_shift <= request_wdata[3:0];
+            rx_shift <= request_wdata[11:8];
           end
           RX_OFFSET: begin
-            rx_offset <= cfg_wdata[10:0];
+            rx_offset <= request_wdata[10:0];
             rx_offset_written <= 1'b1;
           end
           BUSY: busy_clear <= 1'b1;
@@ -258,19 +270,19 @@ module lane_regs (
     end else begin
       if (tx_underflow_set) begin
         tx_underflow <= 1'b1;
-      end else if (write_register && register_index == STATUS && cfg_wdata[0]) begin
+      end else if (write_register && register_index == STATUS && request_wdata[0]) begin
         tx_underflow <= 1'b0;
       end
 
       if (rx_overflow_set) begin
         rx_overflow <= 1'b1;
-      end else if (write_register && register_index == STATUS && cfg_wdata[1]) begin
+      end else if (write_register && register_index == STATUS && request_wdata[1]) begin
         rx_overflow <= 1'b0;
       end
 
       if (write_register && write_tone_dropped) begin
         config_error <= 1'b1;
-      end else if (write_register && register_index == STATUS && cfg_wdata[4]) begin
+      end else if (write_register && register_index == STATUS && request_wdata[4]) begin
         config_error <= 1'b0;
       end
     end

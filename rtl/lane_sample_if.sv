@@ -2,6 +2,7 @@
 module lane_sample_if (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   // converters
   output logic [7:0]  dac_data,
@@ -41,6 +42,7 @@ module lane_sample_if (
   lane_sif_transmit u_transmit (
     .clk              (clk),
     .rst_n            (rst_n),
+    .port_rst_n       (port_rst_n),
     .dac_data         (dac_data),
     .dac_valid        (dac_valid),
     .tx_shift         (tx_shift),

@@ -10,6 +10,7 @@
 module lane_sif_transmit (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        port_rst_n,
 
   // converter
   output logic [7:0]  dac_data,
@@ -264,15 +265,28 @@ module lane_sif_transmit (
     end
   end
 
+  // The port flop loads every cycle from a held copy, so its output drives the pin alone. It
+  // takes the port's reset, which reaches it a cycle before the rest of the lane's.
+  logic [7:0] dac_sample;
+  logic [7:0] dac_held;
+
+  assign dac_sample = replay_shifted ? prefix_copy[place_shifted] : scaled;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      dac_held <= '0;
+    end else if (tick_delay_2) begin
+      dac_held <= dac_sample;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!port_rst_n) begin
       dac_data <= '0;
       dac_valid <= 1'b0;
     end else begin
       dac_valid <= tick_delay_2;
-      if (tick_delay_2) begin
-        dac_data <= replay_shifted ? prefix_copy[place_shifted] : scaled;
-      end
+      dac_data <= tick_delay_2 ? dac_sample : dac_held;
     end
   end
 

@@ -1,8 +1,8 @@
 // Core side of the lane configuration crossing. It takes a request from the fabric, runs it on
-// the addressed lane's configuration port and raises the answer until the request falls. A
-// request that falls while the lane works (a fabric reset) is finished in the lane and not
-// answered. After a core reset we wait for the request to fall before taking a new one, and
-// core_ready stays low for 16 cycles after reset, so the fabric always sees a core reset.
+// the addressed lane's configuration port through the relays and raises the answer until the
+// request falls. A request that falls while the lane works (a fabric reset) is finished in the
+// lane and not answered. After a core reset we wait for the request to fall before taking a new
+// one, and core_ready stays low for 16 cycles after reset, so the fabric always sees a core reset.
 module top_cdc_core (
   input  logic         clk,
   input  logic         rst_n,
@@ -17,13 +17,13 @@ module top_cdc_core (
   output logic [31:0]  answer_rdata,
   output logic         core_ready,
 
-  // lane configuration ports, lane n in bit n or slice n
+  // configuration bus towards the relays, lane n in bit n
   output logic [7:0]   cfg_req,
   output logic         cfg_write,
   output logic [11:0]  cfg_addr,
   output logic [31:0]  cfg_wdata,
-  input  logic [7:0]   cfg_ack,
-  input  logic [255:0] cfg_rdata
+  input  logic         cfg_ack,
+  input  logic [31:0]  cfg_rdata
 );
 
   typedef enum logic [1:0] {
@@ -34,12 +34,11 @@ module top_cdc_core (
   } state_t;
 
   state_t     state;
-  logic [2:0] lane;
   logic       dropped;
   logic [3:0] ready_count;
   logic       lane_ack;
 
-  assign lane_ack = cfg_ack[lane];
+  assign lane_ack = cfg_ack;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -92,13 +91,12 @@ module top_cdc_core (
   // already on its way to the fabric keeps its data through a core reset
   always_ff @(posedge clk) begin
     if (state == IDLE && request) begin
-      lane <= request_lane;
       cfg_write <= request_write;
       cfg_addr <= request_addr;
       cfg_wdata <= request_wdata;
     end
     if (state == ACCESS && lane_ack)
-      answer_rdata <= cfg_rdata[32*lane +: 32];
+      answer_rdata <= cfg_rdata;
   end
 
   // reset stretch for the fabric

@@ -1,7 +1,8 @@
 // Host stream distributor. Words from s_axis go through a register slice to the slice of the
 // lane that s_axis_tid names, so s_axis_tready follows the addressed lane a few cycles late
 // and no ready path crosses the top without a register. Each lane's receive stream enters its
-// own slice, and a round-robin arbiter moves whole packets from there to the m_axis slice.
+// own slice, and a round-robin arbiter grants the port to one lane at a time and moves that
+// lane's packet from its slice to the m_axis slice.
 module top_stream_dist (
   input  logic         clk,
   input  logic         rst_n,
@@ -91,42 +92,51 @@ module top_stream_dist (
     );
   end
 
-  // Packet arbiter. The lane that owns the port keeps it until its tlast word has moved,
-  // then the search starts at the lane after it.
+  // Packet arbiter. The lane that owns the port keeps it until its tlast word has moved, then
+  // the search starts at the lane after it. The grant is a register, so a word is taken only
+  // from the lane granted in an earlier cycle. The search and the take of the winner's first
+  // word are then in different cycles, at the cost of one idle cycle between packets.
   logic [2:0] grant;
-  logic       locked;
+  logic       granted;
   logic [2:0] candidate;
   logic       candidate_found;
   logic       output_ready;
+  logic       offer;
   logic       move;
 
   always_comb begin
     candidate = grant;
     candidate_found = 1'b0;
-    if (locked) begin
-      candidate_found = offer_valid[grant];
-    end
-    else begin
-      for (int step = 8; step >= 1; step--)
-        if (offer_valid[3'(grant + 3'(step))]) begin
-          candidate = 3'(grant + 3'(step));
-          candidate_found = 1'b1;
-        end
-    end
+    for (int step = 8; step >= 1; step--)
+      if (offer_valid[3'(grant + 3'(step))]) begin
+        candidate = 3'(grant + 3'(step));
+        candidate_found = 1'b1;
+      end
   end
 
-  assign move = candidate_found & output_ready;
-  assign offer_taken = {7'd0, move} << candidate;
+  assign offer = granted & offer_valid[grant];
+  assign move = offer & output_ready;
+
+  // Each take is formed from the arbiter's registers and that lane's own valid, so no path runs
+  // from one lane's slice through the arbiter back to a slice
+  for (genvar index = 0; index < 8; index++) begin : g_take
+    assign offer_taken[index] = granted && grant == 3'(index) && output_ready && offer_valid[index];
+  end
 
   // Reset leaves grant at lane 7, so lane 0 is searched first
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       grant <= 3'd7;
-      locked <= 1'b0;
+      granted <= 1'b0;
     end
-    else if (move) begin
-      grant <= candidate;
-      locked <= !offer_last[candidate];
+    else if (!granted) begin
+      if (candidate_found) begin
+        grant <= candidate;
+        granted <= 1'b1;
+      end
+    end
+    else if (move && offer_last[grant]) begin
+      granted <= 1'b0;
     end
   end
 
@@ -138,9 +148,9 @@ module top_stream_dist (
   ) u_rx_output (
     .clk       (clk),
     .rst_n     (rst_n),
-    .in_valid  (candidate_found),
+    .in_valid  (offer),
     .in_ready  (output_ready),
-    .in_data   ({candidate, offer_last[candidate], offer_data[candidate]}),
+    .in_data   ({grant, offer_last[grant], offer_data[grant]}),
     .out_valid (m_axis_tvalid),
     .out_ready (m_axis_tready),
     .out_data  (output_word)
