@@ -17,6 +17,12 @@ module lane_bank_write (
   input  logic [39:0]   bf_wr_index,
   input  logic [159:0]  bf_wr_data,
 
+  // butterfly read, for the held-write check only
+  input  logic          bf_rd_valid,
+  input  logic [1:0]    bf_rd_frame,
+  input  logic [2:0]    bf_rd_count,
+  input  logic [39:0]   bf_rd_index,
+
   // sample interface
   input  logic          sif_wr_valid,
   output logic          sif_wr_ready,
@@ -67,6 +73,11 @@ module lane_bank_write (
   end
 
   // holding buffers of the sample interface and the bin unit
+  logic       held_sample_valid;
+  logic [9:0] held_sample_entry;
+  logic       held_bin_valid;
+  logic [9:0] held_bin_entry;
+
   lane_bank_write_buffer u_sample_buffer (
     .clk        (clk),
     .rst_n      (rst_n),
@@ -80,7 +91,9 @@ module lane_bank_write (
     .head_frame (frame[SAMPLE]),
     .head_index (index[SAMPLE]),
     .head_data  (data[SAMPLE]),
-    .head_take  (grant[SAMPLE])
+    .head_take  (grant[SAMPLE]),
+    .second_valid (held_sample_valid),
+    .second_entry (held_sample_entry)
   );
 
   lane_bank_write_buffer u_bin_buffer (
@@ -96,7 +109,9 @@ module lane_bank_write (
     .head_frame (frame[BIN]),
     .head_index (index[BIN]),
     .head_data  (data[BIN]),
-    .head_take  (grant[BIN])
+    .head_take  (grant[BIN]),
+    .second_valid (held_bin_valid),
+    .second_entry (held_bin_entry)
   );
 
   // priority: butterfly, sample interface, bin unit
@@ -175,6 +190,44 @@ module lane_bank_write (
     assign ram_wr_addr[6*b +: 6] = write_address[b];
     assign ram_wr_data[64*b +: 64] = {write_data[b], write_data[b]};
     assign ram_wr_mask[64*b +: 64] = {{32{write_half[b]}}, {32{!write_half[b]}}};
+  end
+
+  // held writes and butterfly reads
+  // The sample interface and the bin unit count a word as written once its buffer takes it,
+  // so a butterfly read of that entry while the word is held, or in the cycle after its grant,
+  // would see the old value. The schedule leaves more time than that, and this check shows it
+  // in simulation. Nothing here reaches an output.
+  logic       sample_taken;
+  logic [9:0] sample_taken_entry;
+  logic       bin_taken;
+  logic [9:0] bin_taken_entry;
+
+  always_ff @(posedge clk) begin
+    sample_taken <= grant[SAMPLE];
+    sample_taken_entry <= {frame[SAMPLE], index[SAMPLE]};
+    bin_taken <= grant[BIN];
+    bin_taken_entry <= {frame[BIN], index[BIN]};
+  end
+
+  function automatic logic held(input logic [9:0] entry);
+    held = (request[SAMPLE] && {frame[SAMPLE], index[SAMPLE]} == entry)
+        || (held_sample_valid && held_sample_entry == entry)
+        || (sample_taken && sample_taken_entry == entry)
+        || (request[BIN] && {frame[BIN], index[BIN]} == entry)
+        || (held_bin_valid && held_bin_entry == entry)
+        || (bin_taken && bin_taken_entry == entry);
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst_n && bf_rd_valid) begin
+      for (int j = 0; j < 5; j++) begin
+        if (3'(j) < bf_rd_count) begin
+          assert (!held({bf_rd_frame, bf_rd_index[8*j +: 8]}))
+            else $error("lane_bank_write: butterfly read of frame %0d entry %0d overtakes a held write",
+                        bf_rd_frame, bf_rd_index[8*j +: 8]);
+        end
+      end
+    end
   end
 
 endmodule

@@ -20,12 +20,14 @@ module lane_bank_write_buffer (
   output logic [1:0]  head_frame,
   output logic [7:0]  head_index,
   output logic [31:0] head_data,
-  input  logic        head_take
+  input  logic        head_take,
+
+  output logic        second_valid,
+  output logic [9:0]  second_entry
 );
 
   logic [2:0]  in_bank;
   logic        push;
-  logic        second_valid;
   logic [44:0] second;
   logic [44:0] incoming;
 
@@ -35,6 +37,7 @@ module lane_bank_write_buffer (
   );
 
   assign push = in_valid && in_ready;
+  assign second_entry = second[41:32];
   assign incoming = {in_bank, in_frame, in_index, in_data};
 
   // occupancy and ready

@@ -98,6 +98,10 @@ module lane_banks (
     .bf_wr_count  (bf_wr_count),
     .bf_wr_index  (bf_wr_index),
     .bf_wr_data   (bf_wr_data),
+    .bf_rd_valid  (bf_rd_valid),
+    .bf_rd_frame  (bf_rd_frame),
+    .bf_rd_count  (bf_rd_count),
+    .bf_rd_index  (bf_rd_index),
     .sif_wr_valid (sif_wr_valid),
     .sif_wr_ready (sif_wr_ready),
     .sif_wr_frame (sif_wr_frame),
@@ -126,45 +130,6 @@ module lane_banks (
       .wr_data (ram_wr_data[64*b +: 64]),
       .wr_mask (ram_wr_mask[64*b +: 64])
     );
-  end
-
-  // held writes and butterfly reads
-  // A buffered write reaches its bank after the requester has counted it as written, so a
-  // butterfly read of the same entry in the same or the next cycle would see the old value.
-  // The schedule leaves more time than that, and this check shows it in simulation.
-  logic       bin_taken;
-  logic [9:0] bin_taken_entry;
-  logic       sample_taken;
-  logic [9:0] sample_taken_entry;
-
-  always_ff @(posedge clk) begin
-    bin_taken <= u_write.u_bin_buffer.head_take;
-    bin_taken_entry <= {u_write.u_bin_buffer.head_frame, u_write.u_bin_buffer.head_index};
-    sample_taken <= u_write.u_sample_buffer.head_take;
-    sample_taken_entry <= {u_write.u_sample_buffer.head_frame, u_write.u_sample_buffer.head_index};
-  end
-
-  function automatic logic held(input logic [9:0] entry);
-    held = (u_write.u_bin_buffer.head_valid
-            && {u_write.u_bin_buffer.head_frame, u_write.u_bin_buffer.head_index} == entry)
-        || (u_write.u_bin_buffer.second_valid && u_write.u_bin_buffer.second[41:32] == entry)
-        || (bin_taken && bin_taken_entry == entry)
-        || (u_write.u_sample_buffer.head_valid
-            && {u_write.u_sample_buffer.head_frame, u_write.u_sample_buffer.head_index} == entry)
-        || (u_write.u_sample_buffer.second_valid && u_write.u_sample_buffer.second[41:32] == entry)
-        || (sample_taken && sample_taken_entry == entry);
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (rst_n && bf_rd_valid) begin
-      for (int j = 0; j < 5; j++) begin
-        if (3'(j) < bf_rd_count) begin
-          assert (!held({bf_rd_frame, bf_rd_index[8*j +: 8]}))
-            else $error("lane_banks: butterfly read of frame %0d entry %0d overtakes a held write",
-                        bf_rd_frame, bf_rd_index[8*j +: 8]);
-        end
-      end
-    end
   end
 
 endmodule
