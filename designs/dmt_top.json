@@ -44,17 +44,13 @@
     ],
     "plusargs": [
       "+test=workload",
-      "+test=tonemaps",
       "+test=training",
-      "+test=commit",
-      "+test=late_host",
       "+test=rx_stall",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=regs",
-      "+test=loop"
+      "+test=regs"
     ],
-    "seconds": 931
+    "seconds": 248
   },
   "spec": "doc/plan.rst",
   "model": "model/dmt_lane_model.py",

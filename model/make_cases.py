@@ -362,11 +362,14 @@ def case_late_host():
     return case
 
 
-def case_rx_stall():
-    case = Case("rx_stall", "Lane 0 receives 240 + 12 at 8 bits. m_axis_tready is held low for "
+def case_rx_stall(name, held):
+    # held: words of the packet that have left the lane's buffer beyond the one offered when
+    # the stall starts (0 at the lane's port, 4 in the top's receive slices)
+    case = Case(name, "Lane 0 receives 240 + 12 at 8 bits. m_axis_tready is held low for "
                 "500 cycles from word 5 of packet 1, which loses nothing, and from word 20 of "
                 "packet 3 until the next demap has started, which closes packet 3 with a zero "
-                "word and drops its other words.", 15, 11)
+                f"word after the {held} words already past the lane's buffer and drops its other "
+                "words.", 15, 11)
     open_with_training(case, [0], {0: tone_map(WORST["240+12"])}, {0: 150})
 
     def plan_stalls(case, results):
@@ -374,7 +377,7 @@ def case_rx_stall():
         boundary = received[3]["boundary"]
         case.stalls.append((STALL_CYCLES, 0, 1, 5, 500))
         case.stalls.append((STALL_UNTIL, 0, 3, 20, boundary + 1140))
-        received[3]["words"] = received[3]["words"][:21] + [0]
+        received[3]["words"] = received[3]["words"][:21 + held] + [0]
         case.read(lane_base(0) + STATUS, 0x2, 0x3, SYMBOL * case.symbols + 300)
         case.notes.append(f"The second stall ends after DAC sample {boundary + 1140}.")
     case.hooks.append(plan_stalls)
@@ -410,7 +413,8 @@ def all_cases():
         case_training(),
         case_commit(),
         case_late_host(),
-        case_rx_stall(),
+        case_rx_stall("rx_stall", 0),
+        case_rx_stall("rx_stall_top", 4),
         case_workload("workload_240_12", WORST["240+12"], steps, 21),
         case_workload("workload_120_120_12_a", WORST["120+120+12"], steps, 22),
         case_workload("workload_120_120_12_b", WORST["120+120+12"], shifted, 23),

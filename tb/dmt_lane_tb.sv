@@ -168,6 +168,13 @@ module dmt_lane_tb;
 
   `include "dmt_tb_sequences.svh"
 
+  task automatic write_block(input int count);
+    logic [31:0] rdata;
+    logic error;
+    logic done;
+    for (int i = 0; i < count; i++) case_access(1'b1, block_addr[i], block_data[i], rdata, error, done);
+  endtask
+
   task automatic reset_lane(input int cycles);
     @(negedge clk);
     requester_rst_n = 1'b0;
@@ -209,7 +216,7 @@ module dmt_lane_tb;
     error = 1'b0;
     rdata = '0;
     done = 1'b0;
-    if (addr[15:12] == 4'h8) begin
+    if (addr[15:12] == 4'(8 + case_lane)) begin
       if (write) u_cfg.write(addr[11:0], data);
       else u_cfg.read(addr[11:0], rdata);
       done = 1'b1;
@@ -259,6 +266,7 @@ module dmt_lane_tb;
     logic [63:0] kept;
     int p;
 
+    lane_map[0] = MAP_SPARSE;
     use_loopback(150);
     reset_lane(20);
     load_maps();
@@ -336,6 +344,7 @@ module dmt_lane_tb;
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case_lane=%d", case_lane));
     random_state = random_state ^ 32'(seed);
     build_maps();
     for (int n = 0; n < LANES; n++) begin
@@ -347,6 +356,7 @@ module dmt_lane_tb;
       rx_delay[n] = 0;
       lane_map[n] = MAP_240_12;
       offset_stride[n] = 32;
+      taps_loaded[n] = 1'b0;
     end
     u_rx.ready_percent = 75;
     u_tx.idle_percent = 10;
@@ -358,9 +368,25 @@ module dmt_lane_tb;
 
     case (test_name)
       "workload": test_workload();
-      "tonemaps": run_case("tonemaps");
+      // lanes 0, 2, 3 and 7 of the case carry 240 + 12, 21 x 12 at every loading, 48 + 60, and 12 + 24
+      // high in the band, whose late receive boundary needs the whole case
+      "tonemaps": begin
+        case_stop = 4896;
+        case_stop_open = 1;
+        run_case("tonemaps");
+        case_lane = 2;
+        run_case("tonemaps");
+        case_lane = 3;
+        run_case("tonemaps");
+        case_lane = 7;
+        case_stop = 0;
+        run_case("tonemaps");
+      end
       "late_host": begin
+        case_stop = 5984;
+        case_stop_open = 1;
         run_case("late_host");
+        case_stop = 0;
         exact_edges = 1'b1;
         edges_only = 1'b1;
         use_loopback(200);
@@ -378,7 +404,11 @@ module dmt_lane_tb;
         reset_lane(20);
         test_commit();
       end
-      "commit": run_case("commit");
+      "commit": begin
+        case_stop = 7616;
+        case_stop_open = 2;
+        run_case("commit");
+      end
       "reset": test_reset();
       "loop": begin
         use_loopback(200);

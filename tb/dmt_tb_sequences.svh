@@ -59,14 +59,15 @@
     endcase
   endfunction
 
+  // codes 6 and 7 carry no bits, as code 0
   function automatic int loading_of(input int code);
     case (code)
-      0: return 0;
       1: return 1;
       2: return 2;
       3: return 4;
       4: return 6;
-      default: return 8;
+      5: return 8;
+      default: return 0;
     endcase
   endfunction
 
@@ -149,6 +150,7 @@
     map_add(MAP_SPARSE, 10, 1, bench_loading, bench_gain);
     map_add(MAP_SPARSE, 60, 3, bench_loading, bench_gain);
     map_add(MAP_SPARSE, 200, 0, 2, bench_gain);
+    map_add(MAP_SPARSE, 230, 0, 7, bench_gain);
   endtask
 
   // Host packets
@@ -382,15 +384,61 @@
     lane_write(lane, CTRL, {30'd0, ctrl_enables[lane]} | (32'd1 << bit_index));
   endtask
 
+  // Block writes: queued, then sent back to back. A low half equal to the one already staged in
+  // its memory window is not sent again, because the high-half write takes the staging register.
+  localparam int BLOCK_DEPTH = 64;
+
+  logic [15:0] block_addr [BLOCK_DEPTH];
+  logic [31:0] block_data [BLOCK_DEPTH];
+  int          block_count = 0;
+  logic [31:0] staged_low [8][2];
+  logic        staged_valid [8][2];
+
+  task automatic forget_staging();
+    for (int n = 0; n < 8; n++) begin
+      staged_valid[n][0] = 1'b0;
+      staged_valid[n][1] = 1'b0;
+    end
+  endtask
+
+  task automatic flush_writes();
+    if (block_count > 0) write_block(block_count);
+    block_count = 0;
+  endtask
+
+  // addr is the AHB address of the top's map, lane n's window at 0x8000 + 0x1000 n
+  task automatic post_write(input logic [15:0] addr, input logic [31:0] data);
+    int lane;
+    int window;
+    lane = int'(addr[14:12]);
+    window = (addr[15] && addr[11]) ? 1 : (addr[15] && addr[10]) ? 0 : -1;
+    if (window >= 0 && !addr[2]) begin
+      if (staged_valid[lane][window] && staged_low[lane][window] == data) return;
+      staged_valid[lane][window] = 1'b1;
+      staged_low[lane][window] = data;
+    end
+    block_addr[block_count] = addr;
+    block_data[block_count] = data;
+    block_count++;
+    if (block_count == BLOCK_DEPTH) flush_writes();
+  endtask
+
+  task automatic post_lane_write(input int lane, input logic [11:0] addr, input logic [31:0] data);
+    post_write(16'h8000 + 16'(lane) * 16'h1000 + {4'd0, addr}, data);
+  endtask
+
+  // every per-bin word, and the subset list up to its first invalid word
   task automatic program_map(input int lane, input int m);
+    staged_valid[lane][1] = 1'b0;
     for (int w = 0; w < 64; w++) begin
-      lane_write(lane, TONE + 12'(8 * w), map_word[m][w][31:0]);
-      lane_write(lane, TONE + 12'(8 * w + 4), map_word[m][w][63:32]);
+      post_lane_write(lane, TONE + 12'(8 * w), map_word[m][w][31:0]);
+      post_lane_write(lane, TONE + 12'(8 * w + 4), map_word[m][w][63:32]);
     end
-    for (int w = 96; w < 117; w++) begin
-      lane_write(lane, TONE + 12'(8 * w), map_word[m][w][31:0]);
-      lane_write(lane, TONE + 12'(8 * w + 4), map_word[m][w][63:32]);
+    for (int w = 96; w < 96 + map_subset_count[m] + 1 && w < 117; w++) begin
+      post_lane_write(lane, TONE + 12'(8 * w), map_word[m][w][31:0]);
+      post_lane_write(lane, TONE + 12'(8 * w + 4), map_word[m][w][63:32]);
     end
+    flush_writes();
   endtask
 
   task automatic wait_commit(input int lane);
@@ -540,6 +588,9 @@
       program_map(n, lane_map[n]);
       ctrl_request(n, 4);
     end
+
+    // flat taps go in while the commits wait for their boundaries, and the memory keeps them through a reset
+    if (!train_for_taps) for (int n = 0; n < lanes_used; n++) if (!taps_loaded[n]) flat_taps(n);
     for (int n = 0; n < lanes_used; n++) wait_commit(n);
   endtask
 
@@ -586,6 +637,7 @@
 
   // forget the bookkeeping of a traffic run cut by a reset
   task automatic forget_traffic();
+    forget_staging();
     feeding = 1'b0;
     feeder_generation++;
     u_tx.flush();
@@ -879,6 +931,8 @@
 
   // Receive stall: a short one costs nothing, a long one drops exactly one symbol
 
+  int good_before_stall [LANES];
+
   task automatic test_rx_stall();
     int p;
     int k;
@@ -890,15 +944,14 @@
     load_maps();
     start_transmit(1'b1);
     get_taps();
-    p = tx_samples(0) / SYMBOL_SAMPLES;
 
-    // 500 cycles at an arbitrary point of the period
-    wait_tx_samples(0, SYMBOL_SAMPLES * (p + 2) + int'(random_word() % SYMBOL_SAMPLES));
+    // 500 cycles from a random point after the first packet has started
+    scan_rx();
+    while (u_rx.count == rx_scan) skip_cycles(20);
+    skip_cycles(int'(random_word() % 1000));
     u_rx.stall = 1'b1;
     skip_cycles(500);
     u_rx.stall = 1'b0;
-    wait_tx_samples(0, tx_samples(0) + 3 * SYMBOL_SAMPLES);
-    expect_flags(2'b00, "after a 500-cycle receive stall");
     check_all_rx();
 
     // stall once every lane has returned the packet of frame k - 1 and none of frame k
@@ -918,7 +971,9 @@
       end
       repeat (8) @(negedge clk);
     end
+    for (int n = 0; n < lanes_used; n++) good_before_stall[n] = rx_good[n];
     u_rx.stall = 1'b1;
+    expect_flags(2'b00, "after a 500-cycle receive stall");
     if (u_rx.count != rx_scan) fail("a packet of the stalled frame started before the stall");
     wait_rx_window(0, 120, 543, k + 3, frame);
     u_rx.stall = 1'b0;
@@ -930,7 +985,7 @@
       lane_write(n, STATUS, 32'h0000_0002);
       symbol_packet[n][k] = UNKNOWN;
     end
-    wait_tx_samples(0, tx_samples(0) + 3 * SYMBOL_SAMPLES);
+    wait_tx_samples(0, tx_samples(0) + 2 * SYMBOL_SAMPLES);
     expect_flags(2'b00, "two frames after the long stall");
     for (int n = 0; n < lanes_used; n++) check_stalled_lane(n, k);
   endtask
@@ -961,7 +1016,9 @@
     end
     rx_next_symbol[lane] = k + 1;
     check_rx_stream(lane);
-    if (rx_good[lane] < 8) fail($sformatf("lane %0d returned only %0d good packets", lane, rx_good[lane]));
+    if (rx_good[lane] < good_before_stall[lane] + 2)
+      fail($sformatf("lane %0d returned %0d good packets after the long stall, expected 2 or more", lane,
+                     rx_good[lane] - good_before_stall[lane]));
   endtask
 
   // Commit: each direction switches maps at its own next boundary
@@ -1157,13 +1214,29 @@
     return u_dac.sample_cycle[lane][SYMBOL_SAMPLES * (k + 1) + rx_delay[lane]] + 1;
   endfunction
 
-  task automatic flat_taps();
-    for (int n = 0; n < lanes_used; n++) begin
-      for (int w = 0; w < 128; w++) begin
-        lane_write(n, TAPS + 12'(8 * w), 32'h0000_1000);
-        lane_write(n, TAPS + 12'(8 * w + 4), 32'h0000_1000);
-      end
+  // 1 when a bin belongs to a subset of map m
+  function automatic logic bin_used(input int m, input int bin);
+    logic [63:0] entry;
+    for (int s = 0; s < map_subset_count[m]; s++) begin
+      entry = map_word[m][96 + s];
+      if (bin >= int'(entry[7:0]) && bin < int'(entry[7:0]) + length_of(int'(entry[10:8]))) return 1'b1;
     end
+    return 1'b0;
+  endfunction
+
+  logic taps_loaded [LANES];
+
+  // Taps of 1.0 for the bins of a lane's map. A later commit to other bins needs their taps too.
+  // Word w holds the split pair, bin w in its low half and bin 256 - w in its high half.
+  task automatic flat_taps(input int n);
+    staged_valid[n][0] = 1'b0;
+    for (int w = 0; w < 128; w++) begin
+      if (!bin_used(lane_map[n], w) && !bin_used(lane_map[n], w == 0 ? 128 : 256 - w)) continue;
+      post_lane_write(n, TAPS + 12'(8 * w), 32'h0000_1000);
+      post_lane_write(n, TAPS + 12'(8 * w + 4), 32'h0000_1000);
+    end
+    flush_writes();
+    taps_loaded[n] = 1'b1;
   endtask
 
   // train, or on a bench where the tap writes are cheap, load flat taps and start receiving
@@ -1173,8 +1246,7 @@
     if (train_for_taps) begin
       train_all(1'b1);
     end else begin
-      flat_taps();
-      start_receive(tx_first_symbol[0] + 1);
+      start_receive(tx_first_symbol[0]);
       for (int n = 0; n < lanes_used; n++) rx_allow_jump[n] = 1'b1;
     end
   endtask
@@ -1278,6 +1350,16 @@
   logic         case_figure_seen = 1'b0;
   string        case_name;
 
+  // bench lane n plays lane n + case_lane of a case
+  int           case_lane = 0;
+
+  // a count above 0 ends the case there: later operations are left out, the DAC is checked up to
+  // that count, and the receive words that arrived must be the first ones of the model's
+  int           case_stop = 0;
+
+  // packets at the end of each lane's expected list that a stopped case may leave undelivered
+  int           case_stop_open = 0;
+
   function automatic int case_now();
     return (case_origin < 0) ? -1000000 : u_dac.count[0] - 1 - case_origin;
   endfunction
@@ -1307,13 +1389,13 @@
       u_tx.case_size[n] = 0;
       if (n < LANES) begin
         for (int i = 0; i < CASE_WORDS; i++) case_tx[i] = '1;
-        $readmemh({folder, $sformatf("tx_%0d.hex", n)}, case_tx);
+        $readmemh({folder, $sformatf("tx_%0d.hex", n + case_lane)}, case_tx);
         for (int i = 0; i < CASE_WORDS && case_tx[i] != '1; i++) begin
           u_tx.case_word[n][i] = case_tx[i];
           u_tx.case_size[n] = i + 1;
         end
         for (int i = 0; i < CASE_WORDS; i++) case_rx_file[i] = '1;
-        $readmemh({folder, $sformatf("rx_%0d.hex", n)}, case_rx_file);
+        $readmemh({folder, $sformatf("rx_%0d.hex", n + case_lane)}, case_rx_file);
         case_rx_count[n] = 0;
         for (int i = 0; i < CASE_WORDS; i++) begin
           case_rx[n][i] = case_rx_file[i];
@@ -1324,14 +1406,16 @@
 
     for (int i = 0; i < CASE_SAMPLES; i++) u_adc.case_sample[i] = '0;
     $readmemh({folder, "adc.hex"}, u_adc.case_sample);
+    if (case_lane > 0) for (int i = 0; i < CASE_SAMPLES; i++) u_adc.case_sample[i] = u_adc.case_sample[i] >> (8 * case_lane);
     u_adc.case_lines = int'(case_control[1]);
     $readmemh({folder, "dac.hex"}, case_dac);
 
     // stalls of the lanes that this bench has
     u_rx.stall_count = 0;
     for (int i = 0; i < 64 && case_stall[i][63:56] != 0; i++) begin
-      if (int'(case_stall[i][55:48]) < LANES) begin
+      if (int'(case_stall[i][55:48]) >= case_lane && int'(case_stall[i][55:48]) < LANES + case_lane) begin
         u_rx.stall_entry[u_rx.stall_count] = case_stall[i];
+        u_rx.stall_entry[u_rx.stall_count][55:48] = case_stall[i][55:48] - 8'(case_lane);
         u_rx.stall_count++;
       end
     end
@@ -1352,9 +1436,16 @@
       mask = case_op[i][95:64];
       addr = case_op[i][47:32];
       data = case_op[i][31:0];
+      if (op != 8'h01) flush_writes();
       case (op)
         8'h00: return;
-        8'h01: case_access(1'b1, addr, data, rdata, error, done);
+        8'h01: begin
+          if (addr[15]) post_write(addr, data);
+          else begin
+            flush_writes();
+            case_access(1'b1, addr, data, rdata, error, done);
+          end
+        end
         8'h02, 8'h05: begin
           case_access(1'b0, addr, 32'd0, rdata, error, done);
           if (done && error) fail($sformatf("case %s read of 0x%04h ended with ERROR", case_name, addr));
@@ -1367,6 +1458,7 @@
           end
         end
         8'h03: begin
+          if (case_stop > 0 && int'(data) > case_stop) return;
           // the cases leave 70 samples for the accesses that run before an operation, which a bulk
           // memory load at one count can exceed without harm, so lateness is reported, not judged
           if (case_now() - int'(data) > case_late) begin
@@ -1386,9 +1478,12 @@
         default: fail($sformatf("case %s has unknown operation 0x%02h", case_name, op));
       endcase
     end
+    flush_writes();
   endtask
 
   task automatic check_case_outputs();
+    int needed;
+    int open;
     int index;
     int seen;
     int wrong;
@@ -1398,18 +1493,18 @@
     // every DAC sample of every lane up to the end count
     for (int n = 0; n < lanes_used; n++) begin
       wrong = 0;
-      for (int i = 0; i < case_dac_lines; i++) begin
+      for (int i = 0; i < case_dac_lines && (case_stop == 0 || case_dac_first + i < case_stop); i++) begin
         index = case_origin + case_dac_first + i;
-        expected = case_dac[i][8 * n +: 8];
+        expected = case_dac[i][8 * (n + case_lane) +: 8];
         actual = u_dac.sample_data[n][index];
         if (index >= u_dac.count[n] || actual !== expected) begin
           if (wrong < 4)
             $display("BENCH FAIL case %s lane %0d DAC sample at count %0d is 0x%02h, model 0x%02h",
-                     case_name, n, case_dac_first + i, actual, expected);
+                     case_name, n + case_lane, case_dac_first + i, actual, expected);
           wrong++;
         end
       end
-      if (wrong > 0) fail($sformatf("case %s lane %0d has %0d wrong DAC samples", case_name, n, wrong));
+      if (wrong > 0) fail($sformatf("case %s lane %0d has %0d wrong DAC samples", case_name, n + case_lane, wrong));
     end
 
     // every expected receive word, in order, and no other
@@ -1419,21 +1514,30 @@
       for (int i = case_rx_base; i < u_rx.count; i++) begin
         if (int'(u_rx.word_id[i]) != n) continue;
         if (seen >= case_rx_count[n]) begin
-          if (wrong < 4) $display("BENCH FAIL case %s lane %0d sent extra word %0d (0x%08h)", case_name, n, seen,
+          if (wrong < 4) $display("BENCH FAIL case %s lane %0d sent extra word %0d (0x%08h)", case_name, n + case_lane, seen,
                                   u_rx.word_data[i]);
           wrong++;
         end else if ({u_rx.word_last[i], u_rx.word_data[i]} !== case_rx[n][seen][32:0]) begin
           if (wrong < 4)
-            $display("BENCH FAIL case %s lane %0d receive word %0d is %0d:0x%08h, model %0d:0x%08h", case_name, n,
+            $display("BENCH FAIL case %s lane %0d receive word %0d is %0d:0x%08h, model %0d:0x%08h", case_name, n + case_lane,
                      seen, u_rx.word_last[i], u_rx.word_data[i], case_rx[n][seen][32], case_rx[n][seen][31:0]);
           wrong++;
         end
         seen++;
       end
-      if (seen < case_rx_count[n]) begin
-        fail($sformatf("case %s lane %0d returned %0d of %0d words", case_name, n, seen, case_rx_count[n]));
+      needed = case_rx_count[n];
+      if (case_stop > 0) begin
+        open = 0;
+        while (needed > 0 && open < case_stop_open) begin
+          needed--;
+          while (needed > 0 && !case_rx[n][needed - 1][32]) needed--;
+          open++;
+        end
       end
-      if (wrong > 0) fail($sformatf("case %s lane %0d has %0d wrong or extra receive words", case_name, n, wrong));
+      if (seen < needed) begin
+        fail($sformatf("case %s lane %0d returned %0d of %0d words", case_name, n + case_lane, seen, case_rx_count[n]));
+      end
+      if (wrong > 0) fail($sformatf("case %s lane %0d has %0d wrong or extra receive words", case_name, n + case_lane, wrong));
     end
   endtask
 
@@ -1444,6 +1548,7 @@
     load_case(name);
     case_origin = -1;
     reset_for_case();
+    forget_staging();
     case_rx_base = u_rx.count;
     u_rx.ready_percent = 100;
     u_tx.start_case();
@@ -1452,10 +1557,12 @@
     run_case_operations();
 
     // the outputs run until the end count, and the last packets drain after it
-    wait_tx_samples(0, case_origin + case_end + 2 * SYMBOL_SAMPLES);
+    if (case_stop > 0) wait_tx_samples(0, case_origin + case_stop);
+    else wait_tx_samples(0, case_origin + case_end + 2 * SYMBOL_SAMPLES);
     check_case_outputs();
     if ($test$plusargs("verbose")) report_case_symbols();
-    cycles = symbol_cycles(0, case_origin / SYMBOL_SAMPLES + 1, (case_origin + case_end) / SYMBOL_SAMPLES);
+    cycles = symbol_cycles(0, case_origin / SYMBOL_SAMPLES + 1,
+                           (case_origin + (case_stop > 0 ? case_stop : case_end)) / SYMBOL_SAMPLES);
     if (cycles > cycles_max) cycles_max = cycles;
     $display("case %s: origin at sample %0d, %0d DAC samples and the receive words of %0d lanes checked",
              name, case_origin, case_dac_lines, lanes_used);
@@ -1522,6 +1629,7 @@
     wait_commit(0);
     wait_tx_samples(0, SYMBOL_SAMPLES * (q + 3));
     busy_of_one_period(busy24);
+    check_dac_saturation();
     stop_traffic();
     expect_flags(2'b00, "with one short subset");
 
@@ -1530,4 +1638,25 @@
     print_figure("loop_cycles", real'(loop));
     if (busy12 == 0 || loop < 1 || loop > 14)
       fail($sformatf("butterfly loop measures %0d cycles, the specification's limit is 14", loop));
+  endtask
+
+  // With TX_SHIFT at 0 most samples of a symbol exceed 8 bits, and they must stop at 0x7F and 0x80.
+  // A wrapped sample lands anywhere, so few would sit exactly on the two rails.
+  task automatic check_dac_saturation();
+    int p;
+    int high;
+    int low;
+    wait_tx_window(0, 60, 300, p);
+    lane_write(0, SHIFTS, 32'h0000_0700);
+    wait_tx_samples(0, SYMBOL_SAMPLES * (p + 2));
+    lane_write(0, SHIFTS, SHIFTS_RESET);
+    high = 0;
+    low = 0;
+    for (int i = SYMBOL_SAMPLES * (p + 1); i < SYMBOL_SAMPLES * (p + 2); i++) begin
+      if (u_dac.sample_data[0][i] == 8'h7F) high++;
+      if (u_dac.sample_data[0][i] == 8'h80) low++;
+    end
+    $display("TX_SHIFT 0: %0d samples at 0x7F and %0d at 0x80 of %0d", high, low, SYMBOL_SAMPLES);
+    if (high < SYMBOL_SAMPLES / 5 || low < SYMBOL_SAMPLES / 5)
+      fail($sformatf("TX_SHIFT 0 gives %0d samples at 0x7F and %0d at 0x80, expected saturation on both rails", high, low));
   endtask

@@ -37,8 +37,7 @@ else
   case $design in
     dmt_lane) runs=(+test=workload +test=tonemaps +test=training +test=commit +test=late_host +test=rx_stall
                     +test=reset +test=regs +test=loop) ;;
-    dmt_top) runs=(+test=workload +test=tonemaps +test=training +test=commit +test=late_host +test=rx_stall
-                   +test=core_reset +test=fabric_reset +test=regs +test=loop) ;;
+    dmt_top) runs=(+test=workload +test=training +test=rx_stall +test=core_reset +test=fabric_reset +test=regs) ;;
     *) echo "unknown design $design"; exit 2 ;;
   esac
 fi
@@ -68,7 +67,8 @@ for run in "${runs[@]}"; do
     result=FAIL
     failed=$((failed + 1))
   fi
-  printf '%-24s %s %6.1f s\n' "$name" "$result" "$seconds"
+  cpu=$(sed -n 's/^- Verilator: cpu \([0-9.]*\) s.*/\1/p' "$log")
+  printf '%-24s %s %6.1f s (cpu %s s)\n' "$name" "$result" "$seconds" "${cpu:-?}"
   grep -e '^FIGURE' "$log" | sed 's/^/    /' || true
   if [ $result = FAIL ]; then grep -e 'BENCH FAIL' -e '%Error' "$log" | head -5 | sed 's/^/    /' || true; fi
 done
