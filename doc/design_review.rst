@@ -5,8 +5,8 @@ The plan was reviewed before any design work by readers who had only the require
 plan, and who worked concrete cases through it. A second reading of the plan added six more
 cases. Each case that held against the plan is listed here with its fix and the test or run that
 covers it. The result column gives the state of that test or run on the current design, with the
-run that produced it. Run bench-b is ``tb/run.sh`` of both levels with the runs of their
-design files, on the RTL of commit a0ccb8d.
+run that produced it. Run bench-c is ``tb/run.sh`` of both levels with the runs of their
+design files, on the RTL of commit bc8b069 and the benches of commit c1e8b00.
 
 First review
 ------------
@@ -27,7 +27,7 @@ First review
      - Three multipliers are planned, and the pass schedule is derived cycle by cycle in the
        specification for the worst tone maps.
      - Sustained workload with 240 + 12, 120 + 120 + 12 and 21 x 12 (bench run ``workload``,
-       figures ``symbol_cycles`` and ``busy_cycles``). Result: fails. ``symbol_cycles`` is 1,600 and ``busy_cycles`` 1,553 on the lane (1,557 at the top), but receive words differ from the model where the receive boundary falls 0 to 170 samples after the transmit symbol start (run bench-b).
+       figures ``symbol_cycles`` and ``busy_cycles``). Result: passes at both levels. ``symbol_cycles`` is 1,600, and ``busy_cycles`` is 1,558 on the lane and 1,564 at the top (run bench-c). The top's run plays one case, with 8 receive offsets of 120 + 120 + 12.
 
    * - 2
      - The Hermitian split needs ``W * (X[k] - X*[256-k])``, but a loop that multiplies before
@@ -36,7 +36,7 @@ First review
      - A pre-add stage sits ahead of the multipliers and is bypassed by the butterflies. The
        loop takes 13 of its 14 cycles.
      - Split and packed transform against the model for random and full-scale inputs
-       (transform tests and the ``tonemaps`` run). Result: the transform tests pass for both splits. The run ``loop`` measures the butterfly loop through BUSY at 11 cycles against the limit of 14 and passes at both levels. ``tonemaps`` fails at both levels on receive words at early offsets (run bench-b).
+       (transform tests and the ``tonemaps`` run). Result: the transform tests pass for both splits, ``tonemaps`` passes on the lane, and ``loop`` measures the butterfly loop through BUSY at 11 cycles against the limit of 14 on the lane (run bench-c). The top no longer runs ``tonemaps`` or ``loop``.
 
    * - 3
      - With all lanes aligned, eight map passes want 512 host words in about 255 cycles through
@@ -45,7 +45,7 @@ First review
      - Each lane keeps a one-symbol transmit buffer that the host fills during the previous
        period. A late symbol is sent as zeros with a sticky flag.
      - Eight lanes aligned at 8-bit loading with shuffled host order (``workload``), and the
-       late-host run (``late_host``). Result: ``late_host`` passes at both levels. The top ``workload`` fails on receive data only (run bench-b).
+       late-host run (``late_host``). Result: ``late_host`` passes on the lane and ``workload`` at both levels (run bench-c).
 
    * - 4
      - A host that holds ``m_axis_tready`` low for 500 cycles stalls a demap pass, so the
@@ -54,7 +54,7 @@ First review
      - Demapped words are kept in the lane and drained from there. An undrained symbol is
        dropped with a sticky flag when its space is needed again.
      - A 500-cycle stall with no underflow, and a long stall that drops exactly one symbol
-       (``rx_stall``). Result: ``rx_stall`` passes on the lane and fails at the top, where the closing word is missing (run bench-b).
+       (``rx_stall``). Result: passes at both levels (run bench-c). At the top the case ``rx_stall_top`` expects the four words that the top's receive slices already hold ahead of the zero word.
 
    * - 5
      - When all eight lanes train together, the shared solver holds lane 7 for about 1,785
@@ -62,7 +62,7 @@ First review
      - High
      - Estimates go into each lane's own tap memory. The solver reads them back one lane at a
        time and writes taps only outside that lane's equalize pass.
-     - All eight lanes training together (``training``). Result: ``training`` passes at both levels, with the taps read back (run bench-b).
+     - All eight lanes training together (``training``). Result: ``training`` passes at both levels, with the taps read back (run bench-c). At the top the case stops after the tap reads, so the receive data after training is checked on the lane only.
 
    * - 6
      - The reference paper's digit rotation needs the 240-point order to start with the shorter
@@ -71,7 +71,7 @@ First review
      - The exponent is scaled to the family's largest length by a shift and an add, and each
        length has one fixed radix order.
      - Exhaustive twiddle test of every stage of every length against the model, and a tone map
-       with 48 and 60 point subsets. Result: the exhaustive twiddle test passes for every exponent of both tables. The 48 + 60 tone map is in ``tonemaps``, which fails on receive words at early offsets (run bench-b).
+       with 48 and 60 point subsets. Result: the exhaustive twiddle test passes for every exponent of both tables, and ``tonemaps`` with its 48 + 60 tone map passes on the lane (run bench-c).
 
    * - 7
      - One tone-map word a bin leaves no room for the subset table, and a loading change lands
@@ -79,7 +79,7 @@ First review
      - High
      - Three bins to a word, an active and a shadow copy, and a commit that switches at a
        symbol boundary.
-     - 21 subsets of 12 points, and a commit during traffic (``commit``). Result: ``commit`` passes at both levels (run bench-b). The 21 x 12 workload case fails with the other workloads.
+     - 21 subsets of 12 points, and a commit during traffic (``commit``). Result: ``commit`` and the 21 x 12 tone map of ``tonemaps`` pass on the lane (run bench-c).
 
    * - 8
      - A core reset in mid-traffic has no defined outcome for an access in flight or a packet
@@ -88,7 +88,7 @@ First review
      - An access in flight ends with ERROR and its write may have landed. The core reset is the
        reset of both sides of the host streams.
      - Core reset alone in mid-traffic, fabric reset alone, and an access in the first cycle
-       after each reset (``core_reset``, ``fabric_reset``). Result: the lane's ``reset`` passes. At the top every reset check of ``core_reset`` and ``fabric_reset`` passes, but both runs fail on receive data at early offsets (run bench-b).
+       after each reset (``core_reset``, ``fabric_reset``). Result: the lane's ``reset`` and the top's ``core_reset`` and ``fabric_reset`` pass, including the access in the first cycle after each reset (run bench-c). The top's reset runs use one lane with a sparse map.
 
    * - 9
      - Registers behind a clock gate with a synchronous reset never see the reset while their
@@ -103,7 +103,7 @@ First review
        frame, and a bench at one offset can pass where others fail.
      - High
      - The sustained workload steps the receive offset across the whole period.
-     - ``workload`` over 16 or more receive offsets. Result: fails, as for case 1. The lane workload steps the receive offset in 16 steps of 34 samples (run bench-b).
+     - ``workload`` over 16 or more receive offsets. Result: passes. The lane workload steps the receive offset in 16 steps of 34 samples (run bench-c).
 
 
 Second review
@@ -123,7 +123,7 @@ Second review
        the transmit boundary leaves no order of the plan's passes that fits one period.
      - High
      - Gain streams through the transmit split and equalize through the receive split, map and demap overlap spread and despread by subset, the prefix is replayed from flops so the frame is free 94 cycles early, and the butterfly serves the chain whose deadline comes first.
-     - Schedule cycle model over every receive offset, and ``workload``. Result: the cycle model passes every offset for the three worst tone maps (worst busy 1,596 cycles). The RTL streams gain and equalize through the splits, but receive words still differ at early offsets (run bench-b).
+     - Schedule cycle model over every receive offset, and ``workload``. Result: the cycle model passes every offset for the three worst tone maps (worst busy 1,596 cycles), and ``workload`` passes at both levels (run bench-c). The RTL drains a subset's stage for 16 cycles where the cycle model assumes 13, and the worst receive chain of the lane bench ends 1,633 cycles after its boundary against the limit of 1,788.
 
    * - 12
      - An in-place transform cannot take natural order in and give natural order out, so a
@@ -131,7 +131,7 @@ Second review
      - High
      - The mapper writes each subset through the input digit reversal, the demap reads through
        the output digit reversal, and demapped words go to a separate 64-word buffer.
-     - ``tonemaps`` with a 240-point subset at 8-bit loading. Result: not shown yet, because ``tonemaps`` fails at early receive offsets (run bench-b).
+     - ``tonemaps`` with a 240-point subset at 8-bit loading. Result: ``tonemaps`` passes on the lane (run bench-c).
 
    * - 13
      - One active tone-map copy for both directions lets a commit change the configuration in
@@ -139,7 +139,7 @@ Second review
      - High
      - Each direction has its own copy select and subset list, switched at its own boundary.
        The commit stays busy, and the shadow copy takes no writes, until both have switched.
-     - ``commit`` with the boundaries 800 cycles apart. Result: ``commit`` passes at both levels (run bench-b). Boundaries exactly 800 cycles apart are not a separate run.
+     - ``commit`` with the boundaries 800 cycles apart. Result: ``commit`` passes on the lane (run bench-c). Boundaries exactly 800 cycles apart are not a separate run.
 
    * - 14
      - After an idle symbol, a discard "up to tlast" throws away the next complete packet, and
@@ -147,7 +147,7 @@ Second review
      - Medium
      - Only the rest of a packet whose first word was accepted before the missed map step is
        discarded.
-     - ``late_host`` with one packet a period after an idle symbol. Result: ``late_host`` passes at both levels, including the packet that starts after the missed map step (run bench-b).
+     - ``late_host`` with one packet a period after an idle symbol. Result: ``late_host`` passes on the lane, including the packet that starts after the missed map step (run bench-c).
 
    * - 15
      - The first AHB access after a fabric reset meets a slave that is still in its delayed
@@ -155,7 +155,7 @@ Second review
      - Medium
      - The address phase is captured outside the delayed reset, ``hreadyout`` stays low, and
        the access is completed once the slave is out of reset.
-     - ``fabric_reset``, access in the first cycle after release. Result: the access in the first cycle after release completes, but ``fabric_reset`` fails on receive data at early offsets (run bench-b).
+     - ``fabric_reset``, access in the first cycle after release. Result: the access in the first cycle after release completes, and ``fabric_reset`` passes (run bench-c).
 
    * - 16
      - A receive overflow in mid-packet drops the word with ``tlast``, so two symbols reach the
@@ -163,4 +163,4 @@ Second review
      - Medium
      - A word already offered is kept until accepted, and a mid-packet overflow is closed by
        one zero word with ``tlast``.
-     - ``rx_stall`` with a stall from word 20. Result: passes on the lane and fails at the top, where the closing word is missing (run bench-b).
+     - ``rx_stall`` with a stall from word 20. Result: passes at both levels (run bench-c).

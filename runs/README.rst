@@ -65,3 +65,14 @@ diagnosis only.
      - not routed
      - 37,318
      - 3,689
+   * - lane-place-c
+     - RTL bc8b069, scripts of the commit that records it
+     - dmt_lane
+     - global and detailed placement, setup repair
+     - -0.4
+     - -603
+     - -12
+     - not routed
+     - not routed
+     - 112,528
+     - 15,845

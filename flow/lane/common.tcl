@@ -65,19 +65,27 @@ proc save_stage {name} {
   puts "saved $::env(RESULTS)/$name.odb"
 }
 
-# Figures of a placed stage for the run records, one name and value a line
+# Figures of a stage for the run records, one name and value a line. Cells leave out taps and
+# fill, and utilization counts taps and macros as sign-off does.
 proc write_stage_figures {name} {
   set block [ord::get_db_block]
   set cells 0
+  set slvt_cells 0
   set cell_area 0.0
   set macro_area 0.0
+  set tap_area 0.0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getType] eq "BLOCK"} {
       set macro_area [expr {$macro_area + [master_area $master]}]
-    } else {
+    } elseif {[$master getType] eq "CORE_WELLTAP"} {
+      set tap_area [expr {$tap_area + [master_area $master]}]
+    } elseif {[$master getType] ne "CORE_SPACER"} {
       incr cells
       set cell_area [expr {$cell_area + [master_area $master]}]
+      if {[string match *_SL [$master getName]]} {
+        incr slvt_cells
+      }
     }
   }
   set core [$block getCoreArea]
@@ -89,13 +97,68 @@ proc write_stage_figures {name} {
     hold_wns_slow_ps [format %.1f [sta::worst_slack -min -corner slow]] \
     hold_tns_ps [format %.1f [sta::total_negative_slack -min]] \
     cells $cells \
+    slvt_pct [format %.1f [expr {100.0 * $slvt_cells / $cells}]] \
     cell_area_um2 [format %.1f $cell_area] \
-    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $macro_area) / $core_area}]] \
-    free_area_utilization_pct [format %.1f [expr {100.0 * $cell_area / ($core_area - $macro_area)}]]]
+    utilization_pct [format %.1f [expr {100.0 * ($cell_area + $tap_area + $macro_area) / $core_area}]] \
+    free_area_utilization_pct [format %.1f [expr {100.0 * ($cell_area + $tap_area) / ($core_area - $macro_area)}]]]
   set file [open $::env(RESULTS)/reports/${name}_figures.txt w]
   foreach {key value} $figures {
     puts $file "$key $value"
     puts "figure: $key $value"
+  }
+  close $file
+}
+
+# Clock figures of a stage with a built tree: insertion delay (mean, least and most register
+# arrival) and the spread of arrivals at each corner, from the same measure as the port budgets
+proc write_clock_figures {name clock} {
+  lassign [::clock_arrival::measure $clock] clock_name pins means
+  set arrivals [dict create]
+  dict for {pin corners} $pins {
+    dict for {corner time} $corners {
+      dict lappend arrivals $corner [sta::time_sta_ui $time]
+    }
+  }
+  set file [open $::env(RESULTS)/reports/${name}_figures.txt a]
+  dict for {corner times} $arrivals {
+    set least [tcl::mathfunc::min {*}$times]
+    set most [tcl::mathfunc::max {*}$times]
+    set figures [list \
+      clock_insertion_${corner}_ps [format %.1f [sta::time_sta_ui [dict get $means $corner]]] \
+      clock_arrival_least_${corner}_ps [format %.1f $least] \
+      clock_arrival_most_${corner}_ps [format %.1f $most] \
+      clock_arrival_spread_${corner}_ps [format %.1f [expr {$most - $least}]]]
+    foreach {key value} $figures {
+      puts $file "$key $value"
+      puts "figure: $key $value"
+    }
+  }
+  close $file
+}
+
+# Clock arrival at each macro clock pin against the mean register arrival, one line a pin and corner
+proc write_macro_clock_report {file_name clock} {
+  lassign [::clock_arrival::measure $clock] clock_name pins means
+  set file [open $file_name w]
+  puts $file [format "%-60s %-8s %10s %10s" pin corner arrival_ps mean_ps]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] ne "CLOCK" || [$iterm getNet] eq "NULL"} {
+        continue
+      }
+      set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+      set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+      if {![dict exists $arrivals $clock_name]} {
+        continue
+      }
+      dict for {corner time} [dict get $arrivals $clock_name] {
+        puts $file [format "%-60s %-8s %10.1f %10.1f" [sta::get_full_name $pin] $corner \
+          [sta::time_sta_ui $time] [sta::time_sta_ui [dict get $means $corner]]]
+      }
+    }
   }
   close $file
 }

@@ -20,9 +20,13 @@ lassign [free_scan_ports] scan_inputs scan_outputs
 stitch_scan_chains clk $scan_inputs $scan_outputs
 
 # Electrical repair
+# Case analysis holds scan_en at 0, which hides its net from repair_design, so the net is freed
+# here and gets its buffer tree for the shift mode.
 estimate_parasitics -placement
 buffer_ports
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 # Detailed placement
 # The legalizer takes a partial blockage for a full one and fails in the channels, so the
@@ -34,6 +38,13 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 detailed_placement
 optimize_mirroring
+
+# Setup repair
+# Paths are repaired here on placement wires with ideal clocks, so that the clock tree stage
+# starts near timing and its own repair is short. Hold waits for the tree.
+estimate_parasitics -placement
+repair_timing -setup -skip_last_gasp -verbose
+detailed_placement
 check_placement -verbose
 
 # Placed timing
