@@ -96,7 +96,7 @@ First review
      - High
      - A clock gate is held open while the reset of its registers is asserted.
      - Four-state simulation with no control output unknown after reset, and a mid-traffic
-       core reset of a gated group. Result: the four-state check passes on both levels, and its gate probe fails when the override is removed.
+       core reset of a gated group. Result: the four-state check passes on both levels on the RTL of bc8b069, and fails on both of its fault cases (the gate override and the slice without a reset).
 
    * - 10
      - The schedule depends on where the link puts the receive frame against the transmit

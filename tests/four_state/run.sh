@@ -6,7 +6,8 @@ cd "$(dirname "$0")/../.."
 
 usage="usage: tests/four_state/run.sh [--patch FILE]... [--rtl DIR] [--elaborate icarus|yosys] [dmt_lane] [dmt_top]"
 rtl=rtl
-elaborate=icarus
+# Icarus 12 stops on the butterfly's arrays of structures, so the RTL goes through Yosys by default.
+elaborate=yosys
 patches=()
 designs=()
 while [ $# -gt 0 ]; do
