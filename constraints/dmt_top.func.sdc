@@ -72,7 +72,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # scan
 # In functional mode scan_out carries the last flop of a chain, which nothing outside captures. It is given
-# 30% of the core period outside, as in shift, rather than a false path, so it stays constrained before the
-# chains exist.
-set_output_delay {*}$core_clock -max 300 [get_ports {scan_out[*]}]
+# 10% of the core period outside rather than a false path, so that it stays constrained before the chains
+# exist and a chain may end anywhere on the die.
+set_output_delay {*}$core_clock -max 100 [get_ports {scan_out[*]}]
 set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]

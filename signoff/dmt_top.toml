@@ -14,11 +14,11 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 
 # scan_out in functional mode carries the last flop of a chain, which nothing outside captures. It gets
-# 30% of the core period outside, the share that every port has in shift.
+# 10% of the core period outside, so that a chain may end anywhere on the die.
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
-output_ns = [0.0, 0.3]
+output_ns = [0.0, 0.1]
 
 [[mode]]
 name = "func"
