@@ -269,13 +269,14 @@ def open_with_training(case, lanes, maps, phases, channels=None):
 
 def case_tonemaps():
     case = Case("tonemaps", "Loopback of eight tone maps, one a lane, after training through a "
-                "flat channel. Lanes 0 to 3 carry 240 + 12, 120 + 120 + 12, 21 x 12 and 48 + 60.",
+                "flat channel. Lanes 0 to 3 carry 240 + 12, 120 + 120 + 12, 21 x 12 from bin 2 "
+                "and 48 + 60.",
                 11, 9)
     rng = case.rng
     maps = [
         tone_map(WORST["240+12"]),
         tone_map(WORST["120+120+12"]),
-        tone_map([(12, [1, 2, 4, 6, 8][i % 5]) for i in range(21)]),
+        tone_map([(12, [1, 2, 4, 6, 8][i % 5]) for i in range(21)], first=2),
         tone_map([(48, 8), (60, 6)], first=9),
         tone_map([(24, 2), (60, 4), (120, 6), (48, 8)], varied_gains(rng)),
         tone_map([(240, 1)], varied_gains(rng, 64, 250), first=8),

@@ -331,6 +331,37 @@ module dmt_lane_tb;
     if (rx_good[0] < 4) fail($sformatf("only %0d good packets after the reset", rx_good[0]));
   endtask
 
+  // Configuration reads of TAPS while the solver writes the taps back. Each read takes the tap
+  // memory for one cycle and holds the bus off, and afterwards every word must be the one that
+  // the solver wrote.
+  int write_back_reads = 0;
+
+  task automatic read_taps_in_write_back();
+    logic [31:0] value;
+    while (!(u_solver.state == u_solver.WRITING && u_solver.word >= 8)) @(negedge clk);
+    while (u_solver.state == u_solver.WRITING) begin
+      lane_read(0, TAPS + 12'(8 * ((13 * write_back_reads) % 128)), value);
+      write_back_reads++;
+    end
+  endtask
+
+  task automatic check_tap_words();
+    logic [63:0] value;
+    int wrong;
+    wrong = 0;
+    for (int w = 0; w < 128; w++) begin
+      u_cfg.read64(TAPS + 12'(8 * w), value);
+      if (value !== u_solver.tap_value[w]) begin
+        if (wrong < 4) $display("BENCH FAIL tap word %0d is 0x%016h, the solver wrote 0x%016h", w, value, u_solver.tap_value[w]);
+        wrong++;
+      end
+    end
+    if (wrong > 0) fail($sformatf("%0d tap words differ from the solver's after %0d reads in its write-back", wrong,
+                                  write_back_reads));
+    if (write_back_reads < 4) fail($sformatf("bench made only %0d TAPS reads during the write-back", write_back_reads));
+    $display("tap words checked after %0d TAPS reads during the write-back", write_back_reads);
+  endtask
+
   task automatic test_regs();
     u_adc.mode[0] = u_adc.SILENT;
     reset_lane(20);
@@ -368,8 +399,8 @@ module dmt_lane_tb;
 
     case (test_name)
       "workload": test_workload();
-      // lanes 0, 2, 3 and 7 of the case carry 240 + 12, 21 x 12 at every loading, 48 + 60, and 12 + 24
-      // high in the band, whose late receive boundary needs the whole case
+      // lanes 0, 2, 3 and 7 of the case carry 240 + 12, 21 x 12 at every loading on even first bins,
+      // 48 + 60, and 12 + 24 high in the band, whose late receive boundary needs the whole case
       "tonemaps": begin
         case_stop = 4896;
         case_stop_open = 1;
@@ -415,7 +446,13 @@ module dmt_lane_tb;
         reset_lane(20);
         test_loop();
       end
-      "training": run_case("training");
+      "training": begin
+        fork
+          read_taps_in_write_back();
+        join_none
+        run_case("training");
+        check_tap_words();
+      end
       "training_loopback": begin
         u_solver.idle_percent = 20;
         use_loopback(260);

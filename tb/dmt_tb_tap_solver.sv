@@ -46,11 +46,27 @@ module dmt_tb_tap_solver #(
   logic [63:0] held_data;
   logic [31:0] random_state = 32'h2545_F491 ^ SEED;
 
+  logic        request_valid = 1'b0;
+  logic        request_write = 1'b0;
+  logic [6:0]  request_addr = '0;
+  logic [63:0] request_wdata = '0;
+  real         arrival_ns = 0.6;
+
   initial begin
     tap_valid = 1'b0;
     tap_write = 1'b0;
     tap_addr = '0;
     tap_wdata = '0;
+  end
+
+  // The bus reaches the lane 600 ps into the cycle, the latest arrival of its port budget, so a
+  // lane register that takes it on the falling edge sees the previous request.
+  always @(posedge clk) begin
+    #(arrival_ns);
+    tap_valid = request_valid;
+    tap_write = request_write;
+    tap_addr = request_addr;
+    tap_wdata = request_wdata;
   end
 
   function automatic logic [15:0] saturate(input longint value);
@@ -102,7 +118,7 @@ module dmt_tb_tap_solver #(
     cycle <= cycle + 1;
     draw = next_random(random_state);
     random_state <= draw;
-    transfer = tap_valid && tap_ready;
+    transfer = request_valid && tap_ready;
     offer = (draw % 100) >= idle_percent;
 
     if (!rst_n) begin
@@ -111,7 +127,7 @@ module dmt_tb_tap_solver #(
         $display("BENCH FAIL tap_ready high during reset at cycle %0d", cycle);
         errors <= errors + 1;
       end
-      tap_valid <= 1'b0;
+      request_valid <= 1'b0;
       state <= IDLE;
       read_pipe <= '0;
       holding <= 1'b0;
@@ -119,8 +135,8 @@ module dmt_tb_tap_solver #(
       reset_cycles <= 0;
 
       // read data three cycles after the transfer, held until the next
-      read_pipe <= {read_pipe[1:0], transfer && !tap_write};
-      read_addr_pipe[0] <= tap_addr;
+      read_pipe <= {read_pipe[1:0], transfer && !request_write};
+      read_addr_pipe[0] <= request_addr;
       read_addr_pipe[1] <= read_addr_pipe[0];
       read_addr_pipe[2] <= read_addr_pipe[1];
       if (read_pipe[2]) begin
@@ -136,7 +152,7 @@ module dmt_tb_tap_solver #(
 
       case (state)
         IDLE: begin
-          tap_valid <= 1'b0;
+          request_valid <= 1'b0;
           if (enable && tap_pending) begin
             state <= READING;
             word <= 0;
@@ -147,18 +163,18 @@ module dmt_tb_tap_solver #(
         READING: begin
           if (transfer) begin
             if (word == 127) begin
-              tap_valid <= 1'b0;
+              request_valid <= 1'b0;
               state <= DRAINING;
             end else begin
               word <= word + 1;
-              tap_valid <= offer;
-              tap_write <= 1'b0;
-              tap_addr <= 7'(word + 1);
+              request_valid <= offer;
+              request_write <= 1'b0;
+              request_addr <= 7'(word + 1);
             end
-          end else if (!tap_valid) begin
-            tap_valid <= offer;
-            tap_write <= 1'b0;
-            tap_addr <= 7'(word);
+          end else if (!request_valid) begin
+            request_valid <= offer;
+            request_write <= 1'b0;
+            request_addr <= 7'(word);
           end
         end
 
@@ -178,22 +194,22 @@ module dmt_tb_tap_solver #(
           end
           if (transfer) begin
             if (word == 127) begin
-              tap_valid <= 1'b0;
+              request_valid <= 1'b0;
               last_write_cycle <= cycle;
               close_cycles <= 0;
               state <= CLOSING;
             end else begin
               word <= word + 1;
-              tap_valid <= offer;
-              tap_write <= 1'b1;
-              tap_addr <= 7'(word + 1);
-              tap_wdata <= tap_value[word + 1];
+              request_valid <= offer;
+              request_write <= 1'b1;
+              request_addr <= 7'(word + 1);
+              request_wdata <= tap_value[word + 1];
             end
-          end else if (!tap_valid) begin
-            tap_valid <= offer;
-            tap_write <= 1'b1;
-            tap_addr <= 7'(word);
-            tap_wdata <= tap_value[word];
+          end else if (!request_valid) begin
+            request_valid <= offer;
+            request_write <= 1'b1;
+            request_addr <= 7'(word);
+            request_wdata <= tap_value[word];
           end
         end
 
