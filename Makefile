@@ -65,14 +65,21 @@ cells: synth
 	@cat build/dmt_lane/synth/cells.txt build/dmt_top/synth/cells.txt
 
 # layout stages
-# The stage rules are in flow/lane/stages.mk (floorplan, place and the lane abstract of both levels).
-# Stages not written yet fail here, and a rule of the same name in stages.mk takes their place.
+# The lane's rules and the floorplan and placement of the top are in flow/lane/stages.mk, the top's
+# later stages in flow/top/stages.mk. The top's hand-off views are not written yet and fail here.
 
-cts route final views:
-	@echo "$@: the $@ stage of dmt_lane and dmt_top is not written yet" >&2
+cts: lane-cts top-cts
+route: lane-route top-route
+final: lane-final top-final
+views: lane-views top-views
+
+.PHONY: top-views
+top-views:
+	@echo "$@: the hand-off views of dmt_top are not written yet" >&2
 	@exit 1
 
 include flow/lane/stages.mk
+include flow/top/stages.mk
 
 # sign-off
 # Early runs judge each level's constraints, on the placed lane and on the top's synthesized netlist.

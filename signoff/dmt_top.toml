@@ -1,4 +1,4 @@
-include = "signoff/dmt_top.limits.toml"
+include = ["signoff/dmt_top.limits.toml", "signoff/dmt_top.bumps.toml"]
 design = "designs/dmt_top.json"
 
 [files]
@@ -89,6 +89,9 @@ scheme = "qualified"
 from = ["u_cdc.u_core.answer_rdata", "u_tap_solver.lane"]
 reason = "read data held while the answer is high, and the solver's lane held while busy is high, each taken after its synchronized qualifier"
 
+# The bumps feed the M9 mesh at 25.6 um, VDD and VSS alternating, which keeps the top's static
+# drop within its 1.75% share at the lanes' estimated power, as the plan derives. Their feed points
+# are in signoff/dmt_top.bumps.toml, written by make top-bumps from the grid.
 [power]
 mode = "func"
 workload = "test=workload"

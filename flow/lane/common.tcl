@@ -162,3 +162,22 @@ proc write_macro_clock_report {file_name clock} {
   }
   close $file
 }
+
+# Router markers of a detailed route as a stage figure. The router's report holds one block a
+# marker, so the figure counts those blocks.
+proc write_router_figures {report figures_name} {
+  set markers 0
+  if {[file exists $report]} {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[string match "violation type:*" [string trim $line]]} {
+        incr markers
+      }
+    }
+    close $file
+  }
+  set file [open $::env(RESULTS)/reports/${figures_name}_figures.txt w]
+  puts $file "router_violations $markers"
+  close $file
+  puts "figure: router_violations $markers"
+}

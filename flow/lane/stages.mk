@@ -31,9 +31,17 @@ TOP_DIR ?= build/dmt_top
 LANE_NETLIST ?= $(LANE_DIR)/synth/1_2_yosys.v
 TOP_NETLIST ?= $(TOP_DIR)/synth/1_2_yosys.v
 LANE_SDC ?= constraints/dmt_lane.func.sdc
+LANE_SPEF = $(foreach corner,slow typical fast,$(LANE_DIR)/6_final_$(corner).spef)
+LANE_FINAL = $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.sdc $(LANE_SPEF)
 TOP_SDC ?= constraints/dmt_top.func.sdc
 
 PD_COMMON := flow/lane/common.tcl flow/lane/scan.tcl flow/lane/taps.tcl
+RCX_RULES ?= $(ASAP7_DIR)/rcx_patterns.rules
+FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
+CTS_ROOT_BUF ?= BUFx12_ASAP7_75t_L
+CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+HOLD_BUF_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+LANE_CTS_ENV = CTS_ROOT_BUF='$(CTS_ROOT_BUF)' CTS_BUF_LIST='$(CTS_BUF_LIST)'
 
 # Every stage runs one openroad session on 8 threads with the set-up in its environment.
 # $(1) stage script, $(2) results folder, $(3) log name, $(4) further variables
@@ -57,8 +65,8 @@ TOP_ENV = NETLIST='$(TOP_NETLIST)' SDC_FILE='$(TOP_SDC)' \
   FAST_LIB_FILES='$(FAST_LIB_FILES) $(MACRO_LIBS) $(LANE_DIR)/dmt_lane_fast.lib' \
   TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES) $(MACRO_LIBS) $(LANE_DIR)/dmt_lane_typical.lib'
 
-.PHONY: floorplan place lane-floorplan lane-place lane-abstract top-floorplan top-place \
-  check-floorplan check-floorplan-top layout-images
+.PHONY: floorplan place lane-floorplan lane-place lane-cts lane-route lane-final lane-views lane-abstract \
+  top-floorplan top-place check-floorplan check-floorplan-top layout-images
 
 floorplan: lane-floorplan top-floorplan
 place: lane-place top-place
@@ -66,7 +74,12 @@ place: lane-place top-place
 # Lane
 lane-floorplan: $(LANE_DIR)/2_floorplan.odb
 lane-place: $(LANE_DIR)/3_place.odb
-lane-abstract: $(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_fast.lib $(LANE_DIR)/dmt_lane_typical.lib
+lane-cts: $(LANE_DIR)/4_cts.odb
+lane-route: $(LANE_DIR)/6_final.odb
+lane-final: $(LANE_FINAL) $(LANE_DIR)/6_final.gds
+lane-abstract: $(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_slow.lib $(LANE_DIR)/dmt_lane_typical.lib \
+  $(LANE_DIR)/dmt_lane_fast.lib
+lane-views: lane-abstract $(LANE_FINAL)
 
 $(LANE_DIR)/2_1_floorplan.odb: flow/lane/floorplan.tcl $(PD_COMMON) $(LANE_NETLIST) $(LANE_SDC)
 	$(call pd_stage,$<,$(LANE_DIR),2_1_floorplan,$(LANE_ENV))
@@ -80,15 +93,65 @@ $(LANE_DIR)/2_floorplan.odb: flow/lane/pdn.tcl $(PD_COMMON) $(LANE_DIR)/2_2_macr
 $(LANE_DIR)/3_place.odb: flow/lane/place.tcl $(PD_COMMON) $(LANE_DIR)/2_floorplan.odb $(LANE_SDC)
 	$(call pd_stage,$<,$(LANE_DIR),3_place,$(LANE_ENV))
 
+# Clock tree, global route, detailed route and fill
+$(LANE_DIR)/4_cts.odb: flow/lane/cts.tcl $(PD_COMMON) $(LANE_DIR)/3_place.odb $(LANE_SDC)
+	$(call pd_stage,$<,$(LANE_DIR),4_cts,$(LANE_ENV) $(LANE_CTS_ENV))
+
+$(LANE_DIR)/5_1_grt.odb: flow/lane/grt.tcl flow/lane/grt_layers.tcl flow/lane/hold.tcl $(PD_COMMON) $(LANE_DIR)/4_cts.odb $(LANE_SDC)
+	$(call pd_stage,$<,$(LANE_DIR),5_1_grt,$(LANE_ENV) HOLD_BUF_CELLS='$(HOLD_BUF_CELLS)')
+
+$(LANE_DIR)/5_2_route.odb: flow/lane/route.tcl $(PD_COMMON) $(LANE_DIR)/5_1_grt.odb $(LANE_SDC)
+	$(call pd_stage,$<,$(LANE_DIR),5_2_route,$(LANE_ENV))
+
+$(LANE_DIR)/6_final.odb: flow/lane/fill.tcl $(PD_COMMON) $(LANE_DIR)/5_2_route.odb
+	$(call pd_stage,$<,$(LANE_DIR),5_3_fill,$(LANE_ENV) FILL_CELLS='$(FILL_CELLS)')
+
+# Extraction, netlist, DEF and SDC of the routed lane
+$(LANE_FINAL) &: flow/lane/final.tcl $(PD_COMMON) $(LANE_DIR)/6_final.odb $(LANE_SDC)
+	$(call pd_stage,$<,$(LANE_DIR),6_final,$(LANE_ENV) RCX_RULES='$(RCX_RULES)')
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and merges the cells' GDS. Its .lyt names
+# the LEFs relative to the DEF's folder, so it is generated beside the DEF. With wrong LEF paths
+# the vias and cells are lost with warnings only, so the log is searched for those warnings.
+# The kit's register files and RAM have no GDS and stay empty cells.
+KLAYOUT_TECH ?= $(ASAP7_DIR)/KLayout/asap7.lyt
+CELL_GDS ?= $(foreach vt,$(ASAP7_USE_VT),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+$(LANE_DIR)/6_final.gds: $(LANE_DIR)/6_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KLAYOUT_TECH) \
+	  --output $(LANE_DIR)/klayout.lyt --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) \
+	  --reference-dir $(LANE_DIR)
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen klayout -zz -rd design_name=dmt_lane \
+	  -rd in_def=$< -rd in_files='$(CELL_GDS)' -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(LANE_DIR)/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LANE_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(LANE_DIR)/logs/6_gds.log; exit 1; }
+	! grep -E 'ERROR|Cannot determine routing layers for via|Macro not found in LEF' $(LANE_DIR)/logs/6_gds.log
+
+# Views for the top
+# Each corner is written in a session of its own. ABSTRACT_STAGE picks the database: the routed
+# lane by default, or 3_place for an early start of the top, whose views leave out the tree.
+ABSTRACT_STAGE ?= 6_final
+abstract_inputs = flow/lane/abstract.tcl $(PD_COMMON) $(LANE_SDC) $(LANE_DIR)/abstract_stage.txt \
+  $(LANE_DIR)/$(ABSTRACT_STAGE).odb $(if $(filter 6_final,$(ABSTRACT_STAGE)),$(LANE_DIR)/6_final_$(1).spef)
+
+# The stage file changes only when ABSTRACT_STAGE does, so a change of source redoes the views.
+$(LANE_DIR)/abstract_stage.txt: FORCE
+	@mkdir -p $(@D)
+	@echo $(ABSTRACT_STAGE) | cmp -s - $@ || echo $(ABSTRACT_STAGE) > $@
+
 # The slow session writes the LEF too.
-$(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_slow.lib &: flow/lane/abstract.tcl $(PD_COMMON) $(LANE_DIR)/3_place.odb
-	$(call pd_stage,$<,$(LANE_DIR),4_abstract_slow,$(LANE_ENV) ABSTRACT_CORNER=slow)
+$(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_slow.lib &: $(call abstract_inputs,slow)
+	$(call pd_stage,$<,$(LANE_DIR),7_views_slow,$(LANE_ENV) ABSTRACT_CORNER=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-$(LANE_DIR)/dmt_lane_fast.lib: flow/lane/abstract.tcl $(PD_COMMON) $(LANE_DIR)/3_place.odb
-	$(call pd_stage,$<,$(LANE_DIR),4_abstract_fast,$(LANE_ENV) ABSTRACT_CORNER=fast)
+$(LANE_DIR)/dmt_lane_typical.lib: $(call abstract_inputs,typical)
+	$(call pd_stage,$<,$(LANE_DIR),7_views_typical,$(LANE_ENV) ABSTRACT_CORNER=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-$(LANE_DIR)/dmt_lane_typical.lib: flow/lane/abstract.tcl $(PD_COMMON) $(LANE_DIR)/3_place.odb
-	$(call pd_stage,$<,$(LANE_DIR),4_abstract_typical,$(LANE_ENV) ABSTRACT_CORNER=typical)
+$(LANE_DIR)/dmt_lane_fast.lib: $(call abstract_inputs,fast)
+	$(call pd_stage,$<,$(LANE_DIR),7_views_fast,$(LANE_ENV) ABSTRACT_CORNER=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE))
+
+.PHONY: FORCE
+FORCE:
 
 # Top
 top-floorplan: $(TOP_DIR)/2_floorplan.odb

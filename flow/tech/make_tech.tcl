@@ -146,7 +146,19 @@ proc lef_cell {name} {
 }
 set tap_cell [lef_cell TAPCELL_ASAP7_75t_L]
 set tap_distance_um 25
-set fill_cells [lmap name {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L} {lef_cell $name}]
+# Fill comes in every VT of the set, because the detailed placer fills a gap beside a cell only with
+# a filler of that cell's VT (DPL-0050 once repair has brought in RVT and SLVT cells).
+set fill_cells {}
+foreach vt $vts {
+    set tag [dict get $vt_tag $vt]
+    set vt_lef [read_text $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef]
+    foreach name [list FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag] {
+        if {![regexp "\nMACRO $name\n" $vt_lef]} {
+            fail "$name is not a cell of the kit's $vt LEF"
+        }
+        lappend fill_cells $name
+    }
+}
 # DECAPx2b is left out because it differs from DECAPx2 only in its layout
 set decap_cells [lmap name {DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L} {lef_cell $name}]
 

@@ -20,15 +20,17 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2 in the spine, channels and margins drop to M5 straps there. M6 straps run
 # across the whole die, over the lanes too, and M7, M8 and M9 build the mesh up to the bumps,
 # which sign-off takes as sources on M9. Cut pitches keep the M6-M7 and M8-M9 via arrays within
-# the deck's cut spacing, which pdngen's own arrays break.
+# the deck's cut spacing, which pdngen's own arrays break. M8 and M9 are half metal, because
+# with straps every 43.2 um the static drop from the bumps to the lanes was 15% against a share
+# of 1.75%.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 1.5
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 1.5
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 21.6 -offset 5.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 43.2 -offset 10.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 10.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 6.4 -offset 10.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -1,0 +1,81 @@
+# Lane global route, with timing repair on its parasitics
+source [file join [file dirname [info script]] common.tcl]
+load_stage $::env(RESULTS)/4_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $::env(RESULTS)/reports
+
+# Routing layers and capacity
+# Lane signals stay on M2 to M5 and the clock on M4 and M5. With the platform's flat 0.25 the
+# placed lane routed without overflow but loaded M2 to 45% and M3 to 38%, against 24% on M4
+# and 6% on M5, which leaves the detailed router its hardest work at the pins. Less room on M2
+# and M3 moves a fifth of the M2 wire up (M4 to 33%, M5 to 14%) for 4% more wire, still
+# without overflow.
+source [file join [file dirname [info script]] grt_layers.tcl]
+
+# Scan enable tree
+# Case analysis holds scan_en at 0, which hides its net from repair_design, so the net is freed
+# here and gets its buffer tree for the shift mode. This runs on placement wires, because after
+# global routing every repeater of a 14,620-pin net reroutes the net, which took over an hour.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
+
+# Global route
+# Without -allow_congestion the route stops on any overflow, so detailed routing never starts
+# from a congested guide.
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+
+# Port budgets from the tree
+# The SDC is read a second time once wires are known, so that every port delay counts from
+# the mean register arrival at each corner. The first reading had ideal clocks.
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+
+# Timing repair on global-route parasitics
+# The repairs are routed incrementally after the legalizer has made room for them.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_design.rpt
+
+# Setup repair is bounded more tightly than after the tree, since each move reroutes its nets,
+# and hold keeps the tree stage's margin.
+estimate_parasitics -global_routing
+# The router follows every net that the repairs below create or remove only in incremental mode.
+# Started after them, it kept the nets that the hold step had removed and crashed in
+# detailed_placement (GRouteDbCbk::instItermsDirty).
+global_route -start_incremental
+
+set hold_margin 12
+repair_timing -setup -skip_last_gasp -repair_tns 20 -max_iterations 100 -verbose
+repair_timing -hold -hold_margin $hold_margin -verbose
+
+# Hold on shared paths
+source [file join [file dirname [info script]] hold.tcl]
+repair_hold_branches $hold_margin [lindex [lsearch -all -inline $::env(HOLD_BUF_CELLS) HB*] end]
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_timing.rpt
+check_placement -verbose
+
+# Antennas
+if {[check_antennas -report_file $reports/5_1_grt_antennas.rpt]} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  check_antennas -report_file $reports/5_1_grt_antennas.rpt
+}
+
+# Reports
+estimate_parasitics -global_routing
+report_clock_skew -setup > $reports/5_1_grt_skew.rpt
+report_clock_skew -hold >> $reports/5_1_grt_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 > $reports/5_1_grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 > $reports/5_1_grt_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
+write_stage_figures 5_1_grt
+write_clock_figures 5_1_grt clk
+
+save_stage 5_1_grt

@@ -1,0 +1,68 @@
+# Top clock trees and the timing repair after them
+source [file join [file dirname [info script]] .. lane common.tcl]
+source [file join [file dirname [info script]] clock_figures.tcl]
+set_thread_count $::env(TOP_THREADS)
+load_stage $::env(RESULTS)/3_place.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $::env(RESULTS)/reports
+
+# Scan enable and scan inputs
+# The functional SDC holds scan_en and scan_in at 0, and the resizer leaves a net under case
+# analysis alone, so placement left scan_en driving its 3,000 flops and clock gates unbuffered
+# and the scan inputs on long bare wires to the lanes. The case is lifted for one electrical
+# repair, and the SDC is read again after it.
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
+repair_design
+read_sdc $::env(SDC_FILE)
+
+# Clock trees
+# clk and hclk each get a tree of their own from their west pins. The tree builder puts the
+# lanes' clock pins on a macro tree and starts each lane early by the insertion delay of its
+# Liberty view (max_clock_tree_path), so that the lanes' registers meet the top's own. Buffers
+# of the tree and of its wire repair are LVT only, as for every clock tree of the design.
+set other_thresholds [get_lib_cells {*_ASAP7_75t_R *_ASAP7_75t_SL}]
+set_dont_use $other_thresholds
+clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
+  -sink_clustering_enable -repair_clock_nets -apply_ndr none
+unset_dont_use $other_thresholds
+set_dont_use $::env(DONT_USE_CELLS)
+detailed_placement
+
+# Port budgets from the tree
+# The SDC is read again with the tree built, so that every port delay counts from the mean
+# register arrival at each corner.
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+report_clock_skew -setup > $reports/4_cts_skew_before_repair.rpt
+report_checks -path_delay max -corner slow -group_path_count 5 > $reports/4_cts_setup_before_repair.rpt
+report_checks -path_delay min -corner fast -group_path_count 5 > $reports/4_cts_hold_before_repair.rpt
+write_stage_figures 4_cts_before_repair
+write_lane_clock_figures 4_cts_before_repair clk
+
+# Timing repair
+# Setup first, then hold at both corners. The hold margin is the plan's for this stage, and it
+# covers the 4 to 6 ps by which flat timing of the top and lanes reads hold worse than the views.
+set hold_margin 20
+repair_timing -setup -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+detailed_placement
+check_placement -verbose
+
+# Reports
+estimate_parasitics -placement
+report_clock_skew -setup > $reports/4_cts_skew.rpt
+report_clock_skew -hold >> $reports/4_cts_skew.rpt
+report_clock_latency -include_internal_latency > $reports/4_cts_latency.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 > $reports/4_cts_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 > $reports/4_cts_hold.rpt
+report_checks -path_delay min -corner slow -group_path_count 5 > $reports/4_cts_hold_slow.rpt
+report_checks -path_delay min_max -through [get_pins -of_objects [get_cells -filter "ref_name == dmt_lane" *]] \
+  -group_path_count 10 > $reports/4_cts_lanes.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/4_cts_electrical.rpt
+write_stage_figures 4_cts
+write_clock_figures 4_cts clk
+write_clock_figures 4_cts hclk
+write_lane_clock_figures 4_cts clk
+
+save_stage 4_cts

@@ -1,0 +1,59 @@
+# Top global route, with timing repair on its parasitics
+source [file join [file dirname [info script]] .. lane common.tcl]
+source [file join [file dirname [info script]] clock_figures.tcl]
+set_thread_count $::env(TOP_THREADS)
+set ::clock_tree_built 1
+load_stage $::env(RESULTS)/4_cts.odb
+set_dont_use $::env(DONT_USE_CELLS)
+set reports $::env(RESULTS)/reports
+
+# Routing layers and capacity
+# Top signals use M2 to M7 and cross the lanes on M6 and M7, the clock M4 to M7. M8 and M9
+# carry the supply mesh only. The adjustments follow the congestion report of the first route.
+source [file join [file dirname [info script]] grt_layers.tcl]
+
+# Global route
+# Without -allow_congestion the route stops on any overflow, so detailed routing never starts
+# from a congested guide.
+pin_access
+global_route -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+
+# Timing repair on global-route parasitics
+# The repairs are routed incrementally after the legalizer has made room for them. The hold
+# margin is the plan's for this stage.
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+set hold_margin 15
+repair_timing -setup -skip_last_gasp -verbose
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_timing.rpt
+check_placement -verbose
+
+# Antennas
+# The kit has no antenna rules today, so this finds nothing unless a later kit adds them.
+if {[check_antennas -report_file $reports/5_1_grt_antennas.rpt]} {
+  repair_antennas -iterations 5 -ratio_margin 20
+  check_placement -verbose
+  check_antennas -report_file $reports/5_1_grt_antennas.rpt
+}
+
+# Reports
+estimate_parasitics -global_routing
+report_clock_skew -setup > $reports/5_1_grt_skew.rpt
+report_clock_skew -hold >> $reports/5_1_grt_skew.rpt
+report_checks -path_delay max -corner slow -group_path_count 10 > $reports/5_1_grt_setup.rpt
+report_checks -path_delay min -corner fast -group_path_count 10 > $reports/5_1_grt_hold.rpt
+report_checks -path_delay min -corner slow -group_path_count 5 > $reports/5_1_grt_hold_slow.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_1_grt_electrical.rpt
+write_stage_figures 5_1_grt
+write_clock_figures 5_1_grt clk
+write_lane_clock_figures 5_1_grt clk
+
+save_stage 5_1_grt

@@ -1,0 +1,68 @@
+# Top stages after placement: clock trees, routing, the final database and its GDS
+# Included by the project Makefile after flow/lane/stages.mk, whose set-up, TOP_ENV and pd_stage
+# these rules use. Each stage is redone when its database, scripts, constraints or lane views change.
+
+TOP_THREADS ?= 8
+KLAYOUT ?= klayout
+TOP_SCRIPTS := $(PD_COMMON) flow/top/clock_figures.tcl
+
+RCX_RULES ?= $(ASAP7_DIR)/rcx_patterns.rules
+CELL_GDS ?= $(foreach vt,$(ASAP7_USE_VT),$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
+
+TOP_FILL_CELLS = $(FILL_CELLS)
+
+TOP_STAGE_ENV = $(TOP_ENV) TOP_THREADS='$(TOP_THREADS)' CTS_ROOT_BUF='$(CTS_ROOT_BUF)' \
+  CTS_BUF_LIST='$(CTS_BUF_LIST)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' RCX_RULES='$(RCX_RULES)'
+
+# These recipes take the place of the project Makefile's placeholders of the same names.
+.PHONY: top-cts top-route top-final top-bumps
+
+top-cts: $(TOP_DIR)/4_cts.odb
+	@cat $(TOP_DIR)/reports/4_cts_figures.txt
+
+top-route: $(TOP_DIR)/5_route.odb
+	@cat $(TOP_DIR)/reports/5_1_grt_figures.txt $(TOP_DIR)/reports/5_route_figures.txt
+
+top-final: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.gds
+	@cat $(TOP_DIR)/reports/6_final_figures.txt
+
+$(TOP_DIR)/4_cts.odb: flow/top/cts.tcl $(TOP_SCRIPTS) $(TOP_DIR)/3_place.odb $(TOP_SDC) $(LANE_VIEWS)
+	$(call pd_stage,$<,$(TOP_DIR),4_cts,$(TOP_STAGE_ENV))
+
+$(TOP_DIR)/5_1_grt.odb: flow/top/grt.tcl flow/top/grt_layers.tcl $(TOP_SCRIPTS) $(TOP_DIR)/4_cts.odb $(TOP_SDC) $(LANE_VIEWS)
+	$(call pd_stage,$<,$(TOP_DIR),5_1_grt,$(TOP_STAGE_ENV))
+
+$(TOP_DIR)/5_route.odb: flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_DIR)/5_1_grt.odb $(TOP_SDC) $(LANE_VIEWS)
+	$(call pd_stage,$<,$(TOP_DIR),5_2_route,$(TOP_STAGE_ENV))
+
+$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: flow/top/final.tcl $(TOP_SCRIPTS) \
+		$(TOP_DIR)/5_route.odb $(TOP_SDC) $(LANE_VIEWS)
+	$(call pd_stage,$<,$(TOP_DIR),6_final,$(TOP_STAGE_ENV))
+
+# GDS
+# KLayout streams the DEF with the platform's layer map and merges the cells' and the lane's GDS.
+# Its technology file names the LEFs relative to the DEF's folder, or the vias are lost with a
+# warning only, so a copy is written for that folder. The kit's register files and RAM have no
+# GDS and stay empty, as in every block that holds them.
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(LANE_DIR)/6_final.gds $(LANE_DIR)/dmt_lane.lef
+	@mkdir -p $(TOP_DIR)/objects $(TOP_DIR)/logs
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(ASAP7_DIR)/KLayout/asap7.lyt \
+	  --output $(TOP_DIR)/objects/klayout.lyt --reference-dir $(TOP_DIR) \
+	  --lef-files $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LANE_DIR)/dmt_lane.lef
+	GDS_ALLOW_EMPTY='fake.*' QT_QPA_PLATFORM=offscreen $(KLAYOUT) -zz -rd design_name=dmt_top -rd in_def=$(TOP_DIR)/6_final.def \
+	  -rd in_files='$(CELL_GDS) $(LANE_DIR)/6_final.gds' -rd seal_file= -rd out_file=$@ \
+	  -rd tech_file=$(TOP_DIR)/objects/klayout.lyt -rd layer_map= \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
+	! grep -E 'ERROR|[Ww]arning.*via' $(TOP_DIR)/logs/6_gds.log || { rm -f $@; exit 1; }
+
+# Bump feed points
+# signoff/dmt_top.bumps.toml is a copy of this file, written again whenever the die or the grid
+# changes (sign-off then finds points on no strap and stops).
+BUMP_PITCH_UM ?= 25.6
+
+top-bumps: $(TOP_DIR)/bumps.toml
+
+$(TOP_DIR)/bumps.toml: flow/top/bumps.tcl $(TOP_DIR)/2_floorplan.odb
+	BUMP_DB=$(TOP_DIR)/2_floorplan.odb BUMP_PITCH_UM=$(BUMP_PITCH_UM) \
+	  $(OPENROAD) -no_init -no_splash -exit $< | grep -E '^(#|\[power|sources|  \[|\])' > $@
