@@ -681,11 +681,26 @@ IR drop
 ~~~~~~~
 
 The 2.5% static drop per rail is shared as 0.75% inside a lane and 1.75% at the top, since the
-drops add. At the 0.63 V of the SS corner that is 4.7 mV inside a lane. The ten macros of a lane
-take 16.5 mW, and with about 25 mW of logic (an estimate at typical activity) a lane draws about
-66 mA, so the lane grid must stay below about 0.07 ohm from the lane's M5 straps to the farthest
-cell. The top's 11 mV covers the M6 to M9 mesh from the bumps to the lane straps for all eight
-lanes and the spine.
+drops add. The power check measures it at the typical corner's 0.70 V, so a lane may drop
+5.2 mV from its M5 straps to its farthest cell and the top 12.2 mV from the bumps to the lanes'
+straps.
+
+The lanes set the current. OpenSTA gives about 0.40 W for each placed lane at the typical corner
+with its default activity and the macros at their 16.5 mW, and the top's own cells add about
+30 mW, so the die draws about 3.2 W over its 0.327 mm2 (9.8 W/mm2, or 14 A/mm2 at 0.70 V). This
+is an estimate from placement, and the workload's power from the routed design replaces it.
+
+The bumps stand in a square array of pitch ``p`` with VDD and VSS alternating, so each bump
+feeds a cell of ``2p^2`` and carries ``I = 2p^2 J``. In a mesh of sheet resistance ``Rs`` the
+drop from a pad of radius ``r`` to the edge of its cell is about
+``(I Rs / 2 pi) (ln(R / r) - 1/2)`` with ``R = p sqrt(2 / pi)``. M8 and M9 straps of 1.6 um every
+6.4 um give each rail about 1.2 ohm a square with the M6 and M7 straps, and with ``r = 8 um``
+for a 16 um pad the 12.2 mV allow ``p`` of about 46 um. The solver reads more than this model
+(1.64% and 2.00% at 32 um) because about half of the drop lies in the vias and the M6 and M7
+straps between the mesh and the lanes, which the pitch does not change. The bumps therefore
+stand at 25.6 um, four straps of a rail apart, where the solver reads 1.37% (VDD) and 1.62%
+(VSS). The first grid, with straps every 43.2 um, dropped 15 to 18% at 40 um. ``make top-bumps``
+writes the bump positions from the grid into the sign-off configuration.
 
 Timing margins by stage
 ~~~~~~~~~~~~~~~~~~~~~~~

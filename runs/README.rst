@@ -76,3 +76,14 @@ diagnosis only.
      - not routed
      - 112,528
      - 15,845
+   * - top-place-c
+     - RTL bc8b069, scripts 6d86c27, lane views from lane-place-c
+     - dmt_top
+     - global and detailed placement
+     - -22.4
+     - -122
+     - -2
+     - not routed
+     - not routed
+     - 23,012
+     - 3,339
