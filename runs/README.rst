@@ -87,3 +87,14 @@ diagnosis only.
      - not routed
      - 23,012
      - 3,339
+   * - lane-route-c
+     - RTL bc8b069, scripts 6d86c27
+     - dmt_lane
+     - clock tree and global route
+     - -16.9
+     - -399
+     - -26
+     - 0
+     - detailed route running
+     - 121,711
+     - 17,029

@@ -1,0 +1,70 @@
+lane-route-c: clock tree and global route of the new RTL
+========================================================
+
+This run took the placed lane of lane-place-c through the project's clock tree, global route and
+detailed route stages (scripts of commit 6d86c27, read from the working tree before that commit).
+
+Clock tree
+----------
+
+The tree starts at the clk pin in the middle of the spine edge. The ten macros' 19 clock pins are
+taken off the clock net before the tree and hung back on it one level above the leaf buffers,
+which puts them within a few ps of the mean register arrival. After the tree the SDC is read
+again, so the port budgets follow the tree's mean arrival, and setup and hold are repaired.
+
+Global route
+------------
+
+The scan_en tree is built on placement wires before routing, because built after global routing
+each new buffer rerouted the 14,620-pin net. The first try of this stage crashed in
+detailed_placement (``GlobalRouter::addDirtyNet``): the repairs had created and removed nets
+before the router's incremental mode was started, so the router still held removed nets. The
+incremental mode now starts ahead of the repairs. Layer use with the adjustments of
+flow/lane/grt_layers.tcl::
+
+    M2  54.65%   M3  46.23%   M4  36.51%   M5  14.26%   overflow 0
+
+The worst setup path is the transmit handshake into a clock gate of the transmit buffer
+(``tx_valid`` to ``u_tx_buffer/g_word[7].u_gate``, -16.9 ps). The worst hold paths are ADC inputs
+into the receive sample flops (-25.8 ps) and the tap bus inputs into the tap macro, which reach
+the macro without a register and share their last gates with cfg paths that have little setup
+room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - placed
+     - clock tree
+     - global route
+   * - Setup WNS, TNS at SS
+     - -0.4 ps, -0.6 ns
+     - -0.4 ps, -0.5 ns
+     - -16.9 ps, -0.40 ns
+   * - Hold WNS at FF, TNS
+     - -11.6 ps
+     - -20.0 ps, -1.08 ns
+     - -25.8 ps, -0.75 ns
+   * - Cells (without taps and fill)
+     - 112,528
+     - 121,318
+     - 121,711
+   * - Utilization with taps and macros
+     - 54.8%
+     - 58.1%
+     - 58.3%
+   * - SLVT share
+     - 0%
+     - 0.6%
+     - 1.5%
+   * - Insertion delay SS, FF
+     - ideal
+     - 337 ps, 193 ps
+     - 356 ps, 205 ps
+   * - Register arrival spread SS, FF
+     - ideal
+     - 72 ps, 47 ps
+     - 111 ps, 79 ps
+
+The spread of 111 ps at SS after global route will not meet a port-register skew window of
+30 ps; the ports' registers are not yet placed in a tree branch of their own.

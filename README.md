@@ -11,58 +11,66 @@ distributor. It is built on the ASAP7 kit at a 1.0 GHz core clock.
 
 ![Placed lane partition, banks along the back edge and pins on the spine edge](runs/dmt_lane_place.png)
 
-The lane partition after placement (run lane-place-b, commit a0ccb8d).
+The lane partition after placement (run lane-place-c, commit bc8b069).
 
 ## Status
 
 The design is **not signed off**. Both levels are synthesized and placed at full size on their
-designed floorplans from committed files, but neither has a clock tree or routing yet, and no
-full `signoff run` has been made. The lane's placed timing misses the 5% target, and the lane
-bench fails its sustained workload at some receive offsets. Every known miss stands in
-`signoff/pending` and in the table below.
+designed floorplans from committed files and meet the placed timing target. Both benches pass,
+and the lane's mutants pass. The lane has a clock tree and a global route; neither level has
+been through a full `signoff run` yet. Every known miss stands in `signoff/pending` and in the
+table below.
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
-map proof; the full RTL of both levels, which the four-state reset check and the
-`lock` and `design` checks of `signoff` pass; synthesis and placement of both levels with scan
-chains stitched by location; the scan shift simulation of the placed lane.
+map proof; the full RTL of both levels; both benches (nine lane runs in 5.4 s, six top runs in
+28.3 s, run bench-c); the lane's coverage and mutants (run lane-function-c); the four-state reset
+check of both levels and its fault cases; synthesis and placement of both levels with scan
+chains stitched by location; the floorplan checks (91 lane and 76 top items); the early sign-off
+of both levels.
 
 What is open, in order of weight:
 
-- The lane is about four times the planned 28,000 cells (111,540 after synthesis), so the
+- The lane is about four times the planned 28,000 cells (112,817 after synthesis), so the
   `size` check fails and the outline is 219 x 158 um instead of 140 x 100 um.
-- The lane's worst placed path (-267 ps) runs from the bin unit's bank request through the bank
-  write arbitration and back into the bin unit in one cycle. The ready must be registered.
-- Receive words differ from the model where the receive boundary falls 0 to 170 samples after
-  the transmit symbol start, so the workload and tonemaps runs fail at both levels (7 of 9 lane
-  runs and 5 of 10 top runs pass, run bench-b). The plan runs the mapper and the demapper at the
-  same time, which the bin unit does not do yet, and that is the likely cause. The top bench
-  takes 931 s against its 40 s budget, mostly in the simulation of the radix rotations.
-- The top's worst placed path (-178 ps) is the shared configuration bus, driven from one register
-  at the west end of the spine to all eight lanes. It needs a register stage in the spine.
-- The top's early sign-off stops because the lane has no typical-corner timing view yet.
-- Mutants and coverage are not run, since the benches do not pass yet.
-- Clock trees, routing, GDS, hand-off views, IR drop, the RC fit of requirement 7 and the
-  margin table of requirement 8 are not done.
+- No routed database of either level has been through `signoff run`. The lane's clock tree
+  (WNS -0.4 ps, hold -20 ps) and global route (WNS -16.9 ps, hold -25.8 ps, no overflow) ran on
+  the new RTL; detailed route, fill, extraction, GDS and the routed views follow. The top's
+  stages after placement have run only on the earlier RTL with placement views of the lane.
+- The lane's tap bus inputs drive the tap macro's write port without a register at the pin, so
+  about 50 endpoints there keep a hold miss of about 22 ps that repair cannot remove without
+  breaking the setup of the cfg paths that share the last gates. The fix is in the RTL.
+- The top's mutants catch 21 of 30 drawn mutants against 26, because the short top runs check the
+  outputs of most lanes loosely (run top-function-c).
+- The north-row lanes' DAC outputs miss the top's placed timing by up to 22 ps, since their nets
+  reach the south edge over about 190 um instead of the 120 um that the converter budget split
+  assumes.
+- CI takes over an hour against the 20 minutes it aims at: lane synthesis is 10 minutes, lane
+  placement 35, and the mutants of both levels another 50.
+- The hand-off views of the top, static IR drop in sign-off, the RC fit of requirement 7 and the
+  margin check of requirement 8 have not run on routed data, and RTL freeze is not declared.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | WNS -267 ps, TNS -83.4 ns (placed, ideal clocks) | lane-place-b, a0ccb8d |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | WNS -178 ps, TNS -36.9 ns (placed, lane views without a tree) | top-place-b, a0ccb8d |
-| hold at FF, lane | no violation | -3.8 ps before hold repair (placed) | lane-place-b, a0ccb8d |
-| fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay, timed in the top placement | top-place-b, a0ccb8d |
-| scan shift | 100 MHz | shift constraints written, not timed yet; shift simulation through 4 chains of the placed lane passes | lane-place-a (scan), working tree |
-| SLVT share | at most 25% of cells | 0% after synthesis (placement repair not counted) | synthesis, a0ccb8d |
-| starting utilization | 54% | 53.6% lane floorplan, 53.8% after placement | lane-place-b, a0ccb8d |
-| lane cells | 28,000 planned, 84,000 at most synthesized | 111,540 synthesized, 115,881 placed | synthesis and lane-place-b, a0ccb8d |
-| top cells | 15,000 planned, 45,000 at most synthesized | 19,554 synthesized | synthesis, a0ccb8d |
-| lane outline and die | 140 x 100 um and about 610 x 240 um planned | 219.0 x 157.7 um, die 923.2 x 354.2 um | lane-place-b and top-place-b, a0ccb8d |
-| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,553 (lane) and 1,557 (top); workload fails on receive data at offsets under 170 samples | bench-b, a0ccb8d |
-| schedule at every receive offset | fits 1,600 cycles | cycle model: all offsets fit for 240 + 12, 120 + 120 + 12 and 21 x 12 (worst busy 1,596) | model/schedule.py, 0ab5c47 |
-| static IR drop | 0.75% lane, 1.75% top | not run | |
-| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | not run (no routing) | |
-| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | not run (no routing) | |
+| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | WNS -0.4 ps, TNS -0.6 ns placed; -0.4 ps after the tree; -16.9 ps at global route | lane-place-c, lane-route-c, bc8b069 |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | WNS -22.4 ps, TNS -0.12 ns (placed, lane views without a tree) | top-place-c, bc8b069 |
+| hold at FF, lane | no violation | -25.8 ps at global route (TNS -0.75 ns), on the ADC inputs and the tap macro's inputs | lane-route-c, bc8b069 |
+| fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay, timed in the top placement | top-place-c, bc8b069 |
+| scan shift | 100 MHz | shift constraints written, not timed in sign-off yet; shift simulation through the placed lane's 4 chains | see runs/README.rst |
+| SLVT share | at most 25% of cells | 1.5% of lane cells at global route | lane-route-c, bc8b069 |
+| starting utilization | 54% | 54.8% lane after placement (taps and macros counted), 58.3% at global route | lane-place-c, lane-route-c, bc8b069 |
+| lane cells | 28,000 planned, 84,000 at most synthesized | 112,817 synthesized, 112,528 placed | lane-place-c, bc8b069 |
+| top cells | 15,000 planned, 45,000 at most synthesized | 20,032 synthesized, 23,012 placed | top-place-c, bc8b069 |
+| lane outline and die | 140 x 100 um and about 610 x 240 um planned | 219.0 x 157.7 um, die 923.2 x 354.2 um | lane-place-c and top-place-c, bc8b069 |
+| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top); every run passes | bench-c, bc8b069 |
+| schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
+| mutants | 85% of 30 drawn, 70% of 20 control | lane 27 of 30 and 20 of 20; top 21 of 30 and 14 of 20 | lane-function-c, top-function-c |
+| coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-function-c, top-function-c |
+| clock tree, lane | skew within the port-register window | insertion 356 ps at SS, register arrivals spread over 111 ps at global route | lane-route-c, bc8b069 |
+| static IR drop | 0.75% lane, 1.75% top | top grid and bumps by OpenROAD's solver at an estimated 0.40 W a lane: 1.37% VDD, 1.62% VSS; not run in sign-off | estimate, earlier RTL |
+| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | not run on the routed lane | |
+| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | not run (no sign-off run) | |
 
 ## Building
 
@@ -71,7 +79,11 @@ What is open, in order of weight:
 | `make` | technology set-up, synthesis, the placed databases of both levels and their floorplan checks, from committed files |
 | `make early-lane early-top` | early sign-off of each level's constraints and taps |
 | `.ci/run` | the test command: installs what it uses, then runs the checks of every landing |
-| `make signoff` | meant to take every level to GDS and run the sign-off command; it stops now, because the clock tree, routing and view stages are not written |
+| `make cts route final views` | the lane's clock tree, routing, fill, extraction, GDS and views for the top; the top's clock trees, routing and GDS (the top's own views are not written, so `make views` fails) |
+| `make signoff` | meant to take every level to GDS and run the sign-off command; it stops at the top's views |
+| `tb/run.sh dmt_lane`, `tb/run.sh dmt_top` | the benches, as the sign-off command runs them |
+| `tests/four_state/run.sh`, `tests/scan_shift/run.sh`, `tests/coverage/run.sh` | the four-state reset check, the scan shift simulation and the coverage report |
+| `scripts/run_own_checks.sh lane\|top\|selftest` | flat timing, cell mix, the RC fit and the margin check after sign-off |
 
 Results go to `build/`, which may be a link to a scratch disk.
 
