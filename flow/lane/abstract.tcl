@@ -1,6 +1,6 @@
 # Lane views for the top: abstract LEF and a timing model of one corner
 #   ABSTRACT_CORNER is slow, typical or fast, and ABSTRACT_STAGE the database they come from
-#   (6_final, or 3_place for an early start of the top). Each corner gets a session of its own,
+#   (6_final, or 5_1_grt, 4_cts or 3_place for an early start of the top). Each corner gets a session of its own,
 #   because with several loaded every model takes the slow clock-to-output and hides hold misses
 #   at the top.
 source [file join [file dirname [info script]] common.tcl]
@@ -15,6 +15,12 @@ load_stage $::env(RESULTS)/$stage.odb [list $corner]
 if {$stage eq "6_final"} {
   # Routed lane: extracted wires and the built tree, with port budgets from its mean arrival
   read_spef $::env(RESULTS)/6_final_$corner.spef
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC_FILE)
+} elseif {$stage in {4_cts 5_1_grt}} {
+  # Lane with its tree but not yet routed: the built tree on placement wires, so that the top's
+  # tree can start from the lane's insertion delay before the lane is routed
+  estimate_parasitics -placement
   set ::clock_tree_built 1
   read_sdc $::env(SDC_FILE)
 } else {

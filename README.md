@@ -23,7 +23,7 @@ table below.
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
 map proof; the full RTL of both levels; both benches (nine lane runs in 5.4 s, six top runs in
-28.3 s, run bench-c); the lane's coverage and mutants (run lane-function-c); the four-state reset
+28.3 s, run bench-c); the lane's coverage and mutants (runs lane-function-c and lane-function-d); the four-state reset
 check of both levels and its fault cases; synthesis and placement of both levels with scan
 chains stitched by location; the floorplan checks (91 lane and 76 top items); the early sign-off
 of both levels.
@@ -65,7 +65,7 @@ What is open, in order of weight:
 | lane outline and die | 140 x 100 um and about 610 x 240 um planned | 219.0 x 157.7 um, die 923.2 x 354.2 um | lane-place-c and top-place-c, bc8b069 |
 | symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top); every run passes | bench-c, bc8b069 |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
-| mutants | 85% of 30 drawn, 70% of 20 control | lane 27 of 30 and 20 of 20; top 21 of 30 and 14 of 20 | lane-function-c, top-function-c |
+| mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 and 20 of 20 (the survivor changes no output, as its commit shows); top 21 of 30 and 14 of 20 | lane-function-d, top-function-c |
 | coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-function-c, top-function-c |
 | clock tree, lane | skew within the port-register window | insertion 356 ps at SS, register arrivals spread over 111 ps at global route | lane-route-c, bc8b069 |
 | static IR drop | 0.75% lane, 1.75% top | top grid and bumps by OpenROAD's solver at an estimated 0.40 W a lane: 1.37% VDD, 1.62% VSS; not run in sign-off | estimate, earlier RTL |
