@@ -280,7 +280,7 @@ memory. Registers answer within four cycles.
    * - 0x00C
      - SHIFTS
      - RW
-     - 0x0807
+     - 0x0707
      - [3:0] TX_SHIFT (0 to 15), [11:8] RX_SHIFT (0 to 8, larger values act as 8)
    * - 0x010
      - RX_OFFSET

@@ -268,6 +268,31 @@ module dmt_top_tb;
     end
   end
 
+  // dac_data holds its value between samples, checked once the lanes have left reset
+  logic [63:0] dac_last;
+  int core_run_cycles = 0;
+  int dac_hold_errors = 0;
+
+  always @(posedge clk) begin
+    dac_last <= dac_data;
+    if (!rst_n) begin
+      core_run_cycles <= 0;
+    end else begin
+      core_run_cycles <= core_run_cycles + 1;
+      if (core_run_cycles > core_reset_latency + 2) begin
+        for (int n = 0; n < LANES; n++) begin
+          if (!dac_valid[n] && dac_data[8*n +: 8] !== dac_last[8*n +: 8]) begin
+            if (dac_hold_errors < 4)
+              fail($sformatf("lane %0d dac_data changed from 0x%02h to 0x%02h without dac_valid at cycle %0d",
+                             n, dac_last[8*n +: 8], dac_data[8*n +: 8], cycle));
+            else errors++;
+            dac_hold_errors++;
+          end
+        end
+      end
+    end
+  end
+
   // hreadyout high and OKAY while hresetn is low, after its synchronizer
   int fabric_reset_cycles = 0;
 
@@ -318,11 +343,62 @@ module dmt_top_tb;
     clear_from[lane] = int'(cycle);
   endtask
 
-  // Model cases, each from reset of both domains
+  // Model cases, each from reset of both domains. The last BUSY read of each lane is kept for
+  // the workload's own check.
+  logic [31:0] case_busy_read [LANES] = '{default: '0};
+
   task automatic case_access(input logic write, input logic [15:0] addr, input logic [31:0] data,
                              output logic [31:0] rdata, output logic error, output logic done);
     u_ahb.access(write, addr, data, 3'd2, rdata, error);
     done = 1'b1;
+    if (!write && addr[15] && addr[11:0] == BUSY) case_busy_read[addr[14:12]] = rdata;
+  endtask
+
+  // A busy lane runs both 256-point transforms in each period, four stages of 64 radix-4
+  // butterflies each, and the butterfly takes at most one of them a cycle.
+  localparam int BUSY_FLOOR = 512;
+  localparam int BUSY_LIMIT = 1600;
+
+  task automatic check_case_busy();
+    int busy;
+    for (int n = 0; n < LANES; n++) begin
+      busy = int'(case_busy_read[n][10:0]);
+      if (case_busy_read[n][31:11] != '0 || busy < BUSY_FLOOR || busy > BUSY_LIMIT)
+        fail($sformatf("lane %0d BUSY reads 0x%08h in the workload, expected %0d to %0d cycles",
+                       n, case_busy_read[n], BUSY_FLOOR, BUSY_LIMIT));
+    end
+  endtask
+
+  // SOLVER while the training case solves: every lane must be seen busy, each in one unbroken run
+  int solver_watch_from = 1800;
+  int solver_watch_to = 2900;
+
+  task automatic watch_case_solver();
+    logic [31:0] value;
+    logic [LANES-1:0] finished;
+    int current;
+    int polls;
+    finished = '0;
+    current = -1;
+    polls = 0;
+    wait (case_origin >= 0);
+    while (case_now() < solver_watch_from) @(negedge clk);
+    while (case_now() < solver_watch_to) begin
+      top_read(SOLVER, value);
+      polls++;
+      if (value[31:13] != '0 || value[11] || value[7:1] != '0)
+        fail($sformatf("SOLVER reads 0x%08h while the lanes train", value));
+      if (!value[12]) continue;
+      if (int'(value[10:8]) != current) begin
+        if (finished[value[10:8]])
+          fail($sformatf("SOLVER shows lane %0d busy again after it was solved", value[10:8]));
+        if (current >= 0) finished[current] = 1'b1;
+        current = int'(value[10:8]);
+      end
+    end
+    if (current >= 0) finished[current] = 1'b1;
+    $display("SOLVER polled %0d times, lanes seen busy 0b%08b", polls, finished);
+    if (finished != '1) fail($sformatf("SOLVER showed lanes 0b%08b busy while all eight trained", finished));
   endtask
 
   task automatic reset_for_case();
@@ -336,6 +412,21 @@ module dmt_top_tb;
     @(negedge clk);
     rst_n = 1'b1;
     wait_core_ready();
+  endtask
+
+  // The case holds the long stall of lane 0 until the next demap has ended. We end it 330 samples
+  // earlier, while that demap runs, which must give the same words: the cut packet is closed when
+  // the demap starts, and the next one is offered only once the demap has ended.
+  int stall_early = 330;
+
+  task automatic end_stall_early();
+    void'($value$plusargs("stall_early=%d", stall_early));
+    wait (case_origin >= 0);
+    for (int i = 0; i < u_rx.stall_count; i++)
+      if (u_rx.stall_entry[i][63:56] == 8'd2) begin
+        u_rx.stall_entry[i][23:0] = u_rx.stall_entry[i][23:0] - 24'(stall_early);
+        $display("long stall of lane %0d ends at count %0d", u_rx.stall_entry[i][55:48], u_rx.stall_entry[i][23:0]);
+      end
   endtask
 
   // Tests
@@ -663,6 +754,36 @@ module dmt_top_tb;
       if (u_ahb.slot_rdata[9] !== SHIFTS_RESET) fail("SHIFTS read wrong in the sequence");
     end
 
+    // every lane's SHIFTS through its own window, all bits of both fields
+    for (int n = 0; n < LANES; n++) lane_write(n, SHIFTS, 32'hFFFF_FFFF);
+    for (int n = 0; n < LANES; n++) expect_read(n, SHIFTS, 32'h0000_0F0F, "SHIFTS after writing ones");
+    for (int n = 0; n < LANES; n++) lane_write(n, SHIFTS, 32'h0000_0000);
+    for (int n = 0; n < LANES; n++) expect_read(n, SHIFTS, 32'h0000_0000, "SHIFTS after writing zeros");
+    for (int n = 0; n < LANES; n++) lane_write(n, SHIFTS, SHIFTS_RESET);
+
+    // back-to-back window accesses to different lanes and registers, each with its own value
+    for (int n = 0; n < LANES; n++) lane_write(n, RX_OFFSET, 32'(100 + 37 * n));
+    u_ahb.begin_batch();
+    for (int n = 0; n < LANES; n++) begin
+      u_ahb.queue(1'b0, window(n, RX_OFFSET), 32'd0, 3'd2);
+      u_ahb.queue(1'b0, window(7 - n, SHIFTS), 32'd0, 3'd2);
+      u_ahb.queue(1'b1, window(n, IRQ_ENABLE), 32'(n + 1), 3'd2);
+    end
+    for (int n = 0; n < LANES; n++) u_ahb.queue(1'b0, window(n, IRQ_ENABLE), 32'd0, 3'd2);
+    u_ahb.wait_batch();
+    for (int n = 0; n < LANES; n++) begin
+      if (u_ahb.slot_error[3 * n] || u_ahb.slot_rdata[3 * n] !== 32'(100 + 37 * n))
+        fail($sformatf("back-to-back read of lane %0d RX_OFFSET gave 0x%08h", n, u_ahb.slot_rdata[3 * n]));
+      if (u_ahb.slot_error[3 * n + 1] || u_ahb.slot_rdata[3 * n + 1] !== SHIFTS_RESET)
+        fail($sformatf("back-to-back read of lane %0d SHIFTS gave 0x%08h", 7 - n, u_ahb.slot_rdata[3 * n + 1]));
+      if (u_ahb.slot_error[24 + n] || u_ahb.slot_rdata[24 + n] !== 32'(n + 1))
+        fail($sformatf("back-to-back read of lane %0d IRQ_ENABLE gave 0x%08h", n, u_ahb.slot_rdata[24 + n]));
+    end
+    for (int n = 0; n < LANES; n++) begin
+      lane_write(n, RX_OFFSET, 32'd0);
+      lane_write(n, IRQ_ENABLE, 32'd0);
+    end
+
     // the lane registers themselves are the lane bench's; here the last lane's window and interrupt
     test_lane_window(7);
   endtask
@@ -731,24 +852,25 @@ module dmt_top_tb;
 
     case (test_name)
       // 120 + 120 + 12 at eight receive offsets; +all_cases adds the other three workload cases
-      // the case ends with its last BUSY read, so its last two packets need not drain
       "workload": begin
-        case_stop = 5440;
-        case_stop_open = 2;
         run_case("workload_120_120_12_a");
+        check_case_busy();
         if ($test$plusargs("all_cases")) begin
           run_case("workload_120_120_12_b");
+          check_case_busy();
           run_case("workload_240_12");
+          check_case_busy();
           run_case("workload_21x12");
+          check_case_busy();
         end
         print_figure("symbol_cycles", cycles_max);
         print_figure("busy_cycles", real'(case_busy));
       end
 
-      // the case ends once every lane's taps have been read back
       "training": begin
-        case_stop = 3400;
-        case_stop_open = 3;
+        fork
+          watch_case_solver();
+        join_none
         run_case("training");
       end
       "tonemaps": run_case("tonemaps");
@@ -757,7 +879,12 @@ module dmt_top_tb;
       "training_loopback": test_training();
       "commit": run_case("commit");
       "late_host": run_case("late_host");
-      "rx_stall": run_case("rx_stall_top");
+      "rx_stall": begin
+        fork
+          end_stall_early();
+        join_none
+        run_case("rx_stall_top");
+      end
       "commit_loopback": begin
         lanes_used = 3;
         for (int n = 0; n < LANES; n++) use_loopback(n, 200 + 40 * n);
