@@ -90,11 +90,11 @@ diagnosis only.
    * - lane-route-c
      - RTL bc8b069, scripts 6d86c27
      - dmt_lane
-     - clock tree and global route
+     - detailed route (slack at global route)
      - -16.9
      - -399
      - -26
      - 0
-     - detailed route running
+     - 0 router markers
      - 121,711
      - 17,029

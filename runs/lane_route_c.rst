@@ -66,5 +66,20 @@ room.
      - 72 ps, 47 ps
      - 111 ps, 79 ps
 
+Detailed route
+--------------
+
+Detailed route on M2 to M5 took 58 minutes on 8 threads (6 h 25 min of CPU, 17.5 GB at its
+peak). The router's markers fell from 20,980 after the first pass to 4,561, 3,531, 109 and 0 in
+four optimization passes, and the antenna check found no violation. The stage then stopped at
+fill::
+
+    saved build/dmt_lane/5_2_route.odb
+    [ERROR DPL-0050] No fillers found for RVTN.
+
+The fill list held LVT fillers only, and repair had brought in RVT and SLVT cells. Fill is now a
+stage of its own from the routed database, and the technology set-up lists fillers in every VT,
+so the routing did not have to be repeated.
+
 The spread of 111 ps at SS after global route will not meet a port-register skew window of
 30 ps; the ports' registers are not yet placed in a tree branch of their own.
