@@ -90,10 +90,10 @@ diagnosis only.
    * - lane-route-c
      - RTL bc8b069, scripts 6d86c27
      - dmt_lane
-     - detailed route (slack at global route)
-     - -16.9
-     - -399
-     - -26
+     - fill, extraction and GDS (slack extracted)
+     - -17.8
+     - -120
+     - -24
      - 0
      - 0 router markers
      - 121,711

@@ -81,5 +81,17 @@ The fill list held LVT fillers only, and repair had brought in RVT and SLVT cell
 stage of its own from the routed database, and the technology set-up lists fillers in every VT,
 so the routing did not have to be repeated.
 
+Fill, extraction and GDS
+------------------------
+
+Fill placed 481,153 fillers. OpenRCX extracted the routed lane with the kit's one rule set,
+so the three corners' SPEF files are the same extraction. On those parasitics the lane reads
+setup WNS -17.8 ps and TNS -0.12 ns at SS, and hold -23.6 ps (TNS -0.69 ns) at FF, with the
+clock's insertion at 314 ps (SS) and 184 ps (FF) and its register arrivals spread over 111 ps
+and 78 ps. KLayout streamed the GDS (209 MB) with the fakeram and fakeregfile macros left as
+empty cells, and its log shows no lost via or cell.
+
+.. image:: dmt_lane_route.png
+
 The spread of 111 ps at SS after global route will not meet a port-register skew window of
 30 ps; the ports' registers are not yet placed in a tree branch of their own.

@@ -9,9 +9,9 @@ is one lane partition (`dmt_lane`, ten SRAM macros) placed eight times under a t
 (`dmt_top`) that holds the AHB-Lite registers, a shared tap solver and the host stream
 distributor. It is built on the ASAP7 kit at a 1.0 GHz core clock.
 
-![Placed lane partition, banks along the back edge and pins on the spine edge](runs/dmt_lane_place.png)
+![Routed lane partition, banks along the back edge and pins on the spine edge](runs/dmt_lane_route.png)
 
-The lane partition after placement (run lane-place-c, commit bc8b069).
+The lane partition after detailed routing (run lane-route-c, commit bc8b069).
 
 ## Status
 
