@@ -98,3 +98,14 @@ diagnosis only.
      - 0 router markers
      - 121,711
      - 17,029
+   * - top-route-c
+     - RTL bc8b069, scripts ff2f847, lane views from lane-route-c's global route
+     - dmt_top
+     - detailed route, fill, extraction and GDS (slack extracted)
+     - -182.6
+     - -7,013
+     - 5
+     - 0
+     - 0 router markers
+     - 26,552
+     - 3,801
