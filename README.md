@@ -15,11 +15,11 @@ The lane partition after detailed routing (run lane-route-c, commit bc8b069).
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at full size on their
-designed floorplans from committed files and meet the placed timing target. Both benches pass,
-and the lane's mutants pass. The lane has a clock tree and a global route; neither level has
-been through a full `signoff run` yet. Every known miss stands in `signoff/pending` and in the
-table below.
+The design is **not signed off**. Both levels are synthesized, placed, given their clock trees,
+routed with no router marker and streamed to GDS at full size from committed files (runs
+lane-route-c and top-route-c). Both benches pass, the lane's mutants pass, and placed timing
+meets its target at both levels. The first full `signoff run` of each level is the next record.
+Every known miss stands in `signoff/pending` and in the table below.
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
 map proof; the full RTL of both levels; both benches (nine lane runs in 5.4 s, six top runs in
@@ -32,30 +32,26 @@ What is open, in order of weight:
 
 - The lane is about four times the planned 28,000 cells (112,817 after synthesis), so the
   `size` check fails and the outline is 219 x 158 um instead of 140 x 100 um.
-- No routed database of either level has been through `signoff run`. The lane's clock tree
-  (WNS -0.4 ps, hold -20 ps) and global route (WNS -16.9 ps, hold -25.8 ps, no overflow) ran on
-  the new RTL; detailed route, fill, extraction, GDS and the routed views follow. The top's
-  stages after placement have run only on the earlier RTL with placement views of the lane.
-- The lane's tap bus inputs drive the tap macro's write port without a register at the pin, so
-  about 50 endpoints there keep a hold miss of about 22 ps that repair cannot remove without
-  breaking the setup of the cfg paths that share the last gates. The fix is in the RTL.
-- The top's mutants catch 21 of 30 drawn mutants against 26, because the short top runs check the
-  outputs of most lanes loosely (run top-function-c).
-- The north-row lanes' DAC outputs miss the top's placed timing by up to 22 ps, since their nets
-  reach the south edge over about 190 um instead of the 120 um that the converter budget split
-  assumes.
+- The routed lane misses setup by 17.8 ps and hold by 23.6 ps on its extracted parasitics. The
+  hold misses are converter inputs and the tap bus inputs, which reach the tap macro's write port
+  without a register at the pin; the fix is in the RTL. The lane's register arrivals spread over
+  111 ps at SS.
+- The routed top misses setup by 183 ps on converter inputs into the lanes in its own timing,
+  where the lane's view takes its setup at the clk pin; flat timing has not run yet to say how
+  much of it is real. The north-row DAC outputs missed by 22 ps already at placement.
+- The top's mutants catch 25 of 30 drawn mutants against 26.
 - CI takes over an hour against the 20 minutes it aims at: lane synthesis is 10 minutes, lane
-  placement 35, and the mutants of both levels another 50.
-- The hand-off views of the top, static IR drop in sign-off, the RC fit of requirement 7 and the
-  margin check of requirement 8 have not run on routed data, and RTL freeze is not declared.
+  placement 35, and the mutants of both levels another 45.
+- The top's hand-off views, the own scripts on routed data (flat timing, the RC fit of
+  requirement 7, the margin check of requirement 8) and RTL freeze are not done.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | WNS -0.4 ps, TNS -0.6 ns placed; -0.4 ps after the tree; -16.9 ps at global route | lane-place-c, lane-route-c, bc8b069 |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | WNS -22.4 ps, TNS -0.12 ns (placed, lane views without a tree) | top-place-c, bc8b069 |
-| hold at FF, lane | no violation | -25.8 ps at global route (TNS -0.75 ns), on the ADC inputs and the tap macro's inputs | lane-route-c, bc8b069 |
+| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | WNS -0.4 ps placed, -0.4 ps after the tree, -16.9 ps at global route, -17.8 ps extracted (TNS -0.12 ns) | lane-place-c, lane-route-c, bc8b069 |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | WNS -22.4 ps placed (lane views without a tree); -182.6 ps extracted, on converter inputs (lane views from the lane's global route) | top-place-c, top-route-c, bc8b069 |
+| hold at FF | no violation | lane -23.6 ps extracted (TNS -0.69 ns), on the ADC inputs and the tap macro's inputs; top +5.2 ps extracted | lane-route-c, top-route-c, bc8b069 |
 | fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay, timed in the top placement | top-place-c, bc8b069 |
 | scan shift | 100 MHz | shift constraints written, not timed in sign-off yet; shift simulation through the placed lane's 4 chains | see runs/README.rst |
 | SLVT share | at most 25% of cells | 1.5% of lane cells at global route | lane-route-c, bc8b069 |
@@ -67,7 +63,8 @@ What is open, in order of weight:
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
 | mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 and 20 of 20 (the survivor changes no output, as its commit shows); top 21 of 30 and 14 of 20 | lane-function-d, top-function-c |
 | coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-function-c, top-function-c |
-| clock tree, lane | skew within the port-register window | insertion 356 ps at SS, register arrivals spread over 111 ps at global route | lane-route-c, bc8b069 |
+| clock trees | skew within the port-register window | lane: insertion 314 ps at SS, register arrivals spread over 111 ps (extracted); top: insertion 791 ps at SS, lanes' registers 13 to 38 ps ahead of the top's | lane-route-c, top-route-c, bc8b069 |
+| routing | no overflow, no DRC | lane and top: no overflow at global route, 0 router markers; DRC in sign-off not run yet | lane-route-c, top-route-c |
 | static IR drop | 0.75% lane, 1.75% top | top grid and bumps by OpenROAD's solver at an estimated 0.40 W a lane: 1.37% VDD, 1.62% VSS; not run in sign-off | estimate, earlier RTL |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | not run on the routed lane | |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | not run (no sign-off run) | |
