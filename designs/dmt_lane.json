@@ -44,7 +44,7 @@
       "+test=regs",
       "+test=loop"
     ],
-    "seconds": 34
+    "seconds": 6
   },
   "spec": "doc/plan.rst",
   "model": "model/dmt_lane_model.py",

@@ -48,9 +48,10 @@
       "+test=rx_stall",
       "+test=core_reset",
       "+test=fabric_reset",
-      "+test=regs"
+      "+test=regs",
+      "+test=rx_saturation"
     ],
-    "seconds": 248
+    "seconds": 35
   },
   "spec": "doc/plan.rst",
   "model": "model/dmt_lane_model.py",

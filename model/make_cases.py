@@ -61,6 +61,7 @@ class Case:
         self.stalls = []
         self.channels = [None] * LANES
         self.phases = [None] * LANES
+        self.samples = [None] * LANES
         self.adc_start = ADC_START
         self.dac_first = 2 * SYMBOL
         self.notes = []
@@ -105,6 +106,25 @@ class Case:
         self.write(lane_base(lane) + 0x010, offset)
         self.lanes[lane].at(SETUP, "rx_offset", offset)
 
+    def shifts(self, lane, value):
+        self.write(lane_base(lane) + 0x00C, value)
+        self.lanes[lane].at(SETUP, "shifts", value)
+
+    def taps(self, lane, values):
+        """Write the taps of the bins in `values` (bin: tap) through the TAPS window, whole
+        words at a time. Bins of other words keep 1.0 in the model, which only matters for
+        bins outside every subset."""
+        taps = list(model.FLAT_TAPS)
+        words = sorted({model.tap_place(k)[0] for k in values})
+        for k, tap in values.items():
+            taps[k] = tap
+        image = model.taps_to_words(taps)
+        for w in words:
+            base = lane_base(lane) + TAPS + 8 * w
+            self.write(base, image[w] & 0xFFFFFFFF)
+            self.write(base + 4, image[w] >> 32)
+        self.lanes[lane].at(SETUP, "taps", taps)
+
     def closing(self, lane, symbol):
         """DAC count at which the receive frame holding `symbol` closes."""
         return SYMBOL * (symbol + 1) + self.phases[lane]
@@ -143,6 +163,8 @@ class Case:
         for lane, state in enumerate(self.lanes):
             state.adc_start = self.adc_start
             state.adc = [0] * self.adc_samples
+            if self.samples[lane] is not None:
+                state.adc[:len(self.samples[lane])] = self.samples[lane]
             stream, _ = state.run(self.symbols + 2)
             if self.phases[lane] is not None:
                 state.adc = [self.adc_sample(lane, stream, self.adc_start + a - self.phases[lane])
@@ -400,6 +422,35 @@ def case_workload(name, spec, phases, seed):
     return case
 
 
+def case_rx_saturation():
+    # Lane 4 takes full-scale samples at RX_SHIFT 8, so the twiddle products of the 256-point
+    # stages reach past 16 bits and must saturate. Lane 1 equalizes with taps of 2.0, whose top
+    # Booth digit of the real part is the only nonzero one.
+    case = Case("rx_saturation", "One receive frame on lanes 1 and 4, with no transmit. Lane 4 "
+                "takes random full-scale samples at RX_SHIFT 8 through 12 bins at 8 bits with "
+                "taps of 1.0, so twiddle products of its FFT saturate. Lane 1 takes small random "
+                "samples at RX_SHIFT 7 through 12 bins at each end of the band with taps of 2.0.",
+                31, 1)
+    case.adc_start = 0
+    case.dac_first = 0
+    rng = case.rng
+    setups = {
+        1: (ToneMap([Subset(1, 12, 8), Subset(244, 12, 8)]), 0x0707, 8192,
+            [rng.randint(-20, 20) for _ in range(SYMBOL)]),
+        4: (tone_map([(12, 8)]), 0x0708, 4096, [rng.choice([-128, 127]) for _ in range(SYMBOL)]),
+    }
+    for lane, (tm, shifts, tap, samples) in setups.items():
+        case.shadow_map(lane, tm)
+        case.shifts(lane, shifts)
+        bins = [b for subset in tm.subsets for b in range(subset.first_bin, subset.first_bin + subset.length)]
+        case.taps(lane, {k: (tap, 0) for k in bins})
+        case.control(lane, CTRL_COMMIT | CTRL_RX_ENABLE)
+        case.samples[lane] = samples
+    case.notes.append("Receive boundaries fall on received samples 0 and 544 (RX_OFFSET 0), so the "
+                      "frame of samples 0 to 543 is the only one demapped.")
+    return case
+
+
 def spec_text(spec):
     if len(spec) > 4:
         return f"{len(spec)} x {spec[0][0]}"
@@ -420,6 +471,7 @@ def all_cases():
         case_workload("workload_120_120_12_a", WORST["120+120+12"], steps, 22),
         case_workload("workload_120_120_12_b", WORST["120+120+12"], shifted, 23),
         case_workload("workload_21x12", WORST["21x12"], shifted, 24),
+        case_rx_saturation(),
     ]
 
 

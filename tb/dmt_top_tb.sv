@@ -874,6 +874,9 @@ module dmt_top_tb;
         run_case("training");
       end
       "tonemaps": run_case("tonemaps");
+
+      // one frame on lanes 1 and 4 whose FFT products and equalizer taps go beyond 1.0
+      "rx_saturation": run_case("rx_saturation");
       "workload_loopback": test_workload();
       "tonemaps_loopback": test_tonemaps();
       "training_loopback": test_training();
