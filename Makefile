@@ -66,17 +66,12 @@ cells: synth
 
 # layout stages
 # The lane's rules and the floorplan and placement of the top are in flow/lane/stages.mk, the top's
-# later stages in flow/top/stages.mk. The top's hand-off views are not written yet and fail here.
+# later stages and views in flow/top/stages.mk.
 
 cts: lane-cts top-cts
 route: lane-route top-route
 final: lane-final top-final
 views: lane-views top-views
-
-.PHONY: top-views
-top-views:
-	@echo "$@: the hand-off views of dmt_top are not written yet" >&2
-	@exit 1
 
 include flow/lane/stages.mk
 include flow/top/stages.mk

@@ -15,7 +15,7 @@ TOP_STAGE_ENV = $(TOP_ENV) TOP_THREADS='$(TOP_THREADS)' CTS_ROOT_BUF='$(CTS_ROOT
   CTS_BUF_LIST='$(CTS_BUF_LIST)' TOP_FILL_CELLS='$(TOP_FILL_CELLS)' RCX_RULES='$(RCX_RULES)'
 
 # These recipes take the place of the project Makefile's placeholders of the same names.
-.PHONY: top-cts top-route top-final top-bumps
+.PHONY: top-cts top-route top-final top-views top-bumps
 
 top-cts: $(TOP_DIR)/4_cts.odb
 	@cat $(TOP_DIR)/reports/4_cts_figures.txt
@@ -55,6 +55,21 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(LANE_DIR)/6_final.gds $(LANE_DI
 	  -rd tech_file=$(TOP_DIR)/objects/klayout.lyt -rd layer_map= \
 	  -r $(FLOW_HOME)/util/def2stream.py > $(TOP_DIR)/logs/6_gds.log 2>&1 || { tail -20 $(TOP_DIR)/logs/6_gds.log; rm -f $@; exit 1; }
 	! grep -E 'ERROR|[Ww]arning.*via' $(TOP_DIR)/logs/6_gds.log || { rm -f $@; exit 1; }
+
+# Views for chip integration, one corner a session
+TOP_VIEW_INPUTS = flow/top/views.tcl $(PD_COMMON) $(TOP_DIR)/6_final.odb $(TOP_SDC)
+
+top-views: $(TOP_DIR)/dmt_top.lef $(TOP_DIR)/dmt_top_slow.lib $(TOP_DIR)/dmt_top_typical.lib \
+  $(TOP_DIR)/dmt_top_fast.lib $(TOP_DIR)/6_final.sdc $(TOP_DIR)/6_final.v
+
+$(TOP_DIR)/dmt_top.lef $(TOP_DIR)/dmt_top_slow.lib $(TOP_DIR)/6_final.sdc &: $(TOP_VIEW_INPUTS)
+	$(call pd_stage,$<,$(TOP_DIR),7_views_slow,$(TOP_STAGE_ENV) VIEW_CORNER=slow)
+
+$(TOP_DIR)/dmt_top_typical.lib: $(TOP_VIEW_INPUTS)
+	$(call pd_stage,$<,$(TOP_DIR),7_views_typical,$(TOP_STAGE_ENV) VIEW_CORNER=typical)
+
+$(TOP_DIR)/dmt_top_fast.lib: $(TOP_VIEW_INPUTS)
+	$(call pd_stage,$<,$(TOP_DIR),7_views_fast,$(TOP_STAGE_ENV) VIEW_CORNER=fast)
 
 # Bump feed points
 # signoff/dmt_top.bumps.toml is a copy of this file, written again whenever the die or the grid
