@@ -72,7 +72,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # scan
 # In functional mode scan_out carries the last flop of a chain, which nothing outside captures. It is given
-# 10% of the core period outside rather than a false path, so that it stays constrained before the chains
-# exist and a chain may end anywhere on the die.
-set_output_delay {*}$core_clock -max 100 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_clock -min 0 [get_ports {scan_out[*]}]
+# 10% of its chain's period outside rather than a false path, so that it stays constrained before the chains
+# exist and a chain may end anywhere on the die. Bits 0 to 32 end the lanes' chains and the top's core chain,
+# bit 33 the top's fabric chain.
+set core_scan_out {}
+for {set bit 0} {$bit < 33} {incr bit} {
+    lappend core_scan_out "scan_out\[$bit\]"
+}
+set_output_delay {*}$core_clock -max 100 [get_ports $core_scan_out]
+set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
+set_output_delay {*}$fabric_clock -max 100 [get_ports {scan_out[33]}]
+set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[33]}]

@@ -62,3 +62,9 @@ reason = "flops become scan flops and are stitched into the four chains after pl
 [power]
 mode = "func"
 workload = "test=workload"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["cfg_addr[0]", "cfg_addr[1]"]
+reason = "configuration accesses are whole words, so the two byte-address bits are not decoded"

@@ -81,7 +81,7 @@ reason = "held while the request is high and taken in the core only after the sy
 # core to fabric
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_cdc.u_core.answer", "u_cdc.u_core.core_ready", "u_tap_solver.busy", "lane_irq"]
+from = ["u_cdc.u_core.answer", "u_cdc.u_core.core_ready", "u_tap_solver.busy", "g_lane[*].u_lane.lane_irq"]
 reason = "answer of the handshake, core-ready, solver busy and the lane interrupt levels, each through two flops"
 
 [[crossing]]
@@ -95,3 +95,9 @@ reason = "read data held while the answer is high, and the solver's lane held wh
 [power]
 mode = "func"
 workload = "test=workload"
+
+# structure
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hprot", "hmastlock"]
+reason = "an AHB-Lite slave with no burst, protection or locked behaviour of its own reads none of these signals"
