@@ -39,11 +39,11 @@ What is open, in order of weight:
 - The routed top misses setup by 183 ps on converter inputs into the lanes in its own timing,
   where the lane's view takes its setup at the clk pin; flat timing has not run yet to say how
   much of it is real. The north-row DAC outputs missed by 22 ps already at placement.
-- The top's mutants catch 25 of 30 drawn mutants against 26.
 - CI takes over an hour against the 20 minutes it aims at: lane synthesis is 10 minutes, lane
   placement 35, and the mutants of both levels another 45.
-- The top's hand-off views, the own scripts on routed data (flat timing, the RC fit of
-  requirement 7, the margin check of requirement 8) and RTL freeze are not done.
+- The first full `signoff run` of each level was still running at the last commit. The own
+  scripts on routed data (flat timing, the RC fit of requirement 7, the margin check of
+  requirement 8), coverage in CI and RTL freeze are not done.
 
 ## Targets and measured results
 
@@ -61,7 +61,7 @@ What is open, in order of weight:
 | lane outline and die | 140 x 100 um and about 610 x 240 um planned | 219.0 x 157.7 um, die 923.2 x 354.2 um | lane-place-c and top-place-c, bc8b069 |
 | symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top); every run passes | bench-c, bc8b069 |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
-| mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 and 20 of 20 (the survivor changes no output, as its commit shows); top 21 of 30 and 14 of 20 | lane-function-d, top-function-c |
+| mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 and 20 of 20 (the survivor changes no output: a carry row whose low bits are always 0); top 26 of 30 and 17 of 20 (worktree run of the bench of commit 28a6938) | lane-function-d, top-function-f |
 | coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-function-c, top-function-c |
 | clock trees | skew within the port-register window | lane: insertion 314 ps at SS, register arrivals spread over 111 ps (extracted); top: insertion 791 ps at SS, lanes' registers 13 to 38 ps ahead of the top's | lane-route-c, top-route-c, bc8b069 |
 | routing | no overflow, no DRC | lane and top: no overflow at global route, 0 router markers; DRC in sign-off not run yet | lane-route-c, top-route-c |
@@ -76,8 +76,8 @@ What is open, in order of weight:
 | `make` | technology set-up, synthesis, the placed databases of both levels and their floorplan checks, from committed files |
 | `make early-lane early-top` | early sign-off of each level's constraints and taps |
 | `.ci/run` | the test command: installs what it uses, then runs the checks of every landing |
-| `make cts route final views` | the lane's clock tree, routing, fill, extraction, GDS and views for the top; the top's clock trees, routing and GDS (the top's own views are not written, so `make views` fails) |
-| `make signoff` | meant to take every level to GDS and run the sign-off command; it stops at the top's views |
+| `make cts route final views` | clock trees, routing, fill, extraction, GDS and hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC) of both levels |
+| `make signoff` | every level to GDS and views, then the sign-off command on both; it has not yet run whole from a clean checkout |
 | `tb/run.sh dmt_lane`, `tb/run.sh dmt_top` | the benches, as the sign-off command runs them |
 | `tests/four_state/run.sh`, `tests/scan_shift/run.sh`, `tests/coverage/run.sh` | the four-state reset check, the scan shift simulation and the coverage report |
 | `scripts/run_own_checks.sh lane\|top\|selftest` | flat timing, cell mix, the RC fit and the margin check after sign-off |
