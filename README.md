@@ -18,8 +18,9 @@ The lane partition after detailed routing (run lane-route-c, commit bc8b069).
 The design is **not signed off**. Both levels are synthesized, placed, given their clock trees,
 routed with no router marker and streamed to GDS at full size from committed files (runs
 lane-route-c and top-route-c). Both benches pass, the lane's mutants pass, and placed timing
-meets its target at both levels. The first full `signoff run` of each level is the next record.
-Every known miss stands in `signoff/pending` and in the table below.
+meets its target at both levels. The first full `signoff run` of the lane (run lane-signoff-c)
+passed 22 checks, drc and lvs among them, and failed rtl, slack, electrical and ir, whose
+figures stand in `signoff/pending`. Every known miss stands there and in the table below.
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
 map proof; the full RTL of both levels; both benches (nine lane runs in 5.4 s, six top runs in
@@ -41,7 +42,7 @@ What is open, in order of weight:
   much of it is real. The north-row DAC outputs missed by 22 ps already at placement.
 - CI takes over an hour against the 20 minutes it aims at: lane synthesis is 10 minutes, lane
   placement 35, and the mutants of both levels another 45.
-- The first full `signoff run` of each level was still running at the last commit. The own
+- The top's first full `signoff run` was still running at the last commit. The own
   scripts on routed data (flat timing, the RC fit of requirement 7, the margin check of
   requirement 8), coverage in CI and RTL freeze are not done.
 
@@ -64,8 +65,8 @@ What is open, in order of weight:
 | mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 and 20 of 20 (the survivor changes no output: a carry row whose low bits are always 0); top 26 of 30 and 17 of 20 (worktree run of the bench of commit 28a6938) | lane-function-d, top-function-f |
 | coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-function-c, top-function-c |
 | clock trees | skew within the port-register window | lane: insertion 314 ps at SS, register arrivals spread over 111 ps (extracted); top: insertion 791 ps at SS, lanes' registers 13 to 38 ps ahead of the top's | lane-route-c, top-route-c, bc8b069 |
-| routing | no overflow, no DRC | lane and top: no overflow at global route, 0 router markers; DRC in sign-off not run yet | lane-route-c, top-route-c |
-| static IR drop | 0.75% lane, 1.75% top | top grid and bumps by OpenROAD's solver at an estimated 0.40 W a lane: 1.37% VDD, 1.62% VSS; not run in sign-off | estimate, earlier RTL |
+| routing | no overflow, no DRC | lane and top: no overflow at global route, 0 router markers; lane drc and lvs pass in sign-off | lane-route-c, top-route-c, lane-signoff-c |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.91% VDD in sign-off (111 mW in the workload); top grid and bumps by OpenROAD's solver at an estimated 0.40 W a lane: 1.37% VDD, 1.62% VSS | lane-signoff-c; estimate on the earlier RTL |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | not run on the routed lane | |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | not run (no sign-off run) | |
 
