@@ -688,7 +688,9 @@ straps.
 The lanes set the current. OpenSTA gives about 0.40 W for each placed lane at the typical corner
 with its default activity and the macros at their 16.5 mW, and the top's own cells add about
 30 mW, so the die draws about 3.2 W over its 0.327 mm2 (9.8 W/mm2, or 14 A/mm2 at 0.70 V). This
-is an estimate from placement, and the workload's power from the routed design replaces it.
+is an estimate from placement. The routed lane draws 111 mW in the workload (run
+lane-signoff-c), under a third of the estimate, so the pitch below has margin until the top's
+own sign-off measures it.
 
 The bumps stand in a square array of pitch ``p`` with VDD and VSS alternating, so each bump
 feeds a cell of ``2p^2`` and carries ``I = 2p^2 J``. In a mesh of sheet resistance ``Rs`` the
