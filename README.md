@@ -19,7 +19,8 @@ The design is **not signed off**. Both levels are synthesized, placed, given the
 routed with no router marker and streamed to GDS at full size from committed files (runs
 lane-route-c and top-route-c). Both benches pass, the lane's mutants pass, and placed timing
 meets its target at both levels. The first full `signoff run` of the lane (run lane-signoff-c)
-passed 22 checks, drc and lvs among them, and failed rtl, slack, electrical and ir, whose
+passed 22 checks, drc and lvs among them, and failed rtl, slack, electrical and ir; the top's
+(run top-signoff-c) passed 20, lvs among them, and failed slack, electrical and ir. Their
 figures stand in `signoff/pending`. Every known miss stands there and in the table below.
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
@@ -37,12 +38,13 @@ What is open, in order of weight:
   hold misses are converter inputs and the tap bus inputs, which reach the tap macro's write port
   without a register at the pin; the fix is in the RTL. The lane's register arrivals spread over
   111 ps at SS.
-- The routed top misses setup by 183 ps on converter inputs into the lanes in its own timing,
-  where the lane's view takes its setup at the clk pin; flat timing has not run yet to say how
-  much of it is real. The north-row DAC outputs missed by 22 ps already at placement.
+- The routed top misses setup by 75 ps, output setup by 211 ps (north-row DAC outputs) and hold
+  by 74 ps (ADC inputs) in sign-off with the routed lane's views, its scan nets have no buffer
+  tree (slews up to 1.7 ns), and its IR check reads 5.8% and 15.1% where OpenROAD's own solver
+  read 1.4% and 1.6%. Flat timing has not run on routed data.
 - CI takes over an hour against the 20 minutes it aims at: lane synthesis is 10 minutes, lane
   placement 35, and the mutants of both levels another 45.
-- The top's first full `signoff run` was still running at the last commit. The own
+- The top's drc check was still running at the last commit. The own
   scripts on routed data (flat timing, the RC fit of requirement 7, the margin check of
   requirement 8), coverage in CI and RTL freeze are not done.
 
