@@ -43,3 +43,8 @@ workload), drc, lvs, corners, parasitics, clocks, sdc, constrained, exceptions a
 
 The other figures of the run: die 34,740 um2, cell area 17,029 um2, 646 mm of wire, 62,314
 timed endpoints.
+
+A second full run, lane-signoff-d, wrote runs/signoff.csv with ``--record`` on the same
+database. Structure passed with the allowance of commit 5ec97e6, and the other results equal
+those above (23 checks passed). It started a minute before the pending rows of these misses were
+committed, so it lists them as failed rather than open.
