@@ -59,3 +59,8 @@ The input's budget counts from the mean register arrival (902 ps), while the lan
 its setup from the lane's clk pin (501 ps). Whether the view's setup arc holds the lane's own
 insertion delay decides whether this miss is real; flat timing across both netlists settles it
 and has not run yet.
+
+.. image:: dmt_top_route.png
+
+The routed top: the spine between the two rows of lanes carries the top's logic and wires, and
+the host and converter channels run north and south between the lane columns.
