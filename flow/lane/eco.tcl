@@ -73,6 +73,13 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -start_incremental
 
+# Port skew
+# Clock buffers in front of the clock gates of early port registers (flow/lane/port_skew.tcl),
+# then the SDC again, so that the port budgets follow the mean arrival that they leave.
+source [file join [file dirname [info script]] port_skew.tcl]
+repair_port_skew slow 50 30 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} $reports/5_3_eco_port_skew.rpt
+read_sdc $::env(SDC_FILE)
+
 # Slew
 # repair_design judges a net by its own estimate, which on the routed lane misses long nets whose
 # extracted far-end slew is over the limit (a 134-load net in the transmit buffer, bank read flops).
@@ -222,9 +229,17 @@ foreach inst $locked {
 check_placement -verbose
 puts "eco: [llength $changed] new or resized cells"
 
-# Routing of the changed nets
-# Every net on a new or resized cell loses its wires, so that the detailed router routes it
-# again from the updated guides.
+# Routing
+# The router reroutes every signal net from its guides, not only the changed ones. On the routed
+# lane of passes e and g, each of four ECO runs that kept the unchanged wires stopped in detailed
+# route on the same flop's SE pin with no access point (DRT-1231 on
+# u_butterfly/u_radix/n2_imag_2[9]$_DFF_P_/SE): rerouting the changed nets, their neighbours' nets
+# or that pin's own net, with or without padding around the new cells or any register kept, all
+# ended there, and the error ends the session rather than returning to the script. The pin routed
+# in the full detailed route of the same placement, where no wire stood before pin access.
+# The nets whose pins changed get new guides from the incremental global route; every other net
+# keeps the guides of its global route. The wires go once the guides are written, so that the
+# incremental global route sees only the changed nets.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -234,59 +249,19 @@ foreach inst $changed {
     }
   }
 }
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-# Nets of the cells beside a changed cell lose their wires too. Kept, they left a flop's SE pin
-# without an access point once the new cells stood beside it (DRT-1231 in run lane-route-e),
-# and that error ends the session.
-set halo [dbu 1.08]
-set bins [dict create]
-set bin_size [dbu 10]
-foreach inst [$block getInsts] {
-  set box [$inst getBBox]
-  dict lappend bins [expr {[$box xMin] / $bin_size}],[expr {[$box yMin] / $bin_size}] $inst
-}
-set neighbours 0
-foreach inst $changed {
-  set box [$inst getBBox]
-  set x0 [expr {[$box xMin] - $halo}]
-  set y0 [expr {[$box yMin] - $halo}]
-  set x1 [expr {[$box xMax] + $halo}]
-  set y1 [expr {[$box yMax] + $halo}]
-  for {set bx [expr {$x0 / $bin_size - 1}]} {$bx <= $x1 / $bin_size} {incr bx} {
-    for {set by [expr {$y0 / $bin_size - 1}]} {$by <= $y1 / $bin_size} {incr by} {
-      if {![dict exists $bins $bx,$by]} {
-        continue
-      }
-      foreach other [dict get $bins $bx,$by] {
-        set other_box [$other getBBox]
-        if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1 || [$other_box yMax] < $y0 || [$other_box yMin] > $y1} {
-          continue
-        }
-        foreach iterm [$other getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}
-              && ![dict exists $touched [$net getName]]} {
-            dict set touched [$net getName] $net
-            incr neighbours
-          }
-        }
-      }
-    }
-  }
-}
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "eco: [dict size $touched] nets to route again, $neighbours of them on cells beside a changed cell"
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets on new or resized cells, $destroyed wires removed for a full detailed route"
 
 # ROUTE_THREADS gives the router fewer threads on a busy machine.
 if {[info exists ::env(ROUTE_THREADS)]} {
@@ -295,16 +270,20 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 set drc_report $reports/5_3_eco_drc.rpt
 file delete -force $drc_report
 
-# The router can stop on a pin with no access point (DRT-1231) on a net that the ECO did not
-# touch, as the first run of this stage on the rebuilt lane did (lane-route-e, a flop's SE pin).
-# That net's wires are destroyed as well, and the router runs again.
+# Should the router stop on a pin with no access point (DRT-1231), that pin's net loses its wires
+# and the router runs again. The error returns to the script with its code only, so the router's
+# output is captured to find the pin. With wires in place, pin access finds none on some scan
+# flops' SE pins (an M2 strap inside SDFHx1), which the routes of their neighbours cover.
 proc route_changes {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 8} {incr attempt} {
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
       return
     }
-    if {![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
       error $message
     }
     set split [string last / $pin]
@@ -320,12 +299,56 @@ proc route_changes {drc_report} {
     if {$net eq "NULL" || [$net getWire] eq "NULL"} {
       error "eco: router stopped on $pin, whose net has no wire to remove"
     }
-    puts "eco: no access point on $pin, the wires of [$net getName] are routed again"
+    puts "eco: no access point on $pin, attempt $attempt: the wires of [$net getName] are routed again"
     odb::dbWire_destroy [$net getWire]
   }
   error "eco: the router stopped on pins without access eight times"
 }
 route_changes $drc_report
+
+# Markers left by the router
+# The full route of the ECO on pass g ended with two markers, an M4 spacing between one signal net
+# and a bank's pin, where the full route of the same placement had none. The nets named in the
+# report lose their wires and the router runs again, up to three times.
+proc marker_nets {drc_report} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  if {![file exists $drc_report]} {
+    return {}
+  }
+  set stream [open $drc_report]
+  foreach line [split [read $stream] \n] {
+    if {![string match "srcs:*" [string trim $line]]} {
+      continue
+    }
+    foreach token [regexp -all -inline {net:\S+} $line] {
+      set name [string range $token 4 end]
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        error "eco: the router's report names net $name, which is not found"
+      }
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $stream
+  return [dict values $nets]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  set nets [marker_nets $drc_report]
+  if {![llength $nets]} {
+    break
+  }
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: markers left, round $round: the wires of [llength $nets] nets are routed again ([join [lmap net $nets {$net getName}] {, }])"
+  route_changes $drc_report
+}
 
 # Antennas
 if {[check_antennas -report_file $reports/5_3_eco_antennas.rpt]} {

@@ -111,9 +111,9 @@ $(LANE_DIR)/5_2_route.odb: flow/lane/route.tcl $(PD_COMMON) $(LANE_DIR)/5_1_grt.
 # The routed lane is extracted, and the ECO repairs slew, setup and hold on those parasitics at
 # every corner, routes the changes incrementally and fills. It takes the place of the plain fill as
 # the source of 6_final. LANE_ECO=0 gives the routed lane with fill only.
-# The stage is off by default: on the rebuilt lane of run lane-route-e its detailed route stopped
-# twice on a flop's SE pin without an access point (DRT-1231), which ends the whole session.
-LANE_ECO ?= 0
+# Its router reroutes every signal net from the guides: with the unchanged wires kept, four runs on
+# the lanes of passes e and g stopped on a scan flop's SE pin without an access point (DRT-1231).
+LANE_ECO ?= 1
 ifeq ($(LANE_ECO),0)
 $(LANE_DIR)/6_final.odb: flow/lane/fill.tcl $(PD_COMMON) $(LANE_DIR)/5_2_route.odb
 	$(call pd_stage,$<,$(LANE_DIR),5_3_fill,$(LANE_ENV) FILL_CELLS='$(FILL_CELLS)')
@@ -121,8 +121,8 @@ else
 $(LANE_DIR)/5_2_route.spef: flow/lane/extract.tcl $(PD_COMMON) $(LANE_DIR)/5_2_route.odb
 	$(call pd_stage,$<,$(LANE_DIR),5_2_extract,$(LANE_ENV) RCX_RULES='$(RCX_RULES)')
 
-$(LANE_DIR)/6_final.odb: flow/lane/eco.tcl flow/lane/hold.tcl flow/lane/grt_layers.tcl $(PD_COMMON) \
-  $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.spef $(LANE_SDC)
+$(LANE_DIR)/6_final.odb: flow/lane/eco.tcl flow/lane/port_skew.tcl flow/lane/hold.tcl flow/lane/grt_layers.tcl \
+  $(PD_COMMON) $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.spef $(LANE_SDC)
 	$(call pd_stage,$<,$(LANE_DIR),5_3_eco,$(LANE_ENV) FILL_CELLS='$(FILL_CELLS)' HOLD_BUF_CELLS='$(HOLD_BUF_CELLS)')
 endif
 
