@@ -113,7 +113,9 @@ $(LANE_DIR)/5_2_route.odb: flow/lane/route.tcl $(PD_COMMON) $(LANE_DIR)/5_1_grt.
 # the source of 6_final. LANE_ECO=0 gives the routed lane with fill only.
 # Its router reroutes every signal net from the guides: with the unchanged wires kept, four runs on
 # the lanes of passes e and g stopped on a scan flop's SE pin without an access point (DRT-1231).
-LANE_ECO ?= 1
+# The stage is off by default: its full reroute of pass g's lane left 2 markers beside bank 3's
+# pins, and rerouting the marked nets around the kept wires left 11, then 64 (runs/lane_route_h.rst).
+LANE_ECO ?= 0
 ifeq ($(LANE_ECO),0)
 $(LANE_DIR)/6_final.odb: flow/lane/fill.tcl $(PD_COMMON) $(LANE_DIR)/5_2_route.odb
 	$(call pd_stage,$<,$(LANE_DIR),5_3_fill,$(LANE_ENV) FILL_CELLS='$(FILL_CELLS)')
