@@ -272,8 +272,8 @@ file delete -force $drc_report
 
 # Should the router stop on a pin with no access point (DRT-1231), that pin's net loses its wires
 # and the router runs again. The error returns to the script with its code only, so the router's
-# output is captured to find the pin. With wires in place, pin access finds none on some scan
-# flops' SE pins (an M2 strap inside SDFHx1), which the routes of their neighbours cover.
+# output is captured to find the pin. With wires in place, pin access found none on some scan
+# flops' SE pins (SDFHx1, whose SE pin has an M2 strap inside the cell) in every run so far.
 proc route_changes {drc_report} {
   set block [ord::get_db_block]
   for {set attempt 1} {$attempt <= 8} {incr attempt} {
