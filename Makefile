@@ -86,8 +86,9 @@ early-top: build/dmt_top/synth/1_2_yosys.v lane-abstract
 	$(SIGNOFF) signoff/dmt_top.toml --early build/dmt_top/synth/1_2_yosys.v
 
 # Sign-off of both levels, then the project's own checks on the same results. Every step runs,
-# and the target fails if any of them failed.
-signoff: views
+# and the target fails if any of them failed. It needs the GDS of both levels (final) besides the
+# views: its first whole run (run signoff-h) had only views and found no GDS for drc and lvs.
+signoff: views final
 	status=0; \
 	$(SIGNOFF) signoff/dmt_lane.toml || status=1; \
 	$(SIGNOFF) signoff/dmt_top.toml || status=1; \
