@@ -85,26 +85,30 @@ early-lane: build/dmt_lane/3_place.odb
 early-top: build/dmt_top/synth/1_2_yosys.v lane-abstract
 	$(SIGNOFF) signoff/dmt_top.toml --early build/dmt_top/synth/1_2_yosys.v
 
-# Sign-off of both levels, then the project's own checks on the same results. Every step runs,
-# and the target fails if any of them failed. It needs the GDS of both levels (final) besides the
-# views: its first whole run (run signoff-h) had only views and found no GDS for drc and lvs.
-signoff: views final
-	status=0; \
-	$(SIGNOFF) signoff/dmt_lane.toml || status=1; \
-	$(SIGNOFF) signoff/dmt_top.toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
-	exit $$status
-
-own-checks:
-	status=0; \
+# The project's own checks on the results of sign-off, as one shell command whose status is 1 if
+# any of them failed.
+OWN_CHECKS = status=0; \
 	LANE_SIGNOFF=build/signoff/dmt_lane TOP_SIGNOFF=build/signoff/dmt_top scripts/run_own_checks.sh lane || status=1; \
 	LANE_SIGNOFF=build/signoff/dmt_lane TOP_SIGNOFF=build/signoff/dmt_top scripts/run_own_checks.sh top || status=1; \
 	scripts/run_own_checks.sh selftest || status=1; \
 	tests/scan_shift/run.sh --simulator verilator --top dmt_lane $(LANE_DIR)/6_final.v || status=1; \
 	tests/scan_shift/run.sh --simulator verilator --top dmt_top $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.v || status=1; \
 	tests/four_state/netlist.sh --top dmt_lane $(LANE_DIR)/6_final.v || status=1; \
-	tests/four_state/netlist.sh --top dmt_top $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.v || status=1; \
+	tests/four_state/netlist.sh --top dmt_top $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.v || status=1
+
+# Sign-off of both levels, then the own checks on the same results. Every step runs, and the
+# target fails if any of them failed. It needs the GDS of both levels (final) besides the views:
+# its first whole run (runs/make_signoff_h.rst) had only views and found no GDS for drc and lvs.
+# The recipe names no $(MAKE), so that make -n prints it instead of running it.
+signoff: views final
+	status=0; \
+	$(SIGNOFF) signoff/dmt_lane.toml || status=1; \
+	$(SIGNOFF) signoff/dmt_top.toml || status=1; \
+	( $(OWN_CHECKS); exit $$status ) || status=1; \
 	exit $$status
+
+own-checks:
+	$(OWN_CHECKS); exit $$status
 
 clean:
 	rm -rf build/tech build/dmt_lane build/dmt_top
