@@ -197,3 +197,36 @@ diagnosis only.
      - drc passed
      - 27,494
      - 4,004
+   * - lane-route-h trial
+     - working tree before e175f0b (ECO with every signal net rerouted, no port skew step)
+     - dmt_lane
+     - post-route ECO on a copy of lane-route-g, router left 2 markers, no GDS; runs/lane_route_h.rst
+     - +9.1
+     - 0
+     - -8
+     - 0
+     - 2 router markers
+     - not counted
+     - not counted
+   * - lane-route-h
+     - dbd6184, make signoff in a fresh clone
+     - dmt_lane
+     - synthesis to GDS and views; every figure and the netlist equal lane-route-g's
+     - -16.8
+     - -44
+     - -13
+     - 0
+     - 0 router markers
+     - 122,488
+     - 17,159
+   * - top-route-h
+     - dbd6184, make signoff in a fresh clone
+     - dmt_top
+     - floorplan to GDS and views on lane-route-h; runs/top_route_h.rst
+     - -90.2
+     - -2,078
+     - -6
+     - 0
+     - 0 router markers
+     - 28,629
+     - 4,194

@@ -35,6 +35,15 @@ levels in both modes ran on that pass with `--record` (runs/signoff.csv):
 Every miss stands in `signoff/pending` with its figure. The own checks (run own-checks-g), the
 scan shift simulation and the four-state check (run scan-four-state-g) ran on the same pass.
 
+Pass h (runs/make_signoff_h.rst) ran `make signoff` as one target in a fresh clone with an empty
+build folder. It rebuilt both levels to views from committed files: the lane equal to pass g's
+(run lane-route-h), the top for the first time with its converter channels on M5 and repeaters on
+wires over 100 um (run top-route-h: -90.2 ps extracted against -130.0 ps in pass g, hold -6.0 ps
+at FF against -11.6 ps). Its first sign-off step found that the target built no GDS (drc and lvs
+read none); the target now depends on the GDS of both levels, and its fourth start, which runs
+sign-off of both levels and the own checks, had not ended when this was written. The sign-off
+figures below are therefore still pass g's, except where a row names a run of pass h.
+
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
 map proof; the full RTL of both levels; both benches (nine lane runs in 5.4 s, seven top runs,
 run bench-c); coverage and mutants of both levels, in CI and in both sign-off runs of pass g;
@@ -46,20 +55,21 @@ What is open, in order of weight:
 
 - The lane is about four times the planned 28,000 cells (113,066 after synthesis), so the
   `size` check fails and the outline is 219 x 158 um instead of 140 x 100 um.
-- The top misses setup on its converter inputs by 117 ps at SS in sign-off: its tree is 885 ps
-  long, so the 5% derates take about 90 ps of the converter budget, and the converter wires
-  climb 179 um on M3 (168 ps). Routing them on M5 gave -90.2 ps in a trial
-  (runs/top_route_g.rst); that change is in the flow but not in pass g. A shorter top tree is
-  the next step.
+- The top misses setup on its converter inputs by 117 ps at SS in sign-off of pass g: its tree
+  is 885 ps long, so the 5% derates take about 90 ps of the converter budget. With the converter
+  channels on M5 (pass h) the routed top reads -90.2 ps extracted; its sign-off is pending. A
+  shorter top tree is the next step.
 - Flat timing of pass g reads -491 ps at SS on cfg_wdata[12] into lanes 3 and 7, where a hold
   delay cell inside the lane takes 1.03 ns with the slow edge the top gives it: the lane's
   view gives each input one setup value, so sign-off of the top cannot see it. Lanes 1 and 5's
   registers sit 47 ps before the top's at SS, against a 30 ps window (run own-checks-g).
 - The routed lane misses setup by 16.8 ps (4 endpoints) and hold by 14.1 ps at FF (39
-  endpoints), with 73 pins over the slew limit. The post-route ECO repairs all of them in its
-  estimate, but its router stops on the same flop's SE pin (DRT-1231) in all four runs that
-  reached it, whether or not the cells beside it or its own master change
-  (runs/lane_route_g.rst), so the stage is off by default (`LANE_ECO=0`).
+  endpoints), with 73 pins over the slew limit and a port skew 0.9 ps over. The post-route ECO
+  now reroutes every signal net and gets past the pin that stopped it before (DRT-1231): in a
+  trial on pass g's lane it reached +9.1 ps setup at SS, -7.6 ps hold at FF and 3 slews after
+  extraction, but its router left 2 markers beside bank 3's pins, and rerouting the marked nets
+  diverged (runs/lane_route_h.rst). A port skew step (41.0 ps estimated) is in it. The stage
+  stays off by default (`LANE_ECO=0`).
 - The RC table misses requirement 7 (lane 80.1%, top 60.2% of nets within 10%), and on the top
   9 endpoints met their stage margin and fail sign-off (requirement 8).
 - CI runs its three tracks side by side and took 3,865 s (64 minutes) on the landing of commit
@@ -70,14 +80,14 @@ What is open, in order of weight:
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | WNS -1.4 ps placed, -0.1 ps after the tree, -6.3 ps at global route; sign-off -16.8 ps (4 endpoints) | lane-route-g, lane-signoff-g, RTL bc8b069, scripts dc45536 |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | WNS -26.4 ps placed, -84.6 ps at global route on the lane's final views; sign-off -117.1 ps on 50 converter inputs, output setup -37.8 ps; trial with converter channels on M5 -90.2 ps extracted; flat timing -491.2 ps (cfg_wdata into lanes 3 and 7) | top-route-g, top-signoff-g, own-checks-g |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | pass h: WNS -26.4 ps placed, -96.2 ps at global route, -90.2 ps extracted (converter channels on M5); pass g sign-off -117.1 ps on 50 converter inputs, output setup -37.8 ps; flat timing of pass g -491.2 ps (cfg_wdata into lanes 3 and 7) | top-route-h (dbd6184), top-signoff-g, own-checks-g |
 | hold at FF | no violation | sign-off: lane -14.1 ps (39 endpoints, tap bus and ADC inputs), top -25.8 ps (5 endpoints, ADC inputs into lane 7); flat -37.7 ps | lane-signoff-g, top-signoff-g, own-checks-g |
 | fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay, timed in the top placement | top-place-c, bc8b069 |
 | scan shift | 100 MHz | shift simulation through the 4 chains of the routed lane and the 34 chains of the routed top, each failing on its cut chain; shift timing in sign-off | scan-four-state-g |
 | SLVT share | at most 25% of cells | lane 2.33%, top 1.05%, die 2.30% of 1,007,398 cells | own-checks-g |
 | starting utilization | 54% | lane 54.9% after placement (taps and macros counted), 58.7% routed | lane-route-g |
 | lane cells | 28,000 planned, 84,000 at most synthesized | 113,066 synthesized (101,798 without buffers and ties), 112,727 placed, 122,488 routed | lane-route-g, lane-signoff-g, bc8b069 |
-| top cells | 15,000 planned, 45,000 at most synthesized | 19,898 synthesized, 24,447 placed, 27,494 routed | top-route-g, bc8b069 |
+| top cells | 15,000 planned, 45,000 at most synthesized | 19,898 synthesized, 25,712 placed, 28,629 routed | top-route-h, bc8b069 |
 | lane outline and die | 140 x 100 um and about 610 x 240 um planned | 219.0 x 157.7 um, die 923.2 x 354.2 um | lane-place-c and top-place-c, bc8b069 |
 | symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top); every run passes | bench-c, bc8b069 |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
@@ -97,7 +107,7 @@ What is open, in order of weight:
 | `make early-lane early-top` | early sign-off of each level's constraints and taps |
 | `.ci/run` | the test command: installs what it uses, then runs the checks of every landing |
 | `make cts route final views` | clock trees, routing, fill, extraction, GDS and hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC) of both levels |
-| `make signoff` | every level to GDS and views, then the sign-off command on both and the own checks; pass g ran the same steps from an empty build folder as separate commands (`make lane-views`, `make top-final top-views`, `signoff run` of each level, `scripts/run_own_checks.sh`), and the target itself has not yet run whole |
+| `make signoff` | every level to GDS and views, then the sign-off command on both and the own checks; its first whole run from a clean checkout (runs/make_signoff_h.rst) built both levels to views, found that it made no GDS (mended), and had not ended when this was written |
 | `tb/run.sh dmt_lane`, `tb/run.sh dmt_top` | the benches, as the sign-off command runs them |
 | `tests/four_state/run.sh`, `tests/four_state/netlist.sh`, `tests/scan_shift/run.sh` | the four-state reset check on RTL and on netlists, and the scan shift simulation through every chain of a netlist or database |
 | `scripts/run_own_checks.sh lane\|top\|selftest` | flat timing, cell mix, the RC fit and the margin check after sign-off |
