@@ -79,9 +79,10 @@ Where this leaves the ECO
 - Rerouting every net avoids DRT-1231; rerouting some nets around kept wires runs into it on
   SDFHx1 SE pins, whose pin has an M2 strap inside the cell; why kept wires leave it no access
   point was not read.
-- The two markers sit on bank 3's pin edge, where net9248 reaches one of its loads (an AND3 at
-  (99.4, 134.5) um) beside the macro; pass g's full route of the placement without the ECO's
-  cells had none there. Why this route does was not read. Not yet tried: keeping the ECO's new
-  cells off a band along each macro's pin edge, or another pass of the full route with the
-  marked nets' guides widened.
+- The two markers sit on bank 3's left (pin) edge, where net9248 reaches one of its loads (an
+  AND3 at (99.4, 134.5) um). The net's 72 guides are the same in pass g's routed lane and after
+  the ECO (read from both databases): an M5 trunk from x = 100.89 to 101.46 um, 0.06 um from the
+  macro's edge at 101.52 um, with M4 stubs ending at the edge. Pass g's route found a clean way
+  inside those guides and the ECO's reroute, with its new neighbours, did not. Not yet tried: a
+  band of reduced global-route capacity along each macro's pin edge, so that no guide hugs it.
 - Hold at FF needs a larger margin in the ECO than 10 ps, or a second round on extracted wires.
