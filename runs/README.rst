@@ -230,3 +230,25 @@ diagnosis only.
      - 0 router markers
      - 28,629
      - 4,194
+   * - make-signoff-h
+     - 72882ce, make signoff in a fresh clone, on lane-route-h and top-route-h
+     - dmt_lane
+     - full sign-off with --record: SIGNOFF OPEN, 23 passed (runs/make_signoff_h.rst)
+     - -16.8
+     - -44
+     - -14
+     - 0
+     - drc passed
+     - 122,488
+     - 17,159
+   * - make-signoff-h
+     - 72882ce, make signoff in a fresh clone, on lane-route-h and top-route-h
+     - dmt_top
+     - full sign-off with --record: SIGNOFF OPEN, 25 passed (runs/make_signoff_h.rst)
+     - -69.0
+     - -895
+     - -24
+     - 0
+     - drc passed
+     - 28,629
+     - 4,194

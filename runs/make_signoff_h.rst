@@ -22,11 +22,64 @@ times in the same folder; make redid only what was missing or older than its inp
    recipe for real, because GNU make runs a recipe line that names $(MAKE) under -n; it was
    killed half an hour later. Both faults are mended (72882ce: signoff depends on final;
    fe9dbf4: no $(MAKE) in the recipe).
-4. 03:44, commit 72882ce: the GDS of both levels, then sign-off of both levels and the own
-   checks. This start was still running when this record was written; its results are not in
-   this file.
+4. 03:44, commit 72882ce: the GDS of both levels (2 minutes), then sign-off of both levels with
+   ``--record`` at 12 threads: the lane 03:46 to 04:13, the top 04:13 to 05:23, its drc on 670
+   windows most of that. The own checks followed; see the last section.
 
-What this shows: from a clean checkout, make builds both levels to views and GDS, and the lane
-comes out equal to the pass before; the sign-off steps of the target had not been run whole
-before, and their first run found the missing GDS. That make signoff ends whole, with every
-step, has not yet been seen.
+Sign-off of pass h
+------------------
+
+Both levels' verdicts are SIGNOFF OPEN: every check that failed is on the pending list, and none
+failed outside it.
+
+- dmt_lane: 23 checks passed; open: size, rtl, slack, clocks, electrical. Every figure equals
+  lane-signoff-g's (setup -16.8 ps at SS, hold -14.1 ps at FF, 73 slews at SS, port skew 50.9 ps;
+  IR 0.747% VDD and 0.635% VSS; 111.9 mW; mutants 29 of 30 and 20 of 20); drc (258 rules) and
+  lvs pass on the GDS that make now builds.
+- dmt_top: 25 checks passed; open: slack, clocks, electrical, levels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - dmt_top
+     - top-signoff-g (channels on M3)
+     - pass h (channels on M5)
+   * - Setup at SS
+     - -117.1 ps, 50 endpoints
+     - -69.0 ps, 44 endpoints (adc_data[9] into lane 1)
+   * - Setup at TT
+     - -23.8 ps
+     - passes
+   * - Output setup at SS
+     - -37.8 ps, 13 endpoints
+     - -27.6 ps, 5 endpoints (dac_data from lane 7)
+   * - Hold at FF, TT
+     - -25.8 ps (5), -6.4 ps
+     - -24.4 ps (13), -1.9 ps (2), adc_data[58] into lane 7
+   * - Pins over the slew limit
+     - 3, worst 360 ps
+     - 1, 417 ps at wire12770/A (a dac_data repeater)
+   * - Clock pin slew at TT
+     - 105.9 ps
+     - 98.3 ps (u_cdc/u_core/cfg_wdata[28])
+   * - IR drop VDD, VSS
+     - 0.563%, 0.827%
+     - 0.596%, 0.834% (limit 1.75%)
+   * - Power in the workload
+     - 901.1 mW
+     - 901.1 mW
+   * - Mutants, all and control
+     - 26 of 30, 17 of 20
+     - 26 of 30, 17 of 20
+   * - drc, lvs
+     - pass
+     - pass
+
+levels fails because the lane's own run says OPEN. runs/signoff.csv holds this run's figures.
+
+Own checks
+----------
+
+The target's own checks (flat timing, cell mix, RC fit and margins of both levels, their
+self-test, scan shift and four-state of both routed netlists) started at 05:23 and had not ended
+when this section was written, so whether the target ends whole is not yet known.

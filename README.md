@@ -17,32 +17,28 @@ The lane partition after detailed routing and fill (run lane-route-g, RTL bc8b06
 
 The design is **not signed off**. The RTL is frozen at commit bc8b069 (doc/plan.rst, RTL
 freeze): lane outline 219.0 x 157.7 um (34,536 um2) at the 54% starting utilization, die
-923.2 x 354.2 um. Pass g rebuilt both levels from committed files on an empty build folder
-(runs lane-route-g and top-route-g, scripts of commit dc45536): synthesis, placement, clock
-trees, routing with no router marker, fill, extraction, GDS and the hand-off views of each
-level, one corner a session, the top on the lane's final views. The full `signoff run` of both
-levels in both modes ran on that pass with `--record` (runs/signoff.csv):
-
-- lane-signoff-g: SIGNOFF FAIL, 22 checks passed; size, rtl, slack and electrical open; clocks
-  failed on port skew (50.9 ps against 50) and ir only on its stale pending row (the drop now
-  passes at 0.747%). Both rows were mended after the run.
-- top-signoff-g: SIGNOFF FAIL, 23 checks passed; slack and electrical open; structure failed on
-  htrans[0] unread (allowed with its reason after the run, and a run of that check alone then
-  passed), ir only on its stale pending row (VDD 0.563%, VSS 0.827% against 1.75%), clocks on
-  one clock pin's slew at TT (105.9 ps against 60), and levels because the lane's run says
-  FAIL. The rows were mended or added after the run.
-
-Every miss stands in `signoff/pending` with its figure. The own checks (run own-checks-g), the
-scan shift simulation and the four-state check (run scan-four-state-g) ran on the same pass.
+923.2 x 354.2 um.
 
 Pass h (runs/make_signoff_h.rst) ran `make signoff` as one target in a fresh clone with an empty
-build folder. It rebuilt both levels to views from committed files: the lane equal to pass g's
-(run lane-route-h), the top for the first time with its converter channels on M5 and repeaters on
-wires over 100 um (run top-route-h: -90.2 ps extracted against -130.0 ps in pass g, hold -6.0 ps
-at FF against -11.6 ps). Its first sign-off step found that the target built no GDS (drc and lvs
-read none); the target now depends on the GDS of both levels, and its fourth start, which runs
-sign-off of both levels and the own checks, had not ended when this was written. The sign-off
-figures below are therefore still pass g's, except where a row names a run of pass h.
+build folder: synthesis, placement, clock trees, routing with no router marker, fill,
+extraction, GDS and the hand-off views of each level, one corner a session, the top on the
+lane's final views, then the full `signoff run` of both levels in both modes with `--record`
+(runs/signoff.csv). The lane came out equal to pass g's (run lane-route-h); the top was built for
+the first time with its converter channels on M5 and repeaters on wires over 100 um (run
+top-route-h). The target had to be started four times: the kernel killed its lane routing for
+memory once, beside two trial sessions, and its first sign-off step found that it built no GDS,
+which it now does (commit 72882ce). Results:
+
+- dmt_lane: SIGNOFF OPEN, 23 checks passed; size, rtl, slack, clocks and electrical open, each
+  with the figures of pass g (setup -16.8 ps at SS, hold -14.1 ps at FF, 73 slews, port skew
+  50.9 ps against 50).
+- dmt_top: SIGNOFF OPEN, 25 checks passed; slack (setup -69.0 ps at SS against -117.1 ps in
+  pass g, hold -24.4 ps at FF), electrical (one repeater input at 417 ps), clocks (one clock
+  pin's slew at TT, 98.3 ps against 60) and levels (the lane is open) open.
+
+Every miss stands in `signoff/pending` with its figure. The target's own checks, scan shift
+simulation and four-state check were still running on pass h when this was written; the figures
+of those rows below are pass g's (runs own-checks-g and scan-four-state-g).
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
 map proof; the full RTL of both levels; both benches (nine lane runs in 5.4 s, seven top runs,
@@ -79,9 +75,9 @@ What is open, in order of weight:
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | WNS -1.4 ps placed, -0.1 ps after the tree, -6.3 ps at global route; sign-off -16.8 ps (4 endpoints) | lane-route-g, lane-signoff-g, RTL bc8b069, scripts dc45536 |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | pass h: WNS -26.4 ps placed, -96.2 ps at global route, -90.2 ps extracted (converter channels on M5); pass g sign-off -117.1 ps on 50 converter inputs, output setup -37.8 ps; flat timing of pass g -491.2 ps (cfg_wdata into lanes 3 and 7) | top-route-h (dbd6184), top-signoff-g, own-checks-g |
-| hold at FF | no violation | sign-off: lane -14.1 ps (39 endpoints, tap bus and ADC inputs), top -25.8 ps (5 endpoints, ADC inputs into lane 7); flat -37.7 ps | lane-signoff-g, top-signoff-g, own-checks-g |
+| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | WNS -1.4 ps placed, -0.1 ps after the tree, -6.3 ps at global route; sign-off -16.8 ps (4 endpoints); +9.1 ps extracted after the post-route ECO trial, whose router left 2 markers | lane-route-h, make-signoff-h (72882ce), lane-route-h trial, RTL bc8b069 |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | WNS -26.4 ps placed, -96.2 ps at global route, -90.2 ps extracted (converter channels on M5); sign-off -69.0 ps on 44 converter inputs, output setup -27.6 ps on 5; flat timing of pass g -491.2 ps (cfg_wdata into lanes 3 and 7) | top-route-h (dbd6184), make-signoff-h (72882ce), own-checks-g |
+| hold at FF | no violation | sign-off: lane -14.1 ps (39 endpoints, tap bus and ADC inputs), top -24.4 ps (13 endpoints, ADC inputs into lane 7); flat timing of pass g -37.7 ps | make-signoff-h, own-checks-g |
 | fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay, timed in the top placement | top-place-c, bc8b069 |
 | scan shift | 100 MHz | shift simulation through the 4 chains of the routed lane and the 34 chains of the routed top, each failing on its cut chain; shift timing in sign-off | scan-four-state-g |
 | SLVT share | at most 25% of cells | lane 2.33%, top 1.05%, die 2.30% of 1,007,398 cells | own-checks-g |
@@ -91,11 +87,11 @@ What is open, in order of weight:
 | lane outline and die | 140 x 100 um and about 610 x 240 um planned | 219.0 x 157.7 um, die 923.2 x 354.2 um | lane-place-c and top-place-c, bc8b069 |
 | symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top); every run passes | bench-c, bc8b069 |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
-| mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 (one survivor proved equivalent) and 20 of 20; top 26 of 30 and 17 of 20 | lane-signoff-g, top-signoff-g |
+| mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 (one survivor proved equivalent) and 20 of 20; top 26 of 30 and 17 of 20 | make-signoff-h |
 | coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-signoff-g, top-signoff-g |
-| clock trees | skew within the port-register window | lane: insertion 326 ps at SS, register arrivals spread over 97 ps, port skew 50.9 ps against 50 in sign-off; top: insertion 885 ps at SS, lanes' registers -16 to +16 ps from the top's by the views, -47 to +4 ps in flat timing at SS and up to +34 ps at FF | lane-route-g, lane-signoff-g, top-route-g, own-checks-g |
-| routing | no overflow, no DRC | lane and top: no overflow at global route, 0 router markers; drc passes on the lane | lane-route-g, top-route-g, lane-signoff-g |
-| static IR drop | 0.75% lane, 1.75% top | sign-off passes: lane 0.747% VDD and 0.635% VSS (111.9 mW in the workload); top 0.563% VDD and 0.827% VSS at the 1,498 bump feed points (901.1 mW in the workload) | lane-signoff-g, top-signoff-g |
+| clock trees | skew within the port-register window | lane: insertion 326 ps at SS, register arrivals spread over 97 ps, port skew 50.9 ps against 50 in sign-off; top: insertion 891 ps at SS, lanes' registers -13 to +28 ps from the top's at SS and +6 to +66 ps at FF by the views (pass h); in flat timing of pass g -47 to +4 ps at SS and up to +34 ps at FF | lane-route-h, make-signoff-h, top-route-h, own-checks-g |
+| routing | no overflow, no DRC | lane and top: no overflow at global route, 0 router markers; drc and lvs pass on both levels | lane-route-h, top-route-h, make-signoff-h |
+| static IR drop | 0.75% lane, 1.75% top | sign-off passes: lane 0.747% VDD and 0.635% VSS (111.9 mW in the workload); top 0.596% VDD and 0.834% VSS at the 1,498 bump feed points (901.1 mW in the workload) | make-signoff-h |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 80.1% of 13,959 nets, 271 endpoints beyond 20 ps (worst -53.2 ps), fitted table 83.6% and 151; top 60.2% of 7,336 nets, 528 endpoints | own-checks-g |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane: none; top: 9 (cfg_wdata[12] into lanes 3 and 7, five converter outputs) | own-checks-g |
 
