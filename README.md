@@ -42,19 +42,20 @@ of those rows below are pass g's (runs own-checks-g and scan-four-state-g).
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
 map proof; the full RTL of both levels; both benches (nine lane runs in 5.4 s, seven top runs,
-run bench-c); coverage and mutants of both levels, in CI and in both sign-off runs of pass g;
+run bench-c); coverage and mutants of both levels, in CI and in the sign-off runs of passes g and h;
 the scan shift simulation through every chain and the four-state check of both levels' routed
-netlists, each failing on its fault case (run scan-four-state-g); the static IR drop of both
-levels in sign-off.
+netlists, each failing on its fault case (run scan-four-state-g); the static IR drop, drc and
+lvs of both levels in sign-off (run make-signoff-h).
 
 What is open, in order of weight:
 
 - The lane is about four times the planned 28,000 cells (113,066 after synthesis), so the
   `size` check fails and the outline is 219 x 158 um instead of 140 x 100 um.
-- The top misses setup on its converter inputs by 117 ps at SS in sign-off of pass g: its tree
-  is 885 ps long, so the 5% derates take about 90 ps of the converter budget. With the converter
-  channels on M5 (pass h) the routed top reads -90.2 ps extracted; its sign-off is pending. A
-  shorter top tree is the next step.
+- The top misses setup on its converter inputs by 69.0 ps at SS in sign-off of pass h (117.1 ps
+  in pass g, before the converter channels moved to M5), hold by 24.4 ps at FF on ADC inputs into
+  lane 7, and one repeater input is at 417 ps against the 320 ps slew limit. Its tree is 891 ps
+  long at SS, so the 5% derates take about 90 ps of the converter budget: a shorter top tree is
+  the next step. The top has no post-route ECO stage yet.
 - Flat timing of pass g reads -491 ps at SS on cfg_wdata[12] into lanes 3 and 7, where a hold
   delay cell inside the lane takes 1.03 ns with the slow edge the top gives it: the lane's
   view gives each input one setup value, so sign-off of the top cannot see it. Lanes 1 and 5's
