@@ -80,6 +80,46 @@ levels fails because the lane's own run says OPEN. runs/signoff.csv holds this r
 Own checks
 ----------
 
-The target's own checks (flat timing, cell mix, RC fit and margins of both levels, their
-self-test, scan shift and four-state of both routed netlists) started at 05:23 and had not ended
-when this section was written, so whether the target ends whole is not yet known.
+The target's own checks ran from 05:23 to 06:32 on the same results (build/own_checks), and the
+target then ended with make's exit 2, because both sign-offs are OPEN and several own checks
+fail. Every step of the target ran; this is its first whole run from a clean checkout (2 h 48 min for the
+last start; the earlier starts are above).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Own check
+     - dmt_lane
+     - dmt_top
+   * - SLVT share (at most 25%)
+     - passes (2.33%)
+     - passes
+   * - RC estimate, nets above 5 fF within 10% (95%)
+     - fails: 80.08% of 13,959
+     - fails: 58.73% of 8,377
+   * - worst 1,000 setup endpoints within 20 ps of sign-off
+     - fails: 271 off, worst -53.2 ps
+     - fails: 525 off, worst -119.1 ps
+   * - endpoints that met their stage margin and fail sign-off
+     - none
+     - 4
+   * - flat timing at SS (both netlists, each lane's SPEF)
+     - 
+     - setup -99.7 ps (adc_data[9] into lane 1; -491.2 ps in pass g on cfg_wdata into lanes 3
+       and 7, now gone), hold -19.5 ps; lanes 1 and 5 clocked -43.6 ps from the top's (window
+       30 ps)
+   * - flat timing at FF
+     - 
+     - setup -2.1 ps, hold -34.7 ps; lanes 3 and 7 clocked +47.2 ps from the top's
+   * - self-test: each own check on its bad input
+     - 5 of 5 cases: each check failed on its bad input
+     -
+   * - scan shift through every chain of the routed netlist
+     - 4 chains pass
+     - 34 chains pass at 100 MHz
+   * - four-state check of the routed netlist
+     - passes
+     - passes
+
+Flat timing reads the converter inputs 30 ps worse than the top's sign-off through the lane's
+views (-99.7 against -69.0 ps).

@@ -36,9 +36,11 @@ which it now does (commit 72882ce). Results:
   pass g, hold -24.4 ps at FF), electrical (one repeater input at 417 ps), clocks (one clock
   pin's slew at TT, 98.3 ps against 60) and levels (the lane is open) open.
 
-Every miss stands in `signoff/pending` with its figure. The target's own checks, scan shift
-simulation and four-state check were still running on pass h when this was written; the figures
-of those rows below are pass g's (runs own-checks-g and scan-four-state-g).
+Every miss stands in `signoff/pending` with its figure. The target's own checks ran to the end
+on the same results (runs/make_signoff_h.rst): scan shift through all 4 and 34 chains and the
+four-state check pass on both routed netlists, the self-test fails each check on its bad case,
+and the RC fit, the top's stage margins and flat timing fail (-99.7 ps setup at SS, -34.7 ps
+hold at FF). The target therefore ends with make's exit 2, as it should while the design is open.
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
 map proof; the full RTL of both levels; both benches (nine lane runs in 5.4 s, seven top runs,
@@ -56,10 +58,10 @@ What is open, in order of weight:
   lane 7, and one repeater input is at 417 ps against the 320 ps slew limit. Its tree is 891 ps
   long at SS, so the 5% derates take about 90 ps of the converter budget: a shorter top tree is
   the next step. The top has no post-route ECO stage yet.
-- Flat timing of pass g reads -491 ps at SS on cfg_wdata[12] into lanes 3 and 7, where a hold
-  delay cell inside the lane takes 1.03 ns with the slow edge the top gives it: the lane's
-  view gives each input one setup value, so sign-off of the top cannot see it. Lanes 1 and 5's
-  registers sit 47 ps before the top's at SS, against a 30 ps window (run own-checks-g).
+- Flat timing of pass h reads -99.7 ps at SS on adc_data[9] into lane 1, 30 ps worse than the
+  top's sign-off through the lane's views; the -491 ps of pass g on cfg_wdata into lanes 3 and 7
+  is gone with the repeaters on long wires. Lanes 1 and 5's registers sit 43.6 ps before the
+  top's at SS, and lanes 3 and 7's 47.2 ps after at FF, against a 30 ps window.
 - The routed lane misses setup by 16.8 ps (4 endpoints) and hold by 14.1 ps at FF (39
   endpoints), with 73 pins over the slew limit and a port skew 0.9 ps over. The post-route ECO
   now reroutes every signal net and gets past the pin that stopped it before (DRT-1231): in a
@@ -67,8 +69,8 @@ What is open, in order of weight:
   extraction, but its router left 2 markers beside bank 3's pins, and rerouting the marked nets
   diverged (runs/lane_route_h.rst). A port skew step (41.0 ps estimated) is in it. The stage
   stays off by default (`LANE_ECO=0`).
-- The RC table misses requirement 7 (lane 80.1%, top 60.2% of nets within 10%), and on the top
-  9 endpoints met their stage margin and fail sign-off (requirement 8).
+- The RC table misses requirement 7 (lane 80.1%, top 58.7% of nets within 10%), and on the top
+  4 endpoints met their stage margin and fail sign-off (requirement 8).
 - CI runs its three tracks side by side and took 3,865 s (64 minutes) on the landing of commit
   af3aab9, against its 20-minute aim: lane synthesis and placement alone take about 48.
 
@@ -77,11 +79,11 @@ What is open, in order of weight:
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | WNS -1.4 ps placed, -0.1 ps after the tree, -6.3 ps at global route; sign-off -16.8 ps (4 endpoints); +9.1 ps extracted after the post-route ECO trial, whose router left 2 markers | lane-route-h, make-signoff-h (72882ce), lane-route-h trial, RTL bc8b069 |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | WNS -26.4 ps placed, -96.2 ps at global route, -90.2 ps extracted (converter channels on M5); sign-off -69.0 ps on 44 converter inputs, output setup -27.6 ps on 5; flat timing of pass g -491.2 ps (cfg_wdata into lanes 3 and 7) | top-route-h (dbd6184), make-signoff-h (72882ce), own-checks-g |
-| hold at FF | no violation | sign-off: lane -14.1 ps (39 endpoints, tap bus and ADC inputs), top -24.4 ps (13 endpoints, ADC inputs into lane 7); flat timing of pass g -37.7 ps | make-signoff-h, own-checks-g |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | WNS -26.4 ps placed, -96.2 ps at global route, -90.2 ps extracted (converter channels on M5); sign-off -69.0 ps on 44 converter inputs, output setup -27.6 ps on 5; flat timing -99.7 ps (adc_data[9] into lane 1; -491.2 ps in pass g on cfg_wdata into lanes 3 and 7) | top-route-h (dbd6184), make-signoff-h (72882ce), own checks of make-signoff-h |
+| hold at FF | no violation | sign-off: lane -14.1 ps (39 endpoints, tap bus and ADC inputs), top -24.4 ps (13 endpoints, ADC inputs into lane 7); flat timing -34.7 ps | make-signoff-h |
 | fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay, timed in the top placement | top-place-c, bc8b069 |
 | scan shift | 100 MHz | shift simulation through the 4 chains of the routed lane and the 34 chains of the routed top, each failing on its cut chain; shift timing in sign-off | scan-four-state-g |
-| SLVT share | at most 25% of cells | lane 2.33%, top 1.05%, die 2.30% of 1,007,398 cells | own-checks-g |
+| SLVT share | at most 25% of cells | lane 2.33%, top 1.29%, die 2.30% of 1,008,533 cells | make-signoff-h (own checks) |
 | starting utilization | 54% | lane 54.9% after placement (taps and macros counted), 58.7% routed | lane-route-g |
 | lane cells | 28,000 planned, 84,000 at most synthesized | 113,066 synthesized (101,798 without buffers and ties), 112,727 placed, 122,488 routed | lane-route-g, lane-signoff-g, bc8b069 |
 | top cells | 15,000 planned, 45,000 at most synthesized | 19,898 synthesized, 25,712 placed, 28,629 routed | top-route-h, bc8b069 |
@@ -90,11 +92,11 @@ What is open, in order of weight:
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
 | mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 (one survivor proved equivalent) and 20 of 20; top 26 of 30 and 17 of 20 | make-signoff-h |
 | coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-signoff-g, top-signoff-g |
-| clock trees | skew within the port-register window | lane: insertion 326 ps at SS, register arrivals spread over 97 ps, port skew 50.9 ps against 50 in sign-off; top: insertion 891 ps at SS, lanes' registers -13 to +28 ps from the top's at SS and +6 to +66 ps at FF by the views (pass h); in flat timing of pass g -47 to +4 ps at SS and up to +34 ps at FF | lane-route-h, make-signoff-h, top-route-h, own-checks-g |
+| clock trees | skew within the port-register window | lane: insertion 326 ps at SS, register arrivals spread over 97 ps, port skew 50.9 ps against 50 in sign-off; top: insertion 891 ps at SS, lanes' registers -13 to +28 ps from the top's at SS and +6 to +66 ps at FF by the views (pass h); in flat timing lanes 1 and 5 at -43.6 ps at SS and lanes 3 and 7 at +47.2 ps at FF against the 30 ps window | lane-route-h, make-signoff-h, top-route-h, make-signoff-h (own checks) |
 | routing | no overflow, no DRC | lane and top: no overflow at global route, 0 router markers; drc and lvs pass on both levels | lane-route-h, top-route-h, make-signoff-h |
 | static IR drop | 0.75% lane, 1.75% top | sign-off passes: lane 0.747% VDD and 0.635% VSS (111.9 mW in the workload); top 0.596% VDD and 0.834% VSS at the 1,498 bump feed points (901.1 mW in the workload) | make-signoff-h |
-| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 80.1% of 13,959 nets, 271 endpoints beyond 20 ps (worst -53.2 ps), fitted table 83.6% and 151; top 60.2% of 7,336 nets, 528 endpoints | own-checks-g |
-| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane: none; top: 9 (cfg_wdata[12] into lanes 3 and 7, five converter outputs) | own-checks-g |
+| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 80.1% of 13,959 nets, 271 endpoints beyond 20 ps (worst -53.2 ps), fitted table of pass g 83.6% and 151; top 58.7% of 8,377 nets, 525 endpoints (worst -119.1 ps) | make-signoff-h (own checks), own-checks-g |
+| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane: none; top: 4 (adc_data[1] into lane 3, adc_data[3] into lane 4, two up_rdata bits of the west relay) | make-signoff-h (own checks) |
 
 ## Building
 
@@ -104,7 +106,7 @@ What is open, in order of weight:
 | `make early-lane early-top` | early sign-off of each level's constraints and taps |
 | `.ci/run` | the test command: installs what it uses, then runs the checks of every landing |
 | `make cts route final views` | clock trees, routing, fill, extraction, GDS and hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC) of both levels |
-| `make signoff` | every level to GDS and views, then the sign-off command on both and the own checks; its first whole run from a clean checkout (runs/make_signoff_h.rst) built both levels to views, found that it made no GDS (mended), and had not ended when this was written |
+| `make signoff` | every level to GDS and views, then the sign-off command on both and the own checks; its whole run from a clean checkout is runs/make_signoff_h.rst |
 | `tb/run.sh dmt_lane`, `tb/run.sh dmt_top` | the benches, as the sign-off command runs them |
 | `tests/four_state/run.sh`, `tests/four_state/netlist.sh`, `tests/scan_shift/run.sh` | the four-state reset check on RTL and on netlists, and the scan shift simulation through every chain of a netlist or database |
 | `scripts/run_own_checks.sh lane\|top\|selftest` | flat timing, cell mix, the RC fit and the margin check after sign-off |
