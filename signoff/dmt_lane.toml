@@ -68,3 +68,65 @@ workload = "test=workload"
 what = "unread_input"
 names = ["cfg_addr[0]", "cfg_addr[1]"]
 reason = "configuration accesses are whole words, so the two byte-address bits are not decoded"
+
+# Registers of the RTL that synthesis removed
+[[retimed]]
+registers = [
+  "u_banks.u_write.frame[3]",
+  "u_banks.u_write.held_sample_entry[9]",
+  "u_bin_unit.u_level.imag_stage1[78]",
+  "u_bin_unit.u_level.imag_stage1[79]",
+  "u_bin_unit.u_level.imag_stage1[80]",
+  "u_bin_unit.u_level.imag_stage1[81]",
+  "u_bin_unit.u_level.imag_stage2[0][0]",
+  "u_bin_unit.u_level.imag_stage2[0][1]",
+  "u_bin_unit.u_level.imag_stage2[0][2]",
+  "u_bin_unit.u_level.imag_stage2[0][3]",
+  "u_bin_unit.u_level.imag_stage2[0][4]",
+  "u_bin_unit.u_level.imag_stage2[0][5]",
+  "u_bin_unit.u_level.real_stage1[78]",
+  "u_bin_unit.u_level.real_stage1[79]",
+  "u_bin_unit.u_level.real_stage1[80]",
+  "u_bin_unit.u_level.real_stage1[81]",
+  "u_bin_unit.u_level.real_stage2[0][0]",
+  "u_bin_unit.u_level.real_stage2[0][1]",
+  "u_bin_unit.u_level.real_stage2[0][2]",
+  "u_bin_unit.u_level.real_stage2[0][3]",
+  "u_bin_unit.u_level.real_stage2[0][4]",
+  "u_bin_unit.u_level.real_stage2[0][5]",
+  "u_butterfly.g_equalize[0].u_equalizer.imag_stage1[99]",
+  "u_butterfly.g_equalize[0].u_equalizer.real_stage1[99]",
+  "u_butterfly.g_equalize[1].u_equalizer.imag_stage1[99]",
+  "u_butterfly.g_equalize[1].u_equalizer.real_stage1[99]",
+  "u_butterfly.g_gain[0].u_gain.imag_stage1[72]",
+  "u_butterfly.g_gain[0].u_gain.imag_stage1[73]",
+  "u_butterfly.g_gain[0].u_gain.imag_stage1[74]",
+  "u_butterfly.g_gain[0].u_gain.real_stage1[72]",
+  "u_butterfly.g_gain[0].u_gain.real_stage1[73]",
+  "u_butterfly.g_gain[0].u_gain.real_stage1[74]",
+  "u_butterfly.g_gain[1].u_gain.imag_stage1[72]",
+  "u_butterfly.g_gain[1].u_gain.imag_stage1[73]",
+  "u_butterfly.g_gain[1].u_gain.imag_stage1[74]",
+  "u_butterfly.g_gain[1].u_gain.real_stage1[72]",
+  "u_butterfly.g_gain[1].u_gain.real_stage1[73]",
+  "u_butterfly.g_gain[1].u_gain.real_stage1[74]",
+  "u_butterfly.g_gain[2].u_gain.imag_stage1[72]",
+  "u_butterfly.g_gain[2].u_gain.imag_stage1[73]",
+  "u_butterfly.g_gain[2].u_gain.imag_stage1[74]",
+  "u_butterfly.g_gain[2].u_gain.real_stage1[72]",
+  "u_butterfly.g_gain[2].u_gain.real_stage1[73]",
+  "u_butterfly.g_gain[2].u_gain.real_stage1[74]",
+  "u_butterfly.g_gain[3].u_gain.imag_stage1[72]",
+  "u_butterfly.g_gain[3].u_gain.imag_stage1[73]",
+  "u_butterfly.g_gain[3].u_gain.imag_stage1[74]",
+  "u_butterfly.g_gain[3].u_gain.real_stage1[72]",
+  "u_butterfly.g_gain[3].u_gain.real_stage1[73]",
+  "u_butterfly.g_gain[3].u_gain.real_stage1[74]",
+  "u_butterfly.g_multiplier[0].u_multiplier.imag_stage1[102]",
+  "u_butterfly.g_multiplier[0].u_multiplier.real_stage1[102]",
+  "u_butterfly.g_multiplier[1].u_multiplier.imag_stage1[102]",
+  "u_butterfly.g_multiplier[1].u_multiplier.real_stage1[102]",
+  "u_butterfly.g_multiplier[2].u_multiplier.imag_stage1[102]",
+  "u_butterfly.g_multiplier[2].u_multiplier.real_stage1[102]",
+]
+reason = "Yosys removed these 56 register bits in synthesis, and the rtl check of run make-signoff-h found no partner for them in the final netlist; the sample path's frame bit 1 is a constant 1 (the receive side sets it) and is loaded into the two held frame registers, and the others are low bits of compressor rows in the level, gain, multiplier and equalizer pipelines. A combinational SAT check (diagnostic, not committed) found none of the compressor bits' inputs constant with the registers before them free, so their removal rests on what synthesis proved of the registers before them, which is not shown here. The 8 write_address bits that the check found different follow from the frame register; equiv against synthesis and gatesim on the final netlist pass."
