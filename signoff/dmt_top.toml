@@ -1,10 +1,16 @@
 include = ["signoff/dmt_top.limits.toml", "signoff/dmt_top.bumps.toml"]
 design = "designs/dmt_top.json"
 
+# Build folders of the top and of the lane whose views it uses; a trial build in a folder of its
+# own is judged with -D top=FOLDER -D lane=FOLDER.
+[vars]
+top = "build/dmt_top"
+lane = "build/dmt_lane"
+
 [files]
 synth = "build/dmt_top/synth/1_2_yosys.v"
-odb = "build/dmt_top/6_final.odb"
-gds = "build/dmt_top/6_final.gds"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 # hresetn is released on an hclk edge as AHB requires, and it clears the AHB unit's address-phase flag
 # directly, so it takes the AHB-Lite budget
@@ -31,9 +37,9 @@ sdc = ["constraints/dmt_top.shift.sdc"]
 # the hardened lane, placed eight times
 [[macro]]
 name = "dmt_lane"
-lef = "build/dmt_lane/dmt_lane.lef"
-gds = "build/dmt_lane/6_final.gds"
-lib = { slow = "build/dmt_lane/dmt_lane_slow.lib", typical = "build/dmt_lane/dmt_lane_typical.lib", fast = "build/dmt_lane/dmt_lane_fast.lib" }
+lef = "$lane/dmt_lane.lef"
+gds = "$lane/6_final.gds"
+lib = { slow = "$lane/dmt_lane_slow.lib", typical = "$lane/dmt_lane_typical.lib", fast = "$lane/dmt_lane_fast.lib" }
 
 # kit macros inside the lane, simulated by our own models because the kit's have other ports
 [[macro]]
