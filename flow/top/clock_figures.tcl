@@ -49,3 +49,60 @@ proc write_lane_clock_figures {name clock} {
   close $report
   close $figures
 }
+
+# Registers on a branch net of a clock tree
+# The tree builder can leave a register on a branch net, one that drives leaf buffers, far from
+# that net's driver: in pass h the CDC's cfg_wdata[28] hung on clknet_4_0_0_clk_regs 104 um
+# from its driver, beside the net's own leaf buffer clkbuf_leaf_11, and its clock slew came out
+# at 98.3 ps at TT against the 60 ps limit (run make-signoff-h). Each such register moves to the
+# output of the nearest leaf buffer on the same branch net, so that it is clocked like the
+# registers round it and the branch keeps its buffers. Returns the number moved.
+proc move_branch_registers {clock_net_pattern} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach net [$block getNets] {
+    if {![string match $clock_net_pattern [$net getName]]} {
+      continue
+    }
+    set leaves {}
+    set registers {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[string match clkbuf_leaf_* [$inst getName]]} {
+        lappend leaves $inst
+      } elseif {[$master isSequential] || [string match ICG* [$master getName]]} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $leaves] || ![llength $registers]} {
+      continue
+    }
+    foreach iterm $registers {
+      lassign [$iterm getAvgXY] ok x y
+      set best ""
+      foreach leaf $leaves {
+        lassign [[$leaf findITerm A] getAvgXY] ok lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      set target [[$best findITerm Y] getNet]
+      if {$target eq "NULL"} {
+        error "move_branch_registers: leaf buffer [$best getName] drives no net"
+      }
+      puts [format "move_branch_registers: %s/%s from %s to %s (%.1f um from the leaf buffer)" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] [$target getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+      $iterm disconnect
+      $iterm connect $target
+      incr moved
+    }
+  }
+  return $moved
+}

@@ -25,6 +25,9 @@ set_dont_use $other_thresholds
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUF) -buf_list $::env(CTS_BUF_LIST) \
   -sink_clustering_enable -repair_clock_nets -apply_ndr none
 unset_dont_use $other_thresholds
+# Registers that the builder left on branch nets go to the nearest leaf buffer of that branch
+# (flow/top/clock_figures.tcl).
+puts "cts: [move_branch_registers clknet_*] registers moved from branch nets to leaf buffers"
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
 

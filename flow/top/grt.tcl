@@ -52,6 +52,16 @@ unset_path_exceptions -hold -from [concat $other_inputs [all_registers]]
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -global_routing
 
+# Last electrical repair
+# Setup repair removes buffers where that gains slack, and nothing after it repaired slew: in
+# pass h it left a dac_data net of 243 um along the spine between two repeaters, whose far end
+# came out at 417 ps against the 320 ps limit at sign-off (run make-signoff-h). The electrical
+# repair therefore runs once more after the timing repairs, with the same margins.
+unset_case_analysis [get_ports {scan_en scan_in[*]}]
+repair_design -slew_margin 40 -cap_margin 20
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -global_routing
+
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_timing.rpt
