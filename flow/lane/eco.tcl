@@ -62,6 +62,13 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 est::set_parasitics_src placement
 write_eco_figures before
+# Endpoints that miss hold at any corner before the repairs
+set hold_before {}
+foreach corner $corners {
+  lappend hold_before {*}[lmap end [failing_endpoints min $corner 0] {get_full_name $end}]
+}
+set hold_before [lsort -unique $hold_before]
+puts "eco: [llength $hold_before] endpoints miss hold before the repairs"
 
 # Masters before the repairs
 set original [dict create]
@@ -84,7 +91,7 @@ read_sdc $::env(SDC_FILE)
 # repair_design judges a net by its own estimate, which on the routed lane misses long nets whose
 # extracted far-end slew is over the limit (a 134-load net in the transmit buffer, bank read flops).
 # Each net still over at any corner is repaired once more on its own, with a wider margin.
-repair_design -slew_margin 5
+repair_design -slew_margin 10
 set over [dict create]
 foreach corner $corners {
   foreach pin [slew_violators $corner] {
@@ -93,7 +100,7 @@ foreach corner $corners {
   }
 }
 dict for {name net} $over {
-  rsz::repair_net_cmd $net 0 25 0
+  rsz::repair_net_cmd $net 0 30 0
 }
 puts "eco: [dict size $over] nets repaired again for slew"
 
@@ -146,22 +153,33 @@ proc remove_delay {inst} {
   est::estimate_parasitic_net [sta::find_net [$input getName]]
 }
 
-proc repair_hold_endpoints {margin setup_margin cells} {
+proc repair_hold_endpoints {margin setup_margin cells {only {}}} {
   set masters [lmap cell $cells {[ord::get_db] findMaster $cell}]
-  set index 0
   for {set pass 1} {$pass <= 3} {incr pass} {
     set failing {}
     foreach corner $::corners {
       lappend failing {*}[failing_endpoints min $corner $margin]
     }
     set failing [lsort -unique $failing]
+    if {[llength $only]} {
+      set kept {}
+      foreach endpoint $failing {
+        if {[get_full_name $endpoint] in $only} {
+          lappend kept $endpoint
+        }
+      }
+      set failing $kept
+    }
     set inserted 0
     foreach endpoint $failing {
       set hold [get_property $endpoint slack_min]
       if {$hold >= $margin} {
         continue
       }
-      set found [hold_branch_load $endpoint [expr {$setup_margin + 20}]]
+      # Any pin with the setup margin is a candidate: each trial cell below is judged by the
+      # setup slack that it leaves. With 20 ps more asked here, the trial on pass g (eco2)
+      # found no place before two ADC sample flops, which then missed hold at FF once routed.
+      set found [hold_branch_load $endpoint $setup_margin]
       if {$found eq ""} {
         puts "eco: no place for a delay cell before [get_full_name $endpoint]"
         continue
@@ -187,7 +205,7 @@ proc repair_hold_endpoints {margin setup_margin cells} {
         }
       }
       if {$chosen ne ""} {
-        insert_delay $load $chosen eco_hold_[incr index]
+        insert_delay $load $chosen eco_hold_[incr ::eco_hold_index]
         incr inserted
       }
     }
@@ -201,7 +219,13 @@ proc repair_hold_endpoints {margin setup_margin cells} {
 
 set hold_cells [concat [lsearch -all -inline $::env(HOLD_BUF_CELLS) BUF*] \
   [lsort [lsearch -all -inline $::env(HOLD_BUF_CELLS) HB*]]]
+# The margin is 10 ps for every endpoint, and 20 ps for those that missed hold on the routed lane
+# before the ECO: in the trial on pass g (run lane-route-h, eco2) those read 0.5 ps at FF by this
+# estimate with a margin of 10 ps and -7.6 ps once routed and extracted. A margin of 18 ps for
+# every endpoint asked for 5,468 delay cells in a first try of this run.
+set ::eco_hold_index 0
 repair_hold_endpoints 10 20 $hold_cells
+repair_hold_endpoints 20 20 $hold_cells $hold_before
 
 # The removed trial cells leave the timer's worst-slack totals stale until a full update.
 sta::find_timing -full_update
@@ -235,11 +259,13 @@ puts "eco: [llength $changed] new or resized cells"
 # route on the same flop's SE pin with no access point (DRT-1231 on
 # u_butterfly/u_radix/n2_imag_2[9]$_DFF_P_/SE): rerouting the changed nets, their neighbours' nets
 # or that pin's own net, with or without padding around the new cells or any register kept, all
-# ended there, and the error ends the session rather than returning to the script. The pin routed
-# in the full detailed route of the same placement, where no wire stood before pin access.
-# The nets whose pins changed get new guides from the incremental global route; every other net
-# keeps the guides of its global route. The wires go once the guides are written, so that the
-# incremental global route sees only the changed nets.
+# ended there. The pin routed in the full detailed route of the same placement, where no wire
+# stood before pin access. The nets whose pins changed get new guides from the incremental global
+# route; every other net keeps the guides of its global route. A full global route here instead,
+# with less room along the macros' pin edges (first run of pass i, runs/lane_route_i.rst), routed
+# without a marker but detoured short nets round the banks by up to 80 um, and left setup at
+# -273 ps. The wires go once the guides are written, so that the incremental global route sees
+# only the changed nets.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
