@@ -252,3 +252,26 @@ diagnosis only.
      - drc passed
      - 28,629
      - 4,194
+   * - top-route-i
+     - 5cb2847, make from an empty build folder, on the lane of signoff-i
+     - dmt_top
+     - floorplan to GDS and views, with branch-net registers moved and a last electrical repair;
+       runs/signoff_i.rst
+     - -98.0
+     - -2,155
+     - -6
+     - 0
+     - 0 router markers
+     - 28,649
+     - 4,199
+   * - signoff-i
+     - 5cb2847, make from an empty build folder (lane equal to lane-route-h)
+     - dmt_lane
+     - full sign-off with --record: SIGNOFF OPEN, 24 passed (runs/signoff_i.rst)
+     - -16.8
+     - -44
+     - -14
+     - 0
+     - drc passed
+     - 122,488
+     - 17,159

@@ -19,28 +19,27 @@ The design is **not signed off**. The RTL is frozen at commit bc8b069 (doc/plan.
 freeze): lane outline 219.0 x 157.7 um (34,536 um2) at the 54% starting utilization, die
 923.2 x 354.2 um.
 
-Pass h (runs/make_signoff_h.rst) ran `make signoff` as one target in a fresh clone with an empty
-build folder: synthesis, placement, clock trees, routing with no router marker, fill,
-extraction, GDS and the hand-off views of each level, one corner a session, the top on the
-lane's final views, then the full `signoff run` of both levels in both modes with `--record`
-(runs/signoff.csv). The lane came out equal to pass g's (run lane-route-h); the top was built for
-the first time with its converter channels on M5 and repeaters on wires over 100 um (run
-top-route-h). The target had to be started four times: the kernel killed its lane routing for
-memory once, beside two trial sessions, and its first sign-off step found that it built no GDS,
-which it now does (commit 72882ce). Results:
+Pass i (runs/signoff_i.rst) rebuilt both levels from committed files with make on a new machine
+whose build folder was empty, then ran `signoff run --record` on both levels and the own checks.
+Pass h (runs/make_signoff_h.rst) had run the same steps as one `make signoff` from a clean
+checkout. The lane of pass i equals pass h's in every figure (the lane repeats exactly at 8
+threads); the top of pass i carries two changes (commit 5cb2847) aimed at the two single-pin
+sign-off misses of pass h. Results:
 
-- dmt_lane: SIGNOFF OPEN, 23 checks passed; size, rtl, slack, clocks and electrical open, each
-  with the figures of pass g (setup -16.8 ps at SS, hold -14.1 ps at FF, 73 slews, port skew
-  50.9 ps against 50).
-- dmt_top: SIGNOFF OPEN, 25 checks passed; slack (setup -69.0 ps at SS against -117.1 ps in
-  pass g, hold -24.4 ps at FF), electrical (one repeater input at 417 ps), clocks (one clock
-  pin's slew at TT, 98.3 ps against 60) and levels (the lane is open) open.
+- dmt_lane: SIGNOFF OPEN, 24 checks passed (run signoff-i); size, slack, clocks and electrical
+  open with pass h's figures (setup -16.8 ps at SS, hold -14.1 ps at FF, 73 slews, port skew
+  50.9 ps against 50). The rtl check now passes (commit 204eb05).
+- dmt_top: see the sign-off of pass i in runs/signoff_i.rst. By the flow's own extraction pass i
+  reads setup -98.0 ps at SS (pass h -90.2 ps) and hold -5.8 ps at FF; flat timing reads -116.8 ps
+  at SS (pass h -99.7 ps) on the converter inputs, whose reference arrival moved later. Pass h's
+  top sign-off (SIGNOFF OPEN, 25 passed; setup -69.0 ps, hold -24.4 ps at FF, one slew at 417 ps,
+  one clock pin at 98.3 ps at TT) is the last one whole.
 
-Every miss stands in `signoff/pending` with its figure. The target's own checks ran to the end
-on the same results (runs/make_signoff_h.rst): scan shift through all 4 and 34 chains and the
-four-state check pass on both routed netlists, the self-test fails each check on its bad case,
-and the RC fit, the top's stage margins and flat timing fail (-99.7 ps setup at SS, -34.7 ps
-hold at FF). The target therefore ends with make's exit 2, as it should while the design is open.
+Every miss stands in `signoff/pending` with its figure. The own checks of pass i: scan shift
+through all 4 lane chains and the four-state check pass on the lane's routed netlist; the lane's
+RC fit fails as in pass h (80.1%) and its margin check passes; the top's RC fit (59.0% of nets,
+551 endpoints off) and margin check (5 endpoints) fail, and flat timing fails (-116.8 ps setup
+and -20.6 ps hold at SS, lanes 1 and 5 at -43 ps from the top's registers).
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
 map proof; the full RTL of both levels; both benches (nine lane runs in 5.4 s, seven top runs,
@@ -56,8 +55,11 @@ What is open, in order of weight:
 - The top misses setup on its converter inputs by 69.0 ps at SS in sign-off of pass h (117.1 ps
   in pass g, before the converter channels moved to M5), hold by 24.4 ps at FF on ADC inputs into
   lane 7, and one repeater input is at 417 ps against the 320 ps slew limit. Its tree is 891 ps
-  long at SS, so the 5% derates take about 90 ps of the converter budget: a shorter top tree is
-  the next step. The top has no post-route ECO stage yet.
+  long at SS, so the 5% derates take about 90 ps of the converter budget. The lanes' clock pins
+  are not balanced among themselves: in pass i lanes 3 and 7 get their clock 43 ps after lanes 1
+  and 5 at SS and 62 ps after at FF (the builder drives them over 81 um of wire each), so the
+  inputs of lanes 1 and 5 lose setup and those of lanes 3 and 7 lose hold. Balancing the lane pins
+  and a shorter tree are the next steps. The top has no post-route ECO stage yet.
 - Flat timing of pass h reads -99.7 ps at SS on adc_data[9] into lane 1, 30 ps worse than the
   top's sign-off through the lane's views; the -491 ps of pass g on cfg_wdata into lanes 3 and 7
   is gone with the repeaters on long wires. Lanes 1 and 5's registers sit 43.6 ps before the
@@ -67,8 +69,9 @@ What is open, in order of weight:
   now reroutes every signal net and gets past the pin that stopped it before (DRT-1231): in a
   trial on pass g's lane it reached +9.1 ps setup at SS, -7.6 ps hold at FF and 3 slews after
   extraction, but its router left 2 markers beside bank 3's pins, and rerouting the marked nets
-  diverged (runs/lane_route_h.rst). A port skew step (41.0 ps estimated) is in it. The stage
-  stays off by default (`LANE_ECO=0`).
+  diverged (runs/lane_route_h.rst). A port skew step (41.0 ps estimated) is in it. A third run with
+  larger hold margins on pass i's lane was still in detailed routing at landing
+  (runs/lane_route_i.rst). The stage stays off by default (`LANE_ECO=0`).
 - The RC table misses requirement 7 (lane 80.1%, top 58.7% of nets within 10%), and on the top
   4 endpoints met their stage margin and fail sign-off (requirement 8).
 - CI runs its three tracks side by side and took 3,865 s (64 minutes) on the landing of commit
