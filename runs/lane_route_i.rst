@@ -62,3 +62,8 @@ left the setup margin); 547 new or
 resized cells; setup +13.2 ps at SS, hold +9.3, +6.4 and +1.2 ps at SS, TT and FF, and no slew
 over the limit by the ECO's estimate. 960 nets touched the changed cells, and 119,011 wires were
 removed for the full detailed route.
+
+The detailed route had passed pin access and track assignment when the run was stopped at 15:21,
+three hours after the start, to give its cores to the top's sign-off of pass i; under nice beside
+that work it had not reached its first routing iteration. This run has no routed result, and
+whether these repairs route without a marker is still open.

@@ -99,10 +99,25 @@ Sign-off of the top
 -------------------
 
 ``signoff run -j 10 --record signoff/dmt_top.toml`` started at 14:04 on pass i's top and lane.
-Checks passed by 14:52: lock, size, design, structure, equiv, placement, bench, rtl, gatesim,
-coverage, grid, crossings, macros, mutants and power; the rest (timing, electrical, clocks, ir,
-drc, lvs and levels among them) were still running when this section was written. The result
-follows in the next section once the run ends.
+By 15:20 every check but drc, levels and the record had ended:
+
+- passed: lock, size, design, structure, equiv, placement, bench, rtl, gatesim, coverage, grid,
+  crossings, macros, mutants, power, parasitics, corners, lvs, ir, constrained, exceptions, sdc;
+- electrical and clocks: every item passed, and each check failed only on its pending row
+  ("nothing fails under the pending row: remove the row"). The repeater input that pass h read at
+  417 ps and the clock pin that it read at 98.3 ps at TT are both within their limits now: the
+  two changes of commit 5cb2847 did what they were for. Both rows are removed from
+  signoff/pending;
+- slack OPEN: setup -73.8 ps at SS on 41 endpoints (adc_data[18] into lane 2; pass h -69.0 ps on
+  44), output setup -32.6 ps on 6 (dac_data from lane 7; pass h -27.6 ps on 5), hold -27.0 ps at
+  FF on 16 and -4.0 ps at TT on 5 (adc_data[58] into lane 7; pass h -24.4 ps on 13 and -1.9 ps
+  on 2), in func and shift alike.
+
+drc had done 94 of its windows at 15:31, at about three windows a minute beside the own checks;
+at that pace it needed about three more hours, past the end of this session, so the run was left
+unfinished: pass i's top GDS has no drc result, and the run wrote no record. Pass h's top GDS,
+which differs by one register's clock connection and 11 repeaters, passed drc (run
+make-signoff-h). levels is expected to stay open while the lane is open.
 
 Own checks
 ----------
@@ -138,6 +153,8 @@ Own checks
 
 The top's own checks ran beside its sign-off, with only the lane's sign-off report to compare
 flat timing with (LANE_SIGNOFF set, TOP_SIGNOFF unset), so that they could end before landing.
+The top's scan shift and four-state checks and the self-test ran after them; their results are
+in the last section if they ended before landing.
 
 Setup of the top's converter inputs is worse than in pass h at every step from global route
 (-99.8 against -96.2 ps) to flat timing (-116.8 against -99.7 ps). The worst path in the flow's

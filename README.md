@@ -29,11 +29,14 @@ sign-off misses of pass h. Results:
 - dmt_lane: SIGNOFF OPEN, 24 checks passed (run signoff-i); size, slack, clocks and electrical
   open with pass h's figures (setup -16.8 ps at SS, hold -14.1 ps at FF, 73 slews, port skew
   50.9 ps against 50). The rtl check now passes (commit 204eb05).
-- dmt_top: see the sign-off of pass i in runs/signoff_i.rst. By the flow's own extraction pass i
-  reads setup -98.0 ps at SS (pass h -90.2 ps) and hold -5.8 ps at FF; flat timing reads -116.8 ps
-  at SS (pass h -99.7 ps) on the converter inputs, whose reference arrival moved later. Pass h's
-  top sign-off (SIGNOFF OPEN, 25 passed; setup -69.0 ps, hold -24.4 ps at FF, one slew at 417 ps,
-  one clock pin at 98.3 ps at TT) is the last one whole.
+- dmt_top: the sign-off of pass i (run signoff-i) ended every check but drc, levels and the
+  record, which were left unfinished at the end of the session (drc needed about three more
+  hours on this machine). electrical and clocks now pass: pass h's one slew at 417 ps and one
+  clock pin at 98.3 ps at TT are mended by commit 5cb2847, and their pending rows are gone. slack
+  stays open and is a little worse: setup -73.8 ps at SS on 41 converter inputs (pass h -69.0 ps),
+  output setup -32.6 ps on 6, hold -27.0 ps at FF on 16 ADC inputs into lane 7. By the flow's own
+  extraction pass i reads -98.0 ps (pass h -90.2 ps), and flat timing -116.8 ps (pass h -99.7
+  ps). Pass h's drc pass is the last on the top's GDS.
 
 Every miss stands in `signoff/pending` with its figure. The own checks of pass i: scan shift
 through all 4 lane chains and the four-state check pass on the lane's routed netlist; the lane's
@@ -52,9 +55,9 @@ What is open, in order of weight:
 
 - The lane is about four times the planned 28,000 cells (113,066 after synthesis), so the
   `size` check fails and the outline is 219 x 158 um instead of 140 x 100 um.
-- The top misses setup on its converter inputs by 69.0 ps at SS in sign-off of pass h (117.1 ps
-  in pass g, before the converter channels moved to M5), hold by 24.4 ps at FF on ADC inputs into
-  lane 7, and one repeater input is at 417 ps against the 320 ps slew limit. Its tree is 891 ps
+- The top misses setup on its converter inputs by 73.8 ps at SS in sign-off of pass i (69.0 ps
+  in pass h, 117.1 ps in pass g before the converter channels moved to M5) and hold by 27.0 ps at
+  FF on ADC inputs into lane 7; the drc of pass i's top did not finish. Its tree is 894 ps
   long at SS, so the 5% derates take about 90 ps of the converter budget. The lanes' clock pins
   are not balanced among themselves: in pass i lanes 3 and 7 get their clock 43 ps after lanes 1
   and 5 at SS and 62 ps after at FF (the builder drives them over 81 um of wire each), so the
@@ -70,10 +73,10 @@ What is open, in order of weight:
   trial on pass g's lane it reached +9.1 ps setup at SS, -7.6 ps hold at FF and 3 slews after
   extraction, but its router left 2 markers beside bank 3's pins, and rerouting the marked nets
   diverged (runs/lane_route_h.rst). A port skew step (41.0 ps estimated) is in it. A third run with
-  larger hold margins on pass i's lane was still in detailed routing at landing
+  larger hold margins on pass i's lane was stopped in detailed routing, unfinished
   (runs/lane_route_i.rst). The stage stays off by default (`LANE_ECO=0`).
-- The RC table misses requirement 7 (lane 80.1%, top 58.7% of nets within 10%), and on the top
-  4 endpoints met their stage margin and fail sign-off (requirement 8).
+- The RC table misses requirement 7 (lane 80.1%, top 59.0% of nets within 10% in pass i), and on the top
+  5 endpoints met their stage margin and fail sign-off in pass i (requirement 8).
 - CI runs its three tracks side by side and took 3,865 s (64 minutes) on the landing of commit
   af3aab9, against its 20-minute aim: lane synthesis and placement alone take about 48.
 
@@ -82,20 +85,20 @@ What is open, in order of weight:
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | WNS -1.4 ps placed, -0.1 ps after the tree, -6.3 ps at global route; sign-off -16.8 ps (4 endpoints); +9.1 ps extracted after the post-route ECO trial, whose router left 2 markers | lane-route-h, make-signoff-h (72882ce), lane-route-h trial, RTL bc8b069 |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | WNS -26.4 ps placed, -96.2 ps at global route, -90.2 ps extracted (converter channels on M5); sign-off -69.0 ps on 44 converter inputs, output setup -27.6 ps on 5; flat timing -99.7 ps (adc_data[9] into lane 1; -491.2 ps in pass g on cfg_wdata into lanes 3 and 7) | top-route-h (dbd6184), make-signoff-h (72882ce), own checks of make-signoff-h |
-| hold at FF | no violation | sign-off: lane -14.1 ps (39 endpoints, tap bus and ADC inputs), top -24.4 ps (13 endpoints, ADC inputs into lane 7); flat timing -34.7 ps | make-signoff-h |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | pass i: -98.0 ps extracted by the flow, sign-off -73.8 ps on 41 converter inputs (adc_data[18] into lane 2), output setup -32.6 ps on 6, flat timing -116.8 ps (signoff-i, 5cb2847); pass h: WNS -26.4 ps placed, -96.2 ps at global route, -90.2 ps extracted (converter channels on M5); sign-off -69.0 ps on 44 converter inputs, output setup -27.6 ps on 5; flat timing -99.7 ps (adc_data[9] into lane 1; -491.2 ps in pass g on cfg_wdata into lanes 3 and 7) | signoff-i and its own checks (5cb2847); top-route-h (dbd6184), make-signoff-h (72882ce), own checks of make-signoff-h |
+| hold at FF | no violation | sign-off: lane -14.1 ps (39 endpoints, tap bus and ADC inputs), top -27.0 ps (16 endpoints, ADC inputs into lane 7; -24.4 ps in pass h); flat timing -34.7 ps in pass h | signoff-i (5cb2847), make-signoff-h |
 | fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay, timed in the top placement | top-place-c, bc8b069 |
 | scan shift | 100 MHz | shift simulation through the 4 chains of the routed lane and the 34 chains of the routed top, each failing on its cut chain; shift timing in sign-off | scan-four-state-g |
 | SLVT share | at most 25% of cells | lane 2.33%, top 1.29%, die 2.30% of 1,008,533 cells | make-signoff-h (own checks) |
 | starting utilization | 54% | lane 54.9% after placement (taps and macros counted), 58.7% routed | lane-route-g |
 | lane cells | 28,000 planned, 84,000 at most synthesized | 113,066 synthesized (101,798 without buffers and ties), 112,727 placed, 122,488 routed | lane-route-g, lane-signoff-g, bc8b069 |
-| top cells | 15,000 planned, 45,000 at most synthesized | 19,898 synthesized, 25,712 placed, 28,629 routed | top-route-h, bc8b069 |
+| top cells | 15,000 planned, 45,000 at most synthesized | 19,898 synthesized, 25,712 placed, 28,649 routed | top-route-i (5cb2847), RTL bc8b069 |
 | lane outline and die | 140 x 100 um and about 610 x 240 um planned | 219.0 x 157.7 um, die 923.2 x 354.2 um | lane-place-c and top-place-c, bc8b069 |
 | symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top); every run passes | bench-c, bc8b069 |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
 | mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 (one survivor proved equivalent) and 20 of 20; top 26 of 30 and 17 of 20 | make-signoff-h |
 | coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-signoff-g, top-signoff-g |
-| clock trees | skew within the port-register window | lane: insertion 326 ps at SS, register arrivals spread over 97 ps, port skew 50.9 ps against 50 in sign-off; top: insertion 891 ps at SS, lanes' registers -13 to +28 ps from the top's at SS and +6 to +66 ps at FF by the views (pass h); in flat timing lanes 1 and 5 at -43.6 ps at SS and lanes 3 and 7 at +47.2 ps at FF against the 30 ps window | lane-route-h, make-signoff-h, top-route-h, make-signoff-h (own checks) |
+| clock trees | skew within the port-register window | lane: insertion 326 ps at SS, register arrivals spread over 97 ps, port skew 50.9 ps against 50 in sign-off; top: insertion 894 ps at SS, lanes' registers -12.3 to +30.6 ps from the top's at SS and +6.1 to +68.1 ps at FF by the views, lanes 3 and 7 latest (pass i; 891 ps, -13 to +28 and +6 to +66 ps in pass h); clock pin slew passes in pass i's sign-off (98.3 ps at TT in pass h); in flat timing lanes 1 and 5 at -43.6 ps at SS and lanes 3 and 7 at +47.2 ps at FF against the 30 ps window | lane-route-h, make-signoff-h, signoff-i (5cb2847), make-signoff-h (own checks) |
 | routing | no overflow, no DRC | lane and top: no overflow at global route, 0 router markers; drc and lvs pass on both levels | lane-route-h, top-route-h, make-signoff-h |
 | static IR drop | 0.75% lane, 1.75% top | sign-off passes: lane 0.747% VDD and 0.635% VSS (111.9 mW in the workload); top 0.596% VDD and 0.834% VSS at the 1,498 bump feed points (901.1 mW in the workload) | make-signoff-h |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 80.1% of 13,959 nets, 271 endpoints beyond 20 ps (worst -53.2 ps), fitted table of pass g 83.6% and 151; top 58.7% of 8,377 nets, 525 endpoints (worst -119.1 ps) | make-signoff-h (own checks), own-checks-g |
