@@ -146,15 +146,19 @@ Own checks
        -43.4 ps from the top's registers (window 30 ps)
    * - scan shift through every chain of the routed netlist
      - 4 chains pass
-     - see below
+     - not run on pass i (34 chains passed in pass h)
    * - four-state check of the routed netlist
      - passes
-     - see below
+     - not run on pass i (passed in pass h)
+   * - self-test: each own check on its bad input
+     - unfinished at landing (5 of 5 in pass h)
+     -
 
 The top's own checks ran beside its sign-off, with only the lane's sign-off report to compare
 flat timing with (LANE_SIGNOFF set, TOP_SIGNOFF unset), so that they could end before landing.
-The top's scan shift and four-state checks and the self-test ran after them; their results are
-in the last section if they ended before landing.
+The self-test ran after them and was still in its flat-timing case at 15:51, when this pass
+landed; the top's scan shift and four-state checks, queued behind it, did not start. Those three
+have no result for pass i.
 
 Setup of the top's converter inputs is worse than in pass h at every step from global route
 (-99.8 against -96.2 ps) to flat timing (-116.8 against -99.7 ps). The worst path in the flow's
