@@ -45,6 +45,8 @@ LANE_CTS_ENV = CTS_ROOT_BUF='$(CTS_ROOT_BUF)' CTS_BUF_LIST='$(CTS_BUF_LIST)' HOL
 
 # Every stage runs one openroad session on 8 threads with the set-up in its environment.
 # $(1) stage script, $(2) results folder, $(3) log name, $(4) further variables
+# A Tcl error in the script reaches only the session's standard output, not its -log file, so the
+# output is kept beside the log and its end is shown when the stage fails.
 define pd_stage
 	@mkdir -p $(2)/logs $(2)/reports
 	env TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLACE_SITE='$(PLACE_SITE)' \
@@ -52,7 +54,8 @@ define pd_stage
 	  TAP_CELL_NAME='$(TAP_CELL_NAME)' TAP_DISTANCE_UM='$(TAP_DISTANCE_UM)' \
 	  TIELO_CELL_AND_PORT='$(TIELO_CELL_AND_PORT)' TIEHI_CELL_AND_PORT='$(TIEHI_CELL_AND_PORT)' \
 	  DONT_USE_CELLS='$(DONT_USE_CELLS)' RESULTS='$(2)' $(4) \
-	  $(OPENROAD) -no_init -exit -threads 8 -log $(2)/logs/$(3).log $(1) > /dev/null
+	  $(OPENROAD) -no_init -exit -threads 8 -log $(2)/logs/$(3).log $(1) > $(2)/logs/$(3).out 2>&1 \
+	  || { grep -v -e '^\[WARNING' -e '^\[INFO' $(2)/logs/$(3).out | tail -20; exit 1; }
 endef
 
 LANE_ENV = NETLIST='$(LANE_NETLIST)' SDC_FILE='$(LANE_SDC)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
