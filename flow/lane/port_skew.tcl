@@ -123,16 +123,17 @@ proc repair_port_skew {corner limit target masters report} {
     set worst [expr {max($worst, abs($skew))}]
     if {$skew < -$target} {
       set branch [clock_branch_pin $pin]
-      dict lappend groups [[$branch getNet] getName] [list $branch $pin]
+      # keyed by the net itself: findNet does not find every escaped clock net name
+      dict lappend groups [$branch getNet] [list $branch $pin]
     }
   }
   puts $stream [format "worst port skew before %.1f ps against %.1f; %d clock nets with port registers more than %.1f ps early" \
     $worst $limit [dict size $groups] $target]
   set index 0
-  dict for {net_name members} $groups {
+  dict for {net members} $groups {
     set loads [lsort -unique [lmap member $members {lindex $member 0}]]
     set registers [lsort -unique [lmap member $members {lindex $member 1}]]
-    set net [$block findNet $net_name]
+    set net_name [$net getName]
     set x 0
     set y 0
     foreach load $loads {
@@ -142,7 +143,12 @@ proc repair_port_skew {corner limit target masters report} {
     }
     set x [expr {$x / [llength $loads]}]
     set y [expr {$y / [llength $loads]}]
-    set name eco_skew_[incr index]
+    # The tree stage runs this repair too, so the next free name is taken: dbInst_create gives
+    # NULL for a name in use (the ECO on pass k's lane stopped there).
+    set name port_skew_[incr index]
+    while {[$block findInst $name] ne "NULL"} {
+      set name port_skew_[incr index]
+    }
     # The masters are tried from the shortest delay up. A trial that puts any of the group's port
     # registers more than the target after the mean ends the search, since the later ones only
     # add delay; otherwise the first that brings the earliest within the target is kept, or
