@@ -71,10 +71,12 @@ set_max_delay -ignore_clock_latency 4000 -from [get_clocks clk] -to [get_clocks 
 set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
 
 # scan
-# In functional mode scan_out carries the last flop of a chain, which nothing outside captures. It is given
-# 10% of its chain's period outside rather than a false path, so that it stays constrained before the chains
-# exist and a chain may end anywhere on the die. Bits 0 to 32 end the lanes' chains and the top's core chain,
-# bit 33 the top's fabric chain.
+# In functional mode scan_out carries the last flop of a chain, which nothing outside captures: the
+# Interface (section "Top-level ports") times scan_out by the shift clocks only. Bits 0 to 32 end the
+# lanes' chains and the top's core chain, bit 33 the top's fabric chain. Each keeps an output delay of 10% of
+# its clock's period and its hold check, and its setup check is false, because a lane's chain ends at the
+# lane's pin edge and reaches the die's west scan pins across up to three lanes' width of spine (setup
+# -116.6 ps at SS from lane 7 in run signoff-top-l2). The shift mode times every chain to its pin.
 set core_scan_out {}
 for {set bit 0} {$bit < 33} {incr bit} {
     lappend core_scan_out "scan_out\[$bit\]"
@@ -83,3 +85,5 @@ set_output_delay {*}$core_clock -max 100 [get_ports $core_scan_out]
 set_output_delay {*}$core_clock -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$fabric_clock -max 100 [get_ports {scan_out[33]}]
 set_output_delay {*}$fabric_clock -min 0 [get_ports {scan_out[33]}]
+# setup of scan_out in functional mode: not sampled outside (see above)
+set_false_path -setup -to [get_ports {scan_out[*]}]

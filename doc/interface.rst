@@ -89,7 +89,8 @@ Top-level ports
    * - ``scan_out[33:0]``
      - out
      - shift
-     - chain outputs, numbered as ``scan_in``
+     - chain outputs, numbered as ``scan_in``. In functional mode each carries its chain's last
+       flop and is not sampled: its setup is not timed there, only its hold
 
 
 Lane ports

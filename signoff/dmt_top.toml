@@ -20,7 +20,8 @@ modes = ["func"]
 input_ns = [0.0, 2.0]
 
 # scan_out in functional mode carries the last flop of a chain, which nothing outside captures. It gets
-# 10% of the core period outside, so that a chain may end anywhere on the die.
+# 10% of the core period outside and keeps its hold check; its setup check is false in that mode, since
+# Interface (section "Top-level ports") times scan_out by the shift clocks only.
 [[timing.port]]
 name = ["scan_out"]
 modes = ["func"]
