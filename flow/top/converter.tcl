@@ -67,6 +67,25 @@ proc converter_registers {} {
   return $found
 }
 
+# Reset registers of the two converter channels, as {register reset[CHANNEL]} pairs. Each resets
+# the 72 registers of its channel's cluster and stands in that cluster, on the cluster's clock
+# tree: placed by global placement, the register of the east channel stood 103 um from the leaf
+# buffer of the spine group that clocked it, and its clock pin slew was 74.1 ps at TT against 60
+# (run signoff-top-l2).
+proc converter_reset_registers {} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^u_converter/channel_reset_n\\?\[(\d)\\?\]} [$inst getName] -> channel]
+        && [[$inst getMaster] isSequential]} {
+      lappend found [list $inst "reset\[$channel\]"]
+    }
+  }
+  if {[llength $found] != 2} {
+    error "converter: expected two channel reset registers, found [llength $found]"
+  }
+  return $found
+}
+
 # Outer channels, west to east, as {west east} in microns: the gaps between columns 0 and 1 and
 # between columns 2 and 3, inside the lanes' halos
 proc converter_channels {halo} {
@@ -100,10 +119,14 @@ proc place_converter_clusters {registers halo gap_sites} {
   set by_channel {{} {}}
   foreach pair $registers {
     lassign $pair register port
-    if {[regexp {\[(\d+)\]} $port -> bit]} {
+    if {[regexp {^reset\[(\d)\]$} $port -> channel]} {
+      # a channel's reset register, which resets that channel's cluster
+    } elseif {[regexp {\[(\d+)\]} $port -> bit]} {
       set lane [expr {[string match *valid* $port] ? $bit : $bit / 8}]
+      set channel [expr {$lane % 4 < 2 ? 0 : 1}]
+    } else {
+      error "converter: no lane or channel in $port"
     }
-    set channel [expr {$lane % 4 < 2 ? 0 : 1}]
     if {[lsearch -exact [lindex $by_channel $channel] $register] < 0} {
       lset by_channel $channel [concat [lindex $by_channel $channel] [list $register]]
     }

@@ -11,8 +11,9 @@ swap_scan_flops scan_en
 # Converter clusters
 # The 144 converter registers stand at the south ends of the two outer channels, beside their
 # pins, so that a converter port sees only its pin-to-register wire. A gap of four sites after
-# each register leaves room for the port buffers and hold cells.
-set converter [converter_registers]
+# each register leaves room for the port buffers and hold cells. Each channel's reset register
+# stands in its cluster.
+set converter [concat [converter_reset_registers] [converter_registers]]
 place_converter_clusters $converter 1.08 4
 
 # Global placement
