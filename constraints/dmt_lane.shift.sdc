@@ -36,5 +36,10 @@ set inputs [get_ports {rst_n adc_data[*] adc_valid tx_data[*] tx_last tx_valid r
     cfg_addr[*] cfg_wdata[*] tap_valid tap_write tap_addr[*] tap_wdata[*] scan_in[*]}]
 set_input_delay {*}$shift_clock -max 4000 $inputs
 set_input_delay {*}$shift_clock -min 0 $inputs
+# The tap bus comes from the tap solver's registers in shift as in functional mode: the same flops,
+# clock tree and wire, so the minimum that flat timing of the top showed at FF (14.0 ps after each
+# lane's mean register clock, less the 30 ps window between the levels, run lane-inputs-i) holds here
+# too. With 0 here, its hold at FF missed by 13.4 ps in shift mode alone (run signoff-lane-k).
+set_input_delay {*}$shift_clock -min 9 [get_ports {tap_valid tap_write tap_addr[*] tap_wdata[*]}]
 set_output_delay {*}$shift_clock -max 4000 [all_outputs]
 set_output_delay {*}$shift_clock -min 0 [all_outputs]

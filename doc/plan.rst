@@ -832,7 +832,9 @@ bus comes from the tap solver's registers, and at FF its earliest arrival at any
 (run lane-inputs-i). The lane takes that path less the 30 ps window between the levels, 9 ps,
 for ``tap_valid``, ``tap_write``, ``tap_addr`` and ``tap_wdata``. The tap macro's 50 ps hold time
 and its 23 to 43 ps of setup slack at SS leave no room for a delay cell that would serve a
-minimum of 0. Every other input keeps 0, since its flat figure is below the window.
+minimum of 0. The shift constraints take the same 9 ps for the tap bus, since in shift mode it
+leaves the same solver registers on the same clock tree and wire. Every other input keeps 0,
+since its flat figure is below the window.
 
 IR drop
 ~~~~~~~

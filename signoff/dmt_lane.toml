@@ -28,6 +28,13 @@ name = ["tap_valid", "tap_write", "tap_addr", "tap_wdata"]
 modes = ["func"]
 input_ns = [0.009, 0.6]
 
+# In shift mode the tap bus comes from the same solver registers over the same wire, so its minimum
+# is the functional one.
+[[timing.port]]
+name = ["tap_valid", "tap_write", "tap_addr", "tap_wdata"]
+modes = ["shift"]
+input_ns = [0.009, 4.0]
+
 # the top's 3.0 ns shift budget plus 1.0 ns for its channel wire
 [[timing.port]]
 name = ["*"]
