@@ -256,6 +256,16 @@ proc clock_group_arrivals {clock membership} {
   return $arrivals
 }
 
+# Sum of a group's offsets from the lanes' registers at SS and at FF, in ps
+# The group trees are built from buffers and the lanes' clock path carries more wire, so a group
+# shrinks more than the lanes from SS to FF: in trial top-route-n, balanced at SS alone, the groups
+# stood 31 ps before the lanes at FF. Balancing the sum puts the two corners' offsets equal and
+# opposite, which halves the larger one.
+proc clock_group_offset {arrivals group} {
+  return [expr {[dict get $arrivals $group slow] - [dict get $arrivals lanes slow]
+    + [dict get $arrivals $group fast] - [dict get $arrivals lanes fast]}]
+}
+
 # The group's root buffer, or its last delay stage, or nothing for a group without stages
 proc trim_cell {clock group part stages} {
   if {$part eq "root"} {
@@ -266,7 +276,8 @@ proc trim_cell {clock group part stages} {
 
 # Group balance
 # A group's own tree is shorter than a lane's, so delay stages go between its root buffer and the
-# tree until its mean arrival at SS is within half a stage of the lanes' register arrival. Each
+# tree until the sum of its offsets from the lanes' register arrival at SS and at FF is within half
+# a stage of zero (clock_group_offset). Each
 # stage drives the next one a fixed length away, alternately east and west of the group's centre,
 # so that a stage carries wire as well as a buffer, as the lane tree does. Then the group's root
 # buffer and last stage are sized, which trims the rest of the step. Returns the number of stages
@@ -276,7 +287,7 @@ proc balance_clock_groups {clock group_info membership stage_master stage_length
   set gain [dict create]
   dict for {group info} $group_info {
     dict set stages $group {}
-    dict set gain $group 40.0
+    dict set gain $group 65.0
   }
 
   # Early taps
@@ -288,7 +299,7 @@ proc balance_clock_groups {clock group_info membership stage_master stage_length
   set arrivals [clock_group_arrivals $clock $membership]
   set moved 0
   dict for {group info} $group_info {
-    set late [expr {[dict get $arrivals $group slow] - [dict get $arrivals lanes slow]}]
+    set late [expr {[clock_group_offset $arrivals $group] / 2.0}]
     if {$late <= 10.0} {
       continue
     }
@@ -300,14 +311,14 @@ proc balance_clock_groups {clock group_info membership stage_master stage_length
       }
     }
     if {$column_buffer eq "" || ![string match ${clock}_trunk_* [$column_buffer getName]]} {
-      puts [format "clock tree: group %s is %.1f ps late, but its tap hangs on no trunk buffer" $group $late]
+      puts [format "clock tree: group %s is %.1f ps late on the mean of SS and FF, but its tap hangs on no trunk buffer" $group $late]
       continue
     }
     set upper_net [[$column_buffer findITerm A] getNet]
     $tap_input disconnect
     $tap_input connect $upper_net
     incr moved
-    puts [format "clock tree: group %s %.1f ps late at SS, tap moved from %s to %s" $group $late \
+    puts [format "clock tree: group %s %.1f ps late on the mean of SS and FF, tap moved from %s to %s" $group $late \
       [$column_buffer getName] [$upper_net getName]]
   }
   if {$moved} {
@@ -317,11 +328,10 @@ proc balance_clock_groups {clock group_info membership stage_master stage_length
 
   # Stages
   for {set round 1} {$round <= 12} {incr round} {
-    set target [dict get $arrivals lanes slow]
     set added {}
     dict for {group info} $group_info {
       lassign $info root_net centre_x centre_y
-      set deficit [expr {$target - [dict get $arrivals $group slow]}]
+      set deficit [expr {-[clock_group_offset $arrivals $group]}]
       if {$deficit <= [dict get $gain $group] / 2.0} {
         continue
       }
@@ -337,7 +347,7 @@ proc balance_clock_groups {clock group_info membership stage_master stage_length
         error "clock tree: [$root_net getName] has [llength $loads] loads after a stage was inserted"
       }
       dict lappend stages $group [[lindex $loads 0] getName]
-      lappend added $group [dict get $arrivals $group slow]
+      lappend added $group [expr {[dict get $arrivals $group slow] + [dict get $arrivals $group fast]}]
     }
     if {![llength $added]} {
       break
@@ -345,7 +355,7 @@ proc balance_clock_groups {clock group_info membership stage_master stage_length
     estimate_parasitics -placement
     set arrivals [clock_group_arrivals $clock $membership]
     foreach {group before} $added {
-      dict set gain $group [expr {max(5.0, [dict get $arrivals $group slow] - $before)}]
+      dict set gain $group [expr {max(8.0, [dict get $arrivals $group slow] + [dict get $arrivals $group fast] - $before)}]
     }
   }
 
@@ -368,7 +378,7 @@ proc balance_clock_groups {clock group_info membership stage_master stage_length
       estimate_parasitics -placement
       set arrivals [clock_group_arrivals $clock $membership]
       dict for {group info} $group_info {
-        dict set trials $group $master [expr {abs([dict get $arrivals lanes slow] - [dict get $arrivals $group slow])}]
+        dict set trials $group $master [expr {abs([clock_group_offset $arrivals $group])}]
       }
     }
     dict for {group info} $group_info {
@@ -394,4 +404,49 @@ proc balance_clock_groups {clock group_info membership stage_master stage_length
       [dict get $arrivals lanes slow] [dict get $arrivals lanes fast]]
   }
   return $result
+}
+
+# Double spacing on the hand-built part of each group
+# The tap, root and delay-stage nets of a group, with any repeater that the tree builder put on
+# them, take the trunk's rule, down to the first buffer of the builder's own tree. The tree stage
+# estimates clock wire at the trunk's extracted values (double spacing); in trial top-route-n these
+# nets had the default spacing, about 0.2 fF a micron extracted against 0.124, and the converter
+# groups' six stages came out 95 ps later at SS than the balance had them. Returns the nets ruled.
+proc rule_group_nets {clock} {
+  set block [ord::get_db_block]
+  set pending {}
+  foreach net [$block getNets] {
+    if {[string match ${clock}_tap_*_net [$net getName]]} {
+      lappend pending $net
+    }
+  }
+  if {![llength $pending]} {
+    error "clock tree: no tap net of $clock to rule"
+  }
+  set ruled 0
+  set seen [dict create]
+  while {[llength $pending]} {
+    set net [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    assign_ndr -ndr ${clock}_trunk -net [$net getName]
+    incr ruled
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]] || [string match clkbuf_* [$inst getName]]} {
+        continue
+      }
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL"} {
+        lappend pending $output
+      }
+    }
+  }
+  return $ruled
 }

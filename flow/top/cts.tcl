@@ -57,6 +57,7 @@ estimate_parasitics -placement
 set trim_buffers [lmap size {2 3 4 5 6f 8 10 12} {string cat BUFx $size _ASAP7_75t_L}]
 set stages [balance_clock_groups clk $group_info $membership $group_buffer 40.0 $trim_buffers]
 puts "cts: stages and root buffer by group: $stages"
+puts "cts: [rule_group_nets clk] tap, root and stage nets take the trunk's double spacing"
 unset_dont_use $other_thresholds
 set_dont_use $::env(DONT_USE_CELLS)
 detailed_placement
@@ -78,7 +79,13 @@ write_converter_clock_figures 4_cts_before_repair clk
 # covers the 4 to 6 ps by which flat timing of the top and lanes reads hold worse than the views.
 set hold_margin 20
 repair_timing -setup -skip_last_gasp -verbose
+# The long delay cells stay out of this repair, as in the lane. In trial top-route-o it put two
+# HB4 cells (240 ps at SS) behind the stream distributor's grant register, whose output feeds the
+# receive slices, and those missed setup by 57.5 ps at SS once extracted.
+set long_delay_cells [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+set_dont_use $long_delay_cells
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
+unset_dont_use $long_delay_cells
 puts "cts: [keep_converter_delay_cells] cells kept on the converter paths"
 detailed_placement
 check_placement -verbose
