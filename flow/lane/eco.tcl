@@ -2,7 +2,9 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 set corners {slow typical fast}
-load_stage $::env(RESULTS)/5_2_route.odb $corners
+load_stage $::env(RESULTS)/$::env(ECO_SOURCE).odb $corners
+# A filled database (a second round on 6_final) loses its fill, which is placed again at the end.
+remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(RESULTS)/reports
@@ -56,7 +58,7 @@ proc write_eco_figures {label} {
 # the database that this stage saves. Nets that the repairs below change are estimated from
 # placement, and every other net keeps its extracted parasitics.
 foreach corner $corners {
-  read_spef -corner $corner $::env(RESULTS)/5_2_route.spef
+  read_spef -corner $corner $::env(RESULTS)/$::env(ECO_SOURCE).spef
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -205,7 +207,12 @@ proc repair_hold_endpoints {margin setup_margin cells {only {}}} {
         }
       }
       if {$chosen ne ""} {
-        insert_delay $load $chosen eco_hold_[incr ::eco_hold_index]
+        # A second round on an ECO'd lane finds the first round's names in use.
+        set name eco_hold_[incr ::eco_hold_index]
+        while {[[ord::get_db_block] findInst $name] ne "NULL"} {
+          set name eco_hold_[incr ::eco_hold_index]
+        }
+        insert_delay $load $chosen $name
         incr inserted
       }
     }
@@ -254,18 +261,14 @@ check_placement -verbose
 puts "eco: [llength $changed] new or resized cells"
 
 # Routing
-# The router reroutes every signal net from its guides, not only the changed ones. On the routed
-# lane of passes e and g, each of four ECO runs that kept the unchanged wires stopped in detailed
-# route on the same flop's SE pin with no access point (DRT-1231 on
-# u_butterfly/u_radix/n2_imag_2[9]$_DFF_P_/SE): rerouting the changed nets, their neighbours' nets
-# or that pin's own net, with or without padding around the new cells or any register kept, all
-# ended there. The pin routed in the full detailed route of the same placement, where no wire
-# stood before pin access. The nets whose pins changed get new guides from the incremental global
-# route; every other net keeps the guides of its global route. A full global route here instead,
-# with less room along the macros' pin edges (first run of pass i, runs/lane_route_i.rst), routed
-# without a marker but detoured short nets round the banks by up to 80 um, and left setup at
-# -273 ps. The wires go once the guides are written, so that the incremental global route sees
-# only the changed nets.
+# ECO_REROUTE=changed keeps every wire except those of the nets whose pins changed or moved, and
+# the router routes those from the guides of the incremental global route. ECO_REROUTE=all
+# removes every signal wire and reroutes the lane from its guides. On pass k's lane the full
+# reroute (run lane-route-l) left setup at -11.1 ps extracted where the repair had it at +19.9 ps,
+# because every net's route changed; with the unchanged wires kept, only the changed nets move.
+# Should the router stop on a pin without an access point (DRT-1231, seen on scan flops' SE pins
+# with wires in place on the lanes of passes e and g), route_changes below removes that pin's net's
+# wires and runs again.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -276,18 +279,31 @@ foreach inst $changed {
   }
 }
 global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
 set destroyed 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+if {$reroute eq "all"} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
+} elseif {$reroute eq "changed"} {
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
   }
+} else {
+  error "eco: ECO_REROUTE is $reroute, not changed or all"
 }
-puts "eco: [dict size $touched] nets on new or resized cells, $destroyed wires removed for a full detailed route"
+puts "eco: [dict size $touched] nets on new or resized cells, $destroyed wires removed ($reroute)"
 
 # ROUTE_THREADS gives the router fewer threads on a busy machine.
 if {[info exists ::env(ROUTE_THREADS)]} {

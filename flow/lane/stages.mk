@@ -115,13 +115,19 @@ $(LANE_DIR)/5_2_route.odb: $(call stamps,flow/lane/route.tcl $(PD_COMMON) $(LANE
 
 # Post-route ECO
 # The routed lane is extracted, and the ECO repairs slew, setup and hold on those parasitics at
-# every corner, routes the changes incrementally and fills. It takes the place of the plain fill as
-# the source of 6_final. LANE_ECO=0 gives the routed lane with fill only.
+# every corner, routes the changes and fills. It takes the place of the plain fill as the source of
+# 6_final.
 # Its router reroutes every signal net from the guides: with the unchanged wires kept, four runs on
 # the lanes of passes e and g stopped on a scan flop's SE pin without an access point (DRT-1231).
-# The stage is off by default: its full reroute of pass g's lane left 2 markers beside bank 3's
-# pins, and rerouting the marked nets around the kept wires left 11, then 64 (runs/lane_route_h.rst).
-LANE_ECO ?= 0
+# Its full reroute of pass g's lane left 2 markers beside bank 3's pins, and rerouting the marked nets
+# around the kept wires left 11, then 64 (runs/lane_route_h.rst). On pass k's lane, whose read
+# registers stand at the pin faces, the full reroute ended at 0 markers, and the stage is on by
+# default (runs/lane_route_l.rst). LANE_ECO=0 gives the routed lane with fill only.
+LANE_ECO ?= 1
+# all: every signal net is routed again from its guides (run lane-route-l: 0 markers, setup -11.1 ps
+# extracted against +19.9 ps estimated); changed: only the nets whose pins the ECO changed, tried
+# as a second round on that lane and not finished at landing
+ECO_REROUTE ?= all
 ifeq ($(LANE_ECO),0)
 $(LANE_DIR)/6_final.odb: $(call stamps,flow/lane/fill.tcl $(PD_COMMON)) $(LANE_DIR)/5_2_route.odb
 	$(call pd_stage,flow/lane/fill.tcl,$(LANE_DIR),5_3_fill,$(LANE_ENV) FILL_CELLS='$(FILL_CELLS)')
@@ -131,7 +137,8 @@ $(LANE_DIR)/5_2_route.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(
 
 $(LANE_DIR)/6_final.odb: $(call stamps,flow/lane/eco.tcl flow/lane/port_skew.tcl flow/lane/hold.tcl flow/lane/grt_layers.tcl \
   $(PD_COMMON) $(LANE_SDC)) $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.spef
-	$(call pd_stage,flow/lane/eco.tcl,$(LANE_DIR),5_3_eco,$(LANE_ENV) FILL_CELLS='$(FILL_CELLS)' HOLD_BUF_CELLS='$(HOLD_BUF_CELLS)')
+	$(call pd_stage,flow/lane/eco.tcl,$(LANE_DIR),5_3_eco,$(LANE_ENV) FILL_CELLS='$(FILL_CELLS)' HOLD_BUF_CELLS='$(HOLD_BUF_CELLS)' \
+	  ECO_SOURCE=5_2_route ECO_REROUTE=$(ECO_REROUTE))
 endif
 
 # Extraction, netlist, DEF and SDC of the routed lane
