@@ -418,3 +418,36 @@ diagnosis only.
      - 0 markers after seven passes
      - 29,157
      - 4,257
+   * - lane-route-l
+     - 08dc7cc eco.tcl (post-route ECO, full reroute) on lane-route-k's routed database, trial build folder at 8 threads
+     - dmt_lane
+     - ECO, fill, extraction, GDS and views; runs/lane_route_l.rst; sign-off signoff-lane-l
+     - -11.1
+     - -28.6
+     - +1.0
+     - 0
+     - 0 markers after eight passes
+     - 124,931
+     - 16,951
+   * - top-route-n
+     - 87dba13 (scan_out, converter reset registers) from floorplan, views of lane-route-k, trial build folder at 6 threads
+     - dmt_top
+     - floorplan to GDS; runs/top_route_n.rst; signoff-top-n (rtl, structure, crossings, grid, parasitics, clocks only)
+     - -7.0
+     - -13.7
+     - -13.0
+     - 0
+     - 0 markers
+     - 29,451
+     - 4,287
+   * - top-route-o
+     - c603b14 clock_tree.tcl (group nets' double spacing, balance on SS and FF; without its hold-cell change) on top-route-n's placement, views of lane-route-l, trial build folder at 6 threads
+     - dmt_top
+     - tree to GDS; runs/top_route_n.rst; its sign-off signoff-top-o not finished at landing
+     - -57.5
+     - -1,606.6
+     - +12.2
+     - 0
+     - 0 markers
+     - 29,423
+     - 4,285

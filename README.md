@@ -49,6 +49,23 @@ the lane went from synthesis to GDS and views in it (runs/lane_route_k.rst).
   clock wire estimate nearly twice the extracted trunk's delay; trial m, balanced on the extracted
   values, holds every group within 4 ps of the lanes at its tree stage.
 
+- Lane, trial l (runs/lane_route_l.rst): the post-route ECO on pass k's routed lane, now on by
+  default, takes setup from -42.7 to -11.1 ps at SS on 3 endpoints, closes hold at FF and the
+  slew, and reroutes to 0 markers. Its sign-off (run signoff-lane-l, SIGNOFF FAIL with 26 passed)
+  passes electrical too; open are setup -11.1 ps, hold -3.2 ps at SS on 6 endpoints
+  (``tx_data[27]``) and the check ``record``, since this trial's figures were not recorded.
+- Top, trials n and o (runs/top_route_n.rst), on the routed lane's views: ``scan_out`` loses its
+  setup check in functional mode, as the interface document times it by the shift clocks only;
+  the converter reset registers stand in their clusters; rtl, structure, crossings, grid and
+  parasitics pass (run signoff-top-n). Trial o, with double spacing on the groups' hand-built
+  clock nets and the balance made on SS and FF together, puts the lanes' registers 20 to 27 ps
+  before the top's at SS and 11 to 18 ps after at FF (flow extraction), meets hold, and misses
+  setup by 57.5 ps through two HB4 hold cells on a shared path; the fix (no HB3 or HB4 in the
+  top's hold repairs) ran as trial p, and trial o's sign-off (run signoff-top-o), were not
+  finished at landing.
+- Three stages had ended with status 1 and no message: their Tcl errors went to /dev/null. Each
+  stage now keeps its standard output beside its log.
+
 Every miss stands in `signoff/pending` with its figure and run.
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
@@ -62,16 +79,17 @@ the hand-off package rule (`make handoff`, doc/handoff.rst), tried on pass i's b
 
 What is open, in order of weight:
 
-- Lane setup: the tree's register clocks spread 63 ps at the tree stage, 96 ps at global route
-  and 110 ps routed, and the worst paths run from late units (the operand registers at 373 ps
-  mean, the banks' read registers at 369 ps) into early ones (multiplier 0 at 321 ps). The next
-  pass must balance the tree by unit on wires that route as estimated.
-- Lane hold on ``tx_data[15]`` (its delay went after the tree and was not replaced after
-  routing) and on the tap bus in shift mode, whose shift constraints keep a minimum of 0.
-- Top: the balance between the levels on extracted wires (trial m), then sign-off with the
-  netlist and supply fixes, flat timing at SS and FF against the 30 ps window (review finding 17)
-  and the converter ports' sign-off (finding 18); ``tap_ready`` into the tap solver and the
-  lanes' ``scan_out`` in functional mode are the worst top paths of trial l.
+- Lane setup: -11.1 ps at SS after the ECO (trial l). The tree's register clocks spread 63 ps at
+  the tree stage and 110 ps routed, and the worst paths run from late units into early ones; the
+  ECO's full reroute also moved setup 31 ps from its estimate. The tree still has to be balanced
+  by unit on wires that route as estimated, and the ECO's mode that keeps unchanged wires is
+  untried to the end.
+- Lane hold at SS on ``tx_data[27]`` (-3.2 ps after the ECO). The tap bus in shift mode now takes
+  the functional minimum of 9 ps and meets hold in trial l.
+- Top: setup through the hold cells (trial p), the offsets between the levels (20 to 27 ps at SS,
+  11 to 18 ps at FF in trial o, against the 30 ps window, flat timing not run), two core reset
+  registers' clock slew and port skew at TT (run signoff-top-n), and equivalence, gate simulation,
+  power and IR on the renamed netlist, not yet run.
 - The RC table misses requirement 7: 83.2% of the lane's nets above 5 fF within 10% of
   extraction in pass k (80.1% in pass i), with 94 of the worst 1,000 endpoints more than 20 ps
   off (271 in pass i). The table of commit 0b06250 was fitted on pass i, so pass k is its first
@@ -91,9 +109,9 @@ What is open, in order of weight:
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | pass k (clean build): -4.7 ps placed, -10.1 ps after the tree, -16.2 ps at global route, sign-off -42.7 ps on 68 endpoints (clock spread between units). Pass j: sign-off -0.8 ps on 1 | signoff-lane-k (a85f781 built, b70c155 tree, 073f9c4 global route), signoff-lane-j |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | trial l: -72.6 ps placed (one scan_out path), +0.6 ps after the tree, +4.5 ps at global route, sign-off -87.7 ps on 63 endpoints (lane tap_ready into the tap solver) and output setup -116.6 ps (lane scan_out in functional mode), with the routed lane's views | signoff-top-l2 (0fdfa18, RTL 323d24c) |
-| hold at FF | no violation | lane sign-off -8.5 ps at FF and -11.8 ps at SS on tx_data[15], -13.4 ps at FF in shift mode on the tap bus, functional tap bus met (pass k); top sign-off -27.6 ps at FF on tx_data[15] into the lanes (trial l) | signoff-lane-k, signoff-top-l2 |
+| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | trial l (post-route ECO on pass k): sign-off -11.1 ps on 3 endpoints; pass k (clean build): -4.7 ps placed, -10.1 ps after the tree, -16.2 ps at global route, sign-off -42.7 ps on 68 endpoints (clock spread between units) | signoff-lane-l (08dc7cc ECO on pass k), signoff-lane-k (a85f781 built, b70c155 tree, 073f9c4 global route) |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | trial n: +29.3 ps placed, -7.0 ps routed (flow extraction); trial o: -57.5 ps routed (flow extraction, two HB4 hold cells on a shared path); trial l sign-off -87.7 ps with the routed lane's views | top-route-n (87dba13), top-route-o (c603b14 clock tree), signoff-top-l2 |
+| hold at FF | no violation | lane trial l sign-off: FF passes in both modes, -3.2 ps at SS on tx_data[27] (pass k: -8.5 ps at FF, -13.4 ps at FF in shift mode); top trial o +12.2 ps at FF (flow extraction), trial n -13.0 ps | signoff-lane-l, top-route-o, top-route-n |
 | fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay, timed in the top placement | top-place-c, bc8b069 |
 | scan shift | 100 MHz | shift simulation through the 4 chains of the routed lane and the 34 chains of the routed top, each failing on its cut chain; shift timing in sign-off | scan-four-state-g |
 | SLVT share | at most 25% of cells | lane 3.42% (pass k); top 1.29%, die 2.30% of 1,008,533 cells (pass h) | own checks of signoff-lane-k, make-signoff-h |
@@ -105,8 +123,8 @@ What is open, in order of weight:
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
 | mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 (one survivor proved equivalent) and 20 of 20; top 26 of 30 and 17 of 20 | make-signoff-h |
 | coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-signoff-g, top-signoff-g |
-| clock trees | skew within the port-register window | lane (pass k): insertion 339.2 ps at SS and 196.6 ps at FF, arrivals spread over 109.6 ps at SS, port skew 40.7 ps and clock pin slew pass in sign-off; top (trial l, extracted by the flow): lane pins within 0.7 ps at SS and 0.4 ps at FF, lanes' registers +35.2 to +35.9 ps after the top's at SS and +19.9 to +20.3 ps at FF, against the 30 ps window; trial m balances every group within 4 ps of the lanes at its tree stage; flat timing not run | signoff-lane-k, top-route-l, top-route-m |
-| routing | no overflow, no DRC | lane pass k: no overflow, 0 router markers, drc and lvs pass in sign-off; top trials k and l: 0 markers after five passes (pass j stopped at 96) | signoff-lane-k, top-route-k, top-route-l |
+| clock trees | skew within the port-register window | lane trial l: insertion 342.7 ps at SS and 198.3 ps at FF, arrivals spread over 109.2 ps at SS, clocks check passes in sign-off; top trial o (flow extraction): lane pins within 7.2 ps at SS and 6.2 ps at FF, lanes' registers 19.9 to 27.1 ps before the top's at SS and 11.2 to 17.5 ps after at FF, against the 30 ps window; trial n: two core reset registers at 126.3 ps clock pin slew and port skew 51.3 ps at TT; flat timing not run | signoff-lane-l, top-route-o, signoff-top-n |
+| routing | no overflow, no DRC | lane trial l (ECO, full reroute): 0 router markers, drc and lvs pass in sign-off; lane pass k: 0 markers; top trials n and o: 0 markers | signoff-lane-l, signoff-lane-k, top-route-n, top-route-o |
 | static IR drop | 0.75% lane, 1.75% top | lane 0.64% (4.48 mV, 112.0 mW in the workload, pass k); top 0.596% VDD and 0.834% VSS at the 1,498 bump feed points (901.1 mW, pass h) | signoff-lane-k, make-signoff-h |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane pass k, first independent measure of the table of commit 0b06250: 83.2% of 15,119 nets, 94 endpoints beyond 20 ps (worst 50.5 ps); pass i: lane 80.1% and 271, top 59.0% and 551 | own checks of signoff-lane-k, signoff-i |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane pass k with the table fitted on pass i: 2 endpoints met the global-route setup margin of 35 ps and fail sign-off by 1.5 and 0.2 ps | own checks of signoff-lane-k (413d8ad table) |
