@@ -2,17 +2,21 @@
 source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 set corners {slow typical fast}
+# ECO_NAME names the round's reports and ECO_TARGET the database it saves: the first round is
+# 5_3_eco, and the second, on the first round's extracted lane, 5_4_eco, which saves 6_final.
+set ::eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_3_eco"}]
+set eco_target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "6_final"}]
 load_stage $::env(RESULTS)/$::env(ECO_SOURCE).odb $corners
 # A filled database (a second round on 6_final) loses its fill, which is placed again at the end.
 remove_fillers
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(RESULTS)/reports
-file delete -force $reports/5_3_eco_figures.txt
+file delete -force $reports/${::eco_name}_figures.txt
 
 # Pins over a Liberty slew limit at one corner, read from the checker's report
 proc slew_violators {corner} {
-  set file $::env(RESULTS)/reports/5_3_eco_slew_$corner.rpt
+  set file $::env(RESULTS)/reports/${::eco_name}_slew_$corner.rpt
   report_check_types -max_slew -violators -scenes $corner > $file
   set stream [open $file]
   set pins {}
@@ -33,7 +37,7 @@ proc failing_endpoints {path_delay corner margin} {
 
 # Setup, hold and slew of every corner, printed and kept in the stage figures
 proc write_eco_figures {label} {
-  set file [open $::env(RESULTS)/reports/5_3_eco_figures.txt a]
+  set file [open $::env(RESULTS)/reports/${::eco_name}_figures.txt a]
   puts [format "eco %-9s %-8s %9s %9s %6s %9s %9s %6s %6s" {} corner setup_wns setup_tns ends \
     hold_wns hold_tns ends slew]
   foreach corner $::corners {
@@ -86,7 +90,7 @@ global_route -start_incremental
 # Clock buffers in front of the clock gates of early port registers (flow/lane/port_skew.tcl),
 # then the SDC again, so that the port budgets follow the mean arrival that they leave.
 source [file join [file dirname [info script]] port_skew.tcl]
-repair_port_skew slow 50 30 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} $reports/5_3_eco_port_skew.rpt
+repair_port_skew slow 50 30 {BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R} $reports/${::eco_name}_port_skew.rpt
 read_sdc $::env(SDC_FILE)
 
 # Slew
@@ -232,7 +236,12 @@ set hold_cells [concat [lsearch -all -inline $::env(HOLD_BUF_CELLS) BUF*] \
 # every endpoint asked for 5,468 delay cells in a first try of this run.
 set ::eco_hold_index 0
 repair_hold_endpoints 10 20 $hold_cells
-repair_hold_endpoints 20 20 $hold_cells $hold_before
+# An empty list means no filter in repair_hold_endpoints: on a lane with no hold miss before the
+# repairs (a second round), the wider margin would reach every endpoint (6,688 delay cells in the
+# first try of the second round on trial lane-route-l's lane), so it runs only with names.
+if {[llength $hold_before]} {
+  repair_hold_endpoints 20 20 $hold_cells $hold_before
+}
 
 # The removed trial cells leave the timer's worst-slack totals stale until a full update.
 sta::find_timing -full_update
@@ -278,7 +287,7 @@ foreach inst $changed {
     }
   }
 }
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${::eco_name}_congestion.rpt
 set reroute [expr {[info exists ::env(ECO_REROUTE)] ? $::env(ECO_REROUTE) : "changed"}]
 set destroyed 0
 if {$reroute eq "all"} {
@@ -309,7 +318,7 @@ puts "eco: [dict size $touched] nets on new or resized cells, $destroyed wires r
 if {[info exists ::env(ROUTE_THREADS)]} {
   set_thread_count $::env(ROUTE_THREADS)
 }
-set drc_report $reports/5_3_eco_drc.rpt
+set drc_report $reports/${::eco_name}_drc.rpt
 file delete -force $drc_report
 
 # Should the router stop on a pin with no access point (DRT-1231), that pin's net loses its wires
@@ -393,12 +402,12 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 
 # Antennas
-if {[check_antennas -report_file $reports/5_3_eco_antennas.rpt]} {
+if {[check_antennas -report_file $reports/${::eco_name}_antennas.rpt]} {
   repair_antennas -iterations 5 -ratio_margin 20
   route_changes $drc_report
-  check_antennas -report_file $reports/5_3_eco_antennas.rpt
+  check_antennas -report_file $reports/${::eco_name}_antennas.rpt
 }
-write_router_figures $drc_report 5_3_eco_route
+write_router_figures $drc_report ${::eco_name}_route
 
 # Fill
 filler_placement $::env(FILL_CELLS)
@@ -406,11 +415,11 @@ global_connect
 check_placement -verbose
 
 # The stage fails on any router marker, after keeping the database for a look.
-set stream [open $reports/5_3_eco_route_figures.txt]
+set stream [open $reports/${::eco_name}_route_figures.txt]
 set markers [lindex [read $stream] end]
 close $stream
 if {$markers > 0} {
-  write_db $::env(RESULTS)/5_3_eco_failed.odb
+  write_db $::env(RESULTS)/${::eco_name}_failed.odb
   error "eco: the router left $markers markers, see $drc_report"
 }
-save_stage 6_final
+save_stage $eco_target

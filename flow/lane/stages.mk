@@ -115,30 +115,49 @@ $(LANE_DIR)/5_2_route.odb: $(call stamps,flow/lane/route.tcl $(PD_COMMON) $(LANE
 
 # Post-route ECO
 # The routed lane is extracted, and the ECO repairs slew, setup and hold on those parasitics at
-# every corner, routes the changes and fills. It takes the place of the plain fill as the source of
-# 6_final.
-# Its router reroutes every signal net from the guides: with the unchanged wires kept, four runs on
-# the lanes of passes e and g stopped on a scan flop's SE pin without an access point (DRT-1231).
-# Its full reroute of pass g's lane left 2 markers beside bank 3's pins, and rerouting the marked nets
-# around the kept wires left 11, then 64 (runs/lane_route_h.rst). On pass k's lane, whose read
-# registers stand at the pin faces, the full reroute ended at 0 markers, and the stage is on by
-# default (runs/lane_route_l.rst). LANE_ECO=0 gives the routed lane with fill only.
-LANE_ECO ?= 1
-# all: every signal net is routed again from its guides (run lane-route-l: 0 markers, setup -11.1 ps
-# extracted against +19.9 ps estimated); changed: only the nets whose pins the ECO changed, tried
-# as a second round on that lane and not finished at landing
+# every corner, routes the changes and fills. It runs in two rounds and takes the place of the
+# plain fill as the source of 6_final.
+# The first round reroutes every signal net from the guides: with the unchanged wires kept, four
+# runs on the lanes of passes e and g stopped on a scan flop's SE pin without an access point
+# (DRT-1231), and rerouting the marked nets around the kept wires of pass g left 11, then 64
+# markers (runs/lane_route_h.rst). On pass k's lane, whose read registers stand at the pin faces,
+# the full reroute ended at 0 markers (runs/lane_route_l.rst), but every net's route changed and
+# setup came out at -11.1 ps extracted where the repair had it at +19.9 ps.
+# The second round repairs what the first left on its extracted lane and reroutes only the nets
+# whose pins changed or moved (ECO_REROUTE2=changed), so that the rest of the lane keeps the
+# wires that the first round's figures were measured on. LANE_ECO=0 gives the routed lane with
+# fill only, and LANE_ECO=1 the first round alone.
+LANE_ECO ?= 2
 ECO_REROUTE ?= all
+ECO_REROUTE2 ?= changed
+ECO_INPUTS = $(call stamps,flow/lane/eco.tcl flow/lane/port_skew.tcl flow/lane/hold.tcl flow/lane/grt_layers.tcl \
+  $(PD_COMMON) $(LANE_SDC))
+ECO_ENV = $(LANE_ENV) FILL_CELLS='$(FILL_CELLS)' HOLD_BUF_CELLS='$(HOLD_BUF_CELLS)'
 ifeq ($(LANE_ECO),0)
 $(LANE_DIR)/6_final.odb: $(call stamps,flow/lane/fill.tcl $(PD_COMMON)) $(LANE_DIR)/5_2_route.odb
 	$(call pd_stage,flow/lane/fill.tcl,$(LANE_DIR),5_3_fill,$(LANE_ENV) FILL_CELLS='$(FILL_CELLS)')
 else
 $(LANE_DIR)/5_2_route.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(LANE_DIR)/5_2_route.odb
-	$(call pd_stage,flow/lane/extract.tcl,$(LANE_DIR),5_2_extract,$(LANE_ENV) RCX_RULES='$(RCX_RULES)')
+	$(call pd_stage,flow/lane/extract.tcl,$(LANE_DIR),5_2_extract,$(LANE_ENV) RCX_RULES='$(RCX_RULES)' \
+	  EXTRACT_STAGE=5_2_route)
 
-$(LANE_DIR)/6_final.odb: $(call stamps,flow/lane/eco.tcl flow/lane/port_skew.tcl flow/lane/hold.tcl flow/lane/grt_layers.tcl \
-  $(PD_COMMON) $(LANE_SDC)) $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.spef
-	$(call pd_stage,flow/lane/eco.tcl,$(LANE_DIR),5_3_eco,$(LANE_ENV) FILL_CELLS='$(FILL_CELLS)' HOLD_BUF_CELLS='$(HOLD_BUF_CELLS)' \
-	  ECO_SOURCE=5_2_route ECO_REROUTE=$(ECO_REROUTE))
+ifeq ($(LANE_ECO),1)
+$(LANE_DIR)/6_final.odb: $(ECO_INPUTS) $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.spef
+	$(call pd_stage,flow/lane/eco.tcl,$(LANE_DIR),5_3_eco,$(ECO_ENV) ECO_SOURCE=5_2_route \
+	  ECO_REROUTE=$(ECO_REROUTE) ECO_NAME=5_3_eco ECO_TARGET=6_final)
+else
+$(LANE_DIR)/5_3_eco.odb: $(ECO_INPUTS) $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.spef
+	$(call pd_stage,flow/lane/eco.tcl,$(LANE_DIR),5_3_eco,$(ECO_ENV) ECO_SOURCE=5_2_route \
+	  ECO_REROUTE=$(ECO_REROUTE) ECO_NAME=5_3_eco ECO_TARGET=5_3_eco)
+
+$(LANE_DIR)/5_3_eco.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(LANE_DIR)/5_3_eco.odb
+	$(call pd_stage,flow/lane/extract.tcl,$(LANE_DIR),5_3_extract,$(LANE_ENV) RCX_RULES='$(RCX_RULES)' \
+	  EXTRACT_STAGE=5_3_eco)
+
+$(LANE_DIR)/6_final.odb: $(ECO_INPUTS) $(LANE_DIR)/5_3_eco.odb $(LANE_DIR)/5_3_eco.spef
+	$(call pd_stage,flow/lane/eco.tcl,$(LANE_DIR),5_4_eco,$(ECO_ENV) ECO_SOURCE=5_3_eco \
+	  ECO_REROUTE=$(ECO_REROUTE2) ECO_NAME=5_4_eco ECO_TARGET=6_final)
+endif
 endif
 
 # Extraction, netlist, DEF and SDC of the routed lane

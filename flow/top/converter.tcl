@@ -223,3 +223,34 @@ proc global_connect_with_kept {} {
   }
   return [llength $kept]
 }
+
+# Hold repair of the top
+# The kept converter cells are released for the hold repair: with every load of an adc_data port
+# kept, the resizer found no load to buffer and stopped (RSZ-3009 on adc_data[4] in the global
+# route of trial top-route-p). The cells are kept again afterwards by keep_converter_delay_cells.
+# The repair runs in two steps. Paths from the ports come first with every delay cell, since the
+# converter inputs need 50 to 80 ps of hold delay at FF and the long cells give it in one or two
+# cells (trial top-route-o); with HB2 cells only, the same inputs took three each and missed setup by
+# 24.4 ps at SS after the tree (trial top-route-p). Paths between registers follow without HB3 and
+# HB4, which in trial top-route-o put 240 ps at SS behind the stream distributor's grant register
+# (setup -57.5 ps once extracted).
+proc repair_top_hold {margin percent} {
+  set released 0
+  foreach pair [converter_registers] {
+    foreach cell [lindex [converter_path [lindex $pair 1]] 1] {
+      if {[$cell isDoNotTouch]} {
+        $cell setDoNotTouch 0
+        incr released
+      }
+    }
+  }
+  puts "hold: $released kept cells released for the hold repair"
+  set registers [all_registers]
+  set_false_path -hold -from $registers
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose
+  unset_path_exceptions -hold -from $registers
+  set long_delay_cells [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+  set_dont_use $long_delay_cells
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose
+  unset_dont_use $long_delay_cells
+}

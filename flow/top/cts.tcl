@@ -82,10 +82,8 @@ repair_timing -setup -skip_last_gasp -verbose
 # The long delay cells stay out of this repair, as in the lane. In trial top-route-o it put two
 # HB4 cells (240 ps at SS) behind the stream distributor's grant register, whose output feeds the
 # receive slices, and those missed setup by 57.5 ps at SS once extracted.
-set long_delay_cells [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
-set_dont_use $long_delay_cells
-repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 30 -verbose
-unset_dont_use $long_delay_cells
+# The ports' paths may take them (repair_top_hold in flow/top/converter.tcl).
+repair_top_hold $hold_margin 30
 puts "cts: [keep_converter_delay_cells] cells kept on the converter paths"
 detailed_placement
 check_placement -verbose
