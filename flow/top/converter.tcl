@@ -86,6 +86,50 @@ proc converter_reset_registers {} {
   return $found
 }
 
+# Reset stages that feed the channel reset registers, as {register source[CHANNEL]} pairs
+# Placement puts the core reset stage that drives a channel's reset register beside that cluster,
+# at the die's south edge, but the tree builder hung it on a leaf of a lane column's group whose
+# other registers stand 130 um north: in trial top-route-o, u_core_reset/rst_n[13] and rst_n[14]
+# had clock pin slews of 108.8 and 74.7 ps at TT against 60 (run signoff-top-n: 126.3 ps). Each
+# is found backward from its channel register's D input through buffers and gates, and joins the
+# cluster's clock group.
+proc converter_reset_sources {} {
+  set found {}
+  foreach pair [converter_reset_registers] {
+    lassign $pair register label
+    regexp {\[(\d)\]} $label -> channel
+    set nets [list [[$register findITerm D] getNet]]
+    set seen {}
+    for {set depth 0} {$depth < 6 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+          continue
+        }
+        set inst [$driver getInst]
+        if {[lsearch -exact $seen $inst] >= 0} {
+          continue
+        }
+        lappend seen $inst
+        if {[[$inst getMaster] isSequential]} {
+          if {[$inst getName] ne [$register getName]} {
+            lappend found [list $inst "source\[$channel\]"]
+          }
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {[$other isInputSignal] && [$other getNet] ne "NULL" && [$other getSigType] ni {POWER GROUND CLOCK}} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return $found
+}
+
 # Outer channels, west to east, as {west east} in microns: the gaps between columns 0 and 1 and
 # between columns 2 and 3, inside the lanes' halos
 proc converter_channels {halo} {

@@ -33,8 +33,12 @@ set_dont_use $other_thresholds
 lassign [build_clock_trunk clk $::env(CTS_ROOT_BUF)] columns column_nets half_nets trunk_nets
 
 # Register groups
-# The converter groups take the 144 converter registers and the two channel reset registers.
-set converter [lmap pair [concat [converter_reset_registers] [converter_registers]] {[lindex $pair 0] getName}]
+# The converter groups take the 144 converter registers, the two channel reset registers and the
+# core reset stages that feed those (converter_reset_sources in flow/top/converter.tcl).
+set reset_sources [converter_reset_sources]
+puts "cts: reset stages in the converter groups: [lmap pair $reset_sources {[lindex $pair 0] getName}]"
+set converter [lmap pair [concat [converter_reset_registers] $reset_sources [converter_registers]] \
+  {[lindex $pair 0] getName}]
 set group_buffer BUFx4_ASAP7_75t_L
 lassign [hang_clock_groups clk $columns $column_nets $half_nets $converter $group_buffer] \
   tap_nets group_info membership
