@@ -278,7 +278,7 @@ proc global_connect_with_kept {} {
 # 24.4 ps at SS after the tree (trial top-route-p). Paths between registers follow without HB3 and
 # HB4, which in trial top-route-o put 240 ps at SS behind the stream distributor's grant register
 # (setup -57.5 ps once extracted).
-proc repair_top_hold {margin percent} {
+proc release_converter_delay_cells {} {
   set released 0
   foreach pair [converter_registers] {
     foreach cell [lindex [converter_path [lindex $pair 1]] 1] {
@@ -288,7 +288,11 @@ proc repair_top_hold {margin percent} {
       }
     }
   }
-  puts "hold: $released kept cells released for the hold repair"
+  return $released
+}
+
+proc repair_top_hold {margin percent} {
+  puts "hold: [release_converter_delay_cells] kept cells released for the hold repair"
   set registers [all_registers]
   set_false_path -hold -from $registers
   repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose
@@ -297,4 +301,59 @@ proc repair_top_hold {margin percent} {
   set_dont_use $long_delay_cells
   repair_timing -hold -hold_margin $margin -max_buffer_percent $percent -verbose
   unset_dont_use $long_delay_cells
+}
+
+# Converter hold cells on the routed top
+# The hold cells of an adc input are sized at the tree and global-route stages, on estimated
+# clocks. Once routed and extracted, trial top-route-q's adc inputs missed setup at SS by up to
+# 38.7 ps with 51.9 ps of hold slack at FF left on the same path (adc_data[10]: an HB2 and an
+# HB4 cell, 173 ps at SS). Each adc input that misses the setup margin has its hold cells swapped
+# for shorter ones, longest first, down the ladder HB4, HB3, HB2, HB1, BUFx2, as long as its hold
+# slack at every corner stays at the hold margin; a swap that breaks it is taken back. The nets
+# are unchanged, and the wires of cells that the legalizer moves are routed again by the ECO.
+# Returns the number of swaps kept.
+proc trim_converter_hold {setup_margin hold_margin} {
+  set ladder {HB4xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB1xp67_ASAP7_75t_R BUFx2_ASAP7_75t_R}
+  set db [ord::get_db]
+  set kept 0
+  foreach pair [converter_registers] {
+    lassign $pair register port
+    if {![string match adc* $port]} {
+      continue
+    }
+    set d_pin [sta::find_pin "[$register getName]/D"]
+    if {[get_property $d_pin slack_max] >= $setup_margin} {
+      continue
+    }
+    set cells {}
+    foreach cell [lindex [converter_path $port] 1] {
+      set index [lsearch -exact $ladder [[$cell getMaster] getName]]
+      if {$index >= 0 && $index < [llength $ladder] - 1} {
+        lappend cells [list $index $cell]
+      }
+    }
+    foreach entry [lsort -integer -index 0 $cells] {
+      set cell [lindex $entry 1]
+      set touch [$cell isDoNotTouch]
+      $cell setDoNotTouch 0
+      for {set index [expr {[lindex $entry 0] + 1}]} {$index < [llength $ladder]} {incr index} {
+        set before [[$cell getMaster] getName]
+        set setup_before [get_property $d_pin slack_max]
+        $cell swapMaster [$db findMaster [lindex $ladder $index]]
+        if {[get_property $d_pin slack_min] < $hold_margin || [get_property $d_pin slack_max] <= $setup_before} {
+          $cell swapMaster [$db findMaster $before]
+          break
+        }
+        incr kept
+        if {[get_property $d_pin slack_max] >= $setup_margin} {
+          break
+        }
+      }
+      $cell setDoNotTouch $touch
+      if {[get_property $d_pin slack_max] >= $setup_margin} {
+        break
+      }
+    }
+  }
+  return $kept
 }

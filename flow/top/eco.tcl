@@ -124,8 +124,15 @@ read_sdc $::env(SDC_FILE)
 # it would take out the hold cells of global route.
 set setup_margin 10
 set hold_margin 20
+# The adc inputs' hold cells first (trim_converter_hold in flow/top/converter.tcl), with a hold
+# margin of 15 ps: their nets keep their extracted wires.
+puts "eco: [trim_converter_hold $setup_margin 15] converter hold cells made shorter"
 repair_timing -setup -setup_margin $setup_margin -skip_buffer_removal -repair_tns 100 -verbose
+# The kept converter cells are released for the hold repair, which otherwise finds no load to
+# buffer on an adc port (RSZ-3009, flow/top/converter.tcl), and kept again after it.
+puts "eco: [release_converter_delay_cells] kept cells released for the hold repair"
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -max_buffer_percent 5 -verbose
+puts "eco: [keep_converter_delay_cells] cells kept on the converter paths"
 write_eco_figures repaired
 
 # Legalization

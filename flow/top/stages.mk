@@ -38,9 +38,12 @@ $(TOP_DIR)/5_route.odb: $(call stamps,flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SD
 
 # Post-route ECO
 # The routed top is extracted in a session of its own, because extraction drops the router's
-# patches from the database it runs on, and the ECO repairs on that SPEF (flow/top/eco.tcl). It is
-# off by default (TOP_ECO=0): on pass i's top it changed neither worst figure (runs/top_eco_i.rst).
-TOP_ECO ?= 0
+# patches from the database it runs on, and the ECO repairs on that SPEF (flow/top/eco.tcl). On
+# pass i's top it changed neither worst figure (runs/top_eco_i.rst). It is on by default since
+# trial top-route-q, whose routed adc inputs missed setup at SS by up to 38.7 ps with hold slack
+# to spare at FF, which its converter step trims (trim_converter_hold). TOP_ECO=0 takes the
+# routed top as it is.
+TOP_ECO ?= 1
 ifeq ($(TOP_ECO),0)
 TOP_FINAL_SOURCE := 5_route
 else
