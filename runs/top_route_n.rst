@@ -1,5 +1,5 @@
-top-route-n, -o and -p: the top on the routed lane's views (trials)
-===================================================================
+top-route-n to -q: the top on the routed lane's views (trials)
+=============================================================
 
 The three trials run the top of the clean build (RTL 323d24c) in trial build folders at 6
 threads, with placement from floorplan in trial n and trial n's placement in o and p. Trial n uses
@@ -53,5 +53,58 @@ tree stage's and global route's hold repairs put on that shared path::
    g_rx_lane[3].u_slice/out_data[32]/D             1646.1   (required 1588.7)
 
 Trial p keeps HB3 and HB4 out of the top's functional hold repairs, as the lane does since pass
-k. It and the sign-off of trial o (run signoff-top-o) were running at landing; their figures are
-not known.
+k. It and the sign-off of trial o (run signoff-top-o) were running at landing.
+
+Sign-off of trial o
+-------------------
+
+Run signoff-top-o (every check, on trial o with the views of run lane-route-l) was stopped at
+the end of its session after equiv, gatesim, grid, rtl, crossings, bench, coverage and
+placement had passed; the rest did not report. Run signoff-top-o-clk (``--only clocks``, next
+session): port skew passes at every corner in both modes, and clock pin slew at TT fails on
+``u_core_reset/rst_n[13]`` (108.8 ps) and ``rst_n[14]`` (74.7 ps) against 60 ps. Read from the
+layout (``/var/cache`` analysis session, not committed): the two registers stand at the die's
+south edge beside the converter clusters, since each drives a channel's reset register, and
+the tree builder hung them on leaves of the column groups whose other registers stand about
+130 um north. Commit 5094c11 puts them in the converter groups.
+
+Trial p: the resizer stops on a converter input
+-----------------------------------------------
+
+Without HB3 and HB4 the tree stage's hold repair put chains of three HB2 cells on the adc inputs,
+which then missed setup by 24.4 ps at SS, and global route's hold repair stopped with RSZ-3009
+(``insert_buffer failed on drvr_pin 'adc_data[4]'``, "no loads specified"): every load of that
+port was a kept converter cell, marked dont_touch after the tree stage. Commit 3dcd816 releases
+the kept cells for each hold repair and keeps them again after it, and repairs the paths from the
+ports first with every delay cell and the paths between registers after without HB3 and HB4
+(``repair_top_hold`` in flow/top/converter.tcl).
+
+Trial q: grant path closed, adc inputs short of setup
+-----------------------------------------------------
+
+Trial p's placement and tree stage, with commit 3dcd816. Tree stage setup -15.6 ps (adc inputs),
+hold +10.6 ps at FF; global route setup -13.9 ps (adc inputs only), hold +7.9 ps at FF; route 0
+markers. Extracted by the flow: setup -38.7 ps at SS (TNS -1,649.4 ps, adc inputs only; the
+grant path no longer appears), hold +5.4 ps at FF and +35.9 ps at SS; lanes' registers 22.4 to
+26.9 ps before the top's at SS and 11.7 to 14.9 ps after at FF, lane pins 4.5 ps apart at SS.
+
+The worst adc input, read in the flow's final report::
+
+   clock network delay (propagated)   715.9   (reference register, late)
+   input external delay               650.0  1365.9
+   hold17161/Y (HB2xp67)               57.8  1428.5
+   hold14875/Y (HB4xp67)              115.1  1543.6
+   input10585/Y (BUFx2), _468_ (AND2)  64.3  1608.1
+   capture clock (cluster register, early)   623.2 - 30.0 uncertainty - 23.8 setup = 1569.4
+   slack                                                               -38.7
+
+Its hold slack at FF on the same path is +51.9 ps: the tree stage sized the hold delay on
+estimated clocks. The reference register's arrival is the late one (5% derate) and the cluster's
+the early one, and OpenSTA credits no reconvergence between a reference pin's path and the
+capture path, so the derates alone take about 5% of both insertions (about 65 ps at SS) from
+the input's budget. A single read of the SDC after the SPEF gives the same -38.7 ps as the flow's
+report, so the flow's repeated reads of the SDC add nothing to it.
+
+Commit b2df40d turns the top's post-route ECO on, with a converter step first
+(``trim_converter_hold``): each adc input under the setup margin has its hold cells swapped for
+shorter ones while its hold slack stays at 15 ps at every corner.

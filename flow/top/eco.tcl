@@ -122,7 +122,10 @@ read_sdc $::env(SDC_FILE)
 # On pass i's top 201 endpoints were already under 20 ps of hold at FF. The hold margin also covers the placement estimate of a changed net, which on the
 # lane's ECO came out 8 ps optimistic at FF against extraction. Buffer removal stays off, because
 # it would take out the hold cells of global route.
-set setup_margin 10
+# The setup margin covers the placement estimate of the nets that the repairs change: on trial
+# top-route-q the repairs left +10.1 ps at SS by that estimate, and -12.1 ps once routed and
+# extracted (the tap bus from u_tap_solver/low_tap[27] across the spine into lanes 4 and 0).
+set setup_margin 30
 set hold_margin 20
 # The adc inputs' hold cells first (trim_converter_hold in flow/top/converter.tcl), with a hold
 # margin of 15 ps: their nets keep their extracted wires.
