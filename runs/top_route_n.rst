@@ -108,3 +108,27 @@ report, so the flow's repeated reads of the SDC add nothing to it.
 Commit b2df40d turns the top's post-route ECO on, with a converter step first
 (``trim_converter_hold``): each adc input under the setup margin has its hold cells swapped for
 shorter ones while its hold slack stays at 15 ps at every corner.
+
+Trial q with the post-route ECO (qe)
+------------------------------------
+
+Trial q's routed top through the ECO stage of commit b2df40d (``TOP_ECO=1``, setup margin 10 ps),
+in the worktree of that commit. Before, on the extracted top: setup -38.7 ps at SS on 87
+endpoints, hold +5.4 ps at FF. The converter step made 86 hold cells shorter; the repairs then
+estimated setup +10.1 ps and hold +20.0 ps at FF, with 159 cells added and 61 resized, and 439
+nets were routed again to 0 markers. Routed and extracted by the flow:
+
+==================  ==========  =========
+figure              before      after
+==================  ==========  =========
+setup WNS at SS     -38.7 ps    -12.1 ps
+setup TNS at SS     -1,649.4    -23.5 ps
+failing (setup)     87          2
+hold WNS at FF      +5.4 ps     +17.9 ps
+hold WNS at SS      +35.9 ps    +46.4 ps
+==================  ==========  =========
+
+The two misses are the tap bus from ``u_tap_solver/low_tap[27]`` across the spine into lanes 4
+and 0 (five repeaters of 30 to 79 ps each at SS), which the repairs had left at +10.1 ps by the
+placement estimate of their changed nets. Commit 2296f56 raises the ECO's setup margin to 30 ps.
+The worst adc input now has +9.9 ps.
