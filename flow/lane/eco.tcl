@@ -387,17 +387,64 @@ proc marker_nets {drc_report} {
   return [dict values $nets]
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# Nets of every cell that stands within a window around a marker
+# With the unchanged wires kept (the second round), rerouting only the marked nets left the same 18
+# M2 shorts three times over on the main build's lane of this session: the kept wires of the cells
+# around each short leave the router no other way. From the second marker round on, the nets of
+# every cell within the window (3 um, then 8 um) lose their wires too.
+proc marker_neighbour_nets {drc_report window} {
+  set block [ord::get_db_block]
+  set boxes {}
+  set stream [open $drc_report]
+  foreach line [split [read $stream] \n] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line -> x0 y0 x1 y1]} {
+      lappend boxes [list [dbu [expr {$x0 - $window}]] [dbu [expr {$y0 - $window}]] \
+        [dbu [expr {$x1 + $window}]] [dbu [expr {$y1 + $window}]]]
+    }
+  }
+  close $stream
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach marker $boxes {
+      lassign $marker x0 y0 x1 y1
+      if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+        set near 1
+        break
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+
+for {set round 1} {$round <= 4} {incr round} {
   set nets [marker_nets $drc_report]
   if {![llength $nets]} {
     break
+  }
+  if {$round >= 2} {
+    set window [expr {$round == 2 ? 3.0 : 8.0}]
+    set marked [llength $nets]
+    set nets [dict values [dict merge [dict create {*}[concat {*}[lmap net $nets {list [$net getName] $net}]]] \
+      [dict create {*}[concat {*}[lmap net [marker_neighbour_nets $drc_report $window] {list [$net getName] $net}]]]]]
+    puts "eco: markers left, round $round: $marked marked nets and [expr {[llength $nets] - $marked}] nets of the cells within $window um"
   }
   foreach net $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "eco: markers left, round $round: the wires of [llength $nets] nets are routed again ([join [lmap net $nets {$net getName}] {, }])"
+  puts "eco: markers left, round $round: the wires of [llength $nets] nets are routed again ([join [lmap net [lrange $nets 0 29] {$net getName}] {, }])"
   route_changes $drc_report
 }
 
