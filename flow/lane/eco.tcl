@@ -391,7 +391,7 @@ proc marker_nets {drc_report} {
 # With the unchanged wires kept (the second round), rerouting only the marked nets left the same 18
 # M2 shorts three times over on the main build's lane of this session: the kept wires of the cells
 # around each short leave the router no other way. From the second marker round on, the nets of
-# every cell within the window (3 um, then 8 um) lose their wires too.
+# every cell within 3 um lose their wires too (see the rounds below).
 proc marker_neighbour_nets {drc_report window} {
   set block [ord::get_db_block]
   set boxes {}
@@ -427,13 +427,25 @@ proc marker_neighbour_nets {drc_report window} {
   return [dict values $nets]
 }
 
-for {set round 1} {$round <= 4} {incr round} {
+# Marker rounds: 1 the marked nets, 2 with the nets of the cells within 3 um, 3 every signal net
+# (the full reroute, which ended at 0 markers on this lane in both first rounds so far), 4 and 5
+# the marked nets again. In the run of this session the same 17 markers stood after rounds with 3
+# and 8 um windows (3,988 and 13,354 nets), so the window stops at 3 um.
+for {set round 1} {$round <= 5} {incr round} {
   set nets [marker_nets $drc_report]
   if {![llength $nets]} {
     break
   }
-  if {$round >= 2} {
-    set window [expr {$round == 2 ? 3.0 : 8.0}]
+  if {$round == 3} {
+    set nets {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets $net
+      }
+    }
+    puts "eco: markers left, round 3: every signal net is routed again"
+  } elseif {$round == 2} {
+    set window 3.0
     set marked [llength $nets]
     set nets [dict values [dict merge [dict create {*}[concat {*}[lmap net $nets {list [$net getName] $net}]]] \
       [dict create {*}[concat {*}[lmap net [marker_neighbour_nets $drc_report $window] {list [$net getName] $net}]]]]]

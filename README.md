@@ -24,47 +24,29 @@ the die 928.4 x 354.2 um (328,864 um2 in the top's DEF, goal at most 329,000).
 Pass k is the first clean build on a new machine: `make` ran from an empty build folder, and
 the lane went from synthesis to GDS and views in it (runs/lane_route_k.rst).
 
-- Lane, pass k (run signoff-lane-k, SIGNOFF FAIL with 25 passed): drc, lvs, IR, routing (0
-  router markers), equivalence, gate simulation, mutants and coverage pass, and so do every item
-  of clocks (clock pin slew and port skew); that check failed only on its pending row, which is
-  now removed. Open: setup -42.7 ps at SS on 68 endpoints, between units whose clocks the
-  routed tree puts up to 110 ps apart; hold -8.5 ps at FF on ``tx_data[15]`` and -13.4 ps at FF in
-  shift mode on the tap bus; one pin at 325.9 ps against the 320 ps slew limit (47 pins at 344 ps
-  in pass j). The tap bus now meets hold in functional mode, and the router short of pass j is
-  gone.
-- Top, trial k (run top-route-k): with double spacing at the default width on the clock trunk
-  the top routes to 0 markers in five passes (pass j stopped at 96).
-- Top, trials l and m (runs/top_route_l.rst), on views of the clean lane's global-route stage:
-  trial l routes clean, and its sign-off with the routed lane's views (run signoff-top-l2, not
-  finished at landing) gives setup -87.7 ps at SS on 63 endpoints (lane ``tap_ready`` into the
-  tap solver), output setup -116.6 ps (a lane's ``scan_out`` to the die's ``scan_out`` in
-  functional mode), hold -27.6 ps at FF on ``tx_data[15]`` into lane 1 (the lane's own miss on
-  that bit, carried by its view) and two converter reset registers at 74.1 ps clock slew at TT;
-  electrical, constraints, exceptions, lvs, routing and mutants pass. The worst path of each timing check is not a
-  converter port; the converter ports' own slacks were not read out. Its
-  netlist checks stopped on a fault of the clock tree script (placed clock buffers drove nets of
-  their own names), and its grid check on 432 supply pins of the kept converter cells; both are
-  fixed for the next pass (commits 8ac5acd and a8a83db) and not yet signed off. Extracted, trial l's
-  lanes' registers stand 35.5 ps after the top's at SS, because the tree stage balanced on an M5
-  clock wire estimate nearly twice the extracted trunk's delay; trial m, balanced on the extracted
-  values, holds every group within 4 ps of the lanes at its tree stage.
+This session (commits 3dcd816 to the landing):
 
-- Lane, trial l (runs/lane_route_l.rst): the post-route ECO on pass k's routed lane, now on by
-  default, takes setup from -42.7 to -11.1 ps at SS on 3 endpoints, closes hold at FF and the
-  slew, and reroutes to 0 markers. Its sign-off (run signoff-lane-l, SIGNOFF FAIL with 26 passed)
-  passes electrical too; open are setup -11.1 ps, hold -3.2 ps at SS on 6 endpoints
-  (``tx_data[27]``) and the check ``record``, since this trial's figures were not recorded.
-- Top, trials n and o (runs/top_route_n.rst), on the routed lane's views: ``scan_out`` loses its
-  setup check in functional mode, as the interface document times it by the shift clocks only;
-  the converter reset registers stand in their clusters; rtl, structure, crossings, grid and
-  parasitics pass (run signoff-top-n). Trial o, with double spacing on the groups' hand-built
-  clock nets and the balance made on SS and FF together, puts the lanes' registers 20 to 27 ps
-  before the top's at SS and 11 to 18 ps after at FF (flow extraction), meets hold, and misses
-  setup by 57.5 ps through two HB4 hold cells on a shared path; the fix (no HB3 or HB4 in the
-  top's hold repairs) ran as trial p, and trial o's sign-off (run signoff-top-o), were not
-  finished at landing.
-- Three stages had ended with status 1 and no message: their Tcl errors went to /dev/null. Each
-  stage now keeps its standard output beside its log.
+- Lane: the post-route ECO runs in two rounds (`LANE_ECO=2`, the default): a first round that
+  reroutes every signal net, and a second on its extracted lane that reroutes only the changed
+  nets, with the nets around any router marker rerouted too when markers stay. A fault in the
+  first try of the second round (an empty list of earlier hold misses meant every endpoint, 6,688
+  delay cells) is fixed. LANE_SECOND_ROUND_RESULT
+- Top: trial p stopped in global route on RSZ-3009 (every load of an adc port was a kept cell);
+  the hold repairs now release the kept converter cells, repair the ports' paths first with every
+  delay cell and the register paths after without HB3 and HB4. Trial q then closed the grant path
+  of trial o (-57.5 ps) but routed with the adc inputs short of setup by 38.7 ps and 51.9 ps of
+  hold slack to spare at FF. The top's post-route ECO is now on by default, with a converter step
+  that makes those inputs' hold cells shorter: on trial q it took setup to -12.1 ps at SS on 2
+  tap-bus endpoints, hold +17.9 ps at FF (runs/top_route_n.rst). Its sign-off (run
+  signoff-top-qe, 18 checks, with the views of run lane-route-l): slack fails only on those two
+  endpoints (hold passes at SS, TT and FF in both modes); power, IR (0.666%), lvs, routing,
+  electrical, parasitics, placement, sdc, constrained, exceptions, corners, macros, structure and
+  size pass, and the power and IR pending rows are removed. Clocks fails only on the clock pin slew
+  of ``u_core_reset/rst_n[13]`` and ``rst_n[14]`` (136.4 ps at TT), the core reset stages beside
+  the converter clusters, which commit 5094c11 moves onto the converter groups' trees (after trial
+  q's tree stage, so not yet measured). The ECO's setup margin is now 30 ps (commit 2296f56).
+- Main build: `make signoff` was started on the build folder of pass k and redid the lane from
+  its tree stage; it was running at landing (MAIN_BUILD_STATE).
 
 Every miss stands in `signoff/pending` with its figure and run.
 
