@@ -443,7 +443,7 @@ diagnosis only.
    * - top-route-o
      - c603b14 clock_tree.tcl (group nets' double spacing, balance on SS and FF; without its hold-cell change) on top-route-n's placement, views of lane-route-l, trial build folder at 6 threads
      - dmt_top
-     - tree to GDS; runs/top_route_n.rst; its sign-off signoff-top-o not finished at landing
+     - tree to GDS; runs/top_route_n.rst; its sign-off signoff-top-o stopped at the session's end (eight checks pass); signoff-top-o-clk (clocks only): port skew passes, clock pin slew of two core reset registers fails
      - -57.5
      - -1,606.6
      - +12.2
@@ -451,3 +451,47 @@ diagnosis only.
      - 0 markers
      - 29,423
      - 4,285
+   * - top-route-p
+     - c603b14 with HB3/HB4 out of the top's hold repairs, on top-route-o's placement, views of lane-route-l, trial build folder at 6 threads
+     - dmt_top
+     - tree stage; global route stopped on RSZ-3009 (adc_data[4]); runs/top_route_n.rst
+     - -24.4 (tree)
+     - 
+     - +8.9 (tree)
+     - 
+     - 
+     - 
+     - 
+   * - top-route-q
+     - 3dcd816 (hold repair in two steps, kept converter cells released) on top-route-p's placement, views of lane-route-l, trial build folder at 6 threads
+     - dmt_top
+     - tree to GDS; runs/top_route_n.rst
+     - -38.7
+     - -1,649.4
+     - +5.4
+     - 0
+     - 0 markers
+     - 29,590
+     - 4,240
+   * - top-route-qe
+     - b2df40d (top post-route ECO with trim_converter_hold, setup margin 10 ps) on top-route-q's routed top, worktree of that commit
+     - dmt_top
+     - extraction, ECO, final and GDS; runs/top_route_n.rst; sign-off signoff-top-qe (18 checks)
+     - -12.1
+     - -23.5
+     - +17.9
+     - 0
+     - 0 markers
+     - 29,749
+     - 4,255
+   * - lane-route-m
+     - this session's main build: tree to round 1 of the ECO with 3dcd816, round 2 with abaad32, again with e00737e
+     - dmt_lane
+     - round 1 of the ECO (extracted: -20.2, hold -0.2 at SS, +0.9 at FF); round 2 left 17 markers and was running again at landing; runs/lane_route_m.rst
+     - -20.2
+     - -60.6
+     - +0.9
+     - 0
+     - 17 markers (round 2)
+     - 
+     - 

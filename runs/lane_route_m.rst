@@ -43,3 +43,12 @@ abaad32, whose marker rounds from the second on also reroute the nets of every c
 (then 8 um) of a marker. Run again (round 1 of this session's main build kept, ``make -o`` on its
 database and SPEF): one access-point retry, 17 markers, one round of the 28 marked nets (17 left),
 then 3,988 nets (the marked nets and those of the cells within 3 um).
+
+The 3 um round (3,988 nets) left the same 17 markers, and so did a round with an 8 um window
+(13,354 nets). The markers are M2 shorts of a few tens of nanometres, most between a new
+``eco_hold_*`` cell's net and a net of the cell beside it, so rerouting the wires around them
+does not remove their cause; the placement of the new cells beside their neighbours was not
+read out. The round was stopped, and commit e00737e makes the third marker round a full
+reroute of every signal net (0 markers in both first rounds on this lane), followed by two
+rounds of marked nets. The main build was started again from round 2 with it and was running
+at landing; its figures are not known.

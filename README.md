@@ -30,7 +30,13 @@ This session (commits 3dcd816 to the landing):
   reroutes every signal net, and a second on its extracted lane that reroutes only the changed
   nets, with the nets around any router marker rerouted too when markers stay. A fault in the
   first try of the second round (an empty list of earlier hold misses meant every endpoint, 6,688
-  delay cells) is fixed. LANE_SECOND_ROUND_RESULT
+  delay cells) is fixed. In this session's main build the first round left setup -20.2 ps and
+  hold -0.2 ps at SS (flow extraction; trial l had -11.1 and +1.6 ps from the same round), the
+  second round's repairs estimated +20.7 ps and +10.2 ps, and its routing with the unchanged
+  wires kept left 17 M2 shorts beside new hold cells that rerouting the nets around them (3 and
+  8 um windows) did not remove. The third marker round is now a full reroute (commit e00737e);
+  its run was going at landing (runs/lane_route_m.rst). The lane has no new sign-off this
+  session.
 - Top: trial p stopped in global route on RSZ-3009 (every load of an adc port was a kept cell);
   the hold repairs now release the kept converter cells, repair the ports' paths first with every
   delay cell and the register paths after without HB3 and HB4. Trial q then closed the grant path
@@ -46,7 +52,8 @@ This session (commits 3dcd816 to the landing):
   the converter clusters, which commit 5094c11 moves onto the converter groups' trees (after trial
   q's tree stage, so not yet measured). The ECO's setup margin is now 30 ps (commit 2296f56).
 - Main build: `make signoff` was started on the build folder of pass k and redid the lane from
-  its tree stage; it was running at landing (MAIN_BUILD_STATE).
+  its tree stage; at landing it was in the lane's second ECO round (its third run, with commit
+  e00737e), with the top, both sign-offs and the own checks still to come.
 
 Every miss stands in `signoff/pending` with its figure and run.
 
@@ -61,40 +68,37 @@ the hand-off package rule (`make handoff`, doc/handoff.rst), tried on pass i's b
 
 What is open, in order of weight:
 
-- Lane setup: -11.1 ps at SS after the ECO (trial l). The tree's register clocks spread 63 ps at
-  the tree stage and 110 ps routed, and the worst paths run from late units into early ones; the
-  ECO's full reroute also moved setup 31 ps from its estimate. The tree still has to be balanced
-  by unit on wires that route as estimated, and the ECO's mode that keeps unchanged wires is
-  untried to the end.
-- Lane hold at SS on ``tx_data[27]`` (-3.2 ps after the ECO). The tap bus in shift mode now takes
-  the functional minimum of 9 ps and meets hold in trial l.
-- Top: setup through the hold cells (trial p), the offsets between the levels (20 to 27 ps at SS,
-  11 to 18 ps at FF in trial o, against the 30 ps window, flat timing not run), two core reset
-  registers' clock slew and port skew at TT (run signoff-top-n), and power and IR on the renamed
-  netlist, not yet run (equivalence and gate simulation pass on it in run signoff-top-o, not
-  finished at landing).
+- Lane setup and hold: the last sign-off is run signoff-lane-l (setup -11.1 ps at SS on 3
+  endpoints, hold -3.2 ps at SS on ``tx_data[27]``). The second ECO round that should close them
+  routes with markers beside its new hold cells; its full-reroute fallback moves timing by 30 to
+  40 ps from the repair's estimate, as the first round does. The tree's register clocks spread
+  110 ps routed, which is what the ECO has to make up.
+- Top setup: -12.1 ps at SS on the tap bus into lanes 4 and 0 (run signoff-top-qe); the ECO's
+  setup margin is now 30 ps, not yet run. The adc inputs met setup after the ECO (+9.9 ps), with
+  about 65 ps of their budget at SS taken by the derates on the reference register's and the
+  cluster's clock paths, which share no credited reconvergence.
+- Top clocks: two core reset registers at 136.4 ps clock pin slew at TT (run signoff-top-qe);
+  the fix (commit 5094c11) has not been through a tree stage.
+- Flat timing across the levels was not run this session; the offsets between the levels by the
+  flow's extraction are 22 to 27 ps at SS and 12 to 15 ps at FF (trials o and q), inside the
+  30 ps window.
 - The RC table misses requirement 7: 83.2% of the lane's nets above 5 fF within 10% of
   extraction in pass k (80.1% in pass i), with 94 of the worst 1,000 endpoints more than 20 ps
-  off (271 in pass i). The table of commit 0b06250 was fitted on pass i, so pass k is its first
-  independent measure.
+  off (271 in pass i). Not measured again this session.
 - The stage margin table (flow/margins.tcl) is fitted on pass i. On pass k, its first
   independent measure, 2 lane endpoints met the global-route setup margin of 35 ps and fail
-  sign-off by 1.5 and 0.2 ps, so requirement 8 is not met. The table derived from pass k
-  (scripts/derive_margins.py) asks 35 ps of setup margin at global route and 180 ps at the tree,
-  which the tree stage's repairs cannot use as a target.
-- The top's post-route ECO (flow/top/eco.tcl, `TOP_ECO=1`) routes clean on pass i's top but moves
-  neither worst figure; the lane's ECO stays off.
+  sign-off by 1.5 and 0.2 ps, so requirement 8 is not met. Not measured again this session.
 - Release 1.0 (one `make signoff` from a clean checkout with SIGNOFF PASS on both levels and the
   hand-off package from it) is not reached.
-- CI took 3,532 s at the last landing against its 20-minute aim.
+- CI took 3,532 s at an earlier landing against its 20-minute aim.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | trial l (post-route ECO on pass k): sign-off -11.1 ps on 3 endpoints; pass k (clean build): -4.7 ps placed, -10.1 ps after the tree, -16.2 ps at global route, sign-off -42.7 ps on 68 endpoints (clock spread between units) | signoff-lane-l (08dc7cc ECO on pass k), signoff-lane-k (a85f781 built, b70c155 tree, 073f9c4 global route) |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | trial n: +29.3 ps placed, -7.0 ps routed (flow extraction); trial o: -57.5 ps routed (flow extraction, two HB4 hold cells on a shared path); trial l sign-off -87.7 ps with the routed lane's views | top-route-n (87dba13), top-route-o (c603b14 clock tree), signoff-top-l2 |
-| hold at FF | no violation | lane trial l sign-off: FF passes in both modes, -3.2 ps at SS on tx_data[27] (pass k: -8.5 ps at FF, -13.4 ps at FF in shift mode); top trial o +12.2 ps at FF (flow extraction), trial n -13.0 ps | signoff-lane-l, top-route-o, top-route-n |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | trial qe (trial q through the top ECO): sign-off -12.1 ps on 2 tap-bus endpoints; trial q before the ECO -38.7 ps (adc inputs, flow extraction); trial o -57.5 ps (two HB4 hold cells on a shared path) | signoff-top-qe (b2df40d ECO on top-route-q, 3dcd816), top-route-o (c603b14) |
+| hold at FF | no violation | lane trial l sign-off: FF passes in both modes, -3.2 ps at SS on tx_data[27] (pass k: -8.5 ps at FF, -13.4 ps at FF in shift mode); top trial qe sign-off: hold passes at SS, TT and FF in both modes (+17.9 ps at FF) | signoff-lane-l, signoff-top-qe |
 | fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay, timed in the top placement | top-place-c, bc8b069 |
 | scan shift | 100 MHz | shift simulation through the 4 chains of the routed lane and the 34 chains of the routed top, each failing on its cut chain; shift timing in sign-off | scan-four-state-g |
 | SLVT share | at most 25% of cells | lane 3.42% (pass k); top 1.29%, die 2.30% of 1,008,533 cells (pass h) | own checks of signoff-lane-k, make-signoff-h |
@@ -106,9 +110,9 @@ What is open, in order of weight:
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
 | mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 (one survivor proved equivalent) and 20 of 20; top 26 of 30 and 17 of 20 | make-signoff-h |
 | coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-signoff-g, top-signoff-g |
-| clock trees | skew within the port-register window | lane trial l: insertion 342.7 ps at SS and 198.3 ps at FF, arrivals spread over 109.2 ps at SS, clocks check passes in sign-off; top trial o (flow extraction): lane pins within 7.2 ps at SS and 6.2 ps at FF, lanes' registers 19.9 to 27.1 ps before the top's at SS and 11.2 to 17.5 ps after at FF, against the 30 ps window; trial n: two core reset registers at 126.3 ps clock pin slew and port skew 51.3 ps at TT; flat timing not run | signoff-lane-l, top-route-o, signoff-top-n |
-| routing | no overflow, no DRC | lane trial l (ECO, full reroute): 0 router markers, drc and lvs pass in sign-off; lane pass k: 0 markers; top trials n and o: 0 markers | signoff-lane-l, signoff-lane-k, top-route-n, top-route-o |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.64% (4.48 mV, 112.0 mW in the workload, pass k); top 0.596% VDD and 0.834% VSS at the 1,498 bump feed points (901.1 mW, pass h) | signoff-lane-k, make-signoff-h |
+| clock trees | skew within the port-register window | lane trial l: insertion 342.7 ps at SS and 198.3 ps at FF, arrivals spread over 109.2 ps at SS, clocks check passes in sign-off; top trial o (flow extraction): lane pins within 7.2 ps at SS and 6.2 ps at FF, lanes' registers 19.9 to 27.1 ps before the top's at SS and 11.2 to 17.5 ps after at FF, against the 30 ps window; trial n: two core reset registers at 126.3 ps clock pin slew and port skew 51.3 ps at TT; trials o and qe: port skew passes, the same two registers at 108.8 and 136.4 ps clock pin slew at TT; trial q (flow extraction): lane pins within 4.5 ps at SS, lanes' registers 22.4 to 26.9 ps before the top's at SS and 11.7 to 14.9 ps after at FF; flat timing not run | signoff-lane-l, top-route-o, signoff-top-n, signoff-top-o-clk, signoff-top-qe, top-route-q |
+| routing | no overflow, no DRC | lane trial l (ECO, full reroute): 0 router markers, drc and lvs pass in sign-off; lane pass k: 0 markers; top trials n, o, q and qe: 0 markers, lvs passes on qe | signoff-lane-l, signoff-lane-k, top-route-n, top-route-o, signoff-top-qe |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.64% (4.48 mV, 112.0 mW in the workload, pass k); top trial qe 0.666% VDD and 0.663% VSS (the power check reports 6.3 mW in the workload at TT; pass h reported 901.1 mW, and the difference was not read out); pass h 0.596% and 0.834% | signoff-lane-k, signoff-top-qe, make-signoff-h |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane pass k, first independent measure of the table of commit 0b06250: 83.2% of 15,119 nets, 94 endpoints beyond 20 ps (worst 50.5 ps); pass i: lane 80.1% and 271, top 59.0% and 551 | own checks of signoff-lane-k, signoff-i |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane pass k with the table fitted on pass i: 2 endpoints met the global-route setup margin of 35 ps and fail sign-off by 1.5 and 0.2 ps | own checks of signoff-lane-k (413d8ad table) |
 
