@@ -201,7 +201,12 @@ four cases below held, and the revision carries their fixes.
        top's at SS and +19.9 to +20.3 ps at FF: the tree stage balanced the groups on an M5 clock
        wire estimate nearly twice the extracted trunk's delay. Trial top-route-m, balanced on the
        extracted values, puts every group within 4 ps of the lanes at its tree stage; its
-       extracted figures and flat timing were not reached in this pass.
+       extracted figures and flat timing were not reached in this pass. With the groups' nets
+       at the trunk's double spacing and the balance made on SS and FF together (trials
+       top-route-o and -q, the routed lane's views, flow extraction), the lane pins spread 7.2 and
+       4.5 ps at SS, and the lanes' registers stand 19.9 to 27.1 ps before the top's at SS and
+       11.2 to 17.5 ps after at FF: within the 30 ps window by the views, with a drift of about
+       40 ps between the corners. Flat timing of these trials was not run.
    * - 18
      - The converter registers have almost no hold path: an ``adc`` input reaches its register
        about 15 ps after the pin, while capture needs its hold time, the 8 ps uncertainty, the
@@ -216,7 +221,14 @@ four cases below held, and the revision carries their fixes.
        -7.2 ps at FF. The top's sign-off of pass j was not finished. In run signoff-top-l2
        (trial top-route-l with pass k's routed lane views, unfinished) the worst path of each
        timing check is not a converter port; the converter ports' own slacks were not read out,
-       and two converter reset registers miss the clock pin slew limit at TT (74.1 ps).
+       and two converter reset registers miss the clock pin slew limit at TT (74.1 ps). In run
+       signoff-top-qe (trial top-route-q through the top's post-route ECO) every adc and dac
+       port meets setup and hold at SS, TT and FF (worst adc setup at TT +104.5 ps, dac output
+       hold +32.6 ps at FF); before the ECO the adc inputs missed setup at SS by up to 38.7 ps
+       with 51.9 ps of hold slack left at FF on the same path, because the hold cells were sized
+       on the tree stage's clock estimate. The ECO's converter step made 86 hold cells shorter.
+       The derates on the reference register's late and the cluster's early clock path take
+       about 65 ps of the adc budget at SS, which the plan's budgets do not show.
    * - 19
      - The lane side was not budgeted again: its SDC and sign-off configuration still gave the
        converter ports 770 ps, and its hold misses at FF come from a minimum input delay of 0
