@@ -140,10 +140,14 @@ Run signoff-top-qe: ``--only slack,clocks,electrical,power,ir,lvs,routing,antenn
 sdc,constrained,exceptions,corners,placement,macros,goals,size,structure`` on trial qe with the
 views and GDS of run lane-route-l, at 4 jobs (41 minutes). Pass: size, structure, placement,
 parasitics, electrical, corners, macros, lvs, constrained, exceptions, sdc, routing, power
-(100% of 95,073 pins annotated; 6.3 mW in the workload at TT, where pass h's run reported
-901.1 mW: the difference was not read out) and IR (0.666% on VDD at
+(100% of 95,073 pins annotated; 6.3 mW in the workload at TT) and IR (0.666% on VDD at
 ``u_converter/g_lane[3].dac_valid_q``, 0.663% on VSS, against 1.75%). Power and IR failed only
-on their pending rows, which are removed. Antenna is not applicable (the kit has no rules).
+on their pending rows, which are removed. Both count each lane at 0 W: the power check's
+instances.tsv lists ``g_lane[0..7].u_lane`` at 0.0, and its note says that the lane's power is
+what Liberty and the configuration state. In a full ``make signoff`` the lane's own run stands
+under build/signoff first, and pass h's top run counted 901.1 mW with it; this trial's lane run
+(signoff-lane-l) stood in another folder. These power and IR figures are therefore the top's own
+cells only. Antenna is not applicable (the kit has no rules).
 
 - slack: setup at SS -12.1 ps on 2 of 8,038 endpoints (the tap bus above); every other item
   passes, hold at SS +46.4, TT +29.3 and FF +17.9 ps in both modes, output setup +171.8 ps and

@@ -47,7 +47,11 @@ This session (commits 3dcd816 to the landing):
   signoff-top-qe, 18 checks, with the views of run lane-route-l): slack fails only on those two
   endpoints (hold passes at SS, TT and FF in both modes); power, IR (0.666%), lvs, routing,
   electrical, parasitics, placement, sdc, constrained, exceptions, corners, macros, structure and
-  size pass, and the power and IR pending rows are removed. Clocks fails only on the clock pin slew
+  size pass, and the power and IR pending rows are removed, since a pending row on a passing
+  check fails it. That run counted each lane at 0 W (instances.tsv of its power check): the
+  lanes' power comes from the lane's own sign-off run under build/signoff, and the trial's lane
+  run stood elsewhere. Its power (6.3 mW) and IR figures are the top's own cells only; the die's
+  were last measured in pass h (901.1 mW, 0.596% and 0.834%). Clocks fails only on the clock pin slew
   of ``u_core_reset/rst_n[13]`` and ``rst_n[14]`` (136.4 ps at TT), the core reset stages beside
   the converter clusters, which commit 5094c11 moves onto the converter groups' trees (after trial
   q's tree stage, so not yet measured). The ECO's setup margin is now 30 ps (commit 2296f56).
@@ -79,6 +83,8 @@ What is open, in order of weight:
   cluster's clock paths, which share no credited reconvergence.
 - Top clocks: two core reset registers at 136.4 ps clock pin slew at TT (run signoff-top-qe);
   the fix (commit 5094c11) has not been through a tree stage.
+- Top power and IR with the lanes' power: last measured in pass h; run signoff-top-qe counted
+  the lanes at 0 W (see above).
 - Flat timing across the levels was not run this session; the offsets between the levels by the
   flow's extraction are 22 to 27 ps at SS and 12 to 15 ps at FF (trials o and q), inside the
   30 ps window.
@@ -112,7 +118,7 @@ What is open, in order of weight:
 | coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-signoff-g, top-signoff-g |
 | clock trees | skew within the port-register window | lane trial l: insertion 342.7 ps at SS and 198.3 ps at FF, arrivals spread over 109.2 ps at SS, clocks check passes in sign-off; top trial o (flow extraction): lane pins within 7.2 ps at SS and 6.2 ps at FF, lanes' registers 19.9 to 27.1 ps before the top's at SS and 11.2 to 17.5 ps after at FF, against the 30 ps window; trial n: two core reset registers at 126.3 ps clock pin slew and port skew 51.3 ps at TT; trials o and qe: port skew passes, the same two registers at 108.8 and 136.4 ps clock pin slew at TT; trial q (flow extraction): lane pins within 4.5 ps at SS, lanes' registers 22.4 to 26.9 ps before the top's at SS and 11.7 to 14.9 ps after at FF; flat timing not run | signoff-lane-l, top-route-o, signoff-top-n, signoff-top-o-clk, signoff-top-qe, top-route-q |
 | routing | no overflow, no DRC | lane trial l (ECO, full reroute): 0 router markers, drc and lvs pass in sign-off; lane pass k: 0 markers; top trials n, o, q and qe: 0 markers, lvs passes on qe | signoff-lane-l, signoff-lane-k, top-route-n, top-route-o, signoff-top-qe |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.64% (4.48 mV, 112.0 mW in the workload, pass k); top trial qe 0.666% VDD and 0.663% VSS (the power check reports 6.3 mW in the workload at TT; pass h reported 901.1 mW, and the difference was not read out); pass h 0.596% and 0.834% | signoff-lane-k, signoff-top-qe, make-signoff-h |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.64% (4.48 mV, 112.0 mW in the workload, pass k); top trial qe 0.666% VDD and 0.663% VSS with the lanes counted at 0 W (6.3 mW, the top's own cells; no lane run stood under build/signoff); die in pass h: 0.596% VDD and 0.834% VSS at 901.1 mW | signoff-lane-k, signoff-top-qe, make-signoff-h |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane pass k, first independent measure of the table of commit 0b06250: 83.2% of 15,119 nets, 94 endpoints beyond 20 ps (worst 50.5 ps); pass i: lane 80.1% and 271, top 59.0% and 551 | own checks of signoff-lane-k, signoff-i |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane pass k with the table fitted on pass i: 2 endpoints met the global-route setup margin of 35 ps and fail sign-off by 1.5 and 0.2 ps | own checks of signoff-lane-k (413d8ad table) |
 
