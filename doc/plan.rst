@@ -1095,7 +1095,12 @@ registers at its pins, and the sixteenth is a scan input (``cfg_addr[2]`` of ``u
 
 The detailed route margins apply to the guide estimate. The lane's post-route ECO times extracted
 parasitics, so it keeps its own margins (setup 20 ps, hold 10 ps, 20 ps on the endpoints that
-missed hold before it), which cover only the nets that it changes.
+missed hold before it), which cover only the nets that it changes. It runs in two rounds, the
+second on the first round's extracted lane with only the changed nets routed again, because the
+first round's full reroute moved setup 30 to 40 ps from its estimate (runs/lane_route_m.rst). The
+top's post-route ECO keeps a setup margin of 30 ps and a hold margin of 20 ps, and 15 ps for the
+adc inputs whose hold cells it shortens, whose wires it keeps; on trial top-route-q its repairs
+at a 10 ps setup margin came out 22 ps short once routed (runs/top_route_n.rst).
 
 These figures are fitted on pass i and hold for its netlists, its RC table and its clock trees.
 The next pass changes the top's converter interface and clock distribution, and the RC table is
