@@ -166,7 +166,14 @@ proc repair_hold_endpoints {margin setup_margin cells {only {}}} {
     foreach corner $::corners {
       lappend failing {*}[failing_endpoints min $corner $margin]
     }
-    set failing [lsort -unique $failing]
+    # By name: the timer's pin handles are addresses, whose order changes from run to run and
+    # with it the order, names and places of the delay cells (seen on the main build of pass k:
+    # the second round's cell eco_hold_359 stood 17 um apart in two runs of the same input).
+    set by_name [dict create]
+    foreach endpoint $failing {
+      dict set by_name [get_full_name $endpoint] $endpoint
+    }
+    set failing [lmap name [lsort [dict keys $by_name]] {dict get $by_name $name}]
     if {[llength $only]} {
       set kept {}
       foreach endpoint $failing {
@@ -262,7 +269,20 @@ foreach inst [$block getInsts] {
     lappend changed $inst
   }
 }
+# New and resized cells keep one site free on each side, so that none abuts a kept cell. The
+# second round on the main build of pass k (changed nets only, no padding) left 17 to 18 M2
+# shorts beside new cells in every run: rerouting the marked nets and the nets of every cell
+# within 3 or 8 um did not remove them, the router's later iterations did not touch them, and a
+# flop's D pin among them had no access point (DRT-1231) each time. The supposed cause, not
+# shown: a new cell against a kept one changes the access points that the router picks in that
+# row, while the kept wires still end on the old ones.
+foreach inst $changed {
+  dpl::set_padding_inst $inst 1 1
+}
 detailed_placement
+foreach inst $changed {
+  dpl::set_padding_inst $inst 0 0
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
