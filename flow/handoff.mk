@@ -54,3 +54,25 @@ handoff: views final
 
 handoff-check:
 	python3 scripts/handoff_manifest.py check $(HANDOFF_DIR)
+
+# Committed text views
+# The small text views of each level (abstract LEF and the Liberty of each corner) are committed
+# under views/, so that sign-off compares them with the ones just built ([[rebuilt]] in each
+# level's configuration). They are written by flow/lane/abstract.tcl and flow/top/views.tcl and
+# copied here unchanged; views/README.rst says so. Netlists, SPEF and GDS are never committed.
+committed_views = $(1)/$(1).lef=$(2)/$(1).lef \
+  $(foreach corner,slow typical fast,$(1)/$(1)_$(corner).lib=$(2)/$(1)_$(corner).lib)
+
+.PHONY: commit-views-lane commit-views-top
+
+commit-views-lane: lane-views
+	@mkdir -p views/dmt_lane
+	@for view in $(call committed_views,dmt_lane,$(LANE_DIR)); do \
+	  cp "$${view#*=}" "views/$${view%%=*}" || exit 1; echo "views/$${view%%=*} from $${view#*=}"; \
+	done
+
+commit-views-top: $(TOP_DIR)/dmt_top.lef $(foreach corner,slow typical fast,$(TOP_DIR)/dmt_top_$(corner).lib)
+	@mkdir -p views/dmt_top
+	@for view in $(call committed_views,dmt_top,$(TOP_DIR)); do \
+	  cp "$${view#*=}" "views/$${view%%=*}" || exit 1; echo "views/$${view%%=*} from $${view#*=}"; \
+	done

@@ -145,3 +145,12 @@ registers = [
   "u_butterfly.g_multiplier[2].u_multiplier.real_stage1[102]",
 ]
 reason = "Yosys removed these 56 register bits in synthesis, and the rtl check of run make-signoff-h found no partner for them in the final netlist; the sample path's frame bit 1 is a constant 1 (the receive side sets it) and is loaded into the two held frame registers, and the others are low bits of compressor rows in the level, gain, multiplier and equalizer pipelines. A combinational SAT check (diagnostic, not committed) found none of the compressor bits' inputs constant with the registers before them free, so their removal rests on what synthesis proved of the registers before them, which is not shown here. The 8 write_address bits that the check found different follow from the frame register; equiv against synthesis and gatesim on the final netlist pass."
+
+# Committed views (views/README.rst): each equals the one just built
+[[rebuilt]]
+committed = "views/dmt_lane/dmt_lane.lef"
+built = "$lane/dmt_lane.lef"
+
+[[rebuilt]]
+committed = "views/dmt_lane/dmt_lane_*.lib"
+built = "$lane/dmt_lane_*.lib"
