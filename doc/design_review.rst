@@ -243,7 +243,10 @@ four cases below held, and the revision carries their fixes.
        9 ps. In run signoff-lane-k (the clean build of pass k, with the shared-path hold step at the
        tree stage) the tap bus meets hold in functional mode at every corner, and still misses it
        by up to 13.4 ps at FF in shift mode, whose constraints keep a minimum of 0. Hold misses
-       remain on ``tx_data[15]`` (-8.5 ps at FF, -11.8 ps at SS).
+       remain on ``tx_data[15]`` (-8.5 ps at FF, -11.8 ps at SS). In run signoff-lane-n (pass k's
+       lane through both rounds of the post-route ECO, commit 1453f58) every port meets setup
+       and hold at SS, TT and FF in both modes: setup +1.9 ps and hold +8.1 ps at worst, and
+       slack fails there only on its stale pending row.
    * - 20
      - Resetting only the valid registers breaks the interface's reset rules: ``dac_data`` shows
        the last sample for a cycle after reset, and an ``adc_valid`` register that leaves reset a

@@ -495,3 +495,14 @@ diagnosis only.
      - 17 markers (round 2)
      - 
      - 
+   * - lane-route-n
+     - this session's main build: lane-route-m's round 1 kept (``make -o``), round 2 with 1453f58 (padded new cells, name order)
+     - dmt_lane
+     - round 2 of the ECO, final, GDS and views; runs/lane_route_n.rst; sign-off signoff-lane-n (slack failed only on its pending row, removed in 9d0c353)
+     - +1.9
+     - 0.0
+     - +8.2
+     - 0
+     - 0 markers
+     - 125,063
+     - 16,961

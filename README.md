@@ -11,7 +11,7 @@ distributor. It is built on the ASAP7 kit at a 1.0 GHz core clock.
 
 ![Routed lane partition, banks along the back edge and pins on the spine edge](runs/dmt_lane_route.png)
 
-The lane partition after detailed routing and fill (run lane-route-k of the clean build, RTL bc8b069).
+The lane partition after detailed routing, both post-route ECO rounds and fill (run lane-route-n, RTL bc8b069).
 
 ## Status
 
@@ -24,40 +24,28 @@ the die 928.4 x 354.2 um (328,864 um2 in the top's DEF, goal at most 329,000).
 Pass k is the first clean build on a new machine: `make` ran from an empty build folder, and
 the lane went from synthesis to GDS and views in it (runs/lane_route_k.rst).
 
-This session (commits 3dcd816 to the landing):
+This session (commits 1453f58 to the landing):
 
-- Lane: the post-route ECO runs in two rounds (`LANE_ECO=2`, the default): a first round that
-  reroutes every signal net, and a second on its extracted lane that reroutes only the changed
-  nets, with the nets around any router marker rerouted too when markers stay. A fault in the
-  first try of the second round (an empty list of earlier hold misses meant every endpoint, 6,688
-  delay cells) is fixed. In this session's main build the first round left setup -20.2 ps and
-  hold -0.2 ps at SS (flow extraction; trial l had -11.1 and +1.6 ps from the same round), the
-  second round's repairs estimated +20.7 ps and +10.2 ps, and its routing with the unchanged
-  wires kept left 17 M2 shorts beside new hold cells that rerouting the nets around them (3 and
-  8 um windows) did not remove. The third marker round is now a full reroute (commit e00737e);
-  its run was going at landing (runs/lane_route_m.rst). The lane has no new sign-off this
-  session.
-- Top: trial p stopped in global route on RSZ-3009 (every load of an adc port was a kept cell);
-  the hold repairs now release the kept converter cells, repair the ports' paths first with every
-  delay cell and the register paths after without HB3 and HB4. Trial q then closed the grant path
-  of trial o (-57.5 ps) but routed with the adc inputs short of setup by 38.7 ps and 51.9 ps of
-  hold slack to spare at FF. The top's post-route ECO is now on by default, with a converter step
-  that makes those inputs' hold cells shorter: on trial q it took setup to -12.1 ps at SS on 2
-  tap-bus endpoints, hold +17.9 ps at FF (runs/top_route_n.rst). Its sign-off (run
-  signoff-top-qe, 18 checks, with the views of run lane-route-l): slack fails only on those two
-  endpoints (hold passes at SS, TT and FF in both modes); power, IR (0.666%), lvs, routing,
-  electrical, parasitics, placement, sdc, constrained, exceptions, corners, macros, structure and
-  size pass, and the power and IR pending rows are removed, since a pending row on a passing
-  check fails it. That run counted each lane at 0 W (instances.tsv of its power check): the
-  lanes' power comes from the lane's own sign-off run under build/signoff, and the trial's lane
-  run stood elsewhere. Its power (6.3 mW) and IR figures are the top's own cells only; the die's
-  were last measured in pass h (901.1 mW, 0.596% and 0.834%). Clocks fails only on the clock pin slew
-  of ``u_core_reset/rst_n[13]`` and ``rst_n[14]`` (136.4 ps at TT), the core reset stages beside
-  the converter clusters, which commit 5094c11 moves onto the converter groups' trees (after trial
-  q's tree stage, so not yet measured). The ECO's setup margin is now 30 ps (commit 2296f56).
-- Main build: `make signoff` was started on the build folder of pass k and redid the lane from
-  its tree stage; at landing it was in the lane's second ECO round (its third run, with commit
-  e00737e), with the top, both sign-offs and the own checks still to come.
+- Lane: **sign-off passes every check that it judges**. Run signoff-lane-n (the main build, pass
+  k's lane through both rounds of the post-route ECO) passed 27 checks with setup +1.9 ps and
+  hold +8.1 ps at SS, +8.2 ps at FF, port skew 33.0 ps, IR drop 0.64% and drc and lvs clean; slack
+  failed there only on its stale pending row, which commit 9d0c353 removes. The lane's release
+  run on that commit is signoff-lane-o (see the run table for its verdict).
+- The second ECO round's markers are gone: new and resized cells are now legalised with one
+  free site on each side, so that none abuts a kept cell, and the router then finished in six
+  iterations with 0 markers where it had left 17 to 18 shorts in each of the three earlier runs. The delay
+  cells are now placed in name order, since sorting by the timer's pin handles changed their
+  order from run to run (commit 1453f58, runs/lane_route_n.rst).
+- The lane's abstract LEF and Liberty views are committed under views/ (`make
+  commit-views-lane`) and compared with the built ones by sign-off's `rebuilt` check.
+- Round 1 of the lane ECO in this build ran with the script before commit 1453f58 and was kept
+  with `make -o`, so `make` on this build folder would redo it and all that follows: this build
+  is not the clean build of issue 12.
+- Top: trial top-route-r (trial q's placement, the tree of commit 5094c11 with the converter
+  reset stages in the converter groups, the post-route ECO with its 30 ps setup margin, views of
+  run lane-route-l) routed to +19.7 ps setup at SS and +14.6 ps hold at FF by the flow's
+  extraction, from -32.1 ps before the ECO. The main build's top was being built on the new lane
+  views at the time of writing.
 
 Every miss stands in `signoff/pending` with its figure and run.
 
