@@ -29,8 +29,10 @@ This session (commits 1453f58 to the landing):
 - Lane: **sign-off passes every check that it judges**. Run signoff-lane-n (the main build, pass
   k's lane through both rounds of the post-route ECO) passed 27 checks with setup +1.9 ps and
   hold +8.1 ps at SS, +8.2 ps at FF, port skew 33.0 ps, IR drop 0.64% and drc and lvs clean; slack
-  failed there only on its stale pending row, which commit 9d0c353 removes. The lane's release
-  run on that commit is signoff-lane-o (see the run table for its verdict).
+  failed there only on its stale pending row, which commit 9d0c353 removes. **The lane's release
+  run on that commit, signoff-lane-o (`signoff run --release`), says SIGNOFF PASS dmt_lane**: 30
+  checks passed, among them rebuilt and record, and frozen, antenna, levels and faults had nothing
+  to judge.
 - The second ECO round's markers are gone: new and resized cells are now legalised with one
   free site on each side, so that none abuts a kept cell, and the router then finished in six
   iterations with 0 markers where it had left 17 to 18 shorts in each of the three earlier runs. The delay
