@@ -4,13 +4,16 @@ Hand-off
 Masherbrum-DMT reaches chip integration as one hard block, ``dmt_top``, 928.368 x 354.240 um
 on the ASAP7 kit. It holds eight copies of the hardened lane ``dmt_lane`` (220.320 x 157.680 um)
 in two rows of four, with the spine between the rows and three channels between the columns.
-Signals use M1 to M7 and M8 and M9 carry power only, so the top's abstract blocks every layer
-and chip-level routing must go around the block. The lane and its technology set-up are also the
-starting point of the blocks that follow on the same flow.
+The lane's signals stay on M5 and below, the top's go up to M7 with the core clock on M6 and M7,
+and M8 and M9 carry power only. The top's abstract therefore blocks every layer, and chip-level
+routing must go around the block. The lane and its technology set-up are also the starting
+point of the blocks that follow on the same flow.
 
-The block is not signed off. Every figure below comes from pass i (runs signoff-i and
-top-route-i in the run table), the current build, and will be measured again on the final clean
-build.
+The lane passes sign-off. Its release run, signoff-lane-o (``signoff run --release`` on commit
+9d0c353), gave SIGNOFF PASS. The top's build and sign-off were in progress when this was
+written, so the block as a whole is not signed off yet, and the top's routed figures are not in
+this version. Sizes and positions below are read from the databases named with them, and every
+other figure names the run that made it.
 
 
 The package
@@ -27,7 +30,6 @@ the checkout that git does not ignore is refused). ``MARGIN_TABLE`` names the ma
 
 Files are copied rather than hard-linked. The flow rewrites its outputs in place, which would
 change a linked package behind its manifest, and the package may sit on another file system.
-The pass-i package is 1.4 GB and takes about 10 s to write.
 
 The first line of ``MANIFEST`` gives the commit of the checkout (``git rev-parse HEAD``, with
 ``-dirty`` when the working tree has any change or untracked file) and the run. After two more
@@ -35,55 +37,62 @@ comment lines, each line gives a SHA-256 checksum, a size in bytes and a path in
 ``make handoff-check`` holds a package to its manifest and lists every missing, extra, resized
 or changed file.
 
+Every view in the package comes from the one build that ``MANIFEST`` names, so its first line
+tells which commit and which run a view belongs to. The small text views are also kept in git.
+The lane's abstract LEF and its Liberty of each corner are committed under ``views/`` (``make
+commit-views-lane``), and at the release the top's are committed there too (``make
+commit-views-top``). Sign-off's ``rebuilt`` check compares each committed view with the one
+just built, so a build whose views differ from the committed ones fails there.
+
 .. list-table::
    :header-rows: 1
    :widths: 30 42 28
 
    * - File
      - Contents
-     - Written by, run
+     - Written by
    * - ``dmt_lane/dmt_lane.gds``
      - lane layout with the kit's cells merged
-     - KLayout from the routed DEF, signoff-i
+     - KLayout from the routed DEF
    * - ``dmt_lane/dmt_lane.lef``
      - lane abstract, pins and blockage on M1 to M5
-     - ``flow/lane/abstract.tcl``, signoff-i
+     - ``flow/lane/abstract.tcl``
    * - ``dmt_lane/dmt_lane_{slow,typical,fast}.lib``
      - lane timing models, one corner each
-     - ``flow/lane/abstract.tcl``, signoff-i
+     - ``flow/lane/abstract.tcl``
    * - ``dmt_lane/dmt_lane.v``
      - routed lane netlist
-     - ``flow/lane/final.tcl``, signoff-i
+     - ``flow/lane/final.tcl``
    * - ``dmt_lane/dmt_lane_{slow,typical,fast}.spef``
      - extracted parasitics of the routed lane
-     - ``flow/lane/final.tcl``, signoff-i
+     - ``flow/lane/final.tcl``
    * - ``dmt_lane/dmt_lane.{func,shift}.sdc``
      - the lane's constraints of each mode, as committed
      - checkout
    * - ``dmt_lane/dmt_lane.final.sdc``
      - functional constraints as written on the routed lane
-     - ``flow/lane/final.tcl``, signoff-i
+     - ``flow/lane/final.tcl``
    * - ``dmt_top/dmt_top.gds``
      - die layout, with the lane's GDS as cell ``dmt_lane`` placed eight times
-     - KLayout from the routed DEF, top-route-i
+     - KLayout from the routed DEF
    * - ``dmt_top/dmt_top.lef``
      - die abstract, signal pins on the edges, VDD and VSS on M9
-     - ``flow/top/views.tcl``, top-route-i
+     - ``flow/top/views.tcl``
    * - ``dmt_top/dmt_top_{slow,typical,fast}.lib``
      - die timing models, one corner each
-     - ``flow/top/views.tcl``, top-route-i
+     - ``flow/top/views.tcl``
    * - ``dmt_top/dmt_top.v``
      - routed top netlist, with ``dmt_lane`` as a cell
-     - ``flow/top/final.tcl``, top-route-i
+     - ``flow/top/final.tcl``
    * - ``dmt_top/dmt_top_{slow,fast}.spef``
      - extracted parasitics of the top's own wires
-     - ``flow/top/final.tcl``, top-route-i
+     - ``flow/top/final.tcl``
    * - ``dmt_top/dmt_top.{func,shift}.sdc``
      - the die's constraints of each mode, as committed
      - checkout
    * - ``dmt_top/dmt_top.final.sdc``
      - functional constraints as written on the routed top
-     - ``flow/top/views.tcl``, top-route-i
+     - ``flow/top/views.tcl``
    * - ``dmt_top/dmt_top.bumps.toml``
      - bump feed points on the M9 mesh
      - ``flow/top/bumps.tcl``
@@ -115,9 +124,6 @@ A few things in these views are easy to miss:
   installed. The written ``final.sdc`` files have the result as plain commands, with
   ``-reference_pin`` on a register of the routed netlist, and go only with the netlist of the
   same run.
-- Pass i's lane was built with 770 ps outside its converter ports, and its ``final.sdc`` and
-  models carry that. From the next pass the lane's SDC gives them 600 ps, a full cycle from or
-  to a top flop (see "Converter interface" below).
 - The top's written SDC carries the time it was written in its header, so two builds of the
   same commit differ in that line.
 
@@ -126,7 +132,9 @@ Pins and edges
 --------------
 
 Every top pin is a 0.192 um deep shape on the die edge, on the track grid of its layer.
-Positions are from the origin at the die's south-west corner, for pass i.
+Positions are from the origin at the die's south-west corner. They are read from the top's
+placed database of run top-route-s, the build that lane-route-n's views feed. The floorplan places the pins and the lanes, and
+no later stage moves them.
 
 .. list-table::
    :header-rows: 1
@@ -139,37 +147,50 @@ Positions are from the origin at the die's south-west corner, for pass i.
    * - ``scan_out[33:0]``, ``scan_in[33:0]``
      - west
      - M4, M6
-     - y 163.0 to 174.1
-   * - ``scan_en``, ``rst_n``, ``clk``
+     - y 163.02 to 174.16
+   * - ``scan_en``, ``rst_n``
      - west
-     - M4, M6, M4
-     - y 174.25, 174.42, 174.54
+     - M4, M6
+     - y 174.30, 174.48
    * - ``hclk``, ``hresetn``, AHB-Lite, ``irq``
      - west
      - M4, M6
-     - y 174.7 to 191.2
-   * - ``s_axis_*``, ``m_axis_*``
+     - y 174.64 to 191.24 (``hclk`` at 174.64 on M4)
+   * - ``s_axis_*``
      - north
      - M5, M7
-     - x 459.4 to 468.6 (middle channel)
+     - x 459.37 to 463.50 (middle channel, west half)
+   * - ``clk``
+     - north
+     - M7
+     - x 463.952 (middle of the middle channel)
+   * - ``m_axis_*``
+     - north
+     - M5, M7
+     - x 464.46 to 468.62 (middle channel, east half)
    * - converters of lanes 0, 1, 4 and 5
      - south
      - M5, M7
-     - x 227.8 to 237.0 (west channel)
+     - x 227.82 to 237.01 (west channel)
    * - converters of lanes 2, 3, 6 and 7
      - south
      - M5, M7
-     - x 690.9 to 700.1 (east channel)
+     - x 690.92 to 700.11 (east channel)
    * - ``VDD``, ``VSS``
      - over the die
      - M9
-     - full-height straps 1.6 um wide, 6.4 um apart on each net, VSS 3.2 um west of VDD
+     - 143 VDD and 144 VSS straps, 1.6 um wide and 6.4 um apart on each net, from y 0.53 to
+       353.7, each VSS strap 3.2 um west of a VDD strap
 
-The west pins all lie within the spine (y 162.0 to 192.2). Within a south cluster the pins run
-lane by lane from west to east (lane 0, 1, 4, 5 and lane 2, 3, 6, 7), each lane's ``dac_data``,
-``dac_valid``, ``adc_data`` and ``adc_valid`` together, alternating between M5 and M7.
+The spine runs from y 162.00 to 192.24, so all the west pins lie within it. The middle channel
+runs from x 458.35 to 469.61, the west channel from 226.82 to 238.03 and the east channel from
+689.93 to 701.14. The host pins alternate between M5 and M7, and ``clk`` sits between their two
+halves. Within a south cluster the pins run lane by lane from west to east (lanes 0, 1, 4, 5 and
+lanes 2, 3, 6, 7), each lane's ``dac_data``, ``dac_valid``, ``adc_data`` and ``adc_valid``
+together, alternating between M5 and M7.
 
-The lanes stand at these positions (lower-left corner of the outline):
+The lanes stand at these positions (lower-left corner of the outline), as placed in the same
+database:
 
 .. list-table::
    :header-rows: 1
@@ -188,7 +209,8 @@ The lanes stand at these positions (lower-left corner of the outline):
      - same x, y 4.320
 
 A lane has all its signal pins on M5 along one edge, which faces the spine in every copy. In R0
-that is the south edge, and from its west end:
+that is the south edge. The positions below are read from the lane's abstract of its final
+build, from the edge's west end:
 
 .. list-table::
    :header-rows: 1
@@ -208,70 +230,100 @@ that is the south edge, and from its west end:
    * - ``tap_*``
      - 153.0 to 219.3
 
-The lane's VDD and VSS are its full-height M5 straps, each written in the abstract as abutting
-pieces about one top M6 pitch long, so that the top's IR analysis draws the lane's current along
-the strap instead of at its middle.
+The lane's VDD and VSS are its 55 full-height M5 straps of each net. The abstract writes each
+strap as abutting pieces 5.4 um long, one pitch of the top's M6 straps, so that the top's IR
+analysis draws the lane's current along the strap instead of at its middle.
 
 
 Clocks
 ------
 
-In pass i ``clk`` enters on the west edge at y 174.54 um and the stock tree builder runs it
-along the spine to the lanes' clock pins and the top's registers. The figures below come from
-the routed top with the flow's extraction in functional mode. The slow and fast ones are the
-flow's own reports, and the typical ones were taken from the same database with the same
-procedure at the typical corner.
+``clk`` enters on M7 at the north edge, in the middle of the middle channel between the two
+halves of the host stream pins. We distribute it by design rather than leave it to the stock
+tree builder (the plan, section "Core clock distribution"). A BUFx12 under the pin drives a
+trunk down the middle channel to a root buffer at the spine's centre. From the root an H on M6
+and M7 runs through a repeater to the middle of each half of the spine, and from there to four
+column points. A column point stands halfway between the clock pins of its north and south
+lane, which face each other across the spine, and one BUFx12 there drives both pins. Every
+segment from the root on has the same length and the same buffer, and every trunk net is routed
+with double spacing at the default width. The script places the buffers from the lanes' clock
+pins, so the tree follows the floorplan. With the lane pins of the placed database, the trunk
+drops about 176 um from the pin buffer to the root at x 463.98, y 177.12 um, each segment from
+the root to a column point is 115.8 um long, and each column point is 15.2 um from its two lane
+pins.
 
-.. list-table:: Core clock insertion in pass i (ps)
+The top's own registers hang from the same tree in groups. A register joins the group of the
+column point nearest to it, and a clock gate forms a group with the registers behind it. The
+converter registers of each outer channel form a group with that channel's reset register and
+the core reset stage that feeds it, and this group is fed from the half point, which stands
+over the channel. Each group has a tap buffer at its source and a root buffer at its centre.
+The stock builder makes only the tree below each group root, with the lane tree's LVT buffers
+(BUFx4, BUFx8 and BUFx12), and it never sees the trunk. Delay stages of 40 um each are then put
+between a group's root buffer and its tree until the sum of its offsets from the lanes'
+register arrival at SS and at FF is within half a stage of zero, so that the two corners'
+offsets come out about equal and opposite. The root buffer and the last stage are then sized to
+trim the rest. A group whose tree already ends more than 10 ps after the lanes' registers, on
+the mean of SS and FF, takes its tap one trunk level higher. The hand-built nets of each group
+take the trunk's double spacing. ``hclk`` keeps its west pin and its own small tree for the AHB
+unit.
+
+The release build's clock figures are taken at the release run and are not in this version.
+The figures below come from trial top-route-r, which used the same flow scripts on the routed
+lane views of run lane-route-l, and were measured with the flow's extraction in functional mode.
+They show the tree as designed, not the delivered block, and the flow measures SS and FF only.
+
+.. list-table:: Core clock insertion in trial top-route-r, lane views of run lane-route-l (ps)
    :header-rows: 1
 
    * - Figure
      - SS
-     - TT
      - FF
    * - ``clk`` pin to the top's registers, mean
-     - 893.7
-     - 685.7
-     - 566.5
-   * - ``clk`` pin to the lanes' clock pins, earliest and latest
-     - 560.0, 602.9
-     - 437.6, 492.8
-     - 366.7, 428.6
-   * - lane clock pin to its registers, from the lane's model
-     - 321.4
-     - 248.7
-     - 205.9
+     - 676.0
+     - 401.8
+   * - ``clk`` pin to the top's registers, earliest and latest
+     - 629.3, 727.0
+     - 374.4, 432.4
    * - lane registers against the top's mean, least and most
-     - -12.3, +30.6
-     - +0.5, +55.8
-     - +6.1, +68.1
+     - -32.3, -24.5
+     - +8.7, +14.7
+   * - spread of the eight lane clock pins
+     - 7.8
+     - 6.0
    * - ``hclk`` pin to its registers, mean
-     - 117.4
-     - 85.9
-     - 68.2
+     - 114.9
+     - 65.9
 
-Lanes 3 and 7 get their clock last at every corner (43 ps after lanes 1 and 5 at SS and 62 ps
-after at FF), which alone is wider than the 30 ps window between the levels. This is why the
-next pass distributes the core clock by design. ``clk`` then enters on the north edge in the
-middle channel beside the host pins and runs down to a root at the spine's centre, and a
-balanced tree on M6 and M7 reaches the lanes' pins, aiming at a register insertion of about
-650 ps at SS (the plan, section "Floorplan and clocking"). The ``clk`` pin position and these
-figures will change with that pass. ``hclk`` keeps its west pin.
+The lanes' register arrival is their clock pin plus the insertion of the lane's timing view. In
+this trial the earliest lane stands 2.3 ps outside the 30 ps window between the levels at SS,
+and flat timing across the levels was not run on it.
 
 
 Converter interface
 -------------------
 
-In pass i the converter pins reach the lanes through buffers only, with 650 ps outside the die
-at each end of the core cycle (the plan, section "Port budgets"). The lanes sample ``adc_*`` in
-their first flop and drive ``dac_*`` from a flop next to their pins.
+The top registers every converter bit where its pin enters the die (commit 323d24c). The 144
+registers, 18 for each lane, stand in two clusters of 72 at the south ends of the two outer
+channels, beside their pins. Between a pin and its register there are only a port buffer and a
+few microns of wire, with a reset gate and hold cells on the ``adc`` side and an inverter on the
+``dac`` side. The 650 ps outside the die at each end of the core cycle still applies at the
+pins. From a cluster, a net runs up the channel to its lane with a full cycle from or to
+the top register, and the lane's constraints give its converter ports 600 ps outside, as for
+the spine's signals (the plan, section "Port budgets").
 
-From the next pass the top registers every converter bit where its pin enters, in 144 flops at
-the south ends of the two converter channels. Each direction then takes one more core cycle
-between the die's pins and the lane, and the symbol period of 1,600 cycles is unchanged. The
-flops are reset with the lanes, so ``dac_data`` and ``dac_valid`` are 0 at the die's pins during
-reset. The latency and the first sample accepted after reset are specified in the chapter
-"Interface" (sections "Transmit" and "Receive"). Pass i's views do not contain these flops.
+Each direction has one more core cycle of latency between the die's pins and the lane than at
+the lane's port. The pins show a lane's ``dac_data`` and ``dac_valid`` one cycle after its
+port, and a sample on ``adc_data`` and ``adc_valid`` reaches the lane one cycle after the pins.
+The symbol period of 1,600 cycles and the throughput do not change. The registers reset to 0
+from the same reset stage as the lanes' internal logic, so they enter and leave reset on the
+same clock edges as the lanes, and ``dac_data`` and ``dac_valid`` are 0 at the die's pins during
+a core reset. The edges at which the first sample is taken and sent after a release, and the
+last ones before an assertion, are specified in the chapter "Interface", section "Converters at
+the top".
+
+The flow keeps the cells between each converter pin and its register from later repairs,
+because the ``adc`` inputs need their delay for hold at FF. An ECO at chip level should keep
+them too.
 
 
 Power and bumps
@@ -293,13 +345,19 @@ in the bumps, the package and the board comes on top of these figures.
 
    * - Level
      - Share
-     - Pass i (run signoff-i)
+     - Measured
    * - lane, M5 straps to its cells
      - 0.75% (5.2 mV)
-     - 0.747% on the worse rail, 111.9 mW in the workload
+     - 0.64% VDD (4.48 mV) and 0.635% VSS (4.45 mV), 112.1 mW in the workload (run
+       signoff-lane-o)
    * - top, bumps to the lanes' straps
      - 1.75% (12.2 mV)
-     - 0.59% VDD, 0.82% VSS, 901 mW for the die in the workload
+     - measured at the release run, not in this version
+
+The lane's power is that of the bench's sustained workload in functional mode at the typical
+corner, 69.0 mW of it in the macros. The kit's register files and RAM carry only the power
+that their Liberty and the sign-off configuration give them, so the lane's power and drop are
+estimates.
 
 
 Technology set-up, RC table and margin table
@@ -323,10 +381,10 @@ delay cells, which are placed by name), the clock and hold buffers, ties, taps 2
 in every VT, decaps, the kit's LEF and Liberty by corner, and the three macros.
 
 ``rc.tcl`` is sourced before any parasitic estimate. M1 to M7 and the vias take the platform's
-fit to OpenRCX, and M8 and M9 are derived from the kit's extraction rules. On pass i only 80.1%
-of the lane's nets above 5 fF and 59.0% of the top's were estimated within 10% of extraction,
-against the specification's 95%. A new block should take the table as a starting point and fit
-its own.
+fit to OpenRCX, and M8 and M9 are derived from the kit's extraction rules. In pass k only 83.2%
+of the lane's nets above 5 fF were estimated within 10% of extraction (own checks on run
+signoff-lane-k), against the specification's 95%. A new block should take the table as a
+starting point and fit its own.
 
 The margin table gives, for each level and each stage from placement on, the setup and hold
 slack in ps that an endpoint must keep above zero at the stage's corner, so that it still meets
@@ -340,29 +398,23 @@ after its first full pass.
 What is open
 ------------
 
-Each miss stands in ``signoff/pending`` with its figure. In pass i:
-
 .. list-table::
    :header-rows: 1
 
    * - Level
-     - Open item
+     - State
    * - lane
-     - setup -16.8 ps at SS on 4 endpoints, hold -14.1 ps at FF on 39 endpoints
+     - Passes sign-off. Run signoff-lane-o (``--release``) gave SIGNOFF PASS, with 30 of its 34
+       checks passed and the other four (frozen, antenna, levels and faults) with nothing to
+       judge. Its worst setup slack is +1.9 ps at SS, and its worst hold slack +8.1 ps at SS
+       and +8.2 ps at FF.
+   * - top
+     - Its build and sign-off were in progress at the time of writing.
    * - lane
-     - 73 pins over the 320 ps slew limit at SS, port skew 50.9 ps against 50 ps
-   * - top
-     - setup -73.8 ps at SS on 41 converter inputs, output setup -32.6 ps on 6, hold -27.0 ps
-       at FF on 16 ADC inputs into lane 7
-   * - top
-     - the levels check stays open while the lane is open
-   * - top
-     - drc of pass i's GDS did not finish (pass h's GDS, which differs by one register's clock
-       connection and 11 repeaters, passed)
-   * - both
-     - the RC table misses its bar (above)
-   * - top
-     - 5 endpoints met their stage margin after the clock tree or global route and failed
-       sign-off
-
-The top's scan shift and four-state checks were not run on pass i (both passed on pass h).
+     - The RC table missed the specification's accuracy target in pass k (own checks on run
+       signoff-lane-k). It estimated 83.2% of the lane's nets above 5 fF within 10% of
+       extraction, against 95%, and 94 of the worst 1,000 setup endpoints were more than 20 ps
+       off their sign-off slack.
+   * - lane
+     - The stage margins did not meet the specification's rule in pass k (own checks on run
+       signoff-lane-k). Two lane endpoints that met their stage margin failed sign-off.
