@@ -121,3 +121,20 @@ reason = "an AHB-Lite slave with no burst, protection or locked behaviour of its
 what = "unread_input"
 names = ["htrans[0]"]
 reason = "the slave starts a transfer on NONSEQ or SEQ and ignores IDLE and BUSY, which htrans[1] alone tells apart, so synthesis removes htrans[0] (rtl/top_ahb_regs.sv, address_phase)"
+
+# Committed views (views/README.rst): each equals the one just built
+[[rebuilt]]
+committed = "views/dmt_top/dmt_top.lef"
+built = "$top/dmt_top.lef"
+
+[[rebuilt]]
+committed = "views/dmt_top/dmt_top_*.lib"
+built = "$top/dmt_top_*.lib"
+
+[[rebuilt]]
+committed = "views/dmt_lane/dmt_lane.lef"
+built = "$lane/dmt_lane.lef"
+
+[[rebuilt]]
+committed = "views/dmt_lane/dmt_lane_*.lib"
+built = "$lane/dmt_lane_*.lib"

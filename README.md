@@ -18,7 +18,7 @@ The lane partition after detailed routing, both post-route ECO rounds and fill (
 The design is **not signed off**. The RTL of the lane is frozen at commit bc8b069 (doc/plan.rst,
 RTL freeze); the top's RTL changed once after freeze, at commit 323d24c, to register every
 converter bit at the die edge, with the converter misses of three top sign-off runs as its
-reason. The lane outline is 219.0 x 157.7 um (34,740 um2 in sign-off, goal at most 34,750) and
+reason. The lane outline is 220.3 x 157.7 um (34,740 um2 in sign-off, goal at most 34,750) and
 the die 928.4 x 354.2 um (328,864 um2 in the top's DEF, goal at most 329,000).
 
 Pass k is the first clean build on a new machine: `make` ran from an empty build folder, and
@@ -101,7 +101,7 @@ What is open, in order of weight:
 | starting utilization | 54% | lane 54.4% after placement (taps and macros counted), 58.0% routed (pass k) | lane-route-k |
 | lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | 101,798 synthesized without buffers and ties (113,066 with them), 114,087 placed, 124,635 routed; the size check passes | signoff-lane-k, RTL bc8b069 |
 | top cells | 15,000 planned, 45,000 at most synthesized | 19,898 synthesized, 25,712 placed, 28,649 routed | top-route-i (5cb2847), RTL bc8b069 |
-| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 219.0 x 157.7 um, 34,740 um2 in sign-off (goals pass); die 928.4 x 354.2 um, 328,864 um2 in the top's DEF | signoff-lane-j, top-route-i |
+| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um (its LEF), 34,740 um2 in sign-off (goals pass); die 928.4 x 354.2 um, 328,864 um2 in the top's DEF | signoff-lane-j, top-route-i |
 | symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top); every run passes | bench-c, bc8b069 |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
 | mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 (one survivor proved equivalent) and 20 of 20; top 26 of 30 and 17 of 20 | make-signoff-h |
