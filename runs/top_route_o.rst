@@ -37,3 +37,45 @@ Run top-r-clk, ``signoff run --only clocks`` on trial r with lane-route-l's lane
 passes on every item but fails on its pending row ("nothing fails under the pending row
 dmt_top:clocks: remove the row"). The clock pin slew of the two reset stages, 136.4 ps at TT in
 run signoff-top-qe, is within the limit.
+
+Top-route-s: the main build's top
+---------------------------------
+
+The top of this session's main build, from floorplan to views on the views of run lane-route-n
+(``make views final`` from a worktree of commit 1453f58, 8 threads, with the lane's round 1 kept
+by ``make -o``). Floorplan, grid and placement took 8 minutes, the route stage about 40 and the
+ECO 36, with the lane's sign-off running beside them.
+
+=====================  ==========================  =========================
+stage                  setup at SS (TNS)           hold at FF, at SS
+=====================  ==========================  =========================
+placement              +51.4 ps                    -1.5 ps, +9.6 ps
+tree                   -11.5 ps (-154.8)           +13.7 ps, +32.6 ps
+global route           -11.6 ps (-257.9)           +7.4 ps, +15.0 ps
+routed, extracted      -40.4 ps (-1,185.3, 52)     -6.6 ps (1), +12.7 ps
+ECO, by estimate       +30.2 ps                    +15.3 ps, +40.5 ps
+ECO, extracted         +6.7 ps                     +13.2 ps, +40.5 ps
+=====================  ==========================  =========================
+
+The ECO made 140 adc hold cells shorter, added 181 cells, resized 142 and rerouted 647 nets to
+0 markers in four iterations. Its estimate was 23.5 ps above the extracted result on this
+top (10.7 ps on trial r), so the 30 ps margin was nearly used up. 29,656 cells.
+
+Clock figures by the flow's extraction (functional mode):
+
+=============================================  ================  ================
+figure                                         SS                FF
+=============================================  ================  ================
+``clk`` insertion to the top's registers       684.1 ps          407.0 ps
+top registers' arrivals, earliest to latest    648.6 to 727.2    384.3 to 435.2
+lane clock pins' spread                        4.4 ps            3.5 ps
+lanes' registers against the top's mean        -30.3 to -25.9    +11.3 to +14.8
+``hclk`` insertion                             117.0 ps          66.9 ps
+=============================================  ================  ================
+
+At SS the lanes' registers stand up to 30.3 ps before the top's, 0.3 ps past the 30 ps window
+between the levels by these figures. At the tree stage they stood 8.6 to 9.6 ps before at SS
+and 23.0 to 23.9 ps after at FF, and at global route, on the estimate of the top's routed clock
+wires, 56.4 to 57.7 ps before at SS. The tree stage balances on its own wire estimate, which
+extraction moved by about 20 ps at SS on this top, as on trials q and r. The picture of the
+core clock wires is runs/dmt_top_clock_s.png, and the routed top is runs/dmt_top_route.png.
