@@ -206,7 +206,19 @@ four cases below held, and the revision carries their fixes.
        top-route-o and -q, the routed lane's views, flow extraction), the lane pins spread 7.2 and
        4.5 ps at SS, and the lanes' registers stand 19.9 to 27.1 ps before the top's at SS and
        11.2 to 17.5 ps after at FF: within the 30 ps window by the views, with a drift of about
-       40 ps between the corners. Flat timing of these trials was not run.
+       40 ps between the corners. Flat timing of these trials was not run. Flat timing of the
+       main build of this pass (lane-route-n with top-route-s, own checks at SS) fails: the
+       lanes' registers stand 63.8 to 68.7 ps before the top's by the mean of every register,
+       against 25.9 to 30.3 ps by the flow's figures. The flow balances the top's groups on the
+       lane view's ``max_clock_tree_path`` (337.7 ps at SS), which is the lanes' latest
+       register, while their mean comes about 297 ps after the pin in flat timing (614.5 ps
+       against the pin's 317.8 ps by the flow). Setup fails into
+       lanes 0 and 4 (-48.7 ps) and 3 and 7 (-25.4 ps) on the tap bus, where the lane's timing
+       model has scalar arcs: a 123.5 ps slew at ``tap_wdata`` makes the lane's first hold cell
+       take 208.8 ps in flat timing, which the model's 15.6 ps setup arc cannot show. Hold
+       fails by 20.7 ps on 62 top endpoints because the port budgets' reference register is
+       chosen at the mean of every register, the lanes' included, which lies about 65 ps
+       earlier than the top's own mean, and the top's sign-off has +40.5 ps there. Result: open.
    * - 18
      - The converter registers have almost no hold path: an ``adc`` input reaches its register
        about 15 ps after the pin, while capture needs its hold time, the 8 ps uncertainty, the
@@ -228,7 +240,10 @@ four cases below held, and the revision carries their fixes.
        with 51.9 ps of hold slack left at FF on the same path, because the hold cells were sized
        on the tree stage's clock estimate. The ECO's converter step made 86 hold cells shorter.
        The derates on the reference register's late and the cluster's early clock path take
-       about 65 ps of the adc budget at SS, which the plan's budgets do not show.
+       about 65 ps of the adc budget at SS, which the plan's budgets do not show. In the top's
+       sign-off of the main build (run signoff-top-s, on the lane of run signoff-lane-o) setup
+       and hold pass at SS, TT and FF in both modes, +6.7 ps setup at SS and +13.5 ps hold at
+       FF at worst.
    * - 19
      - The lane side was not budgeted again: its SDC and sign-off configuration still gave the
        converter ports 770 ps, and its hold misses at FF come from a minimum input delay of 0

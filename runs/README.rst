@@ -506,3 +506,25 @@ diagnosis only.
      - 0 markers
      - 125,063
      - 16,961
+   * - top-route-r
+     - 4670346 (converter reset stages on the converter trees, ECO setup margin 30 ps) on top-route-q's placement, views of lane-route-l, worktree of that commit
+     - dmt_top
+     - tree to GDS with the post-route ECO; runs/top_route_o.rst; clocks check alone (top-r-clk)
+     - +19.7
+     - 0.0
+     - +14.6
+     - 0
+     - 0 markers
+     - 29,716
+     - 4,250
+   * - top-route-s
+     - this session's main build: 1453f58 (worktree), views of lane-route-n
+     - dmt_top
+     - floorplan to GDS and views with the post-route ECO; runs/top_route_o.rst; sign-off signoff-top-s-record (figures) and signoff-top-s (release)
+     - +6.7
+     - 0.0
+     - +13.2
+     - 0
+     - 0 markers
+     - 29,656
+     - 4,242
