@@ -10,9 +10,8 @@ routing must go around the block. The lane and its technology set-up are also th
 point of the blocks that follow on the same flow.
 
 The lane passes sign-off. Its release run, signoff-lane-o (``signoff run --release`` on commit
-9d0c353), gave SIGNOFF PASS. The top's build and sign-off were in progress when this was
-written, so the block as a whole is not signed off yet, and the top's routed figures are not in
-this version. Sizes and positions below are read from the databases named with them, and every
+9d0c353), gave SIGNOFF PASS. The top's release run, signoff-top-s, was in its drc check at the time of writing, with every check before it passed. Flat timing of both levels together fails at
+SS (see "What is open"), so the block is not released. Sizes and positions below are read from the databases named with them, and every
 other figure names the run that made it.
 
 
@@ -267,36 +266,40 @@ the mean of SS and FF, takes its tap one trunk level higher. The hand-built nets
 take the trunk's double spacing. ``hclk`` keeps its west pin and its own small tree for the AHB
 unit.
 
-The release build's clock figures are taken at the release run and are not in this version.
-The figures below come from trial top-route-r, which used the same flow scripts on the routed
-lane views of run lane-route-l, and were measured with the flow's extraction in functional mode.
-They show the tree as designed, not the delivered block, and the flow measures SS and FF only.
+The figures below come from run top-route-s, the build that the package holds, measured with
+the flow's extraction in functional mode, and from flat timing of both levels together in the
+own checks of the same build. The flow measures SS and FF only.
 
-.. list-table:: Core clock insertion in trial top-route-r, lane views of run lane-route-l (ps)
+.. list-table:: Core clock insertion in run top-route-s (ps)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - ``clk`` pin to the top's registers, mean
-     - 676.0
-     - 401.8
+     - 684.1
+     - 407.0
    * - ``clk`` pin to the top's registers, earliest and latest
-     - 629.3, 727.0
-     - 374.4, 432.4
-   * - lane registers against the top's mean, least and most
-     - -32.3, -24.5
-     - +8.7, +14.7
-   * - spread of the eight lane clock pins
-     - 7.8
-     - 6.0
+     - 648.6, 727.2
+     - 384.3, 435.2
+   * - ``clk`` pin to the eight lane clock pins, earliest and latest
+     - 316.2, 320.6
+     - 200.4, 203.8
+   * - lane registers against the top's mean, by the lane view's latest register
+     - -30.3, -25.9
+     - +11.3, +14.8
+   * - lane registers against the top's mean, by flat timing (mean of each lane)
+     - -68.7, -63.8
+     - -24.0, -20.1
    * - ``hclk`` pin to its registers, mean
-     - 114.9
-     - 65.9
+     - 117.0
+     - 66.9
 
-The lanes' register arrival is their clock pin plus the insertion of the lane's timing view. In
-this trial the earliest lane stands 2.3 ps outside the 30 ps window between the levels at SS,
-and flat timing across the levels was not run on it.
+The flow places each lane's registers at its clock pin plus the view's ``max_clock_tree_path``
+(337.7 ps at SS), which is the lane's latest register. Flat timing puts the lanes' mean about
+40 ps earlier than that, so at SS the lanes' registers stand well outside the 30 ps window
+between the levels, and flat timing fails there on the tap bus into lanes 0, 3, 4 and 7. This
+is open (see "What is open").
 
 
 Converter interface
@@ -352,7 +355,8 @@ in the bumps, the package and the board comes on top of these figures.
        signoff-lane-o)
    * - top, bumps to the lanes' straps
      - 1.75% (12.2 mV)
-     - measured at the release run, not in this version
+     - 0.73% VDD and 0.76% VSS with every lane drawing its own workload, 902.8 mW for the die
+       (run signoff-top-s)
 
 The lane's power is that of the bench's sustained workload in functional mode at the typical
 corner, 69.0 mW of it in the macros. The kit's register files and RAM carry only the power
@@ -409,12 +413,21 @@ What is open
        judge. Its worst setup slack is +1.9 ps at SS, and its worst hold slack +8.1 ps at SS
        and +8.2 ps at FF.
    * - top
-     - Its build and sign-off were in progress at the time of writing.
-   * - lane
-     - The RC table missed the specification's accuracy target in pass k (own checks on run
-       signoff-lane-k). It estimated 83.2% of the lane's nets above 5 fF within 10% of
-       extraction, against 95%, and 94 of the worst 1,000 setup endpoints were more than 20 ps
-       off their sign-off slack.
-   * - lane
-     - The stage margins did not meet the specification's rule in pass k (own checks on run
-       signoff-lane-k). Two lane endpoints that met their stage margin failed sign-off.
+     - Run signoff-top-s (``--release``) had passed every check it had finished, slack, clocks, ir and lvs among them, and was in drc at the time of writing. Its worst setup slack is +6.7 ps at SS and its worst hold slack +13.5 ps at FF.
+   * - die
+     - Flat timing of both levels together fails at SS: setup -48.7 ps on 50 tap-bus endpoints
+       into lanes 0, 3, 4 and 7, and the lanes' registers 63.8 to 68.7 ps before the top's.
+       Hold fails by 20.7 ps at SS and 9.4 ps at FF on about 60 top endpoints, because flat
+       timing chooses the port budgets' reference register among every register, the lanes'
+       included. The lane's timing model has scalar arcs, so a slow slew at a lane input (123.5
+       ps at ``tap_wdata`` in this build) does not show in the top's sign-off. An integrator who
+       times the die with these models should allow for it or time it flat.
+   * - both
+     - The RC table misses the specification's accuracy target (own checks of this build): lane
+       82.91% of 15,145 nets above 5 fF within 10% of extraction and 63 of the worst 1,000 setup
+       endpoints more than 20 ps off, top 59.86% of 8,466 nets and 490 endpoints, against 95%
+       and none. A new block should fit its own table.
+   * - both
+     - The stage margins meet the specification's rule on this build: no endpoint that met its
+       margin after the tree or global route fails sign-off timing in the own check's timer.
+

@@ -15,102 +15,98 @@ The lane partition after detailed routing, both post-route ECO rounds and fill (
 
 ## Status
 
-The design is **not signed off**. The RTL of the lane is frozen at commit bc8b069 (doc/plan.rst,
-RTL freeze); the top's RTL changed once after freeze, at commit 323d24c, to register every
-converter bit at the die edge, with the converter misses of three top sign-off runs as its
-reason. The lane outline is 220.3 x 157.7 um (34,740 um2 in sign-off, goal at most 34,750) and
-the die 928.4 x 354.2 um (328,864 um2 in the top's DEF, goal at most 329,000).
+The lane is **signed off**: run signoff-lane-o (`signoff run --release` on commit 9d0c353) says
+SIGNOFF PASS dmt_lane. The top's release run is signoff-top-s on commit 02d68c3, whose verdict
+is given below. Flat timing across the levels fails at SS, so the die is **not released**. The
+RTL of the lane is frozen at commit bc8b069 (doc/plan.rst, RTL freeze); the top's RTL changed
+once after freeze, at commit 323d24c, to register every converter bit at the die edge. The lane
+outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the die 928.4 x 354.2 um
+(328,865 um2, goal at most 329,000).
 
-Pass k is the first clean build on a new machine: `make` ran from an empty build folder, and
-the lane went from synthesis to GDS and views in it (runs/lane_route_k.rst).
+The top's release run signoff-top-s had passed every check it had finished (lock, rebuilt,
+size, structure, equiv, design, bench, rtl, gatesim, coverage, crossings, placement, grid, power,
+mutants, parasitics, electrical, slack, corners, macros, constrained, clocks, exceptions, sdc,
+ir, lvs and routing) and was in drc at the time of writing.
 
 This session (commits 1453f58 to the landing):
 
-- Lane: **sign-off passes every check that it judges**. Run signoff-lane-n (the main build, pass
-  k's lane through both rounds of the post-route ECO) passed 27 checks with setup +1.9 ps and
-  hold +8.1 ps at SS, +8.2 ps at FF, port skew 33.0 ps, IR drop 0.64% and drc and lvs clean; slack
-  failed there only on its stale pending row, which commit 9d0c353 removes. **The lane's release
-  run on that commit, signoff-lane-o (`signoff run --release`), says SIGNOFF PASS dmt_lane**: 30
-  checks passed, among them rebuilt and record, and frozen, antenna, levels and faults had nothing
-  to judge.
-- The second ECO round's markers are gone: new and resized cells are now legalised with one
-  free site on each side, so that none abuts a kept cell, and the router then finished in six
-  iterations with 0 markers where it had left 17 to 18 shorts in each of the three earlier runs. The delay
-  cells are now placed in name order, since sorting by the timer's pin handles changed their
-  order from run to run (commit 1453f58, runs/lane_route_n.rst).
-- The lane's abstract LEF and Liberty views are committed under views/ (`make
-  commit-views-lane`) and compared with the built ones by sign-off's `rebuilt` check.
-- Round 1 of the lane ECO in this build ran with the script before commit 1453f58 and was kept
-  with `make -o`, so `make` on this build folder would redo it and all that follows: this build
-  is not the clean build of issue 12.
-- Top: trial top-route-r (trial q's placement, the tree of commit 5094c11 with the converter
-  reset stages in the converter groups, the post-route ECO with its 30 ps setup margin, views of
-  run lane-route-l) routed to +19.7 ps setup at SS and +14.6 ps hold at FF by the flow's
-  extraction, from -32.1 ps before the ECO. The main build's top was being built on the new lane
-  views at the time of writing.
-
-Every miss stands in `signoff/pending` with its figure and run.
+- Lane: run signoff-lane-n (the main build, pass k's lane through both rounds of the post-route
+  ECO) passed 27 checks with setup +1.9 ps and hold +8.1 ps at SS, +8.2 ps at FF, port skew
+  33.0 ps, IR drop 0.64%, drc and lvs clean, and failed slack only on its stale pending row.
+  Commit 9d0c353 removed the row, and the release run signoff-lane-o passed 30 checks, among
+  them rebuilt and record, with frozen, antenna, levels and faults having nothing to judge.
+- The second ECO round's markers are gone. New and resized cells are legalised with one free
+  site on each side, so that none abuts a kept cell, and the router then finished in six
+  iterations with 0 markers, where it had left 17 to 18 shorts in each of the three earlier
+  runs. The delay cells are also inserted in name order now, since sorting by the timer's pin
+  handles changed their order from run to run (commit 1453f58, runs/lane_route_n.rst).
+- Top: trial top-route-r checked the tree with the converter reset stages on the converter
+  trees (their clock pin slew now passes) and the ECO's 30 ps setup margin (+19.7 ps extracted).
+  The main build's top, top-route-s, on the views of lane-route-n, routed through its ECO to
+  +6.7 ps setup at SS and +13.2 ps hold at FF by the flow (runs/top_route_o.rst).
+- Both levels' abstract LEF and Liberty views are committed under views/ (`make
+  commit-views-lane`, `make commit-views-top`) and compared with the built ones by sign-off's
+  `rebuilt` check.
+- The own checks ran on this build. Cell mix and the stage margins (requirement 8) pass at both
+  levels, and the RC table (requirement 7) and flat timing fail (see below).
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
-map proof; the full RTL of both levels with the registered converter interface; both benches
-(lane 9 of 9, top 8 of 8 with run ``converter_reset`` for review finding 14), and the top's
-``training_loopback`` and ``tonemaps_loopback`` runs, which now wait for every lane's frame T+3
-(commit a85f781); coverage and mutants of both levels; the scan shift simulation and the
-four-state check of both levels' routed netlists (pass h, run scan-four-state-g); drc, lvs and
-the static IR drop of the lane in run signoff-lane-k; `make` by content (runs/make_content_j.rst);
-the hand-off package rule (`make handoff`, doc/handoff.rst), tried on pass i's build.
+map proof; the full RTL of both levels with the registered converter interface; both benches and
+their coverage and mutants; the lane's sign-off; the top's sign-off checks listed with the
+verdict above; `make` by content (runs/make_content_j.rst); the hand-off package rule (`make
+handoff`, doc/handoff.rst).
 
 What is open, in order of weight:
 
-- Lane setup and hold: the last sign-off is run signoff-lane-l (setup -11.1 ps at SS on 3
-  endpoints, hold -3.2 ps at SS on ``tx_data[27]``). The second ECO round that should close them
-  routes with markers beside its new hold cells; its full-reroute fallback moves timing by 30 to
-  40 ps from the repair's estimate, as the first round does. The tree's register clocks spread
-  110 ps routed, which is what the ECO has to make up.
-- Top setup: -12.1 ps at SS on the tap bus into lanes 4 and 0 (run signoff-top-qe); the ECO's
-  setup margin is now 30 ps, not yet run. The adc inputs met setup after the ECO (+9.9 ps), with
-  about 65 ps of their budget at SS taken by the derates on the reference register's and the
-  cluster's clock paths, which share no credited reconvergence.
-- Top clocks: two core reset registers at 136.4 ps clock pin slew at TT (run signoff-top-qe);
-  the fix (commit 5094c11) has not been through a tree stage.
-- Top power and IR with the lanes' power: last measured in pass h; run signoff-top-qe counted
-  the lanes at 0 W (see above).
-- Flat timing across the levels was not run this session; the offsets between the levels by the
-  flow's extraction are 22 to 27 ps at SS and 12 to 15 ps at FF (trials o and q), inside the
-  30 ps window.
-- The RC table misses requirement 7: 83.2% of the lane's nets above 5 fF within 10% of
-  extraction in pass k (80.1% in pass i), with 94 of the worst 1,000 endpoints more than 20 ps
-  off (271 in pass i). Not measured again this session.
-- The stage margin table (flow/margins.tcl) is fitted on pass i. On pass k, its first
-  independent measure, 2 lane endpoints met the global-route setup margin of 35 ps and fail
-  sign-off by 1.5 and 0.2 ps, so requirement 8 is not met. Not measured again this session.
-- Release 1.0 (one `make signoff` from a clean checkout with SIGNOFF PASS on both levels and the
-  hand-off package from it) is not reached.
-- CI took 3,532 s at an earlier landing against its 20-minute aim.
+- Flat timing across the levels (own checks on top-route-s with lane-route-n) fails at SS:
+  setup -48.7 ps on 50 tap-bus endpoints into lanes 0 and 4 (-25.4 ps into lanes 3 and 7), and
+  the lanes' registers stand 63.8 to 68.7 ps before the top's by their means, against the 30 ps
+  window. At FF they stand 20.1 to 24.0 ps before, inside it. Two causes were found. The top's
+  tree balances its groups on the lane view's `max_clock_tree_path`, the latest lane register,
+  not on the lanes' mean. The lane's timing model has scalar arcs, so the top's sign-off cannot
+  see that a 123.5 ps slew at `tap_wdata` makes the lane's first hold cell 100 ps slower. Hold
+  fails by 20.7 ps at SS and 9.4 ps at FF on about 60 top endpoints, because flat timing takes
+  the port budgets' reference register at the mean of every register, the lanes' 118,000
+  included. The fixes (balance on the mean, a slew limit at the lanes' inputs in the top's SDC
+  or views with slew tables, and a reference among the top's own registers in flat timing) are
+  for the next pass. Review finding 17 in doc/design_review.rst has the figures.
+- This build is not the clean build of issue 12. Round 1 of the lane ECO ran with the script
+  before commit 1453f58 and was kept with `make -o`, so `make` on this build folder would redo
+  it and everything after it, and the sign-off ran as separate commands, not inside one `make
+  signoff`.
+- The RC table misses requirement 7 at both levels: lane 82.91% of 15,145 nets above 5 fF within
+  10% of extraction and 63 of the worst 1,000 endpoints more than 20 ps off; top 59.86% of 8,466
+  nets and 490 endpoints. The attempts and their limit (a single capacitance per layer where
+  coupling varies threefold, and the estimator's wire from each pin to its gcell) are in
+  runs/rc_breakdown_i.rst; no new attempt was made this session.
+- The adc input budget loses about 65 ps at SS to the derates on the reference register's late
+  and the cluster's early clock path, which the plan's budgets do not show.
+- CI took 2,283 s at the last landing, against its 20-minute aim.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | trial l (post-route ECO on pass k): sign-off -11.1 ps on 3 endpoints; pass k (clean build): -4.7 ps placed, -10.1 ps after the tree, -16.2 ps at global route, sign-off -42.7 ps on 68 endpoints (clock spread between units) | signoff-lane-l (08dc7cc ECO on pass k), signoff-lane-k (a85f781 built, b70c155 tree, 073f9c4 global route) |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | trial qe (trial q through the top ECO): sign-off -12.1 ps on 2 tap-bus endpoints; trial q before the ECO -38.7 ps (adc inputs, flow extraction); trial o -57.5 ps (two HB4 hold cells on a shared path) | signoff-top-qe (b2df40d ECO on top-route-q, 3dcd816), top-route-o (c603b14) |
-| hold at FF | no violation | lane trial l sign-off: FF passes in both modes, -3.2 ps at SS on tx_data[27] (pass k: -8.5 ps at FF, -13.4 ps at FF in shift mode); top trial qe sign-off: hold passes at SS, TT and FF in both modes (+17.9 ps at FF) | signoff-lane-l, signoff-top-qe |
-| fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay, timed in the top placement | top-place-c, bc8b069 |
-| scan shift | 100 MHz | shift simulation through the 4 chains of the routed lane and the 34 chains of the routed top, each failing on its cut chain; shift timing in sign-off | scan-four-state-g |
-| SLVT share | at most 25% of cells | lane 3.42% (pass k); top 1.29%, die 2.30% of 1,008,533 cells (pass h) | own checks of signoff-lane-k, make-signoff-h |
-| starting utilization | 54% | lane 54.4% after placement (taps and macros counted), 58.0% routed (pass k) | lane-route-k |
-| lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | 101,798 synthesized without buffers and ties (113,066 with them), 114,087 placed, 124,635 routed; the size check passes | signoff-lane-k, RTL bc8b069 |
-| top cells | 15,000 planned, 45,000 at most synthesized | 19,898 synthesized, 25,712 placed, 28,649 routed | top-route-i (5cb2847), RTL bc8b069 |
-| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um (its LEF), 34,740 um2 in sign-off (goals pass); die 928.4 x 354.2 um, 328,864 um2 in the top's DEF | signoff-lane-j, top-route-i |
-| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top); every run passes | bench-c, bc8b069 |
+| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | sign-off +1.9 ps setup at SS (+103.3 at TT, +149.1 at FF), SIGNOFF PASS under `--release`; pass k's stages: -4.7 ps placed, -10.1 ps after the tree, -16.2 ps at global route, -42.7 ps routed before the ECO | signoff-lane-o (9d0c353, build lane-route-n: 3dcd816 to ECO round 1, 1453f58 round 2) |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | sign-off +6.7 ps at SS on the tap bus into lane 4 (with the lane's timing model); +51.4 ps placed, -11.5 ps after the tree, -11.6 ps at global route, -40.4 ps routed before the ECO; flat timing across the levels -48.7 ps (see below) | signoff-top-s-record and signoff-top-s (02d68c3, build top-route-s), own checks of that build |
+| hold at FF | no violation | lane +8.2 ps at FF and +8.1 ps at SS, both modes; top +13.5 ps at FF and +40.5 ps at SS, both modes | signoff-lane-o, signoff-top-s |
+| fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay and passing in sign-off | signoff-top-s |
+| scan shift | 100 MHz | shift timing passes in both levels' sign-off (shift mode); shift simulation through every chain of the routed lane and top last run in pass h | signoff-lane-o, signoff-top-s, scan-four-state-g |
+| SLVT share | at most 25% of cells | lane 3.48% (4,352 of 125,063 cells); top 0.48% (142 of 29,656); die 3.39% of 1,030,160 cells | own checks of lane-route-n and top-route-s |
+| starting utilization | 54% | lane 54.4% after placement (taps and macros counted, pass k), 58.1% routed | lane-route-k, lane-route-n |
+| lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | 101,798 synthesized without buffers and ties (113,066 with them), 125,063 routed; the size check passes | signoff-lane-o, RTL bc8b069 |
+| top cells | 15,000 planned, 45,000 at most synthesized | 20,451 synthesized, 26,489 placed, 29,656 routed | signoff-top-s, top-route-s |
+| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2; die 928.4 x 354.2 um, 328,865 um2; both goals pass | signoff-lane-o, signoff-top-s |
+| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top) | signoff-lane-o, signoff-top-s |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
-| mutants | 85% of 30 drawn, 70% of 20 control | lane 29 of 30 (one survivor proved equivalent) and 20 of 20; top 26 of 30 and 17 of 20 | make-signoff-h |
-| coverage | 90% of lines and branches | lane and top pass the command's coverage check | lane-signoff-g, top-signoff-g |
-| clock trees | skew within the port-register window | lane trial l: insertion 342.7 ps at SS and 198.3 ps at FF, arrivals spread over 109.2 ps at SS, clocks check passes in sign-off; top trial o (flow extraction): lane pins within 7.2 ps at SS and 6.2 ps at FF, lanes' registers 19.9 to 27.1 ps before the top's at SS and 11.2 to 17.5 ps after at FF, against the 30 ps window; trial n: two core reset registers at 126.3 ps clock pin slew and port skew 51.3 ps at TT; trials o and qe: port skew passes, the same two registers at 108.8 and 136.4 ps clock pin slew at TT; trial q (flow extraction): lane pins within 4.5 ps at SS, lanes' registers 22.4 to 26.9 ps before the top's at SS and 11.7 to 14.9 ps after at FF; flat timing not run | signoff-lane-l, top-route-o, signoff-top-n, signoff-top-o-clk, signoff-top-qe, top-route-q |
-| routing | no overflow, no DRC | lane trial l (ECO, full reroute): 0 router markers, drc and lvs pass in sign-off; lane pass k: 0 markers; top trials n, o, q and qe: 0 markers, lvs passes on qe | signoff-lane-l, signoff-lane-k, top-route-n, top-route-o, signoff-top-qe |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.64% (4.48 mV, 112.0 mW in the workload, pass k); top trial qe 0.666% VDD and 0.663% VSS with the lanes counted at 0 W (6.3 mW, the top's own cells; no lane run stood under build/signoff); die in pass h: 0.596% VDD and 0.834% VSS at 901.1 mW | signoff-lane-k, signoff-top-qe, make-signoff-h |
-| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane pass k, first independent measure of the table of commit 0b06250: 83.2% of 15,119 nets, 94 endpoints beyond 20 ps (worst 50.5 ps); pass i: lane 80.1% and 271, top 59.0% and 551 | own checks of signoff-lane-k, signoff-i |
-| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane pass k with the table fitted on pass i: 2 endpoints met the global-route setup margin of 35 ps and fail sign-off by 1.5 and 0.2 ps | own checks of signoff-lane-k (413d8ad table) |
+| mutants | 85% of 30 drawn, 70% of 20 control | both levels pass the command's mutant check | signoff-lane-o, signoff-top-s |
+| coverage | 90% of lines and branches | both levels pass the command's coverage check | signoff-lane-o, signoff-top-s |
+| clock trees | skew within the port-register window (30 ps between the levels) | lane: insertion 342.5 ps at SS and 198.4 ps at FF, register arrivals spread over 111.2 ps at SS, port skew 33.0 ps, clocks check passes; top: `clk` from the north pin to the top's registers 684.1 ps at SS and 407.0 ps at FF, lane pins within 4.4 ps at SS and 3.5 ps at FF, clocks check passes; by the flow (lane view's latest register) the lanes' registers stand 25.9 to 30.3 ps before the top's at SS and 11.3 to 14.8 ps after at FF, by flat timing 63.8 to 68.7 ps before at SS (the window is missed) | signoff-lane-o, signoff-top-s, top-route-s, own checks of top-route-s |
+| routing | no overflow, no DRC | lane and top 0 router markers; lane drc and lvs pass; top lvs and drc: see signoff-top-s | signoff-lane-o, signoff-top-s |
+| static IR drop | 0.75% lane, 1.75% top | lane 0.64% (4.48 mV, 112.1 mW in the workload); top 0.73% VDD and 0.76% VSS with the lanes counted (902.8 mW for the die) | signoff-lane-o, signoff-top-s |
+| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 82.91% of 15,145 nets, 63 endpoints beyond 20 ps (worst 47.2 ps); top 59.86% of 8,466 nets, 490 beyond 20 ps (worst 87.1 ps); missed, see the open items | own checks of lane-route-n and top-route-s |
+| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | met at both levels (no endpoint fails sign-off timing in the own check's timer) | own checks of lane-route-n and top-route-s |
+| flat timing across the levels | the levels' own results hold when timed together | fails at SS: setup -48.7 ps on 50 tap-bus endpoints into lanes 0, 3, 4 and 7, hold -20.7 ps on 62 top endpoints; FF: see the open items | own checks of top-route-s on lane-route-n |
 
 ## Building
 
