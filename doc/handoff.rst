@@ -10,7 +10,7 @@ routing must go around the block. The lane and its technology set-up are also th
 point of the blocks that follow on the same flow.
 
 The lane passes sign-off. Its release run, signoff-lane-o (``signoff run --release`` on commit
-9d0c353), gave SIGNOFF PASS. The top's release run, signoff-top-s, was in its drc check at the time of writing, with every check before it passed. Flat timing of both levels together fails at
+9d0c353), gave SIGNOFF PASS. The top's release run, signoff-top-s, passed 30 checks and failed only the comparison of one figure with a stale record, so the top has no SIGNOFF PASS yet. Flat timing of both levels together fails at
 SS (see "What is open"), so the block is not released. Sizes and positions below are read from the databases named with them, and every
 other figure names the run that made it.
 
@@ -415,7 +415,7 @@ What is open
        judge. Its worst setup slack is +1.9 ps at SS, and its worst hold slack +8.1 ps at SS
        and +8.2 ps at FF.
    * - top
-     - Run signoff-top-s (``--release``) had passed every check it had finished, slack, clocks, ir and lvs among them, and was in drc at the time of writing. Its worst setup slack is +6.7 ps at SS and its worst hold slack +13.5 ps at FF.
+     - Run signoff-top-s (``--release``) passed 30 checks, drc, lvs, ir, slack, clocks and levels among them, and failed only ``record`` (a stale ``timed_endpoints`` figure, renewed since, with the run not repeated). Its worst setup slack is +6.7 ps at SS and its worst hold slack +13.5 ps at FF.
    * - die
      - Flat timing of both levels together fails at SS: setup -48.7 ps on 50 tap-bus endpoints
        into lanes 0, 3, 4 and 7, and the lanes' registers 63.8 to 68.7 ps before the top's.

@@ -27,5 +27,5 @@ dmt_top,period_ns,1
 dmt_top,power_mw,902.824
 dmt_top,setup_slack_ns,0.006746
 dmt_top,synth_cells,20451
-dmt_top,timed_endpoints,15876
+dmt_top,timed_endpoints,16434
 dmt_top,wire_length_um,561553

@@ -16,17 +16,20 @@ The lane partition after detailed routing, both post-route ECO rounds and fill (
 ## Status
 
 The lane is **signed off**: run signoff-lane-o (`signoff run --release` on commit 9d0c353) says
-SIGNOFF PASS dmt_lane. The top's release run is signoff-top-s on commit 02d68c3, whose verdict
-is given below. Flat timing across the levels fails at SS, so the die is **not released**. The
+SIGNOFF PASS dmt_lane. The top's release run, signoff-top-s on commit 02d68c3, failed only its record comparison (see
+below). Flat timing across the levels fails at SS, so the die is **not released**. The
 RTL of the lane is frozen at commit bc8b069 (doc/plan.rst, RTL freeze); the top's RTL changed
 once after freeze, at commit 323d24c, to register every converter bit at the die edge. The lane
 outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the die 928.4 x 354.2 um
 (328,865 um2, goal at most 329,000).
 
-The top's release run signoff-top-s had passed every check it had finished (lock, rebuilt,
-size, structure, equiv, design, bench, rtl, gatesim, coverage, crossings, placement, grid, power,
-mutants, parasitics, electrical, slack, corners, macros, constrained, clocks, exceptions, sdc,
-ir, lvs and routing) and was in drc at the time of writing.
+The top's release run signoff-top-s (commit 02d68c3) passed 30 checks, drc (7,015 s), lvs, ir,
+slack, clocks, levels and rebuilt among them, and failed only `record`: its `timed_endpoints`
+(16,434) was compared with a stale 15,876, because the record run before it
+(signoff-top-s-record) had renewed only the figures of the checks it ran, and `constrained`,
+which gives that figure, was not among them. The figure was renewed afterwards (`--record --only
+constrained`, run signoff-top-s-record2). The release run was not repeated, since its drc alone
+takes two hours, so the top has no SIGNOFF PASS yet.
 
 This session (commits 1453f58 to the landing):
 
@@ -47,13 +50,14 @@ This session (commits 1453f58 to the landing):
 - Both levels' abstract LEF and Liberty views are committed under views/ (`make
   commit-views-lane`, `make commit-views-top`) and compared with the built ones by sign-off's
   `rebuilt` check.
+- The top's release run failed only its record comparison, on a figure that its record run had
+  left stale (see above); rerunning it is the first step of the next session.
 - The own checks ran on this build. Cell mix and the stage margins (requirement 8) pass at both
   levels, and the RC table (requirement 7) and flat timing fail (see below).
 
 What is closed: the specification, the bit-accurate model and its vectors; the exhaustive bank
 map proof; the full RTL of both levels with the registered converter interface; both benches and
-their coverage and mutants; the lane's sign-off; the top's sign-off checks listed with the
-verdict above; `make` by content (runs/make_content_j.rst); the hand-off package rule (`make
+their coverage and mutants; the lane's sign-off; every check of the top's sign-off but the record comparison; `make` by content (runs/make_content_j.rst); the hand-off package rule (`make
 handoff`, doc/handoff.rst).
 
 What is open, in order of weight:
@@ -102,7 +106,7 @@ What is open, in order of weight:
 | mutants | 85% of 30 drawn, 70% of 20 control | both levels pass the command's mutant check | signoff-lane-o, signoff-top-s |
 | coverage | 90% of lines and branches | both levels pass the command's coverage check | signoff-lane-o, signoff-top-s |
 | clock trees | skew within the port-register window (30 ps between the levels) | lane: insertion 342.5 ps at SS and 198.4 ps at FF, register arrivals spread over 111.2 ps at SS, port skew 33.0 ps, clocks check passes; top: `clk` from the north pin to the top's registers 684.1 ps at SS and 407.0 ps at FF, lane pins within 4.4 ps at SS and 3.5 ps at FF, clocks check passes; by the flow (lane view's latest register) the lanes' registers stand 25.9 to 30.3 ps before the top's at SS and 11.3 to 14.8 ps after at FF, by flat timing 63.8 to 68.7 ps before at SS (the window is missed) | signoff-lane-o, signoff-top-s, top-route-s, own checks of top-route-s |
-| routing | no overflow, no DRC | lane and top 0 router markers; lane drc and lvs pass; top lvs and drc: see signoff-top-s | signoff-lane-o, signoff-top-s |
+| routing | no overflow, no DRC | lane and top 0 router markers; lane drc and lvs pass; top drc and lvs pass | signoff-lane-o, signoff-top-s |
 | static IR drop | 0.75% lane, 1.75% top | lane 0.64% (4.48 mV, 112.1 mW in the workload); top 0.73% VDD and 0.76% VSS with the lanes counted (902.8 mW for the die) | signoff-lane-o, signoff-top-s |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 82.91% of 15,145 nets, 63 endpoints beyond 20 ps (worst 47.2 ps); top 59.86% of 8,466 nets, 490 beyond 20 ps (worst 87.1 ps); missed, see the open items | own checks of lane-route-n and top-route-s |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | met at both levels (no endpoint fails sign-off timing in the own check's timer) | own checks of lane-route-n and top-route-s |
