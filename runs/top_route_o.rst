@@ -79,3 +79,31 @@ and 23.0 to 23.9 ps after at FF, and at global route, on the estimate of the top
 wires, 56.4 to 57.7 ps before at SS. The tree stage balances on its own wire estimate, which
 extraction moved by about 20 ps at SS on this top, as on trials q and r. The picture of the
 core clock wires is runs/dmt_top_clock_s.png, and the routed top is runs/dmt_top_route.png.
+
+Sign-off of top-route-s
+-----------------------
+
+Run signoff-top-s-record, ``signoff run --record --only bench,size,placement,routing,power,
+slack,exceptions`` on commit 02d68c3, wrote the top's figures to runs/signoff.csv. Run
+signoff-top-s, ``signoff run --release`` on the same commit beside it (8 cores, 7,015 s, most
+of it in drc), passed 30 checks and failed one:
+
+::
+
+   PASS  slack        30 of 30 items passed, 1718 s
+   PASS  clocks       16 of 16 items passed, 2165 s
+   PASS  ir           2 of 2 items passed, 2244 s
+   PASS  lvs          7 of 7 items passed, 2492 s
+   PASS  drc          3 of 3 items passed, 7015 s
+   PASS  levels       1 of 1 items passed, 0 s
+   FAIL  record       16 of 17 items passed, 0 s
+           fail timed_endpoints: 16434, recorded as 15876 (within 318)
+
+Setup +6.7 ps at SS and hold +13.5 ps at FF (+40.5 ps at SS), 902.8 mW for the die with the
+lanes' own workload power, IR drop 0.73% on VDD and 0.76% on VSS. The record run had left out
+``constrained``, which gives ``timed_endpoints``, so the release run compared that figure with
+an older run's. Run signoff-top-s-record2 (``--record --only constrained``) renewed it; the
+release run was not repeated.
+
+The own checks of this build (flat timing, cell mix, RC fit, margins) are in the README's
+targets table and review finding 17: flat timing fails at SS.
