@@ -16,8 +16,10 @@ The lane partition after detailed routing, both post-route ECO rounds and fill (
 ## Status
 
 The lane is **signed off**: run signoff-lane-o (`signoff run --release` on commit 9d0c353) says
-SIGNOFF PASS dmt_lane. The top's release run, signoff-top-s on commit 02d68c3, failed only its record comparison (see
-below). Flat timing across the levels fails at SS, so the die is **not released**. The
+SIGNOFF PASS dmt_lane. The top is **signed off** too: run signoff-top-t (`signoff run
+--release` on commit d8feb6a, the same build as signoff-top-s) says SIGNOFF PASS dmt_top, 31
+checks passed, with frozen, antenna and faults having nothing to judge. Flat timing across the
+levels fails at SS on this build, so the die is **not released**. The
 RTL of the lane is frozen at commit bc8b069 (doc/plan.rst, RTL freeze); the top's RTL changed
 once after freeze, at commit 323d24c, to register every converter bit at the die edge. The lane
 outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the die 928.4 x 354.2 um
@@ -29,7 +31,8 @@ slack, clocks, levels and rebuilt among them, and failed only `record`: its `tim
 (signoff-top-s-record) had renewed only the figures of the checks it ran, and `constrained`,
 which gives that figure, was not among them. The figure was renewed afterwards (`--record --only
 constrained`, run signoff-top-s-record2). The release run was not repeated, since its drc alone
-takes two hours, so the top has no SIGNOFF PASS yet.
+takes two hours, so the top had no SIGNOFF PASS in that session. The next session repeated it
+as run signoff-top-t, which passed every check, record included.
 
 This session (commits 1453f58 to the landing):
 
