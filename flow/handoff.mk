@@ -17,6 +17,7 @@ handoff_level = $(1)/$(1).gds=$(2)/6_final.gds $(1)/$(1).lef=$(2)/$(1).lef $(1)/
   $(1)/$(1).final.sdc=$(2)/6_final.sdc
 
 HANDOFF_VIEWS = $(call handoff_level,dmt_lane,$(LANE_DIR)) \
+  $(foreach corner,slow typical fast,dmt_lane/dmt_lane_$(corner)_clock.txt=$(LANE_DIR)/dmt_lane_$(corner)_clock.txt) \
   $(foreach corner,slow typical fast,dmt_lane/dmt_lane_$(corner).spef=$(LANE_DIR)/6_final_$(corner).spef) \
   $(call handoff_level,dmt_top,$(TOP_DIR)) \
   $(foreach corner,slow fast,dmt_top/dmt_top_$(corner).spef=$(TOP_DIR)/6_final_$(corner).spef) \
@@ -65,9 +66,11 @@ committed_views = $(1)/$(1).lef=$(2)/$(1).lef \
 
 .PHONY: commit-views-lane commit-views-top
 
+# The lane's register insertion figures, beside its Liberty views, are committed with them.
 commit-views-lane: lane-views
 	@mkdir -p views/dmt_lane
-	@for view in $(call committed_views,dmt_lane,$(LANE_DIR)); do \
+	@for view in $(call committed_views,dmt_lane,$(LANE_DIR)) \
+	  $(foreach corner,slow typical fast,dmt_lane/dmt_lane_$(corner)_clock.txt=$(LANE_DIR)/dmt_lane_$(corner)_clock.txt); do \
 	  cp "$${view#*=}" "views/$${view%%=*}" || exit 1; echo "views/$${view%%=*} from $${view#*=}"; \
 	done
 

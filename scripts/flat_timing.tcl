@@ -96,6 +96,11 @@ if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
 read_sdc $sdc
+# The SDC that the top's views session writes leaves out the project's driving cells (a timing
+# model would count them into every arc), so they are set here as the project's SDC sets them.
+if {[setting FLAT_WRITTEN_SDC 0]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+}
 # The lanes' macros have a typical view only and take 10% where the lane's SDC sets it. The top's SDC
 # knows no such cell, so flat timing repeats the lane's derate here.
 set typical_only [get_lib_cells -quiet {*/fakeregfile_64x64 */fakeram_256x64 */fakeregfile_128x64}]

@@ -160,7 +160,7 @@ flat_session() {
     fi
     run "$name" "$expected" env FLAT_CORNER="$corner" FLAT_MODE="$mode" FLAT_SDC="$sdc" FLAT_OUT="$OUT/flat" \
         FLAT_LIBS="$libs" LANE_NETLIST="$lane_netlist" TOP_NETLIST="$top_netlist" LANE_SPEF="$spef_lane" \
-        TOP_SPEF="$spef_top" LEVEL_FIGURES="${level_figures_file:-}" \
+        TOP_SPEF="$spef_top" LEVEL_FIGURES="${level_figures_file:-}" FLAT_WRITTEN_SDC="${FLAT_WRITTEN_SDC:-0}" \
         $STA -threads "$FLAT_THREADS" -no_init -exit scripts/flat_timing.tcl
     flock -u 9
 }
@@ -301,10 +301,22 @@ if [ "$level" = top ]; then
             level_figures_file=""
         fi
     fi
+    # Functional flat timing reads the SDC that the top's views session wrote (the one handed off),
+    # whose port budgets name the reference register chosen among the top's own registers. The
+    # project's SDC read in the flat session would choose it among every register, the lanes'
+    # included, whose mean arrival lies some 65 ps before the top's (run top-route-s), and 60 top
+    # endpoints then missed hold by up to 20.7 ps against budgets that the top was never built to.
     if flat_views > "$OUT/views.log" 2>&1; then
         for mode in $FLAT_MODES; do
+            flat_sdc=constraints/dmt_top.$mode.sdc
+            [ "$mode" = func ] && flat_sdc=$TOP_BUILD/6_final.sdc
+            if [ ! -r "$flat_sdc" ]; then
+                cannot "flat_$mode" "cannot read $flat_sdc"
+                continue
+            fi
             for corner in $FLAT_CORNERS; do
-                flat_session flat_${mode}_$corner 0 "$mode" "$corner" constraints/dmt_top.$mode.sdc
+                FLAT_WRITTEN_SDC=$([ "$mode" = func ] && echo 1 || echo 0) \
+                    flat_session flat_${mode}_$corner 0 "$mode" "$corner" "$flat_sdc"
             done
         done
     else

@@ -138,3 +138,7 @@ built = "$lane/dmt_lane.lef"
 [[rebuilt]]
 committed = "views/dmt_lane/dmt_lane_*.lib"
 built = "$lane/dmt_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/dmt_lane/dmt_lane_*_clock.txt"
+built = "$lane/dmt_lane_*_clock.txt"

@@ -197,14 +197,15 @@ $(LANE_DIR)/abstract_stage.txt: $(abstract_stage_change)
 	@mkdir -p $(@D)
 	echo $(ABSTRACT_STAGE) > $@
 
-# The slow session writes the LEF too.
-$(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_slow.lib &: $(call abstract_inputs,slow)
+# Each session writes its corner's Liberty view and register insertion figures; the slow one writes
+# the LEF too.
+$(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_slow.lib $(LANE_DIR)/dmt_lane_slow_clock.txt &: $(call abstract_inputs,slow)
 	$(call pd_stage,flow/lane/abstract.tcl,$(LANE_DIR),7_views_slow,$(LANE_ENV) ABSTRACT_CORNER=slow ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-$(LANE_DIR)/dmt_lane_typical.lib: $(call abstract_inputs,typical)
+$(LANE_DIR)/dmt_lane_typical.lib $(LANE_DIR)/dmt_lane_typical_clock.txt &: $(call abstract_inputs,typical)
 	$(call pd_stage,flow/lane/abstract.tcl,$(LANE_DIR),7_views_typical,$(LANE_ENV) ABSTRACT_CORNER=typical ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
-$(LANE_DIR)/dmt_lane_fast.lib: $(call abstract_inputs,fast)
+$(LANE_DIR)/dmt_lane_fast.lib $(LANE_DIR)/dmt_lane_fast_clock.txt &: $(call abstract_inputs,fast)
 	$(call pd_stage,flow/lane/abstract.tcl,$(LANE_DIR),7_views_fast,$(LANE_ENV) ABSTRACT_CORNER=fast ABSTRACT_STAGE=$(ABSTRACT_STAGE))
 
 .PHONY: FORCE
@@ -215,7 +216,7 @@ top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-place: $(TOP_DIR)/3_place.odb
 
 LANE_VIEWS := $(LANE_DIR)/dmt_lane.lef $(LANE_DIR)/dmt_lane_slow.lib $(LANE_DIR)/dmt_lane_fast.lib \
-  $(LANE_DIR)/dmt_lane_typical.lib
+  $(LANE_DIR)/dmt_lane_typical.lib $(foreach corner,slow typical fast,$(LANE_DIR)/dmt_lane_$(corner)_clock.txt)
 
 $(TOP_DIR)/2_1_floorplan.odb: $(call stamps,flow/top/floorplan.tcl $(PD_COMMON) $(TOP_SDC)) $(TOP_NETLIST) $(LANE_VIEWS)
 	$(call pd_stage,flow/top/floorplan.tcl,$(TOP_DIR),2_1_floorplan,$(TOP_ENV))

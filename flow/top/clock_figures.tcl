@@ -1,17 +1,27 @@
 # Clock figures of the top, shared by the stages from the clock tree on
 
-# Insertion delay of the lane's clock pin in one corner's view, from its max_clock_tree_path arc
+# Insertion delay of the lane's registers from its clock pin in one corner's view: the mean register
+# arrival that the lane view's session wrote beside its Liberty file, from the same measure as the
+# lane's port budgets. The view's max_clock_tree_path is the latest register, 41.5 ps after the mean
+# at SS in run top-route-s, and the top balanced on it left the lanes' registers 64 to 69 ps before
+# its own in flat timing.
 proc lane_insertion {corner} {
   set path [lsearch -inline -glob $::env([string toupper $corner]_LIB_FILES) */dmt_lane_*.lib]
   if {$path eq ""} {
     error "clock figures: no lane view among the $corner libraries"
   }
-  set file [open $path]
+  set figures [string map {.lib _clock.txt} $path]
+  if {![file readable $figures]} {
+    error "clock figures: no register insertion figures $figures beside the lane view $path"
+  }
+  set file [open $figures]
   set text [read $file]
   close $file
-  set pattern {max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.eE+]+)"\)}
-  if {![regexp $pattern $text -> value]} {
-    error "clock figures: $path has no max_clock_tree_path on its clock pin"
+  if {![regexp -line {^mean_register_insertion_ps\s+([-0-9.eE+]+)\s*$} $text -> value]} {
+    error "clock figures: $figures has no mean_register_insertion_ps"
+  }
+  if {$value <= 0.0} {
+    error "clock figures: the lane view's mean register insertion is $value ps (a view without its tree)"
   }
   return $value
 }

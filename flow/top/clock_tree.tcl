@@ -261,9 +261,19 @@ proc clock_group_arrivals {clock membership} {
 # shrinks more than the lanes from SS to FF: in trial top-route-n, balanced at SS alone, the groups
 # stood 31 ps before the lanes at FF. Balancing the sum puts the two corners' offsets equal and
 # opposite, which halves the larger one.
+#
+# The tree stage times the groups on placement wires and the lanes by their views, and flat timing of
+# the routed top differs from both in a way that the next build can expect: in run top-route-s,
+# extraction put the top's registers 19.9 ps (SS) and 10.7 ps (FF) later against the lanes' clock
+# pins than the tree stage had them, and flat timing put the lanes' registers 10.2 ps (SS) and
+# 4.3 ps (FF) after the view's mean register insertion, which the view measures from an ideal clock
+# edge. Each group's offset counts the difference of the two at each corner (clock_group_shift), so
+# that the balance aims at the offsets of flat timing. The figures come from one run and are used on
+# the next, whose trees differ in their delay stages: flat timing of that run measures what is left.
+set ::clock_group_shift [dict create slow [expr {19.9 - 10.2}] fast [expr {10.7 - 4.3}]]
 proc clock_group_offset {arrivals group} {
-  return [expr {[dict get $arrivals $group slow] - [dict get $arrivals lanes slow]
-    + [dict get $arrivals $group fast] - [dict get $arrivals lanes fast]}]
+  return [expr {[dict get $arrivals $group slow] - [dict get $arrivals lanes slow] + [dict get $::clock_group_shift slow]
+    + [dict get $arrivals $group fast] - [dict get $arrivals lanes fast] + [dict get $::clock_group_shift fast]}]
 }
 
 # The group's root buffer, or its last delay stage, or nothing for a group without stages
