@@ -620,8 +620,17 @@ tree builder makes with the lane tree's buffer types (LVT BUFx4, BUFx8 and BUFx1
 is given only the group nets and ``hclk``, so it never buffers the trunk.
 
 A group tree alone is shorter than a lane's own tree, so delay stages of 40 um each are put
-between the group's root buffer and its tree until the group's mean register arrival at SS is
-within half a stage of the lanes' register arrival (clock pin plus the lane view's insertion).
+between the group's root buffer and its tree until the sum of the group's offsets from the
+lanes' register arrival at SS and at FF is within half a stage of zero. The lanes' register
+arrival is a lane's clock pin plus the lane's mean register insertion, which the lane's views
+session writes beside each corner's Liberty view (``dmt_lane_CORNER_clock.txt``) from the same
+measure as the lane's port budgets. Each offset also counts the shift from the tree stage to
+flat timing that the previous build showed (run top-route-s: extraction put the top's registers
+19.9 ps at SS and 10.7 ps at FF later against the lanes' clock pins, and flat timing put the
+lanes' registers 10.2 and 4.3 ps after the view's mean, which the view measures from an ideal
+clock edge). Up to run top-route-s the balance used the view's ``max_clock_tree_path``, the
+lane's latest register, 51 ps after the mean at SS, and flat timing found the lanes' registers
+64 to 69 ps before the top's.
 The root buffer and the last stage are then sized among the LVT buffers to trim the rest. A
 group whose tree already ends more than 10 ps after the lanes' registers takes its tap from the
 input of the trunk buffer that fed it instead, which removes that buffer's delay, and is then
@@ -648,6 +657,17 @@ same cells as the lane tree and scales with the corner in about the same way.
    * - offset of the top's register groups from their mean
      - 10 ps
      - group balance within half a stage, converter clusters within 10 ps
+
+A lane's timing view has scalar arcs, so it holds only at the input transition it was taken
+at. Its setup arcs are taken at 50 ps on every data input, its hold arcs at none (the faster
+edge gives the shorter path), and every data input of the view carries ``max_transition`` 50 ps.
+The top's repairs (slew margins of 40% and 20%) drive each lane input within it, and sign-off's
+electrical check holds the top to it. The limit is about four times the edge that the lane's own
+constraints assume (a BUFx2 at the pin) and moves the view's setup arcs by 8.3 to 18.3 ps at SS (median 17.1 ps over 166 inputs; the hold
+arcs do not move).
+Taken at no transition, the view hid a 123.5 ps edge at ``tap_wdata[40]`` that made the lane's
+first hold cell 208.8 ps in flat timing of run top-route-s, where setup failed by 48.7 ps while
+the top's sign-off passed.
 
 The mean register insertion of the top is about 630 ps at SS and 380 ps at FF, against 894 ps
 and 558 ps with the stock builder from a west pin. Note that the lane's timing view and its own
