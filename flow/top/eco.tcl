@@ -1,14 +1,23 @@
 # Top post-route ECO on extracted parasitics, with only the changed nets routed again
+#   A round reads ECO_SOURCE.odb with its extracted ECO_SPEF and writes ECO_NAME.odb and
+#   ECO_NAME.spef: round 1 from the routed top (5_route, 5_2_route.spef, 5_3_eco), round 2 from
+#   round 1 (5_3_eco, 5_3_eco.spef, 5_4_eco) with its own setup margin (ECO_SETUP_MARGIN).
 source [file join [file dirname [info script]] .. lane common.tcl]
 source [file join [file dirname [info script]] converter.tcl]
+proc eco_setting {name default} {
+  return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set ::eco_name [eco_setting ECO_NAME 5_3_eco]
+set eco_source [eco_setting ECO_SOURCE 5_route]
+set eco_spef [eco_setting ECO_SPEF 5_2_route.spef]
 set_thread_count $::env(TOP_THREADS)
 set ::clock_tree_built 1
-load_stage $::env(RESULTS)/5_route.odb
+load_stage $::env(RESULTS)/$eco_source.odb
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set reports $::env(RESULTS)/reports
 set started [clock seconds]
-file delete -force $reports/5_3_eco_timing.txt
+file delete -force $reports/${::eco_name}_timing.txt
 
 proc failing_endpoints {path_delay corner margin} {
   return [llength [find_timing_paths -path_delay $path_delay -corner $corner -group_path_count 1000000 \
@@ -28,13 +37,13 @@ proc write_eco_figures {label} {
     slew_pins [sta::max_slew_violation_count] \
     capacitance_pins [sta::max_capacitance_violation_count] \
     minutes [expr {([clock seconds] - $::started) / 60}]]
-  set file [open $::env(RESULTS)/reports/5_3_eco_timing.txt a]
+  set file [open $::env(RESULTS)/reports/${::eco_name}_timing.txt a]
   foreach {key value} $figures {
     puts $file "${label}_$key $value"
     puts "eco: $label $key $value"
   }
   close $file
-  report_check_types -max_slew -max_capacitance -violators > $::env(RESULTS)/reports/5_3_eco_electrical_$label.rpt
+  report_check_types -max_slew -max_capacitance -violators > $::env(RESULTS)/reports/${::eco_name}_electrical_$label.rpt
 }
 
 # Pins of a net by name, to find the nets whose connections the repairs change
@@ -50,7 +59,7 @@ proc net_pins {net} {
 # has one rule set, so both corners read the same file. A net that the repairs change is estimated
 # from placement from then on, and every other net keeps its extracted parasitics.
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS)/5_2_route.spef
+  read_spef -corner $corner $::env(RESULTS)/$eco_spef
 }
 est::set_parasitics_src placement
 
@@ -125,8 +134,12 @@ read_sdc $::env(SDC_FILE)
 # The setup margin covers the placement estimate of the nets that the repairs change: on trial
 # top-route-q the repairs left +10.1 ps at SS by that estimate, and -12.1 ps once routed and
 # extracted (the tap bus from u_tap_solver/low_tap[27] across the spine into lanes 4 and 0).
-set setup_margin 30
+# Round 2 repairs what round 1 left on its extracted wires, and changes few nets, so its margin
+# covers only those (ECO_SETUP_MARGIN, flow/top/stages.mk). In run top-route-u round 1's 614
+# changed nets left its estimate 32.4 ps above extraction on one tap bus path into lane 0.
+set setup_margin [eco_setting ECO_SETUP_MARGIN 30]
 set hold_margin 20
+puts "eco: $::eco_name from $eco_source, setup margin $setup_margin ps, hold margin $hold_margin ps"
 # The adc inputs' hold cells first (trim_converter_hold in flow/top/converter.tcl), with a hold
 # margin of 15 ps: their nets keep their extracted wires.
 puts "eco: [trim_converter_hold $setup_margin 15] converter hold cells made shorter"
@@ -193,7 +206,7 @@ foreach net [$block getNets] {
 }
 puts "eco: $added cells added, $resized resized, [dict size $changed_cells] new, resized or moved,\
   [llength $rerouted] nets to route again"
-global_route -end_incremental -congestion_report_file $reports/5_3_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${::eco_name}_congestion.rpt
 
 # Detailed route
 # The router routes the nets without wires and keeps the others in place. On the lane's ECO with
@@ -254,7 +267,7 @@ proc marker_nets {drc_report} {
   return [dict values $nets]
 }
 
-set drc_report $reports/5_3_eco_drc.rpt
+set drc_report $reports/${::eco_name}_drc.rpt
 file delete -force $drc_report
 route_changed_nets $drc_report
 
@@ -276,12 +289,12 @@ for {set round 1} {$round <= 2} {incr round} {
 }
 
 # Antennas
-if {[check_antennas -report_file $reports/5_3_eco_antennas.rpt]} {
+if {[check_antennas -report_file $reports/${::eco_name}_antennas.rpt]} {
   repair_antennas -iterations 5 -ratio_margin 20
   route_changed_nets $drc_report
-  check_antennas -report_file $reports/5_3_eco_antennas.rpt
+  check_antennas -report_file $reports/${::eco_name}_antennas.rpt
 }
-write_router_figures $drc_report 5_3_eco_route
+write_router_figures $drc_report ${::eco_name}_route
 
 # Fill
 filler_placement $::env(TOP_FILL_CELLS)
@@ -289,23 +302,23 @@ global_connect_with_kept
 check_placement -verbose
 
 # The stage fails on any router marker, after keeping the database for a look.
-set stream [open $reports/5_3_eco_route_figures.txt]
+set stream [open $reports/${::eco_name}_route_figures.txt]
 set markers [lindex [read $stream] end]
 close $stream
 if {$markers > 0} {
-  write_db $::env(RESULTS)/5_3_eco_failed.odb
+  write_db $::env(RESULTS)/${::eco_name}_failed.odb
   error "eco: the router left $markers markers, see $drc_report"
 }
-save_stage 5_3_eco
+save_stage $::eco_name
 
 # Figures on extracted parasitics
 # The database is written first, since extraction drops the router's patches.
 define_process_corner -ext_model_index 0 $::env(RCX_RULES)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS)/5_3_eco.spef
+write_spef $::env(RESULTS)/$::eco_name.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS)/5_3_eco.spef
+  read_spef -corner $corner $::env(RESULTS)/$::eco_name.spef
 }
 read_sdc $::env(SDC_FILE)
 write_eco_figures routed
-write_stage_figures 5_3_eco
+write_stage_figures $::eco_name

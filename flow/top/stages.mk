@@ -43,17 +43,27 @@ $(TOP_DIR)/5_route.odb: $(call stamps,flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SD
 # trial top-route-q, whose routed adc inputs missed setup at SS by up to 38.7 ps with hold slack
 # to spare at FF, which its converter step trims (trim_converter_hold). TOP_ECO=0 takes the
 # routed top as it is.
-TOP_ECO ?= 1
+# A second round repairs what the first left on its own extracted wires (5_3_eco.spef), with a
+# setup margin for the few nets it changes. It is on by default since run top-route-u, whose
+# first round ended at -2.4 ps on one tap bus endpoint, 32.4 ps below its own estimate, after
+# changing 614 nets. TOP_ECO=1 stops after the first round.
+TOP_ECO ?= 2
+TOP_ECO2_SETUP_MARGIN ?= 15
 ifeq ($(TOP_ECO),0)
 TOP_FINAL_SOURCE := 5_route
 else
-TOP_FINAL_SOURCE := 5_3_eco
+TOP_FINAL_SOURCE := $(if $(filter 1,$(TOP_ECO)),5_3_eco,5_4_eco)
 $(TOP_DIR)/5_2_route.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(TOP_DIR)/5_route.odb
 	$(call pd_stage,flow/lane/extract.tcl,$(TOP_DIR),5_2_extract,$(TOP_STAGE_ENV))
 
 $(TOP_DIR)/5_3_eco.odb: $(call stamps,flow/top/eco.tcl flow/top/grt_layers.tcl $(TOP_SCRIPTS) $(TOP_SDC)) \
 		$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_2_route.spef $(LANE_VIEWS)
 	$(call pd_stage,flow/top/eco.tcl,$(TOP_DIR),5_3_eco,$(TOP_STAGE_ENV))
+
+$(TOP_DIR)/5_4_eco.odb: $(call stamps,flow/top/eco.tcl flow/top/grt_layers.tcl $(TOP_SCRIPTS) $(TOP_SDC)) \
+		$(TOP_DIR)/5_3_eco.odb $(LANE_VIEWS)
+	$(call pd_stage,flow/top/eco.tcl,$(TOP_DIR),5_4_eco,$(TOP_STAGE_ENV) ECO_NAME=5_4_eco ECO_SOURCE=5_3_eco \
+	  ECO_SPEF=5_3_eco.spef ECO_SETUP_MARGIN=$(TOP_ECO2_SETUP_MARGIN))
 endif
 
 $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v &: $(call stamps,flow/top/final.tcl $(TOP_SCRIPTS) \
