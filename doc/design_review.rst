@@ -218,7 +218,18 @@ four cases below held, and the revision carries their fixes.
        take 208.8 ps in flat timing, which the model's 15.6 ps setup arc cannot show. Hold
        fails by 20.7 ps on 62 top endpoints because the port budgets' reference register is
        chosen at the mean of every register, the lanes' included, which lies about 65 ps
-       earlier than the top's own mean, and the top's sign-off has +40.5 ps there. Result: open.
+       earlier than the top's own mean, and the top's sign-off has +40.5 ps there. The next
+       build, top-route-u (runs/top_route_u.rst), carries a fix for each cause: the top
+       balances its groups on the lanes' mean register insertion (286.5 ps at SS, 176.8 ps at
+       FF, written beside the lane's views) with the shift that top-route-s showed, the lane's
+       views take their setup arcs at a 50 ps input transition and hold the top to it by
+       ``max_transition``, and flat timing reads the top's written SDC, whose reference
+       register is the top's. Flat timing of that build (own checks on commit 0d94118's build)
+       passes at SS and at FF: setup +1.9 ps and +156.1 ps, +14.5 ps and +382.6 ps from the top
+       into the lanes; hold +25.4 ps and +8.2 ps, +67.3 ps and +18.5 ps into the lanes; the
+       lanes' registers stand +4.5 to +17.3 ps after the top's at SS and +15.7 to +24.7 ps at FF,
+       inside the 30 ps window. The lane pins spread 11.7 ps at SS and 8.3 ps at FF by the
+       flow, past the plan's 5 ps share of the window. Result: passes on top-route-u.
    * - 18
      - The converter registers have almost no hold path: an ``adc`` input reaches its register
        about 15 ps after the pin, while capture needs its hold time, the 8 ps uncertainty, the

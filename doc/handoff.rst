@@ -9,10 +9,13 @@ and M8 and M9 carry power only. The top's abstract therefore blocks every layer,
 routing must go around the block. The lane and its technology set-up are also the starting
 point of the blocks that follow on the same flow.
 
-The lane passes sign-off. Its release run, signoff-lane-o (``signoff run --release`` on commit
-9d0c353), gave SIGNOFF PASS. The top's release run, signoff-top-s, passed 30 checks and failed only the comparison of one figure with a stale record, so the top has no SIGNOFF PASS yet. Flat timing of both levels together fails at
-SS (see "What is open"), so the block is not released. Sizes and positions below are read from the databases named with them, and every
-other figure names the run that made it.
+Both levels pass sign-off on the build that this package holds: the lane's release run
+signoff-lane-u (``signoff run --release`` on commit e18b1cd) and the top's release run
+signoff-top-u (on commit da5b2eb) gave SIGNOFF PASS, and flat timing of both levels together
+passes at SS and at FF (own checks of the same build). The block is not yet release 1.0,
+because that build is not one clean ``make signoff`` (see "What is open"). Sizes and positions
+below are read from the databases named with them, and every other figure names the run that
+made it.
 
 
 The package
@@ -29,7 +32,7 @@ the checkout that git does not ignore is refused). ``MARGIN_TABLE`` names the ma
 
 Files are copied rather than hard-linked. The flow rewrites its outputs in place, which would
 change a linked package behind its manifest, and the package may sit on another file system.
-The package of this build holds 29 files in 1.5 GB, and its manifest is committed as
+The package of this build holds 32 files in 1.5 GB, and its manifest is committed as
 ``views/MANIFEST``.
 
 The first line of ``MANIFEST`` gives the commit of the checkout (``git rev-parse HEAD``, with
@@ -40,8 +43,8 @@ or changed file.
 
 Every view in the package comes from the one build that ``MANIFEST`` names, so its first line
 tells which commit and which run a view belongs to. The small text views are also kept in git.
-The lane's abstract LEF and its Liberty of each corner are committed under ``views/`` (``make
-commit-views-lane``), and at the release the top's are committed there too (``make
+The lane's abstract LEF, its Liberty of each corner and its register insertion figures are
+committed under ``views/`` (``make commit-views-lane``), and at the release the top's are committed there too (``make
 commit-views-top``). Sign-off's ``rebuilt`` check compares each committed view with the one
 just built, so a build whose views differ from the committed ones fails there.
 
@@ -59,7 +62,10 @@ just built, so a build whose views differ from the committed ones fails there.
      - lane abstract, pins and blockage on M1 to M5
      - ``flow/lane/abstract.tcl``
    * - ``dmt_lane/dmt_lane_{slow,typical,fast}.lib``
-     - lane timing models, one corner each
+     - lane timing models, one corner each, with ``max_transition`` 50 ps on every data input
+     - ``flow/lane/abstract.tcl``
+   * - ``dmt_lane/dmt_lane_{slow,typical,fast}_clock.txt``
+     - the lane's mean, least and most register clock insertion from its clock pin, per corner
      - ``flow/lane/abstract.tcl``
    * - ``dmt_lane/dmt_lane.v``
      - routed lane netlist
@@ -112,6 +118,16 @@ just built, so a build whose views differ from the committed ones fails there.
 
 A few things in these views are easy to miss:
 
+- The lane's timing models have scalar arcs. Their setup arcs are taken at a 50 ps transition
+  on every data input and their hold arcs at none, and each data input carries
+  ``max_transition`` 50 ps: whoever instantiates the lane must drive its inputs within 50 ps at
+  every corner, or the models no longer hold (in run top-route-s, before this limit, a
+  123.5 ps edge at ``tap_wdata[40]`` cost 100 ps inside the lane that the model did not show).
+- The lane's port budgets count from its registers' mean clock arrival, which is the mean in
+  ``dmt_lane_CORNER_clock.txt`` (286.5 ps at SS, 176.8 ps at FF from the clock pin), not the
+  model's ``max_clock_tree_path`` (337.7 and 218.0 ps, the latest register). Balance the
+  registers that talk to a lane against the clock pin plus the mean.
+
 - The kit ships no layout for its register files and RAM (``fakeregfile_64x64``,
   ``fakeram_256x64``, ``fakeregfile_128x64``), so they are empty cells in both GDS files. Their
   LEF and Liberty come from the kit, as ``tech/tech.mk`` lists them. Their Liberty is
@@ -134,8 +150,9 @@ Pins and edges
 
 Every top pin is a 0.192 um deep shape on the die edge, on the track grid of its layer.
 Positions are from the origin at the die's south-west corner. They are read from the top's
-placed database of run top-route-s, the build that lane-route-n's views feed. The floorplan places the pins and the lanes, and
-no later stage moves them.
+placed database of run top-route-s; the top's abstract of run top-route-u, which this package
+holds, has the same pins (its LEF is unchanged). The floorplan places the pins and the lanes,
+and no later stage moves them.
 
 .. list-table::
    :header-rows: 1
@@ -261,47 +278,50 @@ over the channel. Each group has a tap buffer at its source and a root buffer at
 The stock builder makes only the tree below each group root, with the lane tree's LVT buffers
 (BUFx4, BUFx8 and BUFx12), and it never sees the trunk. Delay stages of 40 um each are then put
 between a group's root buffer and its tree until the sum of its offsets from the lanes'
-register arrival at SS and at FF is within half a stage of zero, so that the two corners'
-offsets come out about equal and opposite. The root buffer and the last stage are then sized to
+register arrival (a lane's clock pin plus the lane's mean register insertion) at SS and at FF,
+each counted with the shift from the tree stage to flat timing that the previous build showed,
+is within half a stage of zero, so that the two corners' offsets come out about equal and
+opposite. The root buffer and the last stage are then sized to
 trim the rest. A group whose tree already ends more than 10 ps after the lanes' registers, on
 the mean of SS and FF, takes its tap one trunk level higher. The hand-built nets of each group
 take the trunk's double spacing. ``hclk`` keeps its west pin and its own small tree for the AHB
 unit.
 
-The figures below come from run top-route-s, the build that the package holds, measured with
+The figures below come from run top-route-u, the build that the package holds, measured with
 the flow's extraction in functional mode, and from flat timing of both levels together in the
 own checks of the same build. The flow measures SS and FF only.
 
-.. list-table:: Core clock insertion in run top-route-s (ps)
+.. list-table:: Core clock insertion in run top-route-u (ps)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - ``clk`` pin to the top's registers, mean
-     - 684.1
-     - 407.0
+     - 602.3
+     - 361.9
    * - ``clk`` pin to the top's registers, earliest and latest
-     - 648.6, 727.2
-     - 384.3, 435.2
+     - 565.5, 636.9
+     - 339.1, 382.4
    * - ``clk`` pin to the eight lane clock pins, earliest and latest
-     - 316.2, 320.6
-     - 200.4, 203.8
-   * - lane registers against the top's mean, by the lane view's latest register
-     - -30.3, -25.9
-     - +11.3, +14.8
+     - 308.1, 319.8
+     - 195.2, 203.6
+   * - lane registers against the top's mean, by the lane's mean insertion
+     - -7.7, +4.0
+     - +10.1, +18.4
    * - lane registers against the top's mean, by flat timing (mean of each lane)
-     - -68.7, -63.8
-     - -24.0, -20.1
+     - +4.5, +17.3
+     - +15.7, +24.7
    * - ``hclk`` pin to its registers, mean
-     - 117.0
-     - 66.9
+     - 110.5
+     - 63.6
 
-The flow places each lane's registers at its clock pin plus the view's ``max_clock_tree_path``
-(337.7 ps at SS), which is the lane's latest register. Flat timing puts the lanes' mean about
-40 ps earlier than that, so at SS the lanes' registers stand well outside the 30 ps window
-between the levels, and flat timing fails there on the tap bus into lanes 0, 3, 4 and 7. This
-is open (see "What is open").
+Flat timing puts the lanes' registers 12 to 13 ps (SS) and 5 to 6 ps (FF) later than the flow
+does. The lane's figures are measured from an ideal edge at its clock pin, which we take to be
+most of that difference; it was not isolated. Both corners
+stand inside the 30 ps window between the levels, at FF 5.3 ps from its edge. The lane pins
+spread 11.7 ps at SS, more than the plan's 5 ps share; the trunk's routing puts the east half
+6 to 8 ps ahead of the west half (runs/top_route_u.rst).
 
 
 Converter interface
@@ -354,11 +374,11 @@ in the bumps, the package and the board comes on top of these figures.
    * - lane, M5 straps to its cells
      - 0.75% (5.2 mV)
      - 0.64% VDD (4.48 mV) and 0.635% VSS (4.45 mV), 112.1 mW in the workload (run
-       signoff-lane-o)
+       signoff-lane-u)
    * - top, bumps to the lanes' straps
      - 1.75% (12.2 mV)
-     - 0.73% VDD and 0.76% VSS with every lane drawing its own workload, 902.8 mW for the die
-       (run signoff-top-s)
+     - 0.78% VDD (5.43 mV) and 0.87% VSS (6.08 mV) with every lane drawing its own workload,
+       902.7 mW for the die (run signoff-top-u)
 
 The lane's power is that of the bench's sustained workload in functional mode at the typical
 corner, 69.0 mW of it in the macros. The kit's register files and RAM carry only the power
@@ -389,7 +409,7 @@ in every VT, decaps, the kit's LEF and Liberty by corner, and the three macros.
 ``rc.tcl`` is sourced before any parasitic estimate. M1 to M7 and the vias take the platform's
 fit to OpenRCX, and M8 and M9 are derived from the kit's extraction rules. In pass k only 83.2%
 of the lane's nets above 5 fF were estimated within 10% of extraction (own checks on run
-signoff-lane-k), against the specification's 95%. A new block should take the table as a
+signoff-lane-k), and 82.91% on the lane of this build, against the specification's 95%. A new block should take the table as a
 starting point and fit its own.
 
 The margin table gives, for each level and each stage from placement on, the setup and hold
@@ -410,25 +430,31 @@ What is open
    * - Level
      - State
    * - lane
-     - Passes sign-off. Run signoff-lane-o (``--release``) gave SIGNOFF PASS, with 30 of its 34
-       checks passed and the other four (frozen, antenna, levels and faults) with nothing to
-       judge. Its worst setup slack is +1.9 ps at SS, and its worst hold slack +8.1 ps at SS
-       and +8.2 ps at FF.
+     - Passes sign-off. Run signoff-lane-u (``--release``, commit e18b1cd) gave SIGNOFF PASS, with
+       30 of its 34 checks passed and the other four (frozen, antenna, levels and faults) with
+       nothing to judge. Its worst setup slack is +1.9 ps at SS, and its worst hold slack
+       +8.1 ps at SS and +8.2 ps at FF.
    * - top
-     - Run signoff-top-s (``--release``) passed 30 checks, drc, lvs, ir, slack, clocks and levels among them, and failed only ``record`` (a stale ``timed_endpoints`` figure, renewed since, with the run not repeated). Its worst setup slack is +6.7 ps at SS and its worst hold slack +13.5 ps at FF.
+     - Passes sign-off. Run signoff-top-u (``--release``, commit da5b2eb) gave SIGNOFF PASS, with
+       31 checks passed (drc, lvs, ir, slack, clocks, levels and rebuilt among them) and
+       frozen, antenna and faults with nothing to judge. Its worst setup slack is +15.5 ps at
+       SS and its worst hold slack +20.0 ps at FF.
    * - die
-     - Flat timing of both levels together fails at SS: setup -48.7 ps on 50 tap-bus endpoints
-       into lanes 0, 3, 4 and 7, and the lanes' registers 63.8 to 68.7 ps before the top's.
-       Hold fails by 20.7 ps at SS and 9.4 ps at FF on about 60 top endpoints, because flat
-       timing chooses the port budgets' reference register among every register, the lanes'
-       included. The lane's timing model has scalar arcs, so a slow slew at a lane input (123.5
-       ps at ``tap_wdata`` in this build) does not show in the top's sign-off. An integrator who
-       times the die with these models should allow for it or time it flat.
+     - Flat timing of both levels together passes at SS and at FF (own checks of this build):
+       setup +1.9 ps and hold +8.2 ps at worst, inside a lane; from the top into the lanes
+       +14.5 ps setup at SS and +18.5 ps hold at FF; the lanes' registers +4.5 to +17.3 ps (SS)
+       and +15.7 to +24.7 ps (FF) after the top's, inside the 30 ps window. The lane pins spread
+       11.7 ps at SS, past the plan's 5 ps share.
    * - both
-     - The RC table misses the specification's accuracy target (own checks of this build): lane
-       82.91% of 15,145 nets above 5 fF within 10% of extraction and 63 of the worst 1,000 setup
-       endpoints more than 20 ps off, top 59.86% of 8,466 nets and 490 endpoints, against 95%
-       and none. A new block should fit its own table.
+     - Not one clean build: the first post-route ECO round of each level was kept from an
+       earlier script with ``make -o``, and the sign-off runs were separate commands, not one
+       ``make signoff``. Release 1.0 waits for that build.
+   * - both
+     - The RC table misses the specification's accuracy target: lane 82.91% of 15,145 nets
+       above 5 fF within 10% of extraction and 63 of the worst 1,000 setup endpoints more than
+       20 ps off (own checks of lane-route-n, the lane database of this build), top 62.59% of
+       8,393 nets and 443 endpoints (own checks of top-route-u), against 95% and none. A new
+       block should fit its own table.
    * - both
      - The stage margins meet the specification's rule on this build: no endpoint that met its
        margin after the tree or global route fails sign-off timing in the own check's timer.

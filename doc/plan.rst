@@ -669,12 +669,12 @@ Taken at no transition, the view hid a 123.5 ps edge at ``tap_wdata[40]`` that m
 first hold cell 208.8 ps in flat timing of run top-route-s, where setup failed by 48.7 ps while
 the top's sign-off passed.
 
-The mean register insertion of the top is about 630 ps at SS and 380 ps at FF, against 894 ps
-and 558 ps with the stock builder from a west pin. Note that the lane's timing view and its own
-routed report disagree at FF: the view gives 205.9 ps of insertion and the routed lane a mean of
-189.6 ps (321.4 and 326.3 ps at SS). The groups are balanced to the view at SS, so the view puts
-the lanes' registers about 25 ps after the top's at FF, while the routed lane puts them within
-about 10 ps. Flat timing across the levels, at SS and at FF, is the measure.
+The mean register insertion of the top is about 600 ps at SS and 360 ps at FF (run
+top-route-u: 602.3 and 361.9 ps by the flow), against 894 ps and 558 ps with the stock builder
+from a west pin. Flat timing across the levels, at SS and at FF, is the measure: on run
+top-route-u the lanes' registers stand +4.5 to +17.3 ps after the top's at SS and +15.7 to
++24.7 ps at FF, inside the window, while the lane pins spread 11.7 ps at SS, past their 5 ps
+share (runs/top_route_u.rst).
 
 
 Sizes and margins
@@ -746,7 +746,9 @@ lane-signoff-d and top-signoff-c) called for no further change to it. Its misses
 synthesis (register names), the power grids, the top's scan nets, the converter paths and the
 last hold and slew repairs, which the flow and the constraints answer. The lane outline stays
 at 219.0 x 157.7 um (34,536 um2), which the 54% starting utilization gives for the 113,066
-cells of its synthesis and its ten macros, and the die at 923.2 x 354.2 um (327,000 um2). A later RTL change needs a
+cells of its synthesis and its ten macros, and the die at 923.2 x 354.2 um (327,000 um2). As
+built, the lane is 220.32 x 157.68 um (34,740 um2, its LEF) and the die 928.368 x 354.240 um
+(328,865 um2), both within the locked goals. A later RTL change needs a
 reason from a report, a review or a failing test, and is recorded with it in the run records.
 
 One such change followed. The top's converter ports missed setup at SS in three sign-off runs

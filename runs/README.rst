@@ -528,3 +528,25 @@ diagnosis only.
      - 0 markers
      - 29,656
      - 4,242
+   * - lane-views-u
+     - b4ea1c5 and 37987b8 (input transition contract, register insertion figures) on lane-route-n's database
+     - dmt_lane
+     - views only (the database is lane-route-n's); sign-off signoff-lane-u (release, commit e18b1cd): SIGNOFF PASS
+     - +1.9
+     - 0.0
+     - +8.2
+     - 0
+     - 0 markers
+     - 125,063
+     - 16,961
+   * - top-route-u
+     - b4ea1c5 to 698d85f (balance on the lanes' mean, slew contract, ECO round 2), views of lane-views-u, copy of the main build folder at 6 threads, ECO round 1 kept by ``make -o`` for round 2
+     - dmt_top
+     - floorplan to GDS and views with both rounds of the post-route ECO; runs/top_route_u.rst; sign-off signoff-top-u-record (figures) and signoff-top-u (release); own checks: flat timing passes at SS and FF
+     - +15.5
+     - 0.0
+     - +20.0
+     - 0
+     - 0 markers
+     - 31,270
+     - 4,315

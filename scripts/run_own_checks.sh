@@ -214,6 +214,12 @@ if [ "$level" = selftest ]; then
 
     if flat_views > "$OUT/views.log" 2>&1; then
         flat_session flat_timing_fails_on_tight_case 1 func slow tests/cases/flat_timing_tight/tight.sdc
+        if why=$(readable "$TOP_BUILD/6_final.sdc"); then
+            FLAT_CASE_WRITTEN_SDC=$TOP_BUILD/6_final.sdc FLAT_WRITTEN_SDC=1 flat_session \
+                flat_timing_fails_on_tight_written_case 1 func slow tests/cases/flat_timing_tight/tight_written.sdc
+        else
+            cannot flat_timing_fails_on_tight_written_case "$why"
+        fi
     else
         cannot flat_timing_fails_on_tight_case "$(tail -1 "$OUT/views.log")"
     fi
