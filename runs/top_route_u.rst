@@ -166,6 +166,11 @@ The first own-checks run on round 1's result stopped in flat timing after its cr
 same tap bus endpoint as the flow's -2.4 ps, +14.5 ps next, hold +68.5 ps at SS and +19.0 ps
 at FF across the boundary.
 
+The selftest of the own checks (``scripts/run_own_checks.sh selftest`` at commit 379d515, on this
+build) passed: every check failed on its bad input as it must, flat timing with 400 ps more setup
+uncertainty at -398.1 ps on the project's SDC and again on the written one
+(tests/cases/flat_timing_tight/tight_written.sdc, new).
+
 The other own checks of this build: the SLVT share passes (die 3.42%, 35,254 of 1,031,774
 cells; top 1.40%); the stage margins pass (8,522 sign-off endpoints, none failing after meeting
 its margin at the tree or global route); the RC table fails as before (top 62.59% of 8,393 nets

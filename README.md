@@ -53,7 +53,12 @@ This session (commits 6600870 to the landing):
   routed to +15.5 ps setup at SS and +20.0 ps hold at FF, equal to its estimate and to sign-off.
 - Own checks of the build: flat timing passes at both corners, the SLVT share passes (die
   3.42%), the stage margins pass (top; the lane's, on the same lane database, passed in the
-  previous session), and the RC table fails (top 62.59% of nets within 10%).
+  previous session), and the RC table fails (top 62.59% of nets within 10%). Their selftest
+  passes, with a new case that makes flat timing fail on the written SDC.
+- `make handoff` wrote the package of this build (32 files, 1.5 GB, the lane's insertion
+  figures added) at commit 379d515; its manifest is views/MANIFEST.
+- A clean build (`make -j2 views final` from an empty build folder, commit 451c6c4) was started
+  late in the session; it had reached the lane's placement at the landing and is not a result.
 
 What is open, in order of weight:
 
