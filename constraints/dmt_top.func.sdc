@@ -29,7 +29,7 @@ source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 set fabric_clock [at_mean_arrival hclk]
 
-# converters, which pass the top through buffers only
+# converters, registered at the die edge
 set converter_inputs [get_ports {adc_data[*] adc_valid[*]}]
 set converter_outputs [get_ports {dac_data[*] dac_valid[*]}]
 set_input_delay {*}$core_clock -max 650 $converter_inputs

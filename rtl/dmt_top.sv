@@ -232,6 +232,18 @@ module dmt_top (
 
   assign cfg_req = {east_req[3:2], west_req[5:4], east_req[1:0], west_req[1:0]};
 
+  // The distributor's reset comes three edges after the pin, and AXI4-Stream wants TVALID low
+  // during reset, so m_axis is gated by a flop that samples the pin itself.
+  logic host_running;
+  logic host_valid;
+  logic host_ready;
+
+  always_ff @(posedge clk)
+    host_running <= rst_n;
+
+  assign m_axis_tvalid = host_valid & host_running;
+  assign host_ready = m_axis_tready & host_running;
+
   // host stream distributor
   top_stream_dist u_stream_dist (
     .clk           (clk),
@@ -244,8 +256,8 @@ module dmt_top (
     .m_axis_tdata  (m_axis_tdata),
     .m_axis_tid    (m_axis_tid),
     .m_axis_tlast  (m_axis_tlast),
-    .m_axis_tvalid (m_axis_tvalid),
-    .m_axis_tready (m_axis_tready),
+    .m_axis_tvalid (host_valid),
+    .m_axis_tready (host_ready),
     .tx_data       (tx_data),
     .tx_last       (tx_last),
     .tx_valid      (tx_valid),

@@ -353,7 +353,8 @@ module lane_sequencer #(
     end else begin
       rx_train_taken <= rx_boundary && rx_closed_whole && !tap_pending && rx_train;
 
-      if (rx_boundary) begin
+      // a dropped frame takes no decision and leaves a pending one alone
+      if (rx_boundary && rx_closed_whole) begin
         rx_deciding <= 1'b1;
         rx_sample_whole <= rx_closed_whole;
         rx_sample_frame <= rx_closed_frame;

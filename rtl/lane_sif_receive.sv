@@ -102,16 +102,22 @@ module lane_sif_receive (
     end else begin
       if (boundary) begin
         position <= 10'd1;
-        frame <= !frame;
         frame_shift <= (rx_shift > 4'd8) ? 4'd8 : rx_shift;
       end else if (sample_valid && position != LAST_COUNT + 10'd1) begin
         position <= position + 10'd1;
       end
 
-      if (rx_offset_written) begin
-        frame_whole <= 1'b0;
-      end else if (boundary) begin
+      // A dropped frame leaves its bank frame to the next one, since no chain will read it.
+      if (boundary && rx_closed_whole) begin
+        frame <= !frame;
+      end
+
+      // rx_offset already holds the written value, so a boundary in the write's cycle opens
+      // a frame of the new offset and only the frame it closes is dropped.
+      if (boundary) begin
         frame_whole <= 1'b1;
+      end else if (rx_offset_written) begin
+        frame_whole <= 1'b0;
       end
     end
   end

@@ -266,7 +266,8 @@ module lane_sif_transmit (
   end
 
   // The port flop loads every cycle from a held copy, so its output drives the pin alone. It
-  // takes the port's reset, which reaches it a cycle before the rest of the lane's.
+  // takes the port's reset, which reaches it a cycle before the rest of the lane's, and the
+  // lane's too, so that a one-cycle pulse cannot load it from logic still in reset.
   logic [7:0] dac_sample;
   logic [7:0] dac_held;
 
@@ -281,7 +282,7 @@ module lane_sif_transmit (
   end
 
   always_ff @(posedge clk) begin
-    if (!port_rst_n) begin
+    if (!port_rst_n || !rst_n) begin
       dac_data <= '0;
       dac_valid <= 1'b0;
     end else begin

@@ -2,7 +2,8 @@
 // in the first data-phase cycle, lane windows wait for the crossing to the core. The address
 // phase is taken in every cycle with hready high, and its valid flag is cleared by the hresetn
 // port itself rather than by the synchronized reset, so a transfer in the first cycle after
-// hresetn rises is kept and waits with hreadyout low until the synchronized reset has ended.
+// hresetn rises is kept and waits with hreadyout low until the synchronized reset has acted
+// and ended.
 module top_ahb_regs (
   input  logic        hclk,
   input  logic        hresetn,
@@ -74,6 +75,18 @@ module top_ahb_regs (
       access_valid <= address_phase;
   end
 
+  // Set by hresetn and cleared once the synchronized reset is seen, which comes about three
+  // edges after the pin. A transfer taken after a short pulse waits for it, so that the reset
+  // acts before the transfer is answered or performed.
+  logic reset_pending;
+
+  always_ff @(posedge hclk) begin
+    if (!hresetn)
+      reset_pending <= 1'b1;
+    else if (!rst_n)
+      reset_pending <= 1'b0;
+  end
+
   always_ff @(posedge hclk) begin
     if (hready) begin
       access_addr <= haddr;
@@ -87,7 +100,7 @@ module top_ahb_regs (
     if (!rst_n)
       quick <= 1'b0;
     else if (hready)
-      quick <= address_phase & address_global & address_size_ok;
+      quick <= address_phase & address_global & address_size_ok & !reset_pending;
   end
 
   // data phase
@@ -107,7 +120,7 @@ module top_ahb_regs (
   // Response flags. Every access that is not quick is decided here once the slave runs, and an
   // ERROR takes one cycle with hreadyout low before the cycle that ends it.
   always_ff @(posedge hclk) begin
-    if (!rst_n || !access_valid || finishing) begin
+    if (!rst_n || reset_pending || !access_valid || finishing) begin
       done <= 1'b0;
       error <= 1'b0;
       crossing <= 1'b0;
@@ -137,7 +150,7 @@ module top_ahb_regs (
   end
 
   // lane window request
-  assign cross_start = rst_n & access_valid & !quick & !done & !error & !crossing & access_size_ok & !access_global & core_ready & cross_ready;
+  assign cross_start = rst_n & !reset_pending & access_valid & !quick & !done & !error & !crossing & access_size_ok & !access_global & core_ready & cross_ready;
   assign cross_lane = access_addr[14:12];
   assign cross_write = access_write;
   assign cross_addr = access_addr[11:0];

@@ -107,14 +107,17 @@ module top_cdc (
   );
 
   // The solver changes its lane only while busy is low, and keeps busy low long enough for
-  // the synchronizer to fall, so the lane number is stable whenever it is taken here
+  // the synchronizer to fall, so the lane number is stable whenever it is taken here. Busy is
+  // registered beside the lane so that both appear in the same cycle.
   always_ff @(posedge hclk) begin
-    if (!fabric_rst_n)
+    if (!fabric_rst_n) begin
       solver_lane <= 3'd0;
-    else if (busy_fabric)
-      solver_lane <= core_solver_lane;
+      solver_busy <= 1'b0;
+    end else begin
+      solver_busy <= busy_fabric;
+      if (busy_fabric)
+        solver_lane <= core_solver_lane;
+    end
   end
-
-  assign solver_busy = busy_fabric;
 
 endmodule

@@ -96,12 +96,9 @@ if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
 }
 read_sdc $sdc
-# The SDC that the top's views session writes leaves out the project's driving cells (a timing
-# model would count them into every arc), so they are set here as the project's SDC sets them.
-# It also names its reference registers outright and does not source sign-off's SDC helpers, whose
-# clock arrival measure the figures below use.
+# The SDC that the top's views session writes names its reference registers outright and does
+# not source sign-off's SDC helpers, whose clock arrival measure the figures below use.
 if {[setting FLAT_WRITTEN_SDC 0]} {
-    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
     source /opt/signoff/sdc.tcl
 }
 # The lanes' macros have a typical view only and take 10% where the lane's SDC sets it. The top's SDC

@@ -167,10 +167,9 @@ estimate_parasitics -placement
 # Macro inputs get no extra margin because the macros' own hold need is in their Liberty.
 # Setup repair is bounded, because a netlist that misses the clock by a wide margin would
 # otherwise keep it busy for hours on paths that only the RTL can mend.
-# The setup margin is the loss from this stage to sign-off on the worst endpoints of pass i
-# (-0.1 ps here, -16.8 ps in sign-off).
-set hold_margin 12
-set setup_margin 15
+source [file join [file dirname [info script]] .. margins.tcl]
+set hold_margin $stage_margin(dmt_lane,cts,hold)
+set setup_margin $stage_margin(dmt_lane,cts,setup)
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 20 -max_iterations 300 -verbose
 # The long delay cells stay out of this repair. It put an HB4 on the trunk of a tx_data input,
 # where its weak output drove 24 loads at 145 ps slew, 160 ps at SS for about 40 ps at FF, and

@@ -115,7 +115,10 @@ puts "eco: [dict size $over] nets repaired again for slew"
 # place, and buffer removal could undo hold buffers. The margin of 20 ps covers the estimate of
 # the nets that change: with 10 ps the first trial on the routed lane of pass c came out 3.4 ps
 # short at sign-off, behind new hold cells.
-repair_timing -setup -setup_margin 20 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
+source [file join [file dirname [info script]] .. margins.tcl]
+set setup_margin $stage_margin(dmt_lane,route,setup)
+set hold_margin $stage_margin(dmt_lane,route,hold)
+repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning -skip_buffer_removal \
   -repair_tns 100 -verbose
 
 # Hold
@@ -242,12 +245,12 @@ set hold_cells [concat [lsearch -all -inline $::env(HOLD_BUF_CELLS) BUF*] \
 # estimate with a margin of 10 ps and -7.6 ps once routed and extracted. A margin of 18 ps for
 # every endpoint asked for 5,468 delay cells in a first try of this run.
 set ::eco_hold_index 0
-repair_hold_endpoints 10 20 $hold_cells
+repair_hold_endpoints $hold_margin $setup_margin $hold_cells
 # An empty list means no filter in repair_hold_endpoints: on a lane with no hold miss before the
 # repairs (a second round), the wider margin would reach every endpoint (6,688 delay cells in the
 # first try of the second round on trial lane-route-l's lane), so it runs only with names.
 if {[llength $hold_before]} {
-  repair_hold_endpoints 20 20 $hold_cells $hold_before
+  repair_hold_endpoints [expr {2 * $hold_margin}] $setup_margin $hold_cells $hold_before
 }
 
 # The removed trial cells leave the timer's worst-slack totals stale until a full update.

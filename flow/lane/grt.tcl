@@ -54,10 +54,9 @@ estimate_parasitics -global_routing
 # detailed_placement (GRouteDbCbk::instItermsDirty).
 global_route -start_incremental
 
-# Setup keeps a margin for the loss from here to sign-off (-6.3 ps here, -16.8 ps in sign-off
-# in pass i).
-set hold_margin 12
-set setup_margin 10
+source [file join [file dirname [info script]] .. margins.tcl]
+set hold_margin $stage_margin(dmt_lane,grt,hold)
+set setup_margin $stage_margin(dmt_lane,grt,setup)
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -repair_tns 20 -max_iterations 100 -verbose
 # The long delay cells stay out of this repair. It put an HB4 on the trunk of a tx_data input,
 # where its weak output drove 24 loads at 145 ps slew, 160 ps at SS for about 40 ps at FF, and

@@ -19,7 +19,8 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
-repair_timing -setup -setup_margin 10 -skip_last_gasp -repair_tns 0 -max_iterations 50 -verbose
+source [file join [file dirname [info script]] .. margins.tcl]
+repair_timing -setup -setup_margin $stage_margin(dmt_lane,grt,setup) -skip_last_gasp -repair_tns 0 -max_iterations 50 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(RESULTS)/reports/5_1_grt_congestion_final.rpt
 check_placement -verbose

@@ -35,7 +35,7 @@ LANE_SPEF = $(foreach corner,slow typical fast,$(LANE_DIR)/6_final_$(corner).spe
 LANE_FINAL = $(LANE_DIR)/6_final.def $(LANE_DIR)/6_final.v $(LANE_DIR)/6_final.sdc $(LANE_SPEF)
 TOP_SDC ?= constraints/dmt_top.func.sdc
 
-PD_COMMON := flow/lane/common.tcl flow/lane/scan.tcl flow/lane/taps.tcl $(SET_RC_TCL)
+PD_COMMON := flow/lane/common.tcl flow/lane/scan.tcl flow/lane/taps.tcl flow/margins.tcl $(SET_RC_TCL)
 RCX_RULES ?= $(ASAP7_DIR)/rcx_patterns.rules
 FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
 CTS_ROOT_BUF ?= BUFx12_ASAP7_75t_L

@@ -81,8 +81,9 @@ write_converter_clock_figures 4_cts_before_repair clk
 # Timing repair
 # Setup first, then hold at both corners. The hold margin is the plan's for this stage, and it
 # covers the 4 to 6 ps by which flat timing of the top and lanes reads hold worse than the views.
-set hold_margin 20
-repair_timing -setup -skip_last_gasp -verbose
+source [file join [file dirname [info script]] .. margins.tcl]
+set hold_margin $stage_margin(dmt_top,cts,hold)
+repair_timing -setup -setup_margin $stage_margin(dmt_top,cts,setup) -skip_last_gasp -verbose
 # The long delay cells stay out of this repair, as in the lane. In trial top-route-o it put two
 # HB4 cells (240 ps at SS) behind the stream distributor's grant register, whose output feeds the
 # receive slices, and those missed setup by 57.5 ps at SS once extracted.

@@ -126,8 +126,6 @@ repair_design -slew_margin 20 -cap_margin 20
 read_sdc $::env(SDC_FILE)
 
 # Setup and hold
-# The margins are the flow's, not the detailed-route stage margins of flow/margins.tcl (80 and
-# 65 ps), which measure the loss from this stage to sign-off rather than a target for its repairs.
 # On pass i's top 201 endpoints were already under 20 ps of hold at FF. The hold margin also covers the placement estimate of a changed net, which on the
 # lane's ECO came out 8 ps optimistic at FF against extraction. Buffer removal stays off, because
 # it would take out the hold cells of global route.
@@ -137,8 +135,9 @@ read_sdc $::env(SDC_FILE)
 # Round 2 repairs what round 1 left on its extracted wires, and changes few nets, so its margin
 # covers only those (ECO_SETUP_MARGIN, flow/top/stages.mk). In run top-route-u round 1's 614
 # changed nets left its estimate 32.4 ps above extraction on one tap bus path into lane 0.
-set setup_margin [eco_setting ECO_SETUP_MARGIN 30]
-set hold_margin 20
+source [file join [file dirname [info script]] .. margins.tcl]
+set setup_margin [eco_setting ECO_SETUP_MARGIN $stage_margin(dmt_top,route,setup)]
+set hold_margin $stage_margin(dmt_top,route,hold)
 puts "eco: $::eco_name from $eco_source, setup margin $setup_margin ps, hold margin $hold_margin ps"
 # The adc inputs' hold cells first (trim_converter_hold in flow/top/converter.tcl), with a hold
 # margin of 15 ps: their nets keep their extracted wires.

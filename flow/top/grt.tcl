@@ -34,8 +34,9 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_design.rpt
 
 estimate_parasitics -global_routing
-set hold_margin 15
-repair_timing -setup -skip_last_gasp -verbose
+source [file join [file dirname [info script]] .. margins.tcl]
+set hold_margin $stage_margin(dmt_top,grt,hold)
+repair_timing -setup -setup_margin $stage_margin(dmt_top,grt,setup) -skip_last_gasp -verbose
 # The long delay cells stay out of this repair, as in the lane. In trial top-route-o it put two
 # HB4 cells (240 ps at SS) behind the stream distributor's grant register, whose output feeds the
 # receive slices, and those missed setup by 57.5 ps at SS once extracted.

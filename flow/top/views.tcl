@@ -19,5 +19,9 @@ write_timing_model -library_name dmt_top_$corner -cell_name dmt_top $::env(RESUL
 
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $::env(RESULTS)/dmt_top.lef
+
+  # final SDC with the port drive of the committed constraints
+  unset ::writing_views
+  read_sdc $::env(SDC_FILE)
   write_sdc $::env(RESULTS)/6_final.sdc
 }
