@@ -61,6 +61,12 @@ design_files = $(foreach pattern,$(shell /usr/bin/python3 -c 'import json, sys; 
 lane_rtl := $(call design_files,designs/dmt_lane.json)
 top_rtl := $(call design_files,designs/dmt_top.json)
 
+# Synthesis reads only the top and file list of designs/NAME.json, so it takes those by their
+# content from a copy under build/, and a change to the bench's runs redoes no layout.
+synth_list = $(shell mkdir -p build/design_lists && /usr/bin/python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); print(d["top"]); print("\n".join(d["files"]))' designs/$(1).json > build/design_lists/$(1).txt.new && { cmp -s build/design_lists/$(1).txt.new build/design_lists/$(1).txt && rm build/design_lists/$(1).txt.new || mv build/design_lists/$(1).txt.new build/design_lists/$(1).txt; } && echo build/design_lists/$(1).txt)
+lane_list := $(call synth_list,dmt_lane)
+top_list := $(call synth_list,dmt_top)
+
 # The platform overwrites DONT_USE_CELLS in its own config, so the list goes on the command line.
 orfs_synth = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/synth/$(1).mk \
 	WORK_HOME=build/$(1)/orfs RESULTS_DIR=build/$(1)/synth LOG_DIR=build/$(1)/synth/logs \
@@ -76,7 +82,7 @@ synth-top: build/dmt_top/synth/1_2_yosys.v
 # Synthesis takes the generated set-up by its content too, so that the set-up written again with the
 # same content redoes nothing.
 build/dmt_lane/synth/1_2_yosys.v: $(call stamps,build/tech/tech.mk flow/synth/common.mk flow/synth/synth.tcl \
-		flow/synth/dmt_lane.mk designs/dmt_lane.json constraints/dmt_lane.func.sdc $(lane_rtl))
+		flow/synth/dmt_lane.mk $(lane_list) constraints/dmt_lane.func.sdc $(lane_rtl))
 	rm -rf build/dmt_lane/synth
 	mkdir -p build/dmt_lane
 	@echo "synthesis of dmt_lane in OpenROAD-flow-scripts, log in build/dmt_lane/synth/logs"
@@ -84,7 +90,7 @@ build/dmt_lane/synth/1_2_yosys.v: $(call stamps,build/tech/tech.mk flow/synth/co
 	tclsh flow/synth/count_cells.tcl $@ dmt_lane | tee build/dmt_lane/synth/cells.txt
 
 build/dmt_top/synth/1_2_yosys.v: $(call stamps,build/tech/tech.mk flow/synth/common.mk flow/synth/synth.tcl \
-		flow/synth/dmt_top.mk flow/synth/blackbox_lane.tcl designs/dmt_top.json constraints/dmt_top.func.sdc $(top_rtl))
+		flow/synth/dmt_top.mk flow/synth/blackbox_lane.tcl $(top_list) constraints/dmt_top.func.sdc $(top_rtl))
 	rm -rf build/dmt_top/synth
 	mkdir -p build/dmt_top
 	@echo "synthesis of dmt_top in OpenROAD-flow-scripts, log in build/dmt_top/synth/logs"

@@ -62,6 +62,16 @@ stage = "layout"
 reason = "the top's flops become scan flops and are stitched into its two chains after placement"
 
 # resets
+# host_running samples the pin itself to gate m_axis_tvalid from the second edge of a reset. It can
+# go metastable only at an edge where rst_n changes: at assertion either value is allowed for that
+# edge, and at release the distributor's own reset still holds its valid low for three edges.
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["host_running"]
+modes = ["func"]
+reason = "outside pin sampled by one flop that gates m_axis_tvalid; a metastable value lasts only while the gated valid is either free or held low by the distributor's reset"
+
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
