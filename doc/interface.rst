@@ -62,7 +62,7 @@ Top-level ports
    * - ``s_axis_tready``
      - out
      - ``clk``
-     - ready of the lane that ``s_axis_tid`` selects
+     - ready of the stream distributor's input register (see "Host streams at the top")
    * - ``m_axis_tdata[31:0]``, ``m_axis_tid[2:0]``, ``m_axis_tlast``, ``m_axis_tvalid``
      - out
      - ``clk``
@@ -95,6 +95,9 @@ Top-level ports
 
 Lane ports
 ----------
+
+This chapter holds for ``TWIDDLE_MULTIPLIERS`` = 3, the value ``dmt_top`` uses. With fewer
+multipliers the pass schedule does not fit the symbol period.
 
 Every lane port is on ``clk``. The top connects lane ``n`` to its converter registers, to the
 stream distributor, to its own configuration port behind the clock-domain crossing, and to the
@@ -156,24 +159,28 @@ Resets
 ------
 
 Each reset port passes its own synchronizer, and a reset of one domain alone leaves the other
-running. No port accepts a transfer while the logic behind it is in reset.
+running. No port accepts a transfer while the logic behind it is in reset. ``clk`` and ``hclk``
+must run while ``rst_n`` or ``hresetn`` is low, because every register takes its reset at a
+clock edge.
 
 While the core is in reset (``rst_n`` low, and until the synchronized reset has reached every
-lane and the converter registers), ``s_axis_tready``, ``m_axis_tvalid`` and ``dac_valid`` are
-low, ``dac_data`` is 0, converter input is ignored, and the tap solver is idle. The whole lane
+lane and the converter registers), the stream and converter pins follow the table "Pins around a
+core reset" (chapter "Converters at the top"), and the tap solver is idle. The whole lane
 configuration, including the tone-map copy selects, the subset lists and every sticky flag,
 returns to its reset value. The contents of the tone-map and tap memories are not cleared. A
 host packet cut by a core reset is lost on both streams, and the first transfer after the reset
-starts a new packet. An AHB access to a lane window during a core reset ends with ERROR, and so
-does one that is in flight when a core reset starts. The write of such an access may already
-have landed in the lane. The global registers stay accessible, and ``CORE_STATUS`` reads 0.
+starts a new packet. An AHB access to a lane window ends with ERROR if ``CORE_STATUS`` reads 0
+in its first data-phase cycle, or if the core enters reset before the lane's acknowledge
+returns. The write of such an access may already have landed in the lane. The global registers stay accessible, and ``CORE_STATUS`` reads 0.
 
 A lane takes its ``rst_n`` through one register at the pin, so it leaves reset one cycle after
-``rst_n`` rises there. In that cycle its ports still show their reset values and converter
-input is ignored.
+``rst_n`` rises there. Converter input is ignored up to and including the cycle in which
+``rst_n`` rises at the lane, and a sample in the next cycle is counted. The lane's ports still
+show their reset values in that next cycle.
 
 While the fabric is in reset (``hresetn`` low) the core keeps its configuration and keeps
-streaming. ``hreadyout`` is high and ``hresp`` is OKAY while ``hresetn`` is low. A
+streaming. From the first ``hclk`` edge that samples ``hresetn`` low until it rises,
+``hreadyout`` is high and ``hresp`` is OKAY. A
 configuration access that was crossing to a lane when the fabric reset started is dropped
 on the fabric side. It may still complete in the lane, so its write may land. ``IRQ_MASK`` and
 ``SOLVER`` return to their reset values. A solve that is running when the fabric reset
@@ -357,10 +364,11 @@ decides what symbol ``p + 1`` will be, and computes it before symbol ``p`` ends:
 3. Otherwise, if the transmit buffer holds a complete packet (its ``tlast`` word was accepted
    before ``B(p)``), symbol ``p + 1`` carries the first packet in the buffer, and that packet
    leaves the buffer.
-4. Otherwise symbol ``p + 1`` is all zero and tx_underflow is set. If the buffer holds words
+4. Otherwise symbol ``p + 1`` is all zero and tx_underflow is set, at most 50 cycles after
+   ``B(p)``. If the buffer holds words
    of an incomplete packet, those words and the rest of that packet, up to and including its
-   ``tlast`` word, are discarded. A packet whose first word is accepted after ``B(p)`` is
-   kept and belongs to a later symbol.
+   ``tlast`` word, are discarded. A packet whose first word is accepted in the cycle of
+   ``B(p)`` or later is kept and belongs to a later symbol.
 
 Symbol 0 is zero, and so is symbol 1 because tx_enable is 0 at ``B(0)``. A tone-map commit switches
 the transmit copy at the first transmit boundary after the commit is written, so the first
@@ -370,7 +378,8 @@ The transmit buffer holds 64 words. ``tx_ready`` is high while it has room and t
 in reset. The words of a packet are the bits of one symbol in the order given in the plan
 (chapter "Formats"), LSB first within each word. A packet that is shorter than its symbol needs gives
 zero bits for the rest. A longer one is consumed up to its ``tlast`` word and the extra bits
-are ignored. Unused high bits of the last word are ignored.
+are ignored. A packet of more than 64 words is never complete, so it is discarded under rule 4.
+Unused high bits of the last word are ignored.
 
 
 Receive
@@ -435,7 +444,7 @@ samples ``rst_n`` high (release) or low (assertion), which is edge 1. A value is
 ``k``" when edge ``k`` samples it. Because ``rst_n`` is asynchronous, a level that changes near
 an edge may be seen one edge later.
 
-.. list-table:: Converter pins around a core reset
+.. list-table:: Pins around a core reset
    :header-rows: 1
    :widths: 20 10 70
 
@@ -464,6 +473,24 @@ an edge may be seen one edge later.
    * - assertion
      - 6 on
      - ``dac_valid`` low and ``dac_data`` 0, until edge 7 after the next release
+   * - assertion
+     - 1 to 4
+     - ``s_axis_tready`` still high. Words taken at these edges are lost.
+   * - assertion
+     - 5 on
+     - ``s_axis_tready`` low
+   * - release
+     - 1 to 4
+     - ``s_axis_tready`` low
+   * - release
+     - 5
+     - ``s_axis_tready`` high
+   * - assertion
+     - 1
+     - ``m_axis_tvalid`` still shows its value from before the reset
+   * - assertion
+     - 2 on
+     - ``m_axis_tvalid`` low, until a lane offers its first packet after the release
 
 For example, with ``adc_valid[2]`` high at release edges 3, 5 and 8, lane 2 drops the sample at
 edge 3, counts the one at edge 5 as sample 0 and the one at edge 8 as sample 1. At an assertion
@@ -474,8 +501,11 @@ lane's reset clears its first flop.
 Host streams at the top
 -----------------------
 
-``s_axis`` words go to the lane that ``s_axis_tid`` selects, word by word. ``s_axis_tready``
-is the ready of the selected lane, so a word for a full lane holds the stream. Packets for
+``s_axis`` words go to the lane that ``s_axis_tid`` selects, word by word. Each word passes a
+two-word input register and then a two-word register of its lane before it reaches the lane's
+port. ``s_axis_tready`` is the ready of the input register, so it follows the lanes a few cycles
+late (after a core reset it is high one cycle before any lane's ``tx_ready``), and a word for a
+full lane holds the stream once the registers in front of that lane are full. Packets for
 different lanes may be interleaved on ``s_axis``.
 
 ``m_axis`` takes whole packets from the lanes in round-robin order. After a packet ends, the
@@ -487,7 +517,8 @@ Between each lane and ``m_axis`` the top holds up to four words of the lane's pa
 the word offered on ``m_axis``. Those words have left the lane's buffer, so an overflow does
 not drop them. Seen at ``m_axis``, the closing word of 0 therefore comes up to four words
 after the word that was offered when the overflow struck, and those four words are the
-packet's next words. The arbiter takes one idle cycle between two packets.
+packet's next words. The arbiter takes one idle cycle between two packets, which ``m_axis``
+does not show when the host has stalled on the last word.
 
 
 Tap bus and solver
@@ -519,8 +550,8 @@ Where requests meet
    * - Requests
      - Outcome
    * - AHB lane access and a core reset
-     - ERROR if the core is in reset at the address phase or enters reset before the lane's
-       acknowledge returns. A write may have landed.
+     - ERROR if ``CORE_STATUS`` reads 0 in the access's first data-phase cycle, or if the core
+       enters reset before the lane's acknowledge returns. A write may have landed.
    * - AHB access and a fabric reset
      - the access in flight is dropped at the AHB side and may complete in the lane. An access
        in the first cycle after release is completed.
@@ -550,4 +581,7 @@ Where requests meet
      - the request is taken at the next boundary
    * - Write of SHIFTS or RX_OFFSET during traffic
      - SHIFTS take effect at the next boundary of each direction. A write of RX_OFFSET drops
-       the frame in progress, and frames restart at the new boundary.
+       the frame in progress, and frames restart at the new boundary. A write that takes
+       effect in the cycle of a receive boundary drops the frame that the boundary closes.
+   * - ``SOLVER.enable`` written 0 while a solve runs
+     - the solve runs to its end, and no new lane is started until enable is set again.

@@ -94,7 +94,8 @@ Tone map
 
 The tone map lives in the lane's 256 x 64 single-port memory, which holds two copies. Copy
 ``c`` occupies words ``128c`` to ``128c + 127``. Each direction has its own active copy, and
-the host window always reaches the other one (the shadow copy).
+the host window always reaches the other one (the shadow copy). While commit_busy is 1, TONE
+reads return the copy being committed.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +124,7 @@ slot 3, at bits [51:39].
 
 The subset list of a copy is read at the switch. It runs from word 96 and ends at the first word
 that is not valid or has length code 6 or 7, after 21 words at most. Loading codes 6 and 7 act
-as 0. A subset of loading 0 carries no bits and sends zero points. The per-bin subset field
+as 0. A subset of loading 0 carries no bits and sends zero points, and its points are 0. The per-bin subset field
 serves only to tell data bins from unused bins (31): the split clears the unused bins, which
 also keeps the training pilots to the data bins. The list alone decides where subsets are and
 what they carry.
@@ -579,7 +580,8 @@ unit's crossing through a relay register for the west half (lanes 0, 1, 4 and 5)
 requests for the east half to a second relay (lanes 2, 3, 6 and 7). Each relay behaves toward
 its requester like a lane, so an access takes two more core cycles to a west lane and four more
 to an east lane. The stream distributor grants ``m_axis`` from a register and takes each lane's
-word from that lane's own register slice, so one idle cycle separates two receive packets.
+word from that lane's own register slice, so one idle cycle separates two receive packets,
+which ``m_axis`` does not show when the host has stalled on the last word.
 
 Inside a lane the eight banks stand in a row along the back edge with their pins facing west
 and a pin-access channel beside each. The crossbars and the bank mapper sit in front of the

@@ -107,7 +107,7 @@ What is open, in order of weight:
 | coverage | 90% of lines and branches | both levels pass the command's coverage check | signoff-lane-u, signoff-top-u |
 | clock trees | skew within the port-register window (30 ps between the levels) | lane: insertion 342.5 ps at SS and 198.4 ps at FF, register arrivals spread over 111.2 ps at SS, port skew 33.0 ps, clocks check passes; top: `clk` from the north pin to the top's registers 602.3 ps at SS and 361.9 ps at FF, lane pins within 11.7 ps at SS and 8.3 ps at FF (plan 5 ps), clocks check passes; flat timing puts the lanes' registers +4.5 to +17.3 ps after the top's at SS and +15.7 to +24.7 ps at FF (window met) | signoff-lane-u, signoff-top-u, top-route-u, own checks of top-route-u |
 | routing | no overflow, no DRC | lane and top 0 router markers; lane drc and lvs pass; top drc and lvs pass | signoff-lane-u, signoff-top-u |
-| static IR drop | 0.75% lane, 1.75% top | lane 0.64% (4.48 mV, 112.1 mW in the workload); top 0.78% VDD (5.43 mV) and 0.87% VSS (6.08 mV) with the lanes counted (902.7 mW for the die) | signoff-lane-u, signoff-top-u |
+| static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane 0.64% (4.48 mV, 112.1 mW in the workload); top 0.78% VDD (5.43 mV) and 0.87% VSS (6.08 mV) with the lanes counted (902.7 mW for the die) | signoff-lane-u, signoff-top-u |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 82.91% of 15,145 nets, 63 endpoints beyond 20 ps (worst 47.2 ps); top 62.59% of 8,393 nets, 443 beyond 20 ps (worst 78.9 ps); missed, see the open items | own checks of lane-route-n (previous session, same lane database) and of top-route-u |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | met at both levels (no endpoint fails sign-off timing in the own check's timer) | own checks of lane-route-n (previous session) and of top-route-u |
 | flat timing across the levels | the levels' own results hold when timed together | passes at SS and FF: setup +1.9 ps (in a lane) and +14.5 ps from the top into the lanes at SS; hold +8.2 ps (in a lane) and +18.5 ps into the lanes at FF; no endpoint fails | own checks of top-route-u on lane-route-n (commit 0d94118's build) |
