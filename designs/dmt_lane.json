@@ -42,9 +42,12 @@
       "+test=rx_stall",
       "+test=reset",
       "+test=regs",
-      "+test=loop"
+      "+test=loop",
+      "+test=offset_after_boundary",
+      "+test=offset_at_boundary",
+      "+test=one_cycle_reset"
     ],
-    "seconds": 6
+    "seconds": 8
   },
   "spec": "doc/plan.rst",
   "model": "model/dmt_lane_model.py",

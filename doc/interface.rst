@@ -581,7 +581,9 @@ Where requests meet
      - the request is taken at the next boundary
    * - Write of SHIFTS or RX_OFFSET during traffic
      - SHIFTS take effect at the next boundary of each direction. A write of RX_OFFSET drops
-       the frame in progress, and frames restart at the new boundary. A write that takes
-       effect in the cycle of a receive boundary drops the frame that the boundary closes.
+       the frame in progress, and frames restart at the new boundary. The frame that a boundary
+       closes is in progress up to the cycle in which the lane takes the boundary sample, one
+       cycle after its ``adc_valid``, so a write whose ``cfg_ack`` is high in that cycle or
+       before drops it.
    * - ``SOLVER.enable`` written 0 while a solve runs
      - the solve runs to its end, and no new lane is started until enable is set again.

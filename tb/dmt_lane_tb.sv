@@ -368,6 +368,209 @@ module dmt_lane_tb;
     test_lane_registers(0, 1'b1);
   endtask
 
+  // Timed configuration writes
+  int   request_edge = 0;
+  int   ack_edge = 0;
+  logic request_before = 1'b0;
+
+  always @(posedge clk) begin
+    request_before <= cfg_req;
+    if (cfg_req && !request_before) request_edge <= int'(cycle);
+    if (cfg_ack) ack_edge <= int'(cycle);
+  end
+
+  int write_latency = 2;
+
+  task automatic measure_write_latency();
+    lane_write(0, RX_OFFSET, 32'(rx_delay[0]));
+    write_latency = ack_edge - request_edge;
+    if (write_latency < 1 || write_latency > 4)
+      fail($sformatf("RX_OFFSET write acknowledged %0d cycles after its request", write_latency));
+  endtask
+
+  // The requester raises cfg_req at the first edge after the negedge that follows its call.
+  task automatic write_acked_at(input logic [11:0] addr, input logic [31:0] data, input int edge_number);
+    int call;
+    call = edge_number - write_latency - 2;
+    @(negedge clk);
+    if (int'(cycle) > call) begin
+      fail($sformatf("bench too late for a write acknowledged at edge %0d", edge_number));
+      return;
+    end
+    while (int'(cycle) < call) @(negedge clk);
+    lane_write(0, addr, data);
+    if (ack_edge != edge_number)
+      fail($sformatf("bench placed the acknowledge of the write to 0x%03h at edge %0d, not %0d", addr, ack_edge,
+                     edge_number));
+  endtask
+
+  // The specification gives neither cycle exactly at the ports. The bench takes a write to act in
+  // the cycle in which its cfg_ack is high, and a receive sample to be taken in the cycle after
+  // the one in which its adc_valid is high, when the lane's pin register holds it. A cycle is
+  // named by the edge that ends it.
+  function automatic int rx_take_edge(input int n);
+    return sample_cycle_ahead(0, n) + 2 + ADC_REGISTERS;
+  endfunction
+
+  // The loopback grows by the samples that a moved boundary skips, from sample first on, so the
+  // frame opened by the new boundary carries the next transmit symbol whole.
+  task automatic lengthen_loop_at(input int first, input int delay);
+    while (u_adc.count[0] < first) @(negedge clk);
+    if (u_adc.count[0] != first) fail($sformatf("bench missed receive sample %0d for the loopback change", first));
+    u_adc.set_delay(0, delay);
+  endtask
+
+  task automatic start_loopback_traffic();
+    lane_map[0] = MAP_48_60;
+    use_loopback(150);
+    reset_lane(20);
+    load_maps();
+    measure_write_latency();
+    start_transmit(1'b1);
+    get_taps();
+  endtask
+
+  task automatic finish_loopback_traffic(input int last_frame, input string where);
+    wait_rx_samples(0, rx_delay[0] + SYMBOL_SAMPLES * (last_frame + 1) + RX_DRAIN_SAMPLES);
+    stop_traffic();
+    check_rx_stream(0);
+    expect_flags(2'b00, where);
+    if (rx_resync_symbol[0] >= 0)
+      fail($sformatf("lane 0 returned no packet for symbol %0d, the first at its new boundary", rx_resync_symbol[0]));
+    if (rx_next_symbol[0] <= last_frame)
+      fail($sformatf("lane 0 returned packets only up to symbol %0d, expected up to %0d", rx_next_symbol[0] - 1,
+                     last_frame));
+  endtask
+
+  // RX_OFFSET moved to less than a frame after the boundary just passed: written in the cycle
+  // after sample b + 2 with the new boundary 2, 4 or 68 samples later, or in the cycle after
+  // sample b with the new boundary at b + 1. The frame closed at b and every frame from the new
+  // boundary on must come back whole, so the loopback returns every symbol.
+  task automatic test_offset_after_boundary();
+    int gaps [4] = '{2, 4, 68, 0};
+    int frame;
+    int boundary;
+    int move;
+    int acked;
+    int delay;
+
+    start_loopback_traffic();
+    wait_rx_window(0, 100, 300, rx_frame(0) + 2, frame);
+    check_rx_stream(0);
+
+    foreach (gaps[i]) begin
+      wait_rx_window(0, 100, 300, frame + 2, frame);
+      boundary = rx_delay[0] + SYMBOL_SAMPLES * (frame + 1);
+      if (gaps[i] > 0) begin
+        move = gaps[i] + 2;
+        acked = rx_take_edge(boundary + 2) + 1;
+      end else begin
+        move = 1;
+        acked = rx_take_edge(boundary) + 1;
+      end
+      delay = rx_delay[0] + move;
+      fork
+        lengthen_loop_at(boundary, delay);
+      join_none
+      write_acked_at(RX_OFFSET, 32'(delay), acked);
+      rx_delay[0] = delay;
+      $display("frame %0d closed at sample %0d, RX_OFFSET %0d acknowledged at edge %0d, new boundary at sample %0d",
+               frame, boundary, delay, acked, boundary + move);
+      wait_rx_samples(0, boundary + move + 10);
+      check_rx_stream(0);
+    end
+
+    finish_loopback_traffic(frame + 2, "after RX_OFFSET writes just after a boundary");
+    $display("RX_OFFSET writes just after a boundary: %0d packets checked", rx_good[0]);
+  endtask
+
+  // RX_OFFSET written in the cycle in which a boundary sample is taken: the frame closed there is
+  // dropped and the frame opened there is kept. First the same value again, then a new value
+  // whose boundary is the sample of that cycle.
+  task automatic test_offset_at_boundary();
+    int frame;
+    int boundary;
+    int acked;
+    int delay;
+
+    start_loopback_traffic();
+    wait_rx_window(0, 100, 300, rx_frame(0) + 2, frame);
+    check_rx_stream(0);
+
+    // same value
+    boundary = rx_delay[0] + SYMBOL_SAMPLES * (frame + 1);
+    acked = rx_take_edge(boundary);
+    write_acked_at(RX_OFFSET, 32'(rx_delay[0]), acked);
+    rx_resync_symbol[0] = frame + 1;
+    $display("frame %0d closed at sample %0d, RX_OFFSET %0d written again in that cycle (edge %0d)", frame, boundary,
+             rx_delay[0], acked);
+    wait_rx_window(0, 100, 300, frame + 3, frame);
+    check_rx_stream(0);
+
+    // new value, 200 samples into the next frame
+    boundary = rx_delay[0] + SYMBOL_SAMPLES * (frame + 1);
+    delay = rx_delay[0] + 200;
+    acked = rx_take_edge(boundary + 200);
+    fork
+      lengthen_loop_at(boundary, delay);
+    join_none
+    write_acked_at(RX_OFFSET, 32'(delay), acked);
+    rx_delay[0] = delay;
+    $display("RX_OFFSET %0d written in the cycle of its boundary sample %0d (edge %0d)", delay, boundary + 200, acked);
+
+    finish_loopback_traffic(frame + 3, "after RX_OFFSET writes at a boundary");
+    $display("RX_OFFSET writes at a boundary: %0d packets checked", rx_good[0]);
+  endtask
+
+  // A core reset of one cycle while data symbols leave, at each phase of the sample pacing. The
+  // lane leaves reset in the cycle after the one in which rst_n rises, with its ports still at
+  // their reset values, and its pacing counter starts there, so the first sample of symbol 0
+  // leaves two cycles later.
+  task automatic test_one_cycle_reset();
+    int low_edge;
+    int first;
+    logic sent;
+
+    lane_map[0] = MAP_48_60;
+    use_loopback(150);
+    reset_lane(20);
+    for (int phase = 0; phase < 3; phase++) begin
+      load_maps();
+      start_transmit(1'b1);
+      wait_tx_samples(0, SYMBOL_SAMPLES * (tx_first_symbol[0] + 1) + 100);
+      check_zero_symbol(0, tx_first_symbol[0], 1'b0);
+
+      // rst_n low at exactly one edge
+      low_edge = sample_cycle_ahead(0, u_dac.count[0] + 2) + phase;
+      while (int'(cycle) < low_edge - 1) @(negedge clk);
+      requester_rst_n = 1'b0;
+      @(negedge clk);
+      requester_rst_n = 1'b1;
+      forget_traffic();
+
+      // ports from the cycle after the one in which rst_n rises
+      first = -1;
+      for (int e = low_edge + 2; e <= low_edge + 12 && first < 0; e++) begin
+        while (int'(cycle) < e) @(negedge clk);
+        sent = dac_valid;
+        if (sent) first = e;
+        if (dac_data !== 8'd0)
+          fail($sformatf("dac_data is 0x%02h at edge %0d, %0d after a one-cycle reset at edge %0d", dac_data, e,
+                         e - low_edge, low_edge));
+        if (e == low_edge + 2 && (sent || tx_ready || rx_valid || tap_ready))
+          fail($sformatf("ports not at their reset values after a one-cycle reset at edge %0d: dac_valid %0d tx_ready %0d rx_valid %0d tap_ready %0d",
+                         low_edge, sent, tx_ready, rx_valid, tap_ready));
+      end
+      if (first != low_edge + 4)
+        fail($sformatf("first sample after a one-cycle reset at edge %0d leaves at edge %0d, expected %0d", low_edge,
+                       first, low_edge + 4));
+      $display("one-cycle reset at edge %0d (phase %0d): first sample at edge %0d", low_edge, phase, first);
+      solves_at_reset = u_solver.solves;
+      u_solver.enable = 1'b1;
+      check_reset_values(0, 1'b1);
+    end
+  endtask
+
   // Main
 
   real watchdog_us = 2000.0;
@@ -466,6 +669,9 @@ module dmt_lane_tb;
         test_late_host();
       end
       "regs": test_regs();
+      "offset_after_boundary": test_offset_after_boundary();
+      "offset_at_boundary": test_offset_at_boundary();
+      "one_cycle_reset": test_one_cycle_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
