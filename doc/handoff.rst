@@ -413,12 +413,13 @@ signoff-lane-k), and 82.91% on the lane of this build, against the specification
 starting point and fit its own.
 
 The margin table gives, for each level and each stage from placement on, the setup and hold
-slack in ps that an endpoint must keep above zero at the stage's corner, so that it still meets
-timing after extraction (the plan, section "Timing margins by stage"). It is a Tcl file with one
-``set stage_margin(LEVEL,STAGE,CHECK)`` a line, written by ``scripts/derive_margins.py`` from
-the slack that endpoints lost between each stage and sign-off in one pass. Those losses are
-this block's own, so a new block should take the table as a first guess and derive its own
-after its first full pass.
+slack in ps that the stage's repairs aim at and that the own checks hold sign-off to (the plan,
+section "Timing margins by stage"). It is a Tcl file with one
+``set stage_margin(LEVEL,STAGE,CHECK)`` a line, sourced by the tree, global route and post-route
+ECO stages of both levels. The own checks also derive from the signed-off build the margin that
+each stage's loss to sign-off calls for, and report every stage where it exceeds the table. A
+new block should take the table as a first guess and compare it with its own losses after its
+first full pass.
 
 
 What is open

@@ -759,6 +759,12 @@ higher channel layers moved the figure by tens of picoseconds, not the hundred t
 The top therefore registers every converter bit at the die edge (chapter "Floorplan and
 clocking").
 
+A second change, at commit 48a07b2, mends six faults found by testing both levels' ports against
+the chapter "Interface": receive framing around RX_OFFSET writes, the converter output after a
+one-cycle core reset, ``m_axis_tvalid`` and ``SOLVER`` around a reset and a solve, and an AHB
+transfer after a short fabric reset. Each has a run of its own in the benches. Both levels were
+laid out again from that RTL.
+
 Port budgets
 ~~~~~~~~~~~~
 
@@ -903,10 +909,13 @@ Every stage from placement on carries a setup and a hold margin for each level. 
 slack at a stage, with that stage's own parasitic estimate, is at least the margin is cleared: we
 expect it to meet timing at sign-off whatever the later stages do to it. Requirement 8 binds the
 margins of clock tree synthesis and global route. In the final run, no endpoint that met either of
-them may fail sign-off. The table is ``flow/margins.tcl``, which the layout scripts source, and the
-own checks hold each level's sign-off to it with ``scripts/check_margins.py``.
+them may fail sign-off. The table is ``flow/margins.tcl``. It holds the margin that each stage's
+repairs aim at, and the own checks hold each level's sign-off to it with
+``scripts/check_margins.py``. The own checks also derive, from the stage dumps of the build that
+is signed off, the loss from each stage to sign-off, and they report every stage whose margin
+derived from that loss exceeds the table's.
 
-.. list-table:: Stage margins (ps), fitted on pass i
+.. list-table:: Stage margins (ps)
    :header-rows: 1
 
    * - Stage
@@ -915,25 +924,25 @@ own checks hold each level's sign-off to it with ``scripts/check_margins.py``.
      - Top setup
      - Top hold
    * - placement (ideal clocks)
-     - 250
-     - 65
-     - 380
-     - 295
+     - 0
+     - 0
+     - 0
+     - 0
    * - clock tree synthesis
-     - 180
-     - 25
-     - 135
-     - 80
+     - 15
+     - 12
+     - 0
+     - 20
    * - global route
-     - 35
+     - 10
+     - 12
+     - 0
+     - 15
+   * - post-route ECO, extracted
+     - 20
+     - 10
      - 30
-     - 80
-     - 65
-   * - detailed route, before extraction
-     - 35
-     - 30
-     - 80
-     - 65
+     - 20
    * - sign-off, extracted
      - 0
      - 0
@@ -955,10 +964,12 @@ mode failed no endpoint that the functional mode passed, so the two corners are 
 
 The loss of an endpoint at a stage is its stage slack minus its sign-off slack. For each level
 and check we take the 1,000 worst endpoints by sign-off slack and every failing one, and the
-margin is the largest loss among them plus 5 ps, rounded up to 5 ps. A failing endpoint always
-loses more than the slack it had at the stage, so no failing endpoint of the measured pass can
-meet a margin drawn this way. The guard and the rounding are for the next pass, whose scatter one
-pass cannot measure. ``scripts/derive_margins.py`` applies the rule and writes the table.
+derived margin is the largest loss among them plus 5 ps, rounded up to 5 ps. A failing endpoint
+always loses more than the slack it had at the stage, so no failing endpoint of the measured pass
+can meet a margin drawn this way. The guard and the rounding are for the next pass, whose
+scatter one pass cannot measure. ``scripts/derive_margins.py`` applies the rule, writes the
+derived table and its comparison with ``flow/margins.tcl`` beside the other results of the own
+checks, and fails on every stage whose derived margin is above the table's, giving both figures.
 
 .. list-table:: Loss from each stage to sign-off in pass i (ps)
    :header-rows: 1
@@ -1090,48 +1101,44 @@ A few endpoints set most figures, and they are worth knowing:
   more than 1 ps and two by up to 70 ps, without changing a margin.
 
 We tried the rule in two ways. With pass g's table (tree 180 and 80 ps, global route 35 and
-35 ps) the check lists the five top endpoints that failed pass i's own checks, and with this
-table both levels pass, as they must on the data the table was fitted to. We also fitted the
-table on a random half of the endpoints and judged the other half, 500 times. On the lane every
-trial passed. On the top the global route setup margin let ``dac_data[5]`` through in 247 of the
-500 trials, the tree setup margin let one to four endpoints through in 14, and the hold margins
-let one endpoint through in 36 trials (global route) and in one (tree). A top margin is only as
-good as the few endpoints behind it.
+35 ps) the check lists the five top endpoints that failed pass i's own checks, and with the
+margins derived from pass i both levels pass, as they must on the data that they came from. We
+also derived the margins on a random half of the endpoints and judged the other half, 500 times.
+On the lane every trial passed. On the top the global route setup margin let ``dac_data[5]``
+through in 247 of the 500 trials, the tree setup margin let one to four endpoints through in 14,
+and the hold margins let one endpoint through in 36 trials (global route) and in one (tree). A
+top margin is only as good as the few endpoints behind it.
 
 Repairs and the margins
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The margins are thresholds, and a repair takes one as its target only where that is affordable.
-The setup repairs at global route aim at the global route margin (lane 35 ps, top 80 ps), under
-which pass i left 417 of the lane's 31,115 timed endpoints and 519 of the top's 7,921. The top's
-tree repair aims at the tree margin of 135 ps (577 endpoints under it). The lane's tree repair
-aims at the global route margin, because 4,056 endpoints sit under the tree's 180 ps and most of
-that loss arises at global route, whose repair runs again. The placement repair keeps its target
-of zero slack.
+Each repair from the tree on aims at its stage's margin in the table, and the placement repair at
+zero slack. The table stays below pass i's losses because a repair can only aim at what it can
+afford. At the margins derived from pass i, 4,056 of the lane's 31,115 timed endpoints sat under
+the tree's 180 ps of setup and 417 under global route's 35 ps, and 577 and 519 of the top's 7,921
+under its 135 and 80 ps. The derived hold margins would have put 9,883 to 11,030 lane endpoints
+and 5,615 to 6,592 top endpoints under the target, each needing a delay cell. By pass i's losses
+the comparison would list every stage of both levels (the lane's tree setup, for example, at
+180 ps against 15 ps), and each such stage is a miss with its two figures until a build's losses
+fit the table.
 
-Hold repairs keep their smaller targets (lane 12 ps, top 20 ps after the tree and 15 ps at global
-route). At the table's hold margins 9,883 to 11,030 lane endpoints and 5,615 to 6,592 top
-endpoints would sit under the target, each needing a delay cell. The lane's hold misses of pass
-i are not a fault of its target, since every one of the 39 had less than the repair's own 12 ps at
-global route. Fifteen of the top's 16 are ADC inputs into the lanes, which the revised top
-registers at its pins, and the sixteenth is a scan input (``cfg_addr[2]`` of ``u_cfg_east``,
-19.9 ps at global route and -5.8 ps at sign-off).
+The lane's hold misses of pass i are not a fault of its target, since every one of the 39 had
+less than the table's 12 ps at global route. Fifteen of the top's 16 are ADC inputs into
+the lanes, which the revised top registers at its pins, and the sixteenth is a scan input
+(``cfg_addr[2]`` of ``u_cfg_east``, 19.9 ps at global route and -5.8 ps at sign-off).
 
-The detailed route margins apply to the guide estimate. The lane's post-route ECO times extracted
-parasitics, so it keeps its own margins (setup 20 ps, hold 10 ps, 20 ps on the endpoints that
-missed hold before it), which cover only the nets that it changes. It runs in two rounds, the
-second on the first round's extracted lane with only the changed nets routed again, because the
-first round's full reroute moved setup 30 to 40 ps from its estimate (runs/lane_route_m.rst). The
-top's post-route ECO keeps a setup margin of 30 ps and a hold margin of 20 ps, and 15 ps for the
-adc inputs whose hold cells it shortens, whose wires it keeps; on trial top-route-q its repairs
-at a 10 ps setup margin came out 22 ps short once routed (runs/top_route_n.rst).
+The table's post-route row is the post-route ECO's, which times extracted parasitics and covers
+only the nets that it changes. The lane's ECO doubles the hold margin on the endpoints that
+missed hold before it. It runs in two rounds, the second on the first round's extracted lane
+with only the changed nets routed again, because the first round's full reroute moved setup 30
+to 40 ps from its estimate (runs/lane_route_m.rst). The top's ECO shortens the adc inputs' hold
+cells at a hold margin of 15 ps, since their wires are kept, and its second round aims at 15 ps
+of setup (``TOP_ECO2_SETUP_MARGIN``), since it changes few nets. On trial top-route-q its repairs
+at a 10 ps setup margin came out 22 ps short once routed (runs/top_route_n.rst). The derivation
+reads this row's loss from the routed database before the ECO, with the guide estimate.
 
-These figures are fitted on pass i and hold for its netlists, its RC table and its clock trees.
-The next pass changes the top's converter interface and clock distribution, and the RC table is
-refitted, so the table must be measured again on that pass before the margins are frozen. Each
-run of ``scripts/run_own_checks.sh`` writes its level's rows to
-``build/own_checks/LEVEL/stage_margins.tcl`` for comparison, and the committed table is written
-from both levels' dumps with::
-
-   scripts/derive_margins.py --dumps dmt_lane=build/own_checks/lane \
-       --dumps dmt_top=build/own_checks/top --run "pass j" --output flow/margins.tcl
+The losses above are pass i's and hold for its netlists, its RC table and its clock trees. Each
+run of ``scripts/run_own_checks.sh`` writes its level's derived table and the comparison to
+``build/own_checks/LEVEL/stage_margins.tcl`` and ``margin_comparison.txt`` (check
+``margin_table``). The script never writes ``flow/margins.tcl``, because a new table is a change
+to the flow and the build that is signed off must have been built with it.

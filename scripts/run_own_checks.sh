@@ -199,6 +199,12 @@ if [ "$level" = selftest ]; then
     run check_margins_fails_on_table_without_level 2 python3 scripts/check_margins.py \
         --margins tests/cases/margin_misses/margins.tcl --level dmt_top --stage tests/cases/margin_misses/cts.txt \
         --stage tests/cases/margin_misses/grt.txt --signoff tests/cases/margin_misses/signoff.txt
+    run margin_table_fails_on_case 1 python3 scripts/derive_margins.py \
+        --margins tests/cases/margin_misses/margins.tcl --dumps dmt_lane=tests/cases/margin_misses/lane \
+        --output "$OUT/margin_table"
+    run margin_table_fails_without_dumps 2 python3 scripts/derive_margins.py \
+        --margins tests/cases/margin_misses/margins.tcl --dumps dmt_lane=tests/cases/margin_misses \
+        --output "$OUT/margin_table_without_dumps"
 
     # The table under test is 30% off in capacitance, and the check must find it out on the routed lane.
     rc_db=${RC_CASE_DB:-$LANE_BUILD/6_final.odb}
@@ -289,9 +295,9 @@ done
 signoff_dumps=(--signoff "$OUT/endpoints_signoff_slow.txt" --signoff "$OUT/endpoints_signoff_fast.txt")
 run margins 0 python3 scripts/check_margins.py --margins "${STAGE_MARGINS:-flow/margins.tcl}" \
     --level "$design" "${dumps[@]}" "${signoff_dumps[@]}"
-# this level's rows of the table that this run's dumps give, to compare with the committed one
-run derive_margins 0 python3 scripts/derive_margins.py --dumps "$design=$OUT" \
-    --run "${RUN_LABEL:-$build_dir}" --output "$OUT/stage_margins.tcl"
+# margins derived from this build's losses against the table that its stages repaired to
+run margin_table 0 python3 scripts/derive_margins.py --margins "${STAGE_MARGINS:-flow/margins.tcl}" \
+    --dumps "$design=$OUT" --run "${RUN_LABEL:-$build_dir}" --output "$OUT"
 
 # flat timing across the levels, one session a mode and corner
 if [ "$level" = top ]; then
