@@ -75,17 +75,23 @@ module top_ahb_regs (
       access_valid <= address_phase;
   end
 
-  // Set by hresetn and cleared once the synchronized reset is seen, which comes about three
-  // edges after the pin. A transfer taken after a short pulse waits for it, so that the reset
-  // acts before the transfer is answered or performed.
-  logic reset_pending;
+  // A transfer taken after a short hresetn pulse waits until the synchronized reset has acted,
+  // three edges after the pin, so that the reset comes before the transfer is answered. The
+  // wait is counted rather than ended by the synchronized reset alone, because a pulse that
+  // only this flop catches would otherwise hold hreadyout low for good.
+  logic [1:0] reset_wait;
+  logic       reset_pending;
 
   always_ff @(posedge hclk) begin
     if (!hresetn)
-      reset_pending <= 1'b1;
+      reset_wait <= 2'd3;
     else if (!rst_n)
-      reset_pending <= 1'b0;
+      reset_wait <= 2'd0;
+    else if (reset_wait != 2'd0)
+      reset_wait <= reset_wait - 2'd1;
   end
+
+  assign reset_pending = reset_wait != 2'd0;
 
   always_ff @(posedge hclk) begin
     if (hready) begin
