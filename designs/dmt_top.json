@@ -50,7 +50,10 @@
       "+test=fabric_reset",
       "+test=regs",
       "+test=rx_saturation",
-      "+test=converter_reset"
+      "+test=converter_reset",
+      "+test=host_stream_reset",
+      "+test=solver_busy_lane",
+      "+test=short_fabric_reset"
     ],
     "seconds": 40
   },

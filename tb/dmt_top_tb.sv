@@ -724,6 +724,175 @@ module dmt_top_tb;
     for (int n = 0; n < lanes_used; n++) check_rx_stream(n);
   endtask
 
+  // A received word waits on m_axis when rst_n falls. rst_n is also ARESETn of the host streams,
+  // and AXI4-Stream wants TVALID low in reset, so m_axis_tvalid may still be high at the edge
+  // that first samples rst_n low (edge 1) but must be low from edge 2 until the core is running.
+  task automatic test_host_stream_reset();
+    int hold;
+    int waited;
+    int first_high;
+    int last_high;
+    int high_edges;
+
+    lanes_used = 1;
+    use_loopback(0, 20);
+    u_rx.stall = 1'b1;
+    start_fabric();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+
+    // one sparse map and receive on lane 0, committed before the first whole frame closes
+    program_map(0, MAP_SPARSE);
+    lane_write(0, CTRL, 32'h0000_0012);
+    waited = 0;
+    while (!m_axis_tvalid && waited < 8000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!m_axis_tvalid) begin
+      fail("no received word reached m_axis within 8000 cycles of the map commit");
+      return;
+    end
+    repeat (10) @(negedge clk);
+    if (!m_axis_tvalid || m_axis_tready) begin
+      fail("the received word does not wait on m_axis with m_axis_tready low");
+      return;
+    end
+
+    // the value seen after edge k - 1 is the one that edge k samples
+    hold = 12;
+    first_high = 0;
+    last_high = 0;
+    high_edges = 0;
+    rst_n = 1'b0;
+    for (int k = 2; k <= hold + 8; k++) begin
+      @(negedge clk);
+      if (m_axis_tvalid) begin
+        if (high_edges == 0) first_high = k;
+        last_high = k;
+        high_edges++;
+      end
+      if (k == hold + 1) rst_n = 1'b1;
+    end
+    if (high_edges > 0)
+      fail($sformatf("m_axis_tvalid high at %0d edges of the core reset, edges %0d to %0d after the first that samples rst_n low, expected low from edge 2",
+                     high_edges, first_high, last_high));
+    $display("core reset with a word on m_axis: m_axis_tvalid high at %0d edges from edge 2", high_edges);
+  endtask
+
+  // the lane field is free while busy is low
+  function automatic logic solver_read_fits(input logic [31:0] value, input logic [31:0] busy_value);
+    if (value[12]) return value == busy_value;
+    return {value[31:12], value[7:0]} == {20'd0, 8'd1};
+  endfunction
+
+  // One lane trains, then SOLVER.enable is written and SOLVER read back to back. Busy must
+  // come with that lane's number in every read, including the first read that shows it.
+  task automatic test_solver_busy_lane(input int lane);
+    logic [31:0] value;
+    logic [31:0] busy_value;
+    int polls;
+    int reads;
+    int busy_reads;
+    int wrong_reads;
+
+    use_loopback(lane, 20);
+    start_fabric();
+    @(negedge clk);
+    rst_n = 1'b1;
+    wait_core_ready();
+
+    // the training frame is the first whole frame, closed by receive sample 544
+    lane_write(lane, CTRL, 32'h0000_0008);
+    wait_rx_samples(lane, SYMBOL_SAMPLES + 1);
+    polls = 0;
+    do begin
+      lane_read(lane, STATUS, value);
+      polls++;
+    end while (!value[2] && polls < 400);
+    if (!value[2]) begin
+      fail($sformatf("lane %0d tap_pending not set after its training frame", lane));
+      return;
+    end
+    for (int n = 0; n < LANES; n++)
+      if (n != lane) expect_status(n, 32'd0, 32'h0000_0004, "with one other lane trained");
+    expect_top(SOLVER, 32'd0, "SOLVER before the enable");
+
+    // the enable write, then a read in every hclk cycle
+    busy_value = 32'h0000_1001 | (32'(lane) << 8);
+    reads = 60;
+    u_ahb.begin_batch();
+    u_ahb.queue(1'b1, SOLVER, 32'd1, 3'd2);
+    for (int i = 0; i < reads; i++) u_ahb.queue(1'b0, SOLVER, 32'd0, 3'd2);
+    u_ahb.wait_batch();
+    busy_reads = 0;
+    wrong_reads = 0;
+    for (int i = 1; i <= reads; i++) begin
+      value = u_ahb.slot_rdata[i];
+      if (u_ahb.slot_error[i]) begin
+        fail($sformatf("SOLVER read %0d after the enable ended with ERROR", i));
+      end else if (!solver_read_fits(value, busy_value)) begin
+        if (wrong_reads < 4)
+          fail($sformatf("SOLVER read %0d after the enable gave 0x%08h, busy with lane %0d where lane %0d is solved",
+                         i, value, value[11:8], lane));
+        else errors++;
+        wrong_reads++;
+      end else if (value[12]) begin
+        busy_reads++;
+      end
+    end
+
+    // then until the solve ends
+    polls = 0;
+    do begin
+      top_read(SOLVER, value);
+      polls++;
+      if (!solver_read_fits(value, busy_value)) begin
+        fail($sformatf("SOLVER reads 0x%08h while lane %0d is solved", value, lane));
+        break;
+      end
+      if (value[12]) busy_reads++;
+    end while (value[12] && polls < 200);
+    if (value[12]) fail("SOLVER still busy 200 reads after the enable");
+    if (busy_reads == 0) fail($sformatf("SOLVER never showed busy while lane %0d was solved", lane));
+    expect_status(lane, 32'd0, 32'h0000_0004, "after its solve");
+    $display("SOLVER busy in %0d reads, %0d wrong", busy_reads, wrong_reads);
+  endtask
+
+  // hresetn low at `edges` hclk edges, and a transfer to IRQ_MASK whose address phase is sampled
+  // by the first edge with hresetn high. The reset must act first: a read returns 0 and a write
+  // stays.
+  task automatic short_fabric_reset(input int edges, input logic write);
+    logic [31:0] value;
+    string what;
+    if (write) what = "IRQ_MASK write";
+    else what = "IRQ_MASK read";
+    if (edges == 1) what = {what, " in the first cycle after a fabric reset of 1 cycle"};
+    else what = {what, $sformatf(" in the first cycle after a fabric reset of %0d cycles", edges)};
+    top_write(IRQ_MASK, 32'h0000_00BF);
+    top_write(SOLVER, 32'd1);
+    expect_top(IRQ_MASK, 32'h0000_00BF, "IRQ_MASK before the fabric reset");
+
+    @(negedge hclk);
+    master_reset_n = 1'b0;
+    repeat (edges - 1) @(negedge hclk);
+    u_ahb.begin_batch();
+    u_ahb.queue(write, IRQ_MASK, 32'h0000_005A, 3'd2);
+    master_reset_n = 1'b1;
+    u_ahb.wait_batch();
+    if (u_ahb.slot_address_cycle[0] != u_ahb.reset_release_cycle)
+      fail("bench did not place its transfer in the first cycle after hresetn rose");
+    if (u_ahb.slot_error[0])
+      fail($sformatf("%s ended with ERROR", what));
+    else if (!write && u_ahb.slot_rdata[0] !== 32'd0)
+      fail($sformatf("%s returned 0x%08h, expected the reset value 0", what, u_ahb.slot_rdata[0]));
+
+    expect_top(IRQ_MASK, write ? 32'h0000_005A : 32'd0, {"IRQ_MASK after the ", what});
+    top_read(SOLVER, value);
+    if (value[0]) fail($sformatf("SOLVER reads 0x%08h after the %s, enable expected 0", value, what));
+  endtask
+
   // the four tone maps of the cycle table through every lane's loopback
   task automatic test_tonemaps();
     int maps [4] = '{MAP_240_12, MAP_120_120_12, MAP_21X12, MAP_48_60};
@@ -1010,6 +1179,18 @@ module dmt_top_tb;
         test_fabric_reset();
       end
       "regs": test_regs();
+      "host_stream_reset": test_host_stream_reset();
+      "solver_busy_lane": test_solver_busy_lane(5);
+      "short_fabric_reset": begin
+        start_fabric();
+        @(negedge clk);
+        rst_n = 1'b1;
+        wait_core_ready();
+        for (int edges = 1; edges <= 2; edges++) begin
+          short_fabric_reset(edges, 1'b0);
+          short_fabric_reset(edges, 1'b1);
+        end
+      end
       "loop": begin
         use_loopback(0, 200);
         bring_up();
