@@ -550,3 +550,14 @@ diagnosis only.
      - 0 markers
      - 31,270
      - 4,315
+   * - lane-route-v
+     - RTL 48a07b2, scripts of b1513f9 (stage margins from flow/margins.tcl), every stage by ``make`` from an empty build folder
+     - dmt_lane
+     - synthesis to GDS and views with both rounds of the post-route ECO; runs/lane_route_v.rst
+     - +15.8
+     - 0.0
+     - +6.2
+     - 0
+     - 0 markers
+     - 124,066
+     - 16,870
