@@ -154,9 +154,18 @@ $(LANE_DIR)/5_3_eco.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(LA
 	$(call pd_stage,flow/lane/extract.tcl,$(LANE_DIR),5_3_extract,$(LANE_ENV) RCX_RULES='$(RCX_RULES)' \
 	  EXTRACT_STAGE=5_3_eco)
 
-$(LANE_DIR)/6_final.odb: $(ECO_INPUTS) $(LANE_DIR)/5_3_eco.odb $(LANE_DIR)/5_3_eco.spef
+$(LANE_DIR)/5_4_eco.odb: $(ECO_INPUTS) $(LANE_DIR)/5_3_eco.odb $(LANE_DIR)/5_3_eco.spef
 	$(call pd_stage,flow/lane/eco.tcl,$(LANE_DIR),5_4_eco,$(ECO_ENV) ECO_SOURCE=5_3_eco \
-	  ECO_REROUTE=$(ECO_REROUTE2) ECO_NAME=5_4_eco ECO_TARGET=6_final)
+	  ECO_REROUTE=$(ECO_REROUTE2) ECO_NAME=5_4_eco ECO_TARGET=5_4_eco)
+
+$(LANE_DIR)/5_4_eco.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(LANE_DIR)/5_4_eco.odb
+	$(call pd_stage,flow/lane/extract.tcl,$(LANE_DIR),5_4_extract,$(LANE_ENV) RCX_RULES='$(RCX_RULES)' \
+	  EXTRACT_STAGE=5_4_eco)
+
+# Register clock pins that the rounds leave over the clock slew limit get a buffer of their own.
+$(LANE_DIR)/6_final.odb: $(call stamps,flow/lane/clock_sinks.tcl flow/lane/grt_layers.tcl $(PD_COMMON) $(LANE_SDC)) \
+  $(LANE_DIR)/5_4_eco.odb $(LANE_DIR)/5_4_eco.spef
+	$(call pd_stage,flow/lane/clock_sinks.tcl,$(LANE_DIR),6_clock_sinks,$(ECO_ENV) CTS_BUF_LIST='$(CTS_BUF_LIST)')
 endif
 endif
 
