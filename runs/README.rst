@@ -551,13 +551,13 @@ diagnosis only.
      - 31,270
      - 4,315
    * - lane-route-v
-     - RTL 48a07b2, scripts of b1513f9 (stage margins from flow/margins.tcl), every stage by ``make`` from an empty build folder
+     - RTL 48a07b2, scripts of b1513f9 (stage margins from flow/margins.tcl) and the clock-sink stage of b987273, every stage by ``make`` from an empty build folder
      - dmt_lane
-     - synthesis to GDS and views with both rounds of the post-route ECO; runs/lane_route_v.rst
+     - synthesis to GDS and views with both rounds of the post-route ECO and the clock-sink stage; runs/lane_route_v.rst; sign-off signoff-lane-v (release, commit b987273): SIGNOFF PASS
      - +15.8
      - 0.0
-     - +6.2
+     - +5.3
      - 0
      - 0 markers
-     - 124,066
+     - 124,068
      - 16,870

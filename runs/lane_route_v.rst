@@ -69,3 +69,38 @@ Against pass k (runs/lane_route_k.rst) the lane placed and passed its tree with 
 against -4.7 and -10.1 ps) and routed at -12.5 ps instead of -42.7 ps, on 112,523 synthesized
 cells (113,066 before). The design change itself is small, so the difference is taken to be the
 run's own scatter, not a cause that was looked into.
+
+Clock pins over the limit, and the sign-off
+-------------------------------------------
+
+The first release run on this lane (``signoff run -j 6 --release``, commit b1513f9) failed
+clocks at TT: ``u_banks.u_write/ram_wr_en[1]`` and ``[2]`` read 131.6 and 61.5 ps at their clock
+pins, against 60 ps. Both hang on the leaf ``clknet_leaf_436_clk_regs``, whose BUFx8 stands 16 um
+from ``ram_wr_en[1]`` beside the banks, and whose six other sinks (multiplier registers) read
+24 to 33 ps. The flow's own extraction gives the same 131.6 ps, so the flow could have seen it,
+but no stage held register clock pins to sign-off's limit. The run was stopped once the result
+was known.
+
+A stage after the second ECO round (flow/lane/clock_sinks.tcl, commit b987273) now puts a BUFx4
+on every register clock pin over 55 ps at TT, legalises it with every other cell locked, routes
+the changed nets (27 markers after the first pass, 0 at the end) and fills. Round 2's database
+and extraction became ``5_4_eco.odb`` and ``5_4_eco.spef``; round 2 itself did not run again,
+since its database was kept under the new name. The two registers now take their clock 47 ps
+later at SS (the latest register insertion went from 353.3 to 400.9 ps), which the lane's
+views show only in ``max_clock_tree_path`` and ``most_register_insertion_ps``.
+
+Run signoff-lane-v (``signoff run -j 6 --release``, commit b987273, 2,219 s with the top's
+layout beside it) says SIGNOFF PASS dmt_lane, 30 checks passed (frozen, antenna, levels and faults
+have nothing to judge).
+
+==================  ==========================================================
+figure              signoff-lane-v
+==================  ==========================================================
+setup slack         +15.8 ps at SS (func), +103.5 ps at TT, +148.4 ps at FF
+hold slack          +21.7 ps at SS, +16.1 ps at TT, +5.3 ps at FF (func and shift)
+clocks              latency 326.2 ps, register skew 165.8 ps, port skew 40.8 ps, clock slew 32.4 ps
+power, IR drop      111.9 mW in the workload, 0.64% (4.48 mV)
+cells               112,523 synthesized, 124,068 placed, 16,870 um2, 57.8%
+wire                681,930 um, 0 router markers, drc and lvs pass
+bench               coverage 99.8% of lines and 99.0% of branches, mutants 96.7% and 100% control
+==================  ==========================================================

@@ -225,8 +225,13 @@ proc route_changed_nets {drc_report} {
     if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
       error $message
     }
+    # The router prints the name as the database holds it, escapes included, as in the lane.
     set split [string last / $pin]
-    set inst [$block findInst [string map {\\ {}} [string range $pin 0 [expr {$split - 1}]]]]
+    set inst_name [string range $pin 0 [expr {$split - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
     if {$inst eq "NULL"} {
       error "eco: the router stopped on $pin, whose instance is not found"
     }
