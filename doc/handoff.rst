@@ -431,32 +431,21 @@ What is open
    * - Level
      - State
    * - lane
-     - Passes sign-off. Run signoff-lane-u (``--release``, commit e18b1cd) gave SIGNOFF PASS, with
-       30 of its 34 checks passed and the other four (frozen, antenna, levels and faults) with
-       nothing to judge. Its worst setup slack is +1.9 ps at SS, and its worst hold slack
-       +8.1 ps at SS and +8.2 ps at FF.
+     - Passes sign-off on the current RTL. Run signoff-lane-v (``--release``, commit b987273,
+       build lane-route-v) gave SIGNOFF PASS, with 30 of its 34 checks passed and frozen,
+       antenna, levels and faults with nothing to judge. Its worst setup slack is +15.8 ps at
+       SS, and its worst hold slack +21.7 ps at SS and +5.3 ps at FF.
    * - top
-     - Passes sign-off. Run signoff-top-u (``--release``, commit da5b2eb) gave SIGNOFF PASS, with
-       31 checks passed (drc, lvs, ir, slack, clocks, levels and rebuilt among them) and
-       frozen, antenna and faults with nothing to judge. Its worst setup slack is +15.5 ps at
-       SS and its worst hold slack +20.0 ps at FF.
+     - Not signed off on the current RTL. Run top-route-v is routed on the lane's views; its
+       post-route ECO round 2 is being run again after a stop of the router, and its sign-off
+       follows.
    * - die
-     - Flat timing of both levels together passes at SS and at FF (own checks of this build):
-       setup +1.9 ps and hold +8.2 ps at worst, inside a lane; from the top into the lanes
-       +14.5 ps setup at SS and +18.5 ps hold at FF; the lanes' registers +4.5 to +17.3 ps (SS)
-       and +15.7 to +24.7 ps (FF) after the top's, inside the 30 ps window. The lane pins spread
-       11.7 ps at SS, past the plan's 5 ps share.
+     - Flat timing of both levels together has not been run on this build.
    * - both
-     - Not one clean build: the first post-route ECO round of each level was kept from an
-       earlier script with ``make -o``, and the sign-off runs were separate commands, not one
-       ``make signoff``. Release 1.0 waits for that build.
+     - The package of this build has not been written: views/MANIFEST is the manifest of the
+       previous build's package (lane-route-n and top-route-u, RTL before commit 48a07b2).
    * - both
-     - The RC table misses the specification's accuracy target: lane 82.91% of 15,145 nets
-       above 5 fF within 10% of extraction and 63 of the worst 1,000 setup endpoints more than
-       20 ps off (own checks of lane-route-n, the lane database of this build), top 62.59% of
-       8,393 nets and 443 endpoints (own checks of top-route-u), against 95% and none. A new
-       block should fit its own table.
-   * - both
-     - The stage margins meet the specification's rule on this build: no endpoint that met its
-       margin after the tree or global route fails sign-off timing in the own check's timer.
-
+     - The RC table misses the specification's accuracy target: lane 83.87% of 15,107 nets
+       above 5 fF within 10% of extraction and 99 of the worst 1,000 setup endpoints more than
+       20 ps off (own checks of lane-route-v), against 95% and none. A new block should fit its
+       own table.

@@ -11,106 +11,89 @@ distributor. It is built on the ASAP7 kit at a 1.0 GHz core clock.
 
 ![Routed lane partition, banks along the back edge and pins on the spine edge](runs/dmt_lane_route.png)
 
-The lane partition after detailed routing, both post-route ECO rounds and fill (run lane-route-n, RTL bc8b069).
+The lane partition after detailed routing, both post-route ECO rounds and fill (run lane-route-v, RTL 48a07b2, before its clock-sink stage).
 
 ## Status
 
-Both levels are **signed off on one build**, and flat timing across them passes:
+Both levels were laid out again on the RTL mended at commit 48a07b2 and 6a26661: receive
+framing around RX_OFFSET writes, the converter output after a one-cycle core reset,
+`m_axis_tvalid` in a core reset, `SOLVER` at the start of a solve, and an AHB transfer after a
+short fabric reset, each with a bench run that fails on the RTL before the mend (lane:
+`offset_after_boundary`, `offset_at_boundary`, `one_cycle_reset`; top: `host_stream_reset`,
+`solver_busy_lane`, `short_fabric_reset`). The machine was new, so every stage of both levels
+ran by `make` from an empty build folder, with no stage kept from an earlier build and no
+`make -o`. No ECO script or patch of the earlier builds is left out of this one.
 
-- Lane: run signoff-lane-u (`signoff run --release` on commit e18b1cd) says SIGNOFF PASS
-  dmt_lane, 30 checks passed (frozen, antenna, levels and faults have nothing to judge). The
-  database is run lane-route-n's; its views were written again this session.
-- Top: run signoff-top-u (`signoff run --release` on commit da5b2eb, build top-route-u) says
-  SIGNOFF PASS dmt_top, 31 checks passed (frozen, antenna and faults have nothing to judge):
-  setup +15.5 ps at SS, hold +20.0 ps at FF, drc (5,511 s) and lvs clean, IR 0.78% VDD and
-  0.87% VSS, record compared with the figures of the record run signoff-top-u-record.
-- Flat timing of both levels together (own checks of the same build) passes at SS and at FF:
-  setup +1.9 ps and hold +8.2 ps at worst (inside a lane, as the lane's own sign-off), +14.5 ps
-  setup and +18.5 ps hold from the top into the lanes, and the lanes' registers +4.5 to
-  +17.3 ps (SS) and +15.7 to +24.7 ps (FF) after the top's, inside the 30 ps window.
+- Lane: run lane-route-v (runs/lane_route_v.rst), synthesis to views in 2 h 56 min, then a new
+  stage that gives each register clock pin over the clock slew limit a buffer of its own (the
+  first release run had failed clocks on two pins, 131.6 and 61.5 ps against 60 ps at TT).
+  Run signoff-lane-v (`signoff run --release`, commit b987273) says SIGNOFF PASS dmt_lane, 30
+  checks passed (frozen, antenna, levels and faults have nothing to judge): setup +15.8 ps at SS,
+  hold +5.3 ps at FF, IR 0.64%, 111.9 mW.
+- Top: run top-route-v on those views routed with 0 markers, and its post-route ECO round 1
+  reached +10.3 ps setup at SS and +18.0 ps hold at FF once extracted. Round 2 stopped on a pin
+  without access point whose retry could not find its instance (mended in commit 16268c2) and is
+  running again from round 1's database, kept with `make -o`. The top is not signed off on this
+  build: its sign-off, and flat timing across the levels, follow the rerun.
+- The top ran on the lane's views as they were before the clock-sink stage. They differ from the
+  final ones only in the lane's area (+0.2 um2) and the latest register's insertion
+  (`max_clock_tree_path`, `most_register_insertion_ps`), which no top stage reads (the top's
+  tree balances on the mean insertion, unchanged). A plain `make` on this build folder would
+  still redo the top, because its rules take the lane's views by date.
 
-The die is **not released as 1.0**: this build is not one `make signoff` from a clean checkout
-(the first ECO round of each level was kept from an earlier script, see below), and the RC table
-misses requirement 7. The RTL of the lane is frozen at commit bc8b069 (doc/plan.rst, RTL
-freeze); the top's RTL changed once after freeze, at commit 323d24c, to register every converter
-bit at the die edge. The lane outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and
-the die 928.4 x 354.2 um (328,865 um2, goal at most 329,000).
-
-This session (commits 6600870 to the landing):
-
-- The previous build's top passed its repeated release run: signoff-top-t (commit d8feb6a,
-  build top-route-s) says SIGNOFF PASS dmt_top, 31 checks passed. That build failed flat timing
-  and is replaced by the one above.
-- Flat timing was fixed at its three causes (runs/top_route_u.rst, review finding 17). The
-  top balances its register groups on the lanes' mean register insertion, which the lane's
-  views session now writes beside each Liberty view, instead of the view's latest register
-  (51 ps later at SS). The lane's timing views take their setup arcs at a 50 ps input
-  transition and carry `max_transition` 50 ps on every data input, so the top's repairs and
-  sign-off hold its drive to what the arcs assume (1,675 more buffers at placement). Flat
-  timing reads the top's written SDC, whose port budgets name a top register.
-- The top's post-route ECO has a second round on the first round's extracted result (commit
-  698d85f): round 1 estimated +30.0 ps and routed to -2.4 ps on one tap bus endpoint; round 2
-  routed to +15.5 ps setup at SS and +20.0 ps hold at FF, equal to its estimate and to sign-off.
-- Own checks of the build: flat timing passes at both corners, the SLVT share passes (die
-  3.42%), the stage margins pass (top; the lane's, on the same lane database, passed in the
-  previous session), and the RC table fails (top 62.59% of nets within 10%). Their selftest
-  passes, with a new case that makes flat timing fail on the written SDC.
-- `make handoff` wrote the package of this build (32 files, 1.5 GB, the lane's insertion
-  figures added) at commit 379d515; its manifest is views/MANIFEST.
-- A clean build (`make -j2 views final` from an empty build folder, commit 451c6c4) was started
-  late in the session; it had reached the lane's placement at the landing and is not a result.
+The RTL of the lane changed after its freeze at commit bc8b069 for these faults only, and the
+top's at commit 323d24c (converter registers at the die edge) and for these faults. The lane
+outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the die 928.4 x 354.2 um
+(328,865 um2, goal at most 329,000).
 
 What is open, in order of weight:
 
-- The clean build of issue 12. The lane's ECO round 1 ran with the script before commit
-  1453f58 and the top's ECO round 1 with the script before commit 698d85f (which only takes its
-  file names from the environment), both kept with `make -o`; the top ran at 6 threads where
-  make's default is 8; and each sign-off ran as its own command, not inside one `make
-  signoff`. A clean `make signoff` redoes both ECOs and everything after them, more than one
-  session's time with the sign-off runs, so release 1.0 waits for it.
-- The RC table misses requirement 7: lane 82.91% of 15,145 nets above 5 fF within 10% of
-  extraction and 63 of the worst 1,000 endpoints more than 20 ps off (own checks of lane-route-n
-  in the previous session, same lane database); top 62.59% of 8,393 nets and 443 endpoints
-  (worst 78.9 ps, this build). The table fits tried so far (resistance alone, resistance and
-  capacitance by least squares, the lane alone; runs/rc_breakdown_i.rst) all miss, limited by
-  the estimator's wire from each pin to its gcell and by one capacitance per layer where
-  coupling varies threefold. Global-route layer settings matched to detailed route and coupling
-  by layer, the issue's other kinds of attempt, were not tried.
-- The lane clock pins spread 11.7 ps at SS and 8.3 ps at FF by the flow, past the plan's 5 ps
-  share of the window (top-route-s: 4.4 ps); the trunk's routing puts the east half 6 to 8 ps
-  ahead. The window is still met in flat timing, at FF by 5.3 ps.
-- The tap solver's clock group, most of the top's registers, stays 17.5 ps early on its sum of
-  offsets: the balance adds whole delay stages (about 65 ps on the sum) and its trim cells are
-  already the slowest LVT buffer. The shift that the balance allows for (9.7 ps at SS, 6.4 ps at
-  FF) was measured on top-route-s and used on top-route-u.
+- The top's sign-off and flat timing on this build (see above). Until they pass, the die is
+  signed off on no build of the current RTL; the previous build (lane-route-n with top-route-u,
+  signed off at commit da5b2eb) has the RTL before commit 48a07b2.
+- Release 1.0 and issue 12's single `make signoff`: this build ran every stage from an empty
+  folder, but the lane's clock-sink stage was added after the lane's views had been written,
+  the top's round 2 ran again with `make -o` on round 1, and the sign-off runs were separate
+  commands.
+- The RC table misses requirement 7: lane 83.87% of 15,107 nets above 5 fF within 10% of
+  extraction and 99 of the worst 1,000 setup endpoints more than 20 ps off (worst 52.6 ps), own
+  checks of lane-route-v. Only table fits have been tried (runs/rc_breakdown_i.rst); global-route
+  layer settings matched to detailed route and coupling by layer were not.
+- The stage margin table is now the one the stages repair to (flow/margins.tcl), and the own
+  check `margin_table` compares it with the margins that a build's losses call for. By pass i's
+  losses every stage of both levels is above the table (lane tree setup 180 ps against 15 ps);
+  the figures of this build are in the own checks' output when they have run, see the targets.
+- The first line of flow/lane/eco.tcl's header still says that round 2 saves 6_final; since
+  commit b987273 make gives it the target 5_4_eco. Changing the comment would redo both rounds,
+  whose scripts are content-stamped.
 - The adc input budget loses about 65 ps at SS to the derates on the reference register's late
   and the cluster's early clock path, which the plan's budgets do not show.
-- CI took 2,208 s at the last landing, against its 20-minute aim.
+- CI took 2,337 s at the last landing, against its 20-minute aim.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | sign-off +1.9 ps setup at SS (+103.3 at TT, +149.1 at FF), SIGNOFF PASS under `--release`; pass k's stages: -4.7 ps placed, -10.1 ps after the tree, -16.2 ps at global route, -42.7 ps routed before the ECO | signoff-lane-u (e18b1cd, build lane-route-n: 3dcd816 to ECO round 1, 1453f58 round 2; views of b4ea1c5) |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | sign-off +15.5 ps at SS (with the lane's timing views), SIGNOFF PASS under `--release`; +34.1 ps placed, -19.4 ps after the tree, -64.4 ps at global route (adc inputs), -74.4 ps routed, -2.4 ps after ECO round 1, +15.5 ps after round 2; flat timing across the levels +14.5 ps from the top into the lanes | signoff-top-u-record and signoff-top-u (da5b2eb, build top-route-u), own checks of that build |
-| hold at FF | no violation | lane +8.2 ps at FF and +8.1 ps at SS, both modes; top +20.0 ps at FF; flat timing +8.2 ps at FF (inside a lane), +18.5 ps from the top into the lanes | signoff-lane-u, signoff-top-u-record, own checks of top-route-u |
-| fabric clock | 250 MHz, asynchronous | crossings bounded by max-delay and passing in sign-off | signoff-top-u |
-| scan shift | 100 MHz | shift timing passes in both levels' sign-off (shift mode); shift simulation through every chain of the routed lane and top last run in pass h | signoff-lane-u, signoff-top-u-record, scan-four-state-g |
-| SLVT share | at most 25% of cells | lane 3.48% (4,352 of 125,063 cells); top 1.40% (438 of 31,270); die 3.42% of 1,031,774 cells | own checks of top-route-u (with lane-route-n) |
-| starting utilization | 54% | lane 54.4% after placement (taps and macros counted, pass k), 58.1% routed | lane-route-k, lane-route-n |
-| lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | 101,798 synthesized without buffers and ties (113,066 with them), 125,063 routed; the size check passes | signoff-lane-u, RTL bc8b069 |
-| top cells | 15,000 planned, 45,000 at most synthesized | 20,451 synthesized, 28,164 placed (1,675 more than top-route-s, for the lane input transition limit), 31,270 routed | signoff-top-u-record, top-route-u |
-| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2; die 928.4 x 354.2 um, 328,865 um2; both goals pass | signoff-lane-u, signoff-top-u-record |
-| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top) | signoff-lane-u, signoff-top-u |
+| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | sign-off +15.8 ps setup at SS (+103.5 at TT, +148.4 at FF), SIGNOFF PASS under `--release`; stages: -3.0 ps placed, -3.0 ps after the tree, +11.0 ps at global route, -12.5 ps routed, +4.2 ps after ECO round 1, +15.8 ps after round 2 | signoff-lane-v (b987273, build lane-route-v) |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | flow figures only, sign-off not yet run on this build: -40.9 ps placed (the tap solver's lane select across the die), -15.6 ps after the tree, -15.1 ps at global route, -38.6 ps routed (77 endpoints), +10.3 ps after ECO round 1 | top-route-v (48a07b2 to 16268c2) |
+| hold at FF | no violation | lane +5.3 ps at FF and +21.7 ps at SS, both modes; top +18.0 ps at FF after ECO round 1 (flow extraction); flat timing not run on this build | signoff-lane-v, top-route-v |
+| fabric clock | 250 MHz, asynchronous | lane crossings pass; the top's crossings (with the new host-stream gate flop's entry) are judged only by its sign-off, not yet run on this build | signoff-lane-v |
+| scan shift | 100 MHz | lane shift timing passes (shift mode); the top's, and the shift simulation through every chain, not run on this build | signoff-lane-v |
+| SLVT share | at most 25% of cells | lane 3.4% after the route (flow figure); the own check passes on the lane | lane-route-v, own checks of lane-route-v |
+| starting utilization | 54% | lane 54.3% after placement (taps and macros counted), 57.8% routed | lane-route-v |
+| lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | 101,291 synthesized without buffers and ties (112,523 with them), 124,068 routed; the size check passes | signoff-lane-v, RTL 48a07b2 |
+| top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,912 placed, 30,878 at global route | top-route-v |
+| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2 (passes); die 928.4 x 354.2 um, 328,865 um2 (the floorplan is unchanged; its goal check is the top's sign-off) | signoff-lane-v, top-route-v |
+| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top bench, run by hand on this RTL) | signoff-lane-v, tb/run.sh dmt_top at af8efb2 |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
-| mutants | 85% of 30 drawn, 70% of 20 control | both levels pass the command's mutant check | signoff-lane-u, signoff-top-u |
-| coverage | 90% of lines and branches | both levels pass the command's coverage check | signoff-lane-u, signoff-top-u |
-| clock trees | skew within the port-register window (30 ps between the levels) | lane: insertion 342.5 ps at SS and 198.4 ps at FF, register arrivals spread over 111.2 ps at SS, port skew 33.0 ps, clocks check passes; top: `clk` from the north pin to the top's registers 602.3 ps at SS and 361.9 ps at FF, lane pins within 11.7 ps at SS and 8.3 ps at FF (plan 5 ps), clocks check passes; flat timing puts the lanes' registers +4.5 to +17.3 ps after the top's at SS and +15.7 to +24.7 ps at FF (window met) | signoff-lane-u, signoff-top-u, top-route-u, own checks of top-route-u |
-| routing | no overflow, no DRC | lane and top 0 router markers; lane drc and lvs pass; top drc and lvs pass | signoff-lane-u, signoff-top-u |
-| static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane 0.64% (4.48 mV, 112.1 mW in the workload); top 0.78% VDD (5.43 mV) and 0.87% VSS (6.08 mV) with the lanes counted (902.7 mW for the die) | signoff-lane-u, signoff-top-u |
-| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 82.91% of 15,145 nets, 63 endpoints beyond 20 ps (worst 47.2 ps); top 62.59% of 8,393 nets, 443 beyond 20 ps (worst 78.9 ps); missed, see the open items | own checks of lane-route-n (previous session, same lane database) and of top-route-u |
-| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | met at both levels (no endpoint fails sign-off timing in the own check's timer) | own checks of lane-route-n (previous session) and of top-route-u |
-| flat timing across the levels | the levels' own results hold when timed together | passes at SS and FF: setup +1.9 ps (in a lane) and +14.5 ps from the top into the lanes at SS; hold +8.2 ps (in a lane) and +18.5 ps into the lanes at FF; no endpoint fails | own checks of top-route-u on lane-route-n (commit 0d94118's build) |
+| mutants | 85% of 30 drawn, 70% of 20 control | lane 96.7% and 100% of control; the top's check not run on this build | signoff-lane-v |
+| coverage | 90% of lines and branches | lane 99.8% of lines and 99.0% of branches; the top's not run on this build | signoff-lane-v |
+| clock trees | skew within the port-register window (30 ps between the levels) | lane: latency 326.2 ps, register skew 165.8 ps (two bank write registers behind their own buffers), port skew 40.8 ps, clocks check passes; top: lane pins within 1.1 ps at global route, the lanes' registers -25.6 to -24.5 ps (SS) and +3.2 to +4.3 ps (FF) from the top's by the global-route estimate; flat timing not run | signoff-lane-v, top-route-v |
+| routing | no overflow, no DRC | lane 0 router markers, drc and lvs pass; top 0 markers after detailed route and ECO round 1 | signoff-lane-v, top-route-v |
+| static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane 0.64% (4.48 mV, 111.9 mW in the workload); the top's not run on this build | signoff-lane-v |
+| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 83.87% of 15,107 nets, 99 endpoints beyond 20 ps (worst 52.6 ps); missed, see the open items; the top's not run on this build | own checks of lane-route-v |
+| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane: see the own checks of lane-route-v (margins and margin_table); the top's not run on this build | own checks of lane-route-v |
+| flat timing across the levels | the levels' own results hold when timed together | not run on this build | |
 
 ## Building
 
