@@ -61,8 +61,9 @@ What is open, in order of weight:
   layer settings matched to detailed route and coupling by layer were not.
 - The stage margin table is now the one the stages repair to (flow/margins.tcl), and the own
   check `margin_table` compares it with the margins that a build's losses call for. By pass i's
-  losses every stage of both levels is above the table (lane tree setup 180 ps against 15 ps);
-  the figures of this build are in the own checks' output when they have run, see the targets.
+  losses every stage of both levels was above the table, and on lane-route-v every lane stage
+  is too (tree setup 125 ps against 15 ps, see the targets): a miss. The stages cannot repair to
+  such margins, since they are the largest loss of the worst 1,000 endpoints.
 - The first line of flow/lane/eco.tcl's header still says that round 2 saves 6_final; since
   commit b987273 make gives it the target 5_4_eco. Changing the comment would redo both rounds,
   whose scripts are content-stamped.
@@ -79,7 +80,7 @@ What is open, in order of weight:
 | hold at FF | no violation | lane +5.3 ps at FF and +21.7 ps at SS, both modes; top +18.0 ps at FF after ECO round 1 (flow extraction); flat timing not run on this build | signoff-lane-v, top-route-v |
 | fabric clock | 250 MHz, asynchronous | lane crossings pass; the top's crossings (with the new host-stream gate flop's entry) are judged only by its sign-off, not yet run on this build | signoff-lane-v |
 | scan shift | 100 MHz | lane shift timing passes (shift mode); the top's, and the shift simulation through every chain, not run on this build | signoff-lane-v |
-| SLVT share | at most 25% of cells | lane 3.4% after the route (flow figure); the own check passes on the lane | lane-route-v, own checks of lane-route-v |
+| SLVT share | at most 25% of cells | lane 3.43% (4,252 cells), the own check passes; the die's not run on this build | own checks of lane-route-v |
 | starting utilization | 54% | lane 54.3% after placement (taps and macros counted), 57.8% routed | lane-route-v |
 | lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | 101,291 synthesized without buffers and ties (112,523 with them), 124,068 routed; the size check passes | signoff-lane-v, RTL 48a07b2 |
 | top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,912 placed, 30,878 at global route | top-route-v |
@@ -92,7 +93,7 @@ What is open, in order of weight:
 | routing | no overflow, no DRC | lane 0 router markers, drc and lvs pass; top 0 markers after detailed route and ECO round 1 | signoff-lane-v, top-route-v |
 | static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane 0.64% (4.48 mV, 111.9 mW in the workload); the top's not run on this build | signoff-lane-v |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 83.87% of 15,107 nets, 99 endpoints beyond 20 ps (worst 52.6 ps); missed, see the open items; the top's not run on this build | own checks of lane-route-v |
-| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane: see the own checks of lane-route-v (margins and margin_table); the top's not run on this build | own checks of lane-route-v |
+| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane: met (no endpoint fails sign-off). The margins that its losses call for exceed the table at every stage, a miss: tree 125 ps setup and 60 ps hold against 15 and 12, global route 65 and 35 against 10 and 12, detailed route 65 and 35 against the ECO's 20 and 10, placement 235 and 70 against 0. The top's not run on this build | own checks of lane-route-v (margins, margin_table) |
 | flat timing across the levels | the levels' own results hold when timed together | not run on this build | |
 
 ## Building
