@@ -436,9 +436,10 @@ What is open
        antenna, levels and faults with nothing to judge. Its worst setup slack is +15.8 ps at
        SS, and its worst hold slack +21.7 ps at SS and +5.3 ps at FF.
    * - top
-     - Not signed off on the current RTL. Run top-route-v is routed on the lane's views; its
-       post-route ECO round 2 is being run again after a stop of the router, and its sign-off
-       follows.
+     - Not signed off on the current RTL. Run top-route-v is routed on the lane's views with
+       its post-route ECO round 1 as the final database (setup +10.3 ps at SS, hold +18.0 ps at
+       FF by the flow's extraction); round 2 did not converge. Only some sign-off checks were
+       run on it (run signoff-top-v-partial).
    * - die
      - Flat timing of both levels together has not been run on this build.
    * - both

@@ -561,3 +561,14 @@ diagnosis only.
      - 0 markers
      - 124,068
      - 16,870
+   * - top-route-v
+     - RTL 48a07b2 and 6a26661, scripts to 16268c2, views of lane-route-v (kept with ``make -o`` across the lane's clock-sink stage), 8 threads
+     - dmt_top
+     - floorplan to GDS and views, ECO round 1 as the final database (round 2 given up, see runs/top_route_v.rst); partial sign-off signoff-top-v-partial
+     - +10.3
+     - 0.0
+     - +18.0
+     - 0
+     - 0 markers
+     - 31,041
+     - 4,318

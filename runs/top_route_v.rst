@@ -1,0 +1,52 @@
+top-route-v: the top of the RTL mended at commit 48a07b2, on the lane of lane-route-v
+=====================================================================================
+
+The top's RTL changed with the lane's (m_axis_tvalid gate, SOLVER busy beside its lane, the AHB
+wait after a short fabric reset; commits 48a07b2 and 6a26661), so the top was laid out again on
+the views of lane-route-v, from the same empty build folder: ``make -j2 NUM_CORES=8 top-views
+top-final`` at 8 threads (the earlier top builds ran at 6). Floorplan to placement took 8
+minutes, the tree 4, global route 9, detailed route 43 and ECO round 1 34.
+
+=====================  ==========================  ===============================
+stage                  setup at SS                 hold at FF
+=====================  ==========================  ===============================
+placement              -40.9 ps                    -0.2 ps
+tree                   -15.6 ps (TNS -128.3)       +15.8 ps
+global route           -15.1 ps (TNS -74.2)        +15.3 ps
+routed, extracted      -38.6 ps (TNS -1,433.8, 77) +6.4 ps
+ECO 1, by estimate     +30.0 ps                    +20.0 ps
+ECO 1, extracted       +10.3 ps                    +18.0 ps
+=====================  ==========================  ===============================
+
+The placement's worst path runs from the tap solver's lane select register across the die
+through nine buffers (``u_tap_solver/lane_select[0]``); the tree's repair took it to -15.6 ps.
+Global route put the lanes' clock pins within 1.1 ps of each other at both corners. By its
+estimate the lanes' registers stood 24.5 to 25.6 ps before the top's at SS and 3.2 to 4.3 ps
+after them at FF, where the tree stage had them 12.4 to 13.9 ps after at SS: the top's own
+registers gained 83.5 ps of insertion at SS between the two estimates, the lane pins less.
+
+Round 2 of the post-route ECO stopped when the router found no access point on the SE pin of
+``u_tap_solver/u_recip/divider_real[1][7]`` (DRT-1231) and the script's retry looked the instance
+up without the name's escapes, which the database keeps. Commit 16268c2 makes it try the name as
+printed first, as the lane's ECO does, and round 2 ran again from round 1's database and
+extraction, kept with ``make -o`` (round 1 never reached that code). Its retry then removed that
+net's wires and routed again, but the router stood at 116 violations from its 40th to its 64th
+iteration, and the run was stopped as not converging. The cause was not looked into.
+
+Round 1 had already met timing once extracted, so the top's final database is round 1's
+(``TOP_ECO=1``, with round 1 kept by ``make -o``): setup +10.3 ps at SS and hold +18.0 ps at FF
+by the flow's extraction, 31,041 cells, 0 router markers. The lane's clock pins spread over
+10.4 ps at SS and 8.2 ps at FF, and the lanes' registers stand 5.1 to 15.5 ps before the top's
+at SS and 6.1 to 14.2 ps after them at FF (the flow's figures, not flat timing).
+
+The lane's views were kept with ``make -o``: they were written again by the lane's clock-sink
+stage after the top had started, and differ only in the lane's area and its latest register's
+insertion, which no top stage reads. A ``make commit-views-top`` given without those options
+afterwards started the top again from its floorplan and was stopped at global route; it rewrote
+the databases of floorplan to global route (the flow repeats exactly at a fixed thread count, so
+they are taken to equal the first ones, which was not checked) and left the routed and final
+databases, views and GDS of this run untouched.
+
+The top's sign-off was not run in full on this build. A run of some of its checks (``--only
+lock,rebuilt,crossings,slack,clocks,electrical,sdc,levels``, commit of this record) is given
+below where it finished in the session.
