@@ -30,11 +30,16 @@ ran by `make` from an empty build folder, with no stage kept from an earlier bui
   Run signoff-lane-v (`signoff run --release`, commit b987273) says SIGNOFF PASS dmt_lane, 30
   checks passed (frozen, antenna, levels and faults have nothing to judge): setup +15.8 ps at SS,
   hold +5.3 ps at FF, IR 0.64%, 111.9 mW.
-- Top: run top-route-v on those views routed with 0 markers, and its post-route ECO round 1
-  reached +10.3 ps setup at SS and +18.0 ps hold at FF once extracted. Round 2 stopped on a pin
-  without access point whose retry could not find its instance (mended in commit 16268c2) and is
-  running again from round 1's database, kept with `make -o`. The top is not signed off on this
-  build: its sign-off, and flat timing across the levels, follow the rerun.
+- Top: run top-route-v (runs/top_route_v.rst) on those views routed with 0 markers, and its
+  post-route ECO round 1 reached +10.3 ps setup at SS and +18.0 ps hold at FF once extracted.
+  Round 2 stopped twice in the router (a pin without access point, then 116 violations that did
+  not fall in 25 iterations) and was given up, so round 1's database is the top's final one
+  (`TOP_ECO=1`). The top is not signed off on this build. Run signoff-top-v-partial
+  (`signoff run --only lock,rebuilt,crossings,slack,clocks,electrical,sdc,levels`, commit
+  a181eed) passed all eight of those checks: setup +10.3 ps at SS, hold +18.0 ps at FF,
+  crossings with the new gate flop's entry, and levels on the lane's passing run. The other 26
+  checks (drc, lvs, ir, power, the bench, mutants and the rest) and flat timing across the
+  levels were not run.
 - The top ran on the lane's views as they were before the clock-sink stage. They differ from the
   final ones only in the lane's area (+0.2 um2) and the latest register's insertion
   (`max_clock_tree_path`, `most_register_insertion_ps`), which no top stage reads (the top's
@@ -48,13 +53,14 @@ outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the die 928.4 
 
 What is open, in order of weight:
 
-- The top's sign-off and flat timing on this build (see above). Until they pass, the die is
+- The top's full sign-off and flat timing on this build (see above). Until they pass, the die is
   signed off on no build of the current RTL; the previous build (lane-route-n with top-route-u,
   signed off at commit da5b2eb) has the RTL before commit 48a07b2.
 - Release 1.0 and issue 12's single `make signoff`: this build ran every stage from an empty
   folder, but the lane's clock-sink stage was added after the lane's views had been written,
-  the top's round 2 ran again with `make -o` on round 1, and the sign-off runs were separate
-  commands.
+  the top's final database is its ECO round 1 (`TOP_ECO=1`, make's default being two rounds)
+  made with `make -o` on round 1 and on the lane's views, and the sign-off runs were separate
+  commands. The top's ECO round 2 did not converge on this build (116 router violations).
 - The RC table misses requirement 7: lane 83.87% of 15,107 nets above 5 fF within 10% of
   extraction and 99 of the worst 1,000 setup endpoints more than 20 ps off (worst 52.6 ps), own
   checks of lane-route-v. Only table fits have been tried (runs/rc_breakdown_i.rst); global-route
@@ -76,21 +82,21 @@ What is open, in order of weight:
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | sign-off +15.8 ps setup at SS (+103.5 at TT, +148.4 at FF), SIGNOFF PASS under `--release`; stages: -3.0 ps placed, -3.0 ps after the tree, +11.0 ps at global route, -12.5 ps routed, +4.2 ps after ECO round 1, +15.8 ps after round 2 | signoff-lane-v (b987273, build lane-route-v) |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | flow figures only, sign-off not yet run on this build: -40.9 ps placed (the tap solver's lane select across the die), -15.6 ps after the tree, -15.1 ps at global route, -38.6 ps routed (77 endpoints), +10.3 ps after ECO round 1 | top-route-v (48a07b2 to 16268c2) |
-| hold at FF | no violation | lane +5.3 ps at FF and +21.7 ps at SS, both modes; top +18.0 ps at FF after ECO round 1 (flow extraction); flat timing not run on this build | signoff-lane-v, top-route-v |
-| fabric clock | 250 MHz, asynchronous | lane crossings pass; the top's crossings (with the new host-stream gate flop's entry) are judged only by its sign-off, not yet run on this build | signoff-lane-v |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | flow figures: -40.9 ps placed (the tap solver's lane select across the die), -15.6 ps after the tree, -15.1 ps at global route, -38.6 ps routed (77 endpoints), +10.3 ps after ECO round 1, the final database; sign-off: +10.3 ps at SS (+119.3 at TT, +168.6 at FF) in a partial run of eight checks, not a sign-off | top-route-v (48a07b2 to 16268c2), signoff-top-v-partial (a181eed) |
+| hold at FF | no violation | lane +5.3 ps at FF and +21.7 ps at SS, both modes; top +18.0 ps at FF by the flow's extraction, +18.0 ps at FF and +22.4 ps at SS in the partial sign-off run, both modes; flat timing not run on this build | signoff-lane-v, top-route-v |
+| fabric clock | 250 MHz, asynchronous | lane crossings pass; the top's crossings pass with the new host-stream gate flop's entry (partial run) | signoff-lane-v, signoff-top-v-partial |
 | scan shift | 100 MHz | lane shift timing passes (shift mode); the top's, and the shift simulation through every chain, not run on this build | signoff-lane-v |
 | SLVT share | at most 25% of cells | lane 3.43% (4,252 cells), the own check passes; the die's not run on this build | own checks of lane-route-v |
 | starting utilization | 54% | lane 54.3% after placement (taps and macros counted), 57.8% routed | lane-route-v |
 | lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | 101,291 synthesized without buffers and ties (112,523 with them), 124,068 routed; the size check passes | signoff-lane-v, RTL 48a07b2 |
-| top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,912 placed, 30,878 at global route | top-route-v |
+| top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,912 placed, 31,041 routed | top-route-v |
 | lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2 (passes); die 928.4 x 354.2 um, 328,865 um2 (the floorplan is unchanged; its goal check is the top's sign-off) | signoff-lane-v, top-route-v |
 | symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top bench, run by hand on this RTL) | signoff-lane-v, tb/run.sh dmt_top at af8efb2 |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
 | mutants | 85% of 30 drawn, 70% of 20 control | lane 96.7% and 100% of control; the top's check not run on this build | signoff-lane-v |
 | coverage | 90% of lines and branches | lane 99.8% of lines and 99.0% of branches; the top's not run on this build | signoff-lane-v |
-| clock trees | skew within the port-register window (30 ps between the levels) | lane: latency 326.2 ps, register skew 165.8 ps (two bank write registers behind their own buffers), port skew 40.8 ps, clocks check passes; top: lane pins within 1.1 ps at global route, the lanes' registers -25.6 to -24.5 ps (SS) and +3.2 to +4.3 ps (FF) from the top's by the global-route estimate; flat timing not run | signoff-lane-v, top-route-v |
-| routing | no overflow, no DRC | lane 0 router markers, drc and lvs pass; top 0 markers after detailed route and ECO round 1 | signoff-lane-v, top-route-v |
+| clock trees | skew within the port-register window (30 ps between the levels) | lane: latency 326.2 ps, register skew 165.8 ps (two bank write registers behind their own buffers), port skew 40.8 ps, clocks check passes; top: `clk` to the top's registers 600.4 ps at SS and 357.7 ps at FF, lane pins within 10.4 ps at SS and 8.2 ps at FF (plan 5 ps), the lanes' registers 5.1 to 15.5 ps before the top's at SS and 6.1 to 14.2 ps after them at FF by the flow's figures, and the partial sign-off run's clocks check passes (latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps); flat timing not run | signoff-lane-v, top-route-v |
+| routing | no overflow, no DRC | lane 0 router markers, drc and lvs pass; top 0 router markers, its drc and lvs not run on this build | signoff-lane-v, top-route-v |
 | static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane 0.64% (4.48 mV, 111.9 mW in the workload); the top's not run on this build | signoff-lane-v |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 83.87% of 15,107 nets, 99 endpoints beyond 20 ps (worst 52.6 ps); missed, see the open items; the top's not run on this build | own checks of lane-route-v |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane: met (no endpoint fails sign-off). The margins that its losses call for exceed the table at every stage, a miss: tree 125 ps setup and 60 ps hold against 15 and 12, global route 65 and 35 against 10 and 12, detailed route 65 and 35 against the ECO's 20 and 10, placement 235 and 70 against 0. The top's not run on this build | own checks of lane-route-v (margins, margin_table) |
