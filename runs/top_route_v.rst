@@ -47,12 +47,10 @@ the databases of floorplan to global route (the flow repeats exactly at a fixed 
 they are taken to equal the first ones, which was not checked) and left the routed and final
 databases, views and GDS of this run untouched.
 
-The top's sign-off was not run in full on this build. A run of some of its checks (``--only
-lock,rebuilt,crossings,slack,clocks,electrical,sdc,levels``, commit of this record) is given
-below where it finished in the session.
+The top's sign-off was not run in full on this build.
 
 Run signoff-top-v-partial (``signoff run -j 14 --only lock,rebuilt,crossings,slack,clocks,
-electrical,sdc,levels``, commit a181eed, 16 minutes) says SIGNOFF PARTIAL with all eight checks
+electrical,sdc,levels``, commit 4084598, 16 minutes) says SIGNOFF PARTIAL with all eight checks
 passed: setup +10.3 ps at SS (+119.3 ps at TT, +168.6 ps at FF), hold +18.0 ps at FF and +22.4 ps
 at SS in both modes, clock latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps; crossings
 pass with the entry of the host-stream gate flop (listed, not verified, as scheme other). The

@@ -36,7 +36,7 @@ ran by `make` from an empty build folder, with no stage kept from an earlier bui
   not fall in 25 iterations) and was given up, so round 1's database is the top's final one
   (`TOP_ECO=1`). The top is not signed off on this build. Run signoff-top-v-partial
   (`signoff run --only lock,rebuilt,crossings,slack,clocks,electrical,sdc,levels`, commit
-  a181eed) passed all eight of those checks: setup +10.3 ps at SS, hold +18.0 ps at FF,
+  4084598) passed all eight of those checks: setup +10.3 ps at SS, hold +18.0 ps at FF,
   crossings with the new gate flop's entry, and levels on the lane's passing run. The other 26
   checks (drc, lvs, ir, power, the bench, mutants and the rest) and flat timing across the
   levels were not run.
@@ -82,7 +82,7 @@ What is open, in order of weight:
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
 | core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | sign-off +15.8 ps setup at SS (+103.5 at TT, +148.4 at FF), SIGNOFF PASS under `--release`; stages: -3.0 ps placed, -3.0 ps after the tree, +11.0 ps at global route, -12.5 ps routed, +4.2 ps after ECO round 1, +15.8 ps after round 2 | signoff-lane-v (b987273, build lane-route-v) |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | flow figures: -40.9 ps placed (the tap solver's lane select across the die), -15.6 ps after the tree, -15.1 ps at global route, -38.6 ps routed (77 endpoints), +10.3 ps after ECO round 1, the final database; sign-off: +10.3 ps at SS (+119.3 at TT, +168.6 at FF) in a partial run of eight checks, not a sign-off | top-route-v (48a07b2 to 16268c2), signoff-top-v-partial (a181eed) |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | flow figures: -40.9 ps placed (the tap solver's lane select across the die), -15.6 ps after the tree, -15.1 ps at global route, -38.6 ps routed (77 endpoints), +10.3 ps after ECO round 1, the final database; sign-off: +10.3 ps at SS (+119.3 at TT, +168.6 at FF) in a partial run of eight checks, not a sign-off | top-route-v (48a07b2 to 16268c2), signoff-top-v-partial (4084598) |
 | hold at FF | no violation | lane +5.3 ps at FF and +21.7 ps at SS, both modes; top +18.0 ps at FF by the flow's extraction, +18.0 ps at FF and +22.4 ps at SS in the partial sign-off run, both modes; flat timing not run on this build | signoff-lane-v, top-route-v |
 | fabric clock | 250 MHz, asynchronous | lane crossings pass; the top's crossings pass with the new host-stream gate flop's entry (partial run) | signoff-lane-v, signoff-top-v-partial |
 | scan shift | 100 MHz | lane shift timing passes (shift mode); the top's, and the shift simulation through every chain, not run on this build | signoff-lane-v |
