@@ -442,8 +442,8 @@ What is open
        run on it (run signoff-top-v-partial).
    * - die
      - Flat timing of both levels together, on the partial sign-off's extraction, is met at SS
-       (setup +5.4 ps, hold +21.9 ps, the lanes' registers -4.0 to +7.7 ps from the top's); the
-       FF corner has not been run to its end.
+       and FF (setup +5.4 ps, hold +5.3 ps; the lanes' registers -4.0 to +7.7 ps from the top's
+       at SS and +11.5 to +20.6 ps at FF).
    * - both
      - The package of this build has not been written: views/MANIFEST is the manifest of the
        previous build's package (lane-route-n and top-route-u, RTL before commit 48a07b2).

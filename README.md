@@ -39,8 +39,7 @@ ran by `make` from an empty build folder, with no stage kept from an earlier bui
   4084598) passed all eight of those checks: setup +10.3 ps at SS, hold +18.0 ps at FF,
   crossings with the new gate flop's entry, and levels on the lane's passing run. The other 26
   checks (drc, lvs, ir, power, the bench, mutants and the rest) were not run. Flat timing across
-  the levels, on that run's extraction, is met at SS (setup +5.4 ps, hold +21.9 ps); its FF
-  corner had not finished in the session.
+  the levels, on that run's extraction, is met at SS and FF (setup +5.4 ps, hold +5.3 ps).
 - The top ran on the lane's views as they were before the clock-sink stage. They differ from the
   final ones only in the lane's area (+0.2 um2) and the latest register's insertion
   (`max_clock_tree_path`, `most_register_insertion_ps`), which no top stage reads (the top's
@@ -54,7 +53,7 @@ outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the die 928.4 
 
 What is open, in order of weight:
 
-- The top's full sign-off and flat timing at FF on this build (see above). Until they pass, the die is
+- The top's full sign-off on this build (see above). Until they pass, the die is
   signed off on no build of the current RTL; the previous build (lane-route-n with top-route-u,
   signed off at commit da5b2eb) has the RTL before commit 48a07b2.
 - Release 1.0 and issue 12's single `make signoff`: this build ran every stage from an empty
@@ -84,7 +83,7 @@ What is open, in order of weight:
 | --- | --- | --- | --- |
 | core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | sign-off +15.8 ps setup at SS (+103.5 at TT, +148.4 at FF), SIGNOFF PASS under `--release`; stages: -3.0 ps placed, -3.0 ps after the tree, +11.0 ps at global route, -12.5 ps routed, +4.2 ps after ECO round 1, +15.8 ps after round 2 | signoff-lane-v (b987273, build lane-route-v) |
 | core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | flow figures: -40.9 ps placed (the tap solver's lane select across the die), -15.6 ps after the tree, -15.1 ps at global route, -38.6 ps routed (77 endpoints), +10.3 ps after ECO round 1, the final database; sign-off: +10.3 ps at SS (+119.3 at TT, +168.6 at FF) in a partial run of eight checks, not a sign-off | top-route-v (48a07b2 to 16268c2), signoff-top-v-partial (4084598) |
-| hold at FF | no violation | lane +5.3 ps at FF and +21.7 ps at SS, both modes; top +18.0 ps at FF by the flow's extraction, +18.0 ps at FF and +22.4 ps at SS in the partial sign-off run, both modes; flat timing at SS +21.9 ps (the FF corner had not finished) | signoff-lane-v, top-route-v, own checks of top-route-v |
+| hold at FF | no violation | lane +5.3 ps at FF and +21.7 ps at SS, both modes; top +18.0 ps at FF by the flow's extraction, +18.0 ps at FF and +22.4 ps at SS in the partial sign-off run, both modes; flat timing +5.3 ps at FF and +21.9 ps at SS | signoff-lane-v, top-route-v, own checks of top-route-v |
 | fabric clock | 250 MHz, asynchronous | lane crossings pass; the top's crossings pass with the new host-stream gate flop's entry (partial run) | signoff-lane-v, signoff-top-v-partial |
 | scan shift | 100 MHz | lane shift timing passes (shift mode); the top's, and the shift simulation through every chain, not run on this build | signoff-lane-v |
 | SLVT share | at most 25% of cells | lane 3.43% (4,252 cells); die 3.37% (34,541 cells); the own check passes | own checks of lane-route-v and top-route-v |
@@ -96,12 +95,12 @@ What is open, in order of weight:
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
 | mutants | 85% of 30 drawn, 70% of 20 control | lane 96.7% and 100% of control; the top's check not run on this build | signoff-lane-v |
 | coverage | 90% of lines and branches | lane 99.8% of lines and 99.0% of branches; the top's not run on this build | signoff-lane-v |
-| clock trees | skew within the port-register window (30 ps between the levels) | lane: latency 326.2 ps, register skew 165.8 ps (two bank write registers behind their own buffers), port skew 40.8 ps, clocks check passes; top: `clk` to the top's registers 600.4 ps at SS and 357.7 ps at FF, lane pins within 10.4 ps at SS and 8.2 ps at FF (plan 5 ps), the lanes' registers 5.1 to 15.5 ps before the top's at SS and 6.1 to 14.2 ps after them at FF by the flow's figures, and the partial sign-off run's clocks check passes (latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps); flat timing at SS puts the lanes' registers -4.0 to +7.7 ps from the top's (window 30 ps) | signoff-lane-v, top-route-v |
+| clock trees | skew within the port-register window (30 ps between the levels) | lane: latency 326.2 ps, register skew 165.8 ps (two bank write registers behind their own buffers), port skew 40.8 ps, clocks check passes; top: `clk` to the top's registers 600.4 ps at SS and 357.7 ps at FF, lane pins within 10.4 ps at SS and 8.2 ps at FF (plan 5 ps), the lanes' registers 5.1 to 15.5 ps before the top's at SS and 6.1 to 14.2 ps after them at FF by the flow's figures, and the partial sign-off run's clocks check passes (latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps); flat timing puts the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF (window 30 ps) | signoff-lane-v, top-route-v |
 | routing | no overflow, no DRC | lane 0 router markers, drc and lvs pass; top 0 router markers, its drc and lvs not run on this build | signoff-lane-v, top-route-v |
 | static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane 0.64% (4.48 mV, 111.9 mW in the workload); the top's not run on this build | signoff-lane-v |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 83.87% of 15,107 nets, 99 endpoints beyond 20 ps (worst 52.6 ps); top 61.33% of 8,194 nets, 429 beyond 20 ps (worst 82.3 ps); missed, see the open items | own checks of lane-route-v and top-route-v |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane: met (no endpoint fails sign-off). The margins that its losses call for exceed the table at every stage, a miss: tree 125 ps setup and 60 ps hold against 15 and 12, global route 65 and 35 against 10 and 12, detailed route 65 and 35 against the ECO's 20 and 10, placement 235 and 70 against 0. Top: met; the margin table is exceeded at every stage (tree 160 and 85 against 0 and 20, global route 145 and 85 against 0 and 15, route 130 and 35 against 30 and 20) | own checks of lane-route-v and top-route-v (margins, margin_table) |
-| flat timing across the levels | the levels' own results hold when timed together | met at SS (func): setup +5.4 ps at worst (top into lane 4), +28.0 ps in the top, hold +21.9 ps; the lanes' registers -4.0 to +7.7 ps from the top's at SS. The FF corner had not finished in the session | own checks of top-route-v on the partial sign-off's extraction (signoff-top-v-partial) |
+| flat timing across the levels | the levels' own results hold when timed together | met at SS and FF (func): setup +5.4 ps at worst at SS (top into lane 4), +28.0 ps in the top; hold +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off); the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF | own checks of top-route-v on the partial sign-off's extraction (signoff-top-v-partial) |
 
 ## Building
 
