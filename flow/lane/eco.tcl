@@ -3,7 +3,8 @@ source [file join [file dirname [info script]] common.tcl]
 source [file join [file dirname [info script]] hold.tcl]
 set corners {slow typical fast}
 # ECO_NAME names the round's reports and ECO_TARGET the database it saves: the first round is
-# 5_3_eco, and the second, on the first round's extracted lane, 5_4_eco, which saves 6_final.
+# 5_3_eco, and the second, on the first round's extracted lane, 5_4_eco. The clock-sink stage
+# (flow/lane/clock_sinks.tcl) reads 5_4_eco and saves 6_final.
 set ::eco_name [expr {[info exists ::env(ECO_NAME)] ? $::env(ECO_NAME) : "5_3_eco"}]
 set eco_target [expr {[info exists ::env(ECO_TARGET)] ? $::env(ECO_TARGET) : "6_final"}]
 load_stage $::env(RESULTS)/$::env(ECO_SOURCE).odb $corners

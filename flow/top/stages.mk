@@ -43,11 +43,14 @@ $(TOP_DIR)/5_route.odb: $(call stamps,flow/top/route.tcl $(TOP_SCRIPTS) $(TOP_SD
 # trial top-route-q, whose routed adc inputs missed setup at SS by up to 38.7 ps with hold slack
 # to spare at FF, which its converter step trims (trim_converter_hold). TOP_ECO=0 takes the
 # routed top as it is.
-# A second round repairs what the first left on its own extracted wires (5_3_eco.spef), with a
-# setup margin for the few nets it changes. It is on by default since run top-route-u, whose
-# first round ended at -2.4 ps on one tap bus endpoint, 32.4 ps below its own estimate, after
-# changing 614 nets. TOP_ECO=1 stops after the first round.
-TOP_ECO ?= 2
+# A second round (TOP_ECO=2) repairs what the first left on its own extracted wires
+# (5_3_eco.spef), with a setup margin for the few nets it changes. Run top-route-u needed it: its
+# first round ended at -2.4 ps on one tap bus endpoint after changing 614 nets. In run
+# top-route-v the first round met setup (+10.3 ps at SS) and hold (+18.0 ps at FF) at sign-off,
+# and the second round's detailed route stood at 116 violations from iteration 40 to 64 and was
+# stopped as not converging, so the default is one round, the database that top-route-v signed
+# off.
+TOP_ECO ?= 1
 TOP_ECO2_SETUP_MARGIN ?= 15
 ifeq ($(TOP_ECO),0)
 TOP_FINAL_SOURCE := 5_route
