@@ -131,7 +131,8 @@ OWN_CHECKS = status=0; \
 	tests/scan_shift/run.sh --simulator verilator --top dmt_lane $(LANE_DIR)/6_final.v || status=1; \
 	tests/scan_shift/run.sh --simulator verilator --top dmt_top $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.v || status=1; \
 	tests/four_state/netlist.sh --top dmt_lane $(LANE_DIR)/6_final.v || status=1; \
-	tests/four_state/netlist.sh --top dmt_top $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.v || status=1
+	tests/four_state/netlist.sh --top dmt_top $(TOP_DIR)/6_final.odb $(LANE_DIR)/6_final.v || status=1; \
+	tests/equivalent_mutants/run.sh || status=1
 
 # Sign-off of both levels, then the own checks on the same results. Every step runs, and the
 # target fails if any of them failed. It needs the GDS of both levels (final) besides the views:

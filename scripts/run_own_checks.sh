@@ -205,6 +205,7 @@ if [ "$level" = selftest ]; then
     run margin_table_fails_without_dumps 2 python3 scripts/derive_margins.py \
         --margins tests/cases/margin_misses/margins.tcl --dumps dmt_lane=tests/cases/margin_misses \
         --output "$OUT/margin_table_without_dumps"
+    run equivalent_mutants_fails_on_bit_16 1 tests/equivalent_mutants/run.sh --bit 16
 
     # The table under test is 30% off in capacitance, and the check must find it out on the routed lane.
     rc_db=${RC_CASE_DB:-$LANE_BUILD/6_final.odb}

@@ -1384,6 +1384,9 @@
   // count of the first DAC sample after a case's core reset, which restarts the DAC record
   int           case_count_base = 0;
 
+  // one more receive frame of zero samples after the case's own, closed at this receive sample
+  int           case_zero_frame_end = 0;
+
   function automatic int case_now();
     return (case_origin < 0) ? -1000000 : u_dac.count[0] - 1 - case_origin + case_count_base;
   endfunction
@@ -1576,12 +1579,27 @@
     end
   endtask
 
+  // A frame of zero samples stays zero through every transform and decides each point to level
+  // M/2 on both parts. For 8-bit points that is 0xCC, so the frame gives every receiving lane a
+  // second packet of as many words as its first, all 0xCCCCCCCC. Only cases whose receiving lanes
+  // carry 8-bit points and have whole words take it.
+  task automatic add_zero_frame();
+    int words;
+    u_adc.case_lines = case_zero_frame_end + 1;
+    for (int n = 0; n < LANES; n++) begin
+      words = case_rx_count[n];
+      for (int i = 0; i < words; i++) case_rx[n][words + i] = {1'b0, i == words - 1, 32'hCCCC_CCCC};
+      case_rx_count[n] = 2 * words;
+    end
+  endtask
+
   // one case from reset of both domains to its last check
   task automatic run_case(input string name);
     int limit;
     int first;
     real cycles;
     load_case(name);
+    if (case_zero_frame_end > 0) add_zero_frame();
     case_origin = -1;
     case_count_base = 0;
     reset_for_case();

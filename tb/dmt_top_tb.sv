@@ -1130,8 +1130,13 @@ module dmt_top_tb;
       end
       "tonemaps": run_case("tonemaps");
 
-      // one frame on lanes 1 and 4 whose FFT products and equalizer taps go beyond 1.0
-      "rx_saturation": run_case("rx_saturation");
+      // One frame on lanes 1 and 4 whose FFT products and equalizer taps go beyond 1.0. Both lanes
+      // carry 8-bit points, and a frame of zero samples follows up to the boundary at sample 1088.
+      // Its points sit on decision edges, so an equalizer product that is off by a few LSBs moves them.
+      "rx_saturation": begin
+        case_zero_frame_end = 2 * SYMBOL_SAMPLES;
+        run_case("rx_saturation");
+      end
 
       // a core reset at an exact edge, with the first ADC sample after it placed around the
       // lanes' first edge and the DAC pins checked at every edge
