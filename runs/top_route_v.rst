@@ -39,13 +39,22 @@ by the flow's extraction, 31,041 cells, 0 router markers. The lane's clock pins 
 10.4 ps at SS and 8.2 ps at FF, and the lanes' registers stand 5.1 to 15.5 ps before the top's
 at SS and 6.1 to 14.2 ps after them at FF (the flow's figures, not flat timing).
 
-The lane's views were kept with ``make -o``: they were written again by the lane's clock-sink
-stage after the top had started, and differ only in the lane's area and its latest register's
-insertion, which no top stage reads. A ``make commit-views-top`` given without those options
-afterwards started the top again from its floorplan and was stopped at global route; it rewrote
-the databases of floorplan to global route (the flow repeats exactly at a fixed thread count, so
-they are taken to equal the first ones, which was not checked) and left the routed and final
-databases, views and GDS of this run untouched.
+The lane's views were kept with ``make -o``: the lane's clock-sink stage wrote them again after
+the top had started, and they differ in the lane's area (+0.2 um2) and its latest register's
+insertion (``max_clock_tree_path``, 405.1 ps for 381.4 ps at SS). A ``make commit-views-top``
+given without those options afterwards started the top again from its floorplan on the new views
+and was stopped seven minutes into detailed route. It left the routed and final databases, views
+and GDS of this run untouched, but rewrote the databases, reports and logs of floorplan to global
+route, and its figures were not this run's: placed -30.1 ps, tree -18.5 ps, global route -42.7 ps
+(TNS -931.0). So the top's stages do read what the clock-sink stage changed in the views.
+
+Replay top-replay-v (``make LANE_DIR=... TOP_DIR=...`` on a copy of the views that this run had
+read, 8 threads, in a folder of its own) repeated floorplan to global route and gave this run's
+figures exactly: placed -40.9 ps and hold -0.2 ps, tree -15.6 ps (TNS -128.3) and +15.8 ps with the
+lanes' registers 12.4 to 13.9 ps after the top's at SS, global route -15.1 ps (TNS -74.2) and
++15.3 ps. Its databases, reports and logs replaced the stray ones in the build folder (kept aside
+outside it), so the own checks' stage dumps read this run's stages. The log of this run's detailed
+route was overwritten by the stray one and is lost.
 
 The top's sign-off was not run in full on this build.
 

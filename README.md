@@ -111,10 +111,11 @@ What is open, in order of weight:
 | `.ci/run` | the test command: installs what it uses, then runs the checks of every landing |
 | `make cts route final views` | clock trees, routing, fill, extraction, GDS and hand-off views (LEF, Liberty for each corner, netlist, SPEF, SDC) of both levels |
 | `make signoff` | every level to GDS and views, then the sign-off command on both and the own checks; its whole run from a clean checkout is runs/make_signoff_h.rst |
-| `make handoff HANDOFF_RUN=run` | the hand-off package of both levels with its manifest of sizes and checksums (doc/handoff.rst); the post-route ECO of both levels is on by default (`LANE_ECO=2` and `TOP_ECO=2`: two rounds each; `1` stops after the first, `0` leaves it out) |
+| `make handoff HANDOFF_RUN=run` | the hand-off package of both levels with its manifest of sizes and checksums (doc/handoff.rst); the post-route ECO is on by default, two rounds for the lane (`LANE_ECO=2`) and one for the top (`TOP_ECO=1`, whose second round did not converge in run top-route-v); `1` stops after the first round, `0` leaves it out |
 | `tb/run.sh dmt_lane`, `tb/run.sh dmt_top` | the benches, as the sign-off command runs them |
 | `tests/four_state/run.sh`, `tests/four_state/netlist.sh`, `tests/scan_shift/run.sh` | the four-state reset check on RTL and on netlists, and the scan shift simulation through every chain of a netlist or database |
 | `scripts/run_own_checks.sh lane\|top\|selftest` | flat timing, cell mix, the RC fit and the margin check after sign-off |
+| `tests/equivalent_mutants/run.sh` | the exhaustive sweep that shows the lane's surviving mutant 27 to be equivalent (`--bit 16` must fail) |
 
 Results go to `build/`, which may be a link to a scratch disk.
 
