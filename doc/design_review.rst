@@ -229,7 +229,9 @@ four cases below held, and the revision carries their fixes.
        into the lanes; hold +25.4 ps and +8.2 ps, +67.3 ps and +18.5 ps into the lanes; the
        lanes' registers stand +4.5 to +17.3 ps after the top's at SS and +15.7 to +24.7 ps at FF,
        inside the 30 ps window. The lane pins spread 11.7 ps at SS and 8.3 ps at FF by the
-       flow, past the plan's 5 ps share of the window. Result: passes on top-route-u.
+       flow, past the plan's 5 ps share of the window. Result: passes on top-route-u, and on
+       top-route-v (own checks of signoff-top-v2: setup +5.4 ps at SS, hold +5.3 ps at FF, the
+       lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF).
    * - 18
      - The converter registers have almost no hold path: an ``adc`` input reaches its register
        about 15 ps after the pin, while capture needs its hold time, the 8 ps uncertainty, the

@@ -9,10 +9,10 @@ and M8 and M9 carry power only. The top's abstract therefore blocks every layer,
 routing must go around the block. The lane and its technology set-up are also the starting
 point of the blocks that follow on the same flow.
 
-Both levels pass sign-off on the build that this package holds: the lane's release run
-signoff-lane-u (``signoff run --release`` on commit e18b1cd) and the top's release run
-signoff-top-u (on commit da5b2eb) gave SIGNOFF PASS, and flat timing of both levels together
-passes at SS and at FF (own checks of the same build). The block is not yet release 1.0,
+Both levels pass sign-off on the build that this package holds (lane-route-v and top-route-v):
+the lane's release run signoff-lane-v2 (``signoff run --release`` on commit 4f054e6) and the
+top's release run signoff-top-v2 (on commit b6a93a1) gave SIGNOFF PASS, and flat timing of both
+levels together passes at SS and at FF (own checks of the same build). The block is not yet release 1.0,
 because that build is not one clean ``make signoff`` (see "What is open"). Sizes and positions
 below are read from the databases named with them, and every other figure names the run that
 made it.
@@ -150,8 +150,8 @@ Pins and edges
 
 Every top pin is a 0.192 um deep shape on the die edge, on the track grid of its layer.
 Positions are from the origin at the die's south-west corner. They are read from the top's
-placed database of run top-route-s; the top's abstract of run top-route-u, which this package
-holds, has the same pins (its LEF is unchanged). The floorplan places the pins and the lanes,
+placed database of run top-route-s; the top's abstract of run top-route-v, which this package
+holds, has the same pins (the floorplan is unchanged). The floorplan places the pins and the lanes,
 and no later stage moves them.
 
 .. list-table::
@@ -287,41 +287,40 @@ the mean of SS and FF, takes its tap one trunk level higher. The hand-built nets
 take the trunk's double spacing. ``hclk`` keeps its west pin and its own small tree for the AHB
 unit.
 
-The figures below come from run top-route-u, the build that the package holds, measured with
+The figures below come from run top-route-v, the build that the package holds, measured with
 the flow's extraction in functional mode, and from flat timing of both levels together in the
 own checks of the same build. The flow measures SS and FF only.
 
-.. list-table:: Core clock insertion in run top-route-u (ps)
+.. list-table:: Core clock insertion in run top-route-v (ps)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - ``clk`` pin to the top's registers, mean
-     - 602.3
-     - 361.9
+     - 600.4
+     - 357.7
    * - ``clk`` pin to the top's registers, earliest and latest
-     - 565.5, 636.9
-     - 339.1, 382.4
+     - 534.9, 636.1
+     - 324.1, 376.8
    * - ``clk`` pin to the eight lane clock pins, earliest and latest
-     - 308.1, 319.8
-     - 195.2, 203.6
+     - 307.3, 317.7
+     - 193.1, 201.3
    * - lane registers against the top's mean, by the lane's mean insertion
-     - -7.7, +4.0
-     - +10.1, +18.4
+     - -15.5, -5.1
+     - +6.1, +14.2
    * - lane registers against the top's mean, by flat timing (mean of each lane)
-     - +4.5, +17.3
-     - +15.7, +24.7
+     - -4.0, +7.7
+     - +11.5, +20.6
    * - ``hclk`` pin to its registers, mean
-     - 110.5
-     - 63.6
+     - 119.2
+     - 68.3
 
-Flat timing puts the lanes' registers 12 to 13 ps (SS) and 5 to 6 ps (FF) later than the flow
-does. The lane's figures are measured from an ideal edge at its clock pin, which we take to be
-most of that difference; it was not isolated. Both corners
-stand inside the 30 ps window between the levels, at FF 5.3 ps from its edge. The lane pins
-spread 11.7 ps at SS, more than the plan's 5 ps share; the trunk's routing puts the east half
-6 to 8 ps ahead of the west half (runs/top_route_u.rst).
+Flat timing puts the lanes' registers 11.5 to 12.8 ps (SS) and 5.4 to 6.4 ps (FF) later than
+the flow does. The lane's figures are measured from an ideal edge at its clock pin, which we take
+to be most of that difference; it was not isolated. Both corners stand inside the 30 ps window
+between the levels, at FF 9.4 ps from its edge. The lane pins spread 10.4 ps at SS and 8.2 ps at
+FF, more than the plan's 5 ps share (runs/top_route_v.rst).
 
 
 Converter interface
@@ -373,12 +372,12 @@ in the bumps, the package and the board comes on top of these figures.
      - Measured
    * - lane, M5 straps to its cells
      - 0.75% (5.2 mV)
-     - 0.64% VDD (4.48 mV) and 0.635% VSS (4.45 mV), 112.1 mW in the workload (run
-       signoff-lane-u)
+     - 0.64% VDD (4.48 mV) and 0.637% VSS (4.46 mV), 111.9 mW in the workload (run
+       signoff-lane-v2)
    * - top, bumps to the lanes' straps
      - 1.75% (12.2 mV)
-     - 0.78% VDD (5.43 mV) and 0.87% VSS (6.08 mV) with every lane drawing its own workload,
-       902.7 mW for the die (run signoff-top-u)
+     - 0.77% VDD (5.41 mV) and 0.85% VSS (5.96 mV) with every lane drawing its own workload,
+       901.5 mW for the die (run signoff-top-v2)
 
 The lane's power is that of the bench's sustained workload in functional mode at the typical
 corner, 69.0 mW of it in the macros. The kit's register files and RAM carry only the power
@@ -409,7 +408,7 @@ in every VT, decaps, the kit's LEF and Liberty by corner, and the three macros.
 ``rc.tcl`` is sourced before any parasitic estimate. M1 to M7 and the vias take the platform's
 fit to OpenRCX, and M8 and M9 are derived from the kit's extraction rules. In pass k only 83.2%
 of the lane's nets above 5 fF were estimated within 10% of extraction (own checks on run
-signoff-lane-k), and 82.91% on the lane of this build, against the specification's 95%. A new block should take the table as a
+signoff-lane-k), and 83.87% on the lane of this build, against the specification's 95%. A new block should take the table as a
 starting point and fit its own.
 
 The margin table gives, for each level and each stage from placement on, the setup and hold
@@ -431,24 +430,30 @@ What is open
    * - Level
      - State
    * - lane
-     - Passes sign-off on the current RTL. Run signoff-lane-v (``--release``, commit b987273,
-       build lane-route-v) gave SIGNOFF PASS, with 30 of its 34 checks passed and frozen,
-       antenna, levels and faults with nothing to judge. Its worst setup slack is +15.8 ps at
-       SS, and its worst hold slack +21.7 ps at SS and +5.3 ps at FF.
+     - Passes sign-off. Run signoff-lane-v2 (``--release``, commit 4f054e6, build
+       lane-route-v) gave SIGNOFF PASS, with 30 of its 34 checks passed and frozen, antenna,
+       levels and faults with nothing to judge. Its worst setup slack is +15.8 ps at SS, and its
+       worst hold slack +21.7 ps at SS and +5.3 ps at FF.
    * - top
-     - Not signed off on the current RTL. Run top-route-v is routed on the lane's views with
-       its post-route ECO round 1 as the final database (setup +10.3 ps at SS, hold +18.0 ps at
-       FF by the flow's extraction); round 2 did not converge. Only some sign-off checks were
-       run on it (run signoff-top-v-partial).
+     - Passes sign-off. Run signoff-top-v2 (``--release``, commit b6a93a1, build top-route-v)
+       gave SIGNOFF PASS, with 31 of its 34 checks passed and frozen, antenna and faults with
+       nothing to judge. Its worst setup slack is +10.3 ps at SS, and its worst hold slack
+       +22.4 ps at SS and +18.0 ps at FF. The final database is the post-route ECO's round 1;
+       round 2 did not converge.
    * - die
-     - Flat timing of both levels together, on the partial sign-off's extraction, is met at SS
-       and FF (setup +5.4 ps, hold +5.3 ps; the lanes' registers -4.0 to +7.7 ps from the top's
-       at SS and +11.5 to +20.6 ps at FF).
+     - Flat timing of both levels together, on signoff-top-v2's extraction, is met at SS and FF
+       (setup +5.4 ps, hold +5.3 ps; the lanes' registers -4.0 to +7.7 ps from the top's at SS
+       and +11.5 to +20.6 ps at FF).
    * - both
-     - The package of this build has not been written: views/MANIFEST is the manifest of the
-       previous build's package (lane-route-n and top-route-u, RTL before commit 48a07b2).
+     - Not release 1.0: the build is not one clean ``make signoff`` (the lane's clock-sink stage
+       came after its views were first written, and the top's ECO round 1 was kept with
+       ``make -o`` while round 2 was tried).
    * - both
      - The RC table misses the specification's accuracy target: lane 83.87% of 15,107 nets
        above 5 fF within 10% of extraction and 99 of the worst 1,000 setup endpoints more than
-       20 ps off (own checks of lane-route-v), against 95% and none. A new block should fit its
-       own table.
+       20 ps off, top 61.33% of 8,194 nets and 429 endpoints (worst 82.3 ps) (own checks of this build), against 95% and none. A new block
+       should fit its own table.
+   * - both
+     - The margin table is below the margins that this build's stage losses call for at every
+       stage of both levels (own check ``margin_table``): a new block should not take it as
+       sufficient.

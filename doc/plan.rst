@@ -672,11 +672,11 @@ first hold cell 208.8 ps in flat timing of run top-route-s, where setup failed b
 the top's sign-off passed.
 
 The mean register insertion of the top is about 600 ps at SS and 360 ps at FF (run
-top-route-u: 602.3 and 361.9 ps by the flow), against 894 ps and 558 ps with the stock builder
+top-route-v: 600.4 and 357.7 ps by the flow), against 894 ps and 558 ps with the stock builder
 from a west pin. Flat timing across the levels, at SS and at FF, is the measure: on run
-top-route-u the lanes' registers stand +4.5 to +17.3 ps after the top's at SS and +15.7 to
-+24.7 ps at FF, inside the window, while the lane pins spread 11.7 ps at SS, past their 5 ps
-share (runs/top_route_u.rst).
+top-route-v the lanes' registers stand -4.0 to +7.7 ps from the top's at SS and +11.5 to
++20.6 ps at FF, inside the window, while the lane pins spread 10.4 ps at SS, past their 5 ps
+share (runs/top_route_v.rst).
 
 
 Sizes and margins

@@ -553,7 +553,7 @@ diagnosis only.
    * - lane-route-v
      - RTL 48a07b2, scripts of b1513f9 (stage margins from flow/margins.tcl) and the clock-sink stage of b987273, every stage by ``make`` from an empty build folder
      - dmt_lane
-     - synthesis to GDS and views with both rounds of the post-route ECO and the clock-sink stage; runs/lane_route_v.rst; sign-off signoff-lane-v (release, commit b987273): SIGNOFF PASS
+     - synthesis to GDS and views with both rounds of the post-route ECO and the clock-sink stage; runs/lane_route_v.rst; sign-off signoff-lane-v (release, commit b987273) and signoff-lane-v2 (release, commit 4f054e6): SIGNOFF PASS
      - +15.8
      - 0.0
      - +5.3
@@ -564,7 +564,7 @@ diagnosis only.
    * - top-route-v
      - RTL 48a07b2 and 6a26661, scripts to 16268c2, views of lane-route-v (kept with ``make -o`` across the lane's clock-sink stage), 8 threads
      - dmt_top
-     - floorplan to GDS and views, ECO round 1 as the final database (round 2 given up, see runs/top_route_v.rst); partial sign-off signoff-top-v-partial
+     - floorplan to GDS and views, ECO round 1 as the final database (round 2 given up, see runs/top_route_v.rst); sign-off signoff-top-v2 (release, commit b6a93a1): SIGNOFF PASS
      - +10.3
      - 0.0
      - +18.0
@@ -572,3 +572,14 @@ diagnosis only.
      - 0 markers
      - 31,041
      - 4,318
+   * - top-replay-v
+     - 4f054e6 in a build folder of its own, on a copy of the lane views that top-route-v had read
+     - dmt_top
+     - floorplan to global route, repeating top-route-v's figures exactly (runs/top_route_v.rst); its databases replaced the stray rebuild's in the build folder
+     - -15.1
+     - -74.2
+     - +15.3
+     - 0
+     - not routed
+     - 30,878
+     - 4,300

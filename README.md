@@ -15,36 +15,40 @@ The lane partition after detailed routing, both post-route ECO rounds and fill (
 
 ## Status
 
-Both levels were laid out again on the RTL mended at commit 48a07b2 and 6a26661: receive
-framing around RX_OFFSET writes, the converter output after a one-cycle core reset,
-`m_axis_tvalid` in a core reset, `SOLVER` at the start of a solve, and an AHB transfer after a
-short fabric reset, each with a bench run that fails on the RTL before the mend (lane:
-`offset_after_boundary`, `offset_at_boundary`, `one_cycle_reset`; top: `host_stream_reset`,
-`solver_busy_lane`, `short_fabric_reset`). The machine was new, so every stage of both levels
-ran by `make` from an empty build folder, with no stage kept from an earlier build and no
-`make -o`. No ECO script or patch of the earlier builds is left out of this one.
+Both levels pass sign-off on the RTL mended at commits 48a07b2 and 6a26661 (receive framing
+around RX_OFFSET writes, the converter output after a one-cycle core reset, `m_axis_tvalid` in a
+core reset, `SOLVER` at the start of a solve, and an AHB transfer after a short fabric reset).
+Each mend has a bench run that fails on the RTL before it (lane: `offset_after_boundary`,
+`offset_at_boundary`, `one_cycle_reset`; top: `host_stream_reset`, `solver_busy_lane`,
+`short_fabric_reset`). Every stage of both levels ran by `make` from an empty build folder on a
+new machine. No ECO script or patch of the earlier builds is left out of this one.
 
-- Lane: run lane-route-v (runs/lane_route_v.rst), synthesis to views in 2 h 56 min, then a new
-  stage that gives each register clock pin over the clock slew limit a buffer of its own (the
-  first release run had failed clocks on two pins, 131.6 and 61.5 ps against 60 ps at TT).
-  Run signoff-lane-v (`signoff run --release`, commit b987273) says SIGNOFF PASS dmt_lane, 30
-  checks passed (frozen, antenna, levels and faults have nothing to judge): setup +15.8 ps at SS,
-  hold +5.3 ps at FF, IR 0.64%, 111.9 mW.
-- Top: run top-route-v (runs/top_route_v.rst) on those views routed with 0 markers, and its
-  post-route ECO round 1 reached +10.3 ps setup at SS and +18.0 ps hold at FF once extracted.
-  Round 2 stopped twice in the router (a pin without access point, then 116 violations that did
-  not fall in 25 iterations) and was given up, so round 1's database is the top's final one
-  (`TOP_ECO=1`). The top is not signed off on this build. Run signoff-top-v-partial
-  (`signoff run --only lock,rebuilt,crossings,slack,clocks,electrical,sdc,levels`, commit
-  4084598) passed all eight of those checks: setup +10.3 ps at SS, hold +18.0 ps at FF,
-  crossings with the new gate flop's entry, and levels on the lane's passing run. The other 26
-  checks (drc, lvs, ir, power, the bench, mutants and the rest) were not run. Flat timing across
-  the levels, on that run's extraction, is met at SS and FF (setup +5.4 ps, hold +5.3 ps).
-- The top ran on the lane's views as they were before the clock-sink stage. They differ from the
-  final ones only in the lane's area (+0.2 um2) and the latest register's insertion
-  (`max_clock_tree_path`, `most_register_insertion_ps`), which no top stage reads (the top's
-  tree balances on the mean insertion, unchanged). A plain `make` on this build folder would
-  still redo the top, because its rules take the lane's views by date.
+- Lane: run lane-route-v (runs/lane_route_v.rst). Run signoff-lane-v2 (`signoff run --release`,
+  commit 4f054e6) says SIGNOFF PASS dmt_lane with 30 checks passed (frozen, antenna, levels and
+  faults have nothing to judge): setup +15.8 ps at SS, hold +5.3 ps at FF, IR drop 0.64%,
+  111.9 mW.
+- Top: run top-route-v (runs/top_route_v.rst), routed with 0 markers, with its post-route ECO
+  round 1 as the final database (`TOP_ECO=1`, now the default; round 2 did not converge). Run
+  signoff-top-v2 (`signoff run --release`, commit b6a93a1, after the lane's run) says SIGNOFF PASS
+  dmt_top with 31 checks passed (frozen, antenna and faults have nothing to judge): setup
+  +10.3 ps at SS, hold +18.0 ps at FF, IR drop 0.85%, 901.5 mW for the die, drc on 670 windows
+  and lvs pass, levels on the lane's passing run.
+- Scan shift through every chain (4 in the lane, 34 at the top) and the four-state reset check
+  pass on the final netlists of both levels. Flat timing across the levels: see the targets.
+- The hand-off package of this build is written (views/MANIFEST, commit dcb4b4f), and every
+  committed view equals the one in it.
+
+The top was built on the lane's views from before the lane's clock-sink stage, which then
+changed the lane's area by +0.2 um2 and its latest register's insertion (`max_clock_tree_path`,
+405.1 ps for 381.4 ps at SS). The top's stages do read those: a stray rebuild of the top's early
+stages on the new views placed at -30.1 ps against -40.9 ps. Sign-off and flat timing judge the
+top with the final lane views and netlist. A replay on the views the run had read repeated its
+placement, tree and global route exactly, and those databases are the ones the own checks read.
+A plain `make` on this build folder would redo the top, because its rules take the lane's views
+by date, and would redo the top's ECO round 1, whose script changed after it ran only in the
+retry after DRT-1231 that round 1 never reached (commit 16268c2). The hand-off package was
+written with `make -o` on the lane's views and the top's routed and round-1 databases, and ran
+no stage.
 
 The RTL of the lane changed after its freeze at commit bc8b069 for these faults only, and the
 top's at commit 323d24c (converter registers at the die edge) and for these faults. The lane
@@ -53,54 +57,59 @@ outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the die 928.4 
 
 What is open, in order of weight:
 
-- The top's full sign-off on this build (see above). Until they pass, the die is
-  signed off on no build of the current RTL; the previous build (lane-route-n with top-route-u,
-  signed off at commit da5b2eb) has the RTL before commit 48a07b2.
-- Release 1.0 and issue 12's single `make signoff`: this build ran every stage from an empty
-  folder, but the lane's clock-sink stage was added after the lane's views had been written,
-  the top's final database is its ECO round 1 (`TOP_ECO=1`, make's default being two rounds)
-  made with `make -o` on round 1 and on the lane's views, and the sign-off runs were separate
-  commands. The top's ECO round 2 did not converge on this build (116 router violations).
+- Release 1.0 and one clean `make signoff`: this build ran every stage from an empty folder, but
+  the lane's clock-sink stage was added after the lane's views had been written, the top's ECO
+  round 1 was kept with `make -o` while round 2 was tried, and the sign-off runs were separate
+  commands.
 - The RC table misses requirement 7: lane 83.87% of 15,107 nets above 5 fF within 10% of
-  extraction and 99 of the worst 1,000 setup endpoints more than 20 ps off (worst 52.6 ps), own
-  checks of lane-route-v. Only table fits have been tried (runs/rc_breakdown_i.rst); global-route
+  extraction and 99 of the worst 1,000 setup endpoints more than 20 ps off (worst 52.6 ps);
+  top 61.33% of 8,194 nets and 429 endpoints beyond 20 ps (worst 82.3 ps), own checks of
+  signoff-lane-v2 and signoff-top-v2. Only table fits have been tried (runs/rc_breakdown_i.rst); global-route
   layer settings matched to detailed route and coupling by layer were not.
-- The stage margin table is now the one the stages repair to (flow/margins.tcl), and the own
-  check `margin_table` compares it with the margins that a build's losses call for. By pass i's
-  losses every stage of both levels was above the table, and on lane-route-v every lane stage
-  is too (tree setup 125 ps against 15 ps, see the targets): a miss. The stages cannot repair to
-  such margins, since they are the largest loss of the worst 1,000 endpoints.
-- The first line of flow/lane/eco.tcl's header still says that round 2 saves 6_final; since
-  commit b987273 make gives it the target 5_4_eco. Changing the comment would redo both rounds,
-  whose scripts are content-stamped.
+- The stage margin table is the one the stages repair to (flow/margins.tcl), and the own check
+  `margin_table` compares it with the margins that a build's losses call for. On this build every
+  stage of both levels is above the table (lane tree setup 125 ps against 15 ps, see the
+  targets): a miss. The stages cannot repair to such margins, since they are the largest loss of
+  the worst 1,000 endpoints.
+- Mutant survivors that no short test reaches: six at the top (0, 19, 20, 93, 100 and 109 of
+  signoff-top-v2's draw) are redundant logic or change only internal timing that the interface
+  leaves free, and the lane's 27 is equivalent (tests/equivalent_mutants/run.sh). The reasons
+  are in runs/top_route_v.rst. The redundant logic itself (the demapper's `idle`, the `!done`
+  term of `cross_start`, the reset of `loader_receive`, chain 1's branch of `map_pick`) was left
+  in, since this change set allows no other RTL change.
+- The top bench takes 40.8 to 44.4 s for its 11 runs on this machine under load (about 9 of 15
+  cores busy), against the 40 s that the sign-off command allows; sign-off's bench check passed
+  in both release runs, but `tb/run.sh dmt_top` fails on the time under such load.
+- The own checks' selftest could not run its written-SDC flat case this session (it needs 32 GB
+  free, and the top's drc held the memory); every other selftest case failed as it should.
 - The adc input budget loses about 65 ps at SS to the derates on the reference register's late
   and the cluster's early clock path, which the plan's budgets do not show.
-- CI took 2,337 s at the last landing, against its 20-minute aim.
+- CI took 2,738 s at the last landing, against its 20-minute aim.
 
 ## Targets and measured results
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | sign-off +15.8 ps setup at SS (+103.5 at TT, +148.4 at FF), SIGNOFF PASS under `--release`; stages: -3.0 ps placed, -3.0 ps after the tree, +11.0 ps at global route, -12.5 ps routed, +4.2 ps after ECO round 1, +15.8 ps after round 2 | signoff-lane-v (b987273, build lane-route-v) |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | flow figures: -40.9 ps placed (the tap solver's lane select across the die), -15.6 ps after the tree, -15.1 ps at global route, -38.6 ps routed (77 endpoints), +10.3 ps after ECO round 1, the final database; sign-off: +10.3 ps at SS (+119.3 at TT, +168.6 at FF) in a partial run of eight checks, not a sign-off | top-route-v (48a07b2 to 16268c2), signoff-top-v-partial (4084598) |
-| hold at FF | no violation | lane +5.3 ps at FF and +21.7 ps at SS, both modes; top +18.0 ps at FF by the flow's extraction, +18.0 ps at FF and +22.4 ps at SS in the partial sign-off run, both modes; flat timing +5.3 ps at FF and +21.9 ps at SS | signoff-lane-v, top-route-v, own checks of top-route-v |
-| fabric clock | 250 MHz, asynchronous | lane crossings pass; the top's crossings pass with the new host-stream gate flop's entry (partial run) | signoff-lane-v, signoff-top-v-partial |
-| scan shift | 100 MHz | lane shift timing passes (shift mode); the top's, and the shift simulation through every chain, not run on this build | signoff-lane-v |
-| SLVT share | at most 25% of cells | lane 3.43% (4,252 cells); die 3.37% (34,541 cells); the own check passes | own checks of lane-route-v and top-route-v |
+| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | sign-off +15.8 ps setup at SS (+103.5 at TT, +148.4 at FF), SIGNOFF PASS under `--release`; stages: -3.0 ps placed, -3.0 ps after the tree, +11.0 ps at global route, -12.5 ps routed, +4.2 ps after ECO round 1, +15.8 ps after round 2 | signoff-lane-v2 (4f054e6, build lane-route-v) |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | sign-off +10.3 ps at SS (+119.3 at TT, +168.6 at FF), SIGNOFF PASS under `--release`; flow figures: -40.9 ps placed (the tap solver's lane select across the die), -15.6 ps after the tree, -15.1 ps at global route, -38.6 ps routed (77 endpoints), +10.3 ps after ECO round 1, the final database | signoff-top-v2 (b6a93a1, build top-route-v) |
+| hold at FF | no violation | lane +5.3 ps at FF and +21.7 ps at SS, both modes; top +18.0 ps at FF and +22.4 ps at SS, both modes; flat timing +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off), +11.2 ps in the top at FF | signoff-lane-v2, signoff-top-v2, own checks of signoff-top-v2 |
+| fabric clock | 250 MHz, asynchronous | crossings pass at both levels, the top's with the host-stream gate flop's entry (listed, not verified) | signoff-lane-v2, signoff-top-v2 |
+| scan shift | 100 MHz | shift-mode timing passes at both levels; the shift simulation passes through every chain of the final netlists (4 in the lane, 34 at the top) | signoff-lane-v2, signoff-top-v2, tests/scan_shift on lane-route-v and top-route-v |
+| SLVT share | at most 25% of cells | lane 3.43% (4,252 cells); die 3.37% (34,541 of 1,023,585 cells); the own check passes | own checks of signoff-lane-v2 and signoff-top-v2 |
 | starting utilization | 54% | lane 54.3% after placement (taps and macros counted), 57.8% routed | lane-route-v |
 | lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | 101,291 synthesized without buffers and ties (112,523 with them), 124,068 routed; the size check passes | signoff-lane-v, RTL 48a07b2 |
 | top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,912 placed, 31,041 routed | top-route-v |
-| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2 (passes); die 928.4 x 354.2 um, 328,865 um2 (the floorplan is unchanged; its goal check is the top's sign-off) | signoff-lane-v, top-route-v |
-| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top bench, run by hand on this RTL) | signoff-lane-v, tb/run.sh dmt_top at af8efb2 |
+| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2; die 928.4 x 354.2 um, 328,865 um2; both goal checks pass | signoff-lane-v2, signoff-top-v2 |
+| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top) | signoff-lane-v2, signoff-top-v2 |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
-| mutants | 85% of 30 drawn, 70% of 20 control | lane 96.7% and 100% of control; the top's check not run on this build | signoff-lane-v |
-| coverage | 90% of lines and branches | lane 99.8% of lines and 99.0% of branches; the top's not run on this build | signoff-lane-v |
-| clock trees | skew within the port-register window (30 ps between the levels) | lane: latency 326.2 ps, register skew 165.8 ps (two bank write registers behind their own buffers), port skew 40.8 ps, clocks check passes; top: `clk` to the top's registers 600.4 ps at SS and 357.7 ps at FF, lane pins within 10.4 ps at SS and 8.2 ps at FF (plan 5 ps), the lanes' registers 5.1 to 15.5 ps before the top's at SS and 6.1 to 14.2 ps after them at FF by the flow's figures, and the partial sign-off run's clocks check passes (latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps); flat timing puts the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF (window 30 ps) | signoff-lane-v, top-route-v |
-| routing | no overflow, no DRC | lane 0 router markers, drc and lvs pass; top 0 router markers, its drc and lvs not run on this build | signoff-lane-v, top-route-v |
-| static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane 0.64% (4.48 mV, 111.9 mW in the workload); the top's not run on this build | signoff-lane-v |
-| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 83.87% of 15,107 nets, 99 endpoints beyond 20 ps (worst 52.6 ps); top 61.33% of 8,194 nets, 429 beyond 20 ps (worst 82.3 ps); missed, see the open items | own checks of lane-route-v and top-route-v |
-| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | lane: met (no endpoint fails sign-off). The margins that its losses call for exceed the table at every stage, a miss: tree 125 ps setup and 60 ps hold against 15 and 12, global route 65 and 35 against 10 and 12, detailed route 65 and 35 against the ECO's 20 and 10, placement 235 and 70 against 0. Top: met; the margin table is exceeded at every stage (tree 160 and 85 against 0 and 20, global route 145 and 85 against 0 and 15, route 130 and 35 against 30 and 20) | own checks of lane-route-v and top-route-v (margins, margin_table) |
-| flat timing across the levels | the levels' own results hold when timed together | met at SS and FF (func): setup +5.4 ps at worst at SS (top into lane 4), +28.0 ps in the top; hold +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off); the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF | own checks of top-route-v on the partial sign-off's extraction (signoff-top-v-partial) |
+| mutants | 85% of 30 drawn, 70% of 20 control | lane 96.7% and 100% of control (survivor 27 is equivalent); top 90.0% and 85.0% of control (six survivors that no short test reaches, see the open items) | signoff-lane-v2, signoff-top-v2 |
+| coverage | 90% of lines and branches | lane 99.8% of lines and 99.0% of branches; top 97.7% and 96.0% | signoff-lane-v2, signoff-top-v2 |
+| clock trees | skew within the port-register window (30 ps between the levels) | lane: latency 326.2 ps, register skew 165.8 ps (two bank write registers behind their own buffers), port skew 40.8 ps, clocks check passes; top: `clk` to the top's registers 600.4 ps at SS and 357.7 ps at FF, lane pins within 10.4 ps at SS and 8.2 ps at FF (plan 5 ps), clocks check passes (latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps); flat timing puts the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF (window 30 ps) | signoff-lane-v2, signoff-top-v2, own checks of signoff-top-v2 |
+| routing | no overflow, no DRC | 0 router markers at both levels; drc (lane 74 of 368 windows, top 670 of 3,348, as the command draws them) and lvs pass at both | signoff-lane-v2, signoff-top-v2 |
+| static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane 0.64% (4.48 mV, 111.9 mW in the workload); top 0.85% on VSS and 0.77% on VDD (5.96 mV, 901.5 mW for the die with each lane's own power) | signoff-lane-v2, signoff-top-v2 |
+| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 83.87% of 15,107 nets, 99 endpoints beyond 20 ps (worst 52.6 ps); top 61.33% of 8,194 nets, 429 beyond 20 ps (worst 82.3 ps); missed, see the open items | own checks of signoff-lane-v2 and signoff-top-v2 |
+| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | met at both levels (no endpoint fails sign-off). The margins that the losses call for exceed the table at every stage, a miss: lane tree 125 ps setup and 60 ps hold against 15 and 12, global route 65 and 35 against 10 and 12, detailed route 65 and 35 against the ECO's 20 and 10, placement 235 and 70 against 0; top tree 120 and 30 against 0 and 20, global route 130 and 35 against 0 and 15, route 130 and 35 against 30 and 20, placement 355 and 70 against 0 | own checks of signoff-lane-v2 and signoff-top-v2 (margins, margin_table; the top's stages from replay top-replay-v) |
+| flat timing across the levels | the levels' own results hold when timed together | met at SS and FF (func): setup +5.4 ps at worst at SS (top into lane 4), +28.0 ps in the top; hold +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off), +11.2 ps in the top at FF; the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF | own checks of signoff-top-v2 |
 
 ## Building
 
