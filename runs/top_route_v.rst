@@ -56,6 +56,10 @@ lanes' registers 12.4 to 13.9 ps after the top's at SS, global route -15.1 ps (T
 outside it), so the own checks' stage dumps read this run's stages. The log of this run's detailed
 route was overwritten by the stray one and is lost.
 
+``runs/dmt_top_route.png`` is the routed top of this run (its final database, ECO round 1 and
+fill) and ``runs/dmt_top_clock_v.png`` its clock wires alone (flow/lane/image.tcl and
+flow/top/clock_image.tcl on 6_final.odb).
+
 Sign-off
 --------
 
