@@ -518,7 +518,8 @@ the word offered on ``m_axis``. Those words have left the lane's buffer, so an o
 not drop them. Seen at ``m_axis``, the closing word of 0 therefore comes up to four words
 after the word that was offered when the overflow struck, and those four words are the
 packet's next words. The arbiter takes one idle cycle between two packets, which ``m_axis``
-does not show when the host has stalled on the last word.
+may not show when the host has stalled on the packet's last word or on the word offered before
+it.
 
 
 Tap bus and solver

@@ -580,8 +580,8 @@ unit's crossing through a relay register for the west half (lanes 0, 1, 4 and 5)
 requests for the east half to a second relay (lanes 2, 3, 6 and 7). Each relay behaves toward
 its requester like a lane, so an access takes two more core cycles to a west lane and four more
 to an east lane. The stream distributor grants ``m_axis`` from a register and takes each lane's
-word from that lane's own register slice, so one idle cycle separates two receive packets,
-which ``m_axis`` does not show when the host has stalled on the last word.
+word from that lane's own register slice, so the arbiter takes one idle cycle between two
+receive packets (chapter "Interface", "Host streams at the top", says when ``m_axis`` shows it).
 
 Inside a lane the eight banks stand in a row along the back edge with their pins facing west
 and a pin-access channel beside each. The crossbars and the bank mapper sit in front of the
