@@ -571,7 +571,8 @@ Where requests meet
    * - Tone-map commit and a running symbol
      - each direction keeps the copy it had at its last boundary for the whole symbol. The
        commit takes effect at the next boundary of each direction separately. Until both
-       have switched, commit_busy is 1 and shadow writes are dropped with config_error.
+       have switched and the receive side has loaded the new map's subset list, commit_busy
+       is 1 and shadow writes are dropped with config_error.
    * - Host words and the transmit boundary
      - a ``tlast`` accepted in the cycle of ``B(p)`` does not complete a packet for that
        decision. Words keep flowing into the buffer while a map pass takes words out.

@@ -137,11 +137,19 @@ other lanes are unaffected.
 A commit exchanges the roles of the copies. The transmit side starts using the committed copy
 at its next boundary, and the receive side at its own. Each side loads its subset list (21
 registers of 16 bits) from the memory when it switches, so the list of a symbol never changes
-while that symbol is in flight. A receive frame can still be in its demap for up to 180 cycles
-after the next boundary, so the receive side loads the new list when that demap ends, which is
-before the new frame reaches its despread. Until both sides have switched the commit stays busy and the
-shadow copy takes no writes. After reset both sides use copy 0 with an empty list, so the lane
-sends zero symbols and receives nothing until the host writes a map and commits it.
+while that symbol is in flight. The transmit side loads its list once no transmit chain is in
+its map or spread. The receive side keeps the old list for every frame closed before its
+switching boundary, whether that frame's chain is running, still waits for its last sample or
+the frame is still being decided, and loads the new list once all of those have ended their
+demap. Only the decisions of frames closed from the switch on wait for the load. An RX_OFFSET
+write can bring the switching boundary within one sample of the previous one, so a frame of the
+old map can still be in its FFT when the receive side switches. A frame ends its demap at most
+1,780 cycles after its own boundary, which is at most 180 cycles after the next whole frame's
+boundary, so the decision of the first frame of the new map waits at most that long plus the
+load of 21 words. Until both sides have switched and the new receive list is loaded, the commit
+stays busy and the shadow copy takes no writes, so a second commit cannot switch the receive
+side before the first one's list is in. After reset both sides use copy 0 with an empty list,
+so the lane sends zero symbols and receives nothing until the host writes a map and commits it.
 
 
 QAM map and demap
@@ -412,7 +420,9 @@ its demap still follows its last butterfly pass. With the windows above this is 
 receive chain goes first when it started no more than 33 cycles after the transmit chain, and
 the older chain of a direction always goes first. A chain whose next command is not ready
 (waiting for a drain or for the mapper) leaves the butterfly to the other chain. The butterfly
-never idles while a command is ready, and never preempts a command.
+never idles while a command is ready, and never preempts a command. A receive chain's deadline
+runs from the boundary that closed its frame whole. A dropped frame sets none, because its bank
+frame can still belong to the frame before it, whose chain may still be running.
 
 Cycle table
 ~~~~~~~~~~~

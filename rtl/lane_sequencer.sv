@@ -4,8 +4,9 @@
 // frame the sample interface does not read, and at each receive boundary we decide what to do
 // with the closed frame and start a receive chain once its last sample has landed. Every frame
 // has its own chain, so the chains of one direction can overlap. A commit switches each
-// direction's tone-map copy at its own next boundary, where that direction's subset list is
-// copied again once no chain still reads it. The chains share the butterfly, where the one
+// direction's tone-map copy at its own next boundary. The transmit list is copied again once no
+// transmit chain reads it, and the receive list once every frame closed before the switch is
+// through its demap. The chains share the butterfly, where the one
 // with the least time left goes first. The bin unit's mapper serves the transmit chains and its
 // demapper the receive chains, each engine one pass at a time, so a map and a demap run
 // together. The busy counter takes the largest number of cycles per transmit period in which
@@ -88,6 +89,15 @@ module lane_sequencer #(
   localparam logic [1:0] PASS_RELEASE = 2'd2;
   localparam logic [1:0] PASS_DEMAP = 2'd3;
 
+  // list loader state
+  logic tx_reload;
+  logic rx_reload;
+  logic loader_busy;
+  logic loader_receive;
+  logic rx_loading;
+
+  assign rx_loading = loader_busy && loader_receive;
+
   // commit, each direction switching at its own boundary
   logic tx_switched;
   logic rx_switched;
@@ -107,7 +117,9 @@ module lane_sequencer #(
       tx_switched <= 1'b0;
       rx_switched <= 1'b0;
       active_copy <= 1'b0;
-    end else if (commit_busy && tx_switched && rx_switched) begin
+    // The commit stays busy until the new receive list is in, because a second switch before
+    // that would load a later copy for the frames closed after the first one.
+    end else if (commit_busy && tx_switched && rx_switched && !rx_reload && !rx_loading) begin
       commit_busy <= 1'b0;
       tx_switched <= 1'b0;
       rx_switched <= 1'b0;
@@ -129,11 +141,10 @@ module lane_sequencer #(
   assign rx_copy = active_copy ^ rx_switched;
   assign shadow_copy = !active_copy;
 
-  // list copies, one direction at a time, the receive list only while its chain is idle
-  logic       tx_reload;
-  logic       rx_reload;
-  logic       loader_busy;
-  logic       loader_receive;
+  // List copies, one direction at a time. The receive list in place stays with the frames
+  // closed before the switch, the chains running or still to start and a decision pending at a
+  // dropped frame's boundary. They see it as ready, and only the decisions of frames closed
+  // from the switch on wait for the new copy.
   logic       start_tx_load;
   logic       start_rx_load;
   logic       list_clear;
@@ -143,13 +154,13 @@ module lane_sequencer #(
   logic [2:0] list_loading;
   logic       tx_list_ready;
   logic       rx_list_ready;
-  wire [3:0]  chain_uses_list;
+  logic       rx_list_held;
+  wire [1:0]  chain_uses_list;
 
-  assign start_tx_load = !loader_busy && tx_reload && (chain_uses_list[1:0] == '0);
-  assign start_rx_load = !loader_busy && !start_tx_load && rx_reload
-                         && (chain_uses_list[3:2] == '0);
+  assign start_tx_load = !loader_busy && tx_reload && (chain_uses_list == '0);
   assign tx_list_ready = !tx_reload && !(loader_busy && !loader_receive);
-  assign rx_list_ready = !rx_reload && !(loader_busy && loader_receive);
+  assign rx_list_held = !rx_loading;
+  assign rx_list_ready = !rx_reload && rx_list_held;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -334,6 +345,8 @@ module lane_sequencer #(
   logic rx_start_pending;
   logic rx_training;
   logic rx_frame;
+  logic rx_decide_new;
+  logic rx_old_users;
 
   assign rx_list_empty = (rx_subset_count == '0) || (rx_bits == '0);
 
@@ -349,6 +362,7 @@ module lane_sequencer #(
       rx_start_pending <= 1'b0;
       rx_training <= 1'b0;
       rx_frame <= 1'b0;
+      rx_decide_new <= 1'b0;
       rx_train_taken <= 1'b0;
     end else begin
       rx_train_taken <= rx_boundary && rx_closed_whole && !tap_pending && rx_train;
@@ -362,12 +376,13 @@ module lane_sequencer #(
         rx_sample_enable <= rx_enable;
         rx_sample_pending <= tap_pending;
         rx_written <= 1'b0;
+        rx_decide_new <= rx_switch_now || rx_reload;
       end else begin
         if (rx_frame_written) begin
           rx_written <= 1'b1;
         end
 
-        if (rx_deciding && rx_list_ready) begin
+        if (rx_deciding && (rx_decide_new ? rx_list_ready : rx_list_held)) begin
           rx_deciding <= 1'b0;
           rx_frame <= rx_sample_frame;
           if (rx_sample_whole && !rx_sample_pending) begin
@@ -391,6 +406,10 @@ module lane_sequencer #(
   assign chain_start[2] = rx_start_pending && rx_written && !rx_frame && !chain_active[2];
   assign chain_start[3] = rx_start_pending && rx_written && rx_frame && !chain_active[3];
   assign rx_frame_busy = chain_active[3:2];
+
+  assign rx_old_users = (chain_active[3:2] != '0) || rx_start_pending
+                        || (rx_deciding && !rx_decide_new);
+  assign start_rx_load = !loader_busy && !start_tx_load && rx_reload && !rx_old_users;
 
   // chains
   for (genvar n = 0; n < 4; n++) begin : g_chain
@@ -423,7 +442,7 @@ module lane_sequencer #(
       .start_training (RECEIVE ? rx_training : tx_training),
       .frame          (frame_out),
       .training       (training_out),
-      .list_ready     (RECEIVE ? rx_list_ready : tx_list_ready),
+      .list_ready     (RECEIVE ? rx_list_held : tx_list_ready),
       .subset_count   (RECEIVE ? rx_subset_count : tx_subset_count),
       .subsets        (RECEIVE ? rx_subsets : tx_subsets),
       .active         (active_out),
@@ -449,7 +468,9 @@ module lane_sequencer #(
     assign chain_frame[n] = frame_out;
     assign chain_training[n] = training_out;
     assign chain_active[n] = active_out;
-    assign chain_uses_list[n] = uses_list_out;
+    if (!RECEIVE) begin : g_list_user
+      assign chain_uses_list[n] = uses_list_out;
+    end
     assign map_owned[n] = map_owned_out;
     assign subsets_done[n] = subsets_done_out;
     assign bf_req[n] = bf_req_out;
@@ -462,7 +483,8 @@ module lane_sequencer #(
     assign bin_req[n] = bin_req_out;
   end
 
-  // time left to each chain's deadline, and the most urgent requester
+  // Time left to each chain's deadline, and the most urgent requester. A dropped frame sets
+  // no deadline, because its bank frame can still be the earlier frame's, whose chain runs on.
   logic [10:0] left [4];
   logic [1:0]  bf_pick;
   logic        bf_any;
@@ -480,7 +502,7 @@ module lane_sequencer #(
       for (int c = 0; c < 4; c++) begin
         if (c < 2 && tx_boundary && tx_parity == (c == 0)) begin
           left[c] <= TX_BUDGET;
-        end else if (c >= 2 && rx_boundary && rx_closed_frame == (c == 3)) begin
+        end else if (c >= 2 && rx_boundary && rx_closed_whole && rx_closed_frame == (c == 3)) begin
           left[c] <= RX_BUDGET;
         end else if (left[c] != '0) begin
           left[c] <= left[c] - 11'd1;

@@ -442,10 +442,117 @@ module dmt_lane_tb;
                      last_frame));
   endtask
 
+  // A commit in the middle of a frame, with symbol first the first one mapped and demapped with m
+  task automatic commit_in_traffic(input int m, output int first);
+    int q;
+    int frame;
+    program_map(0, m);
+    wait_tx_window(0, 60, 140, q);
+    frame = rx_frame(0);
+    if (rx_position(0) < 6 || rx_position(0) > SYMBOL_SAMPLES - 6)
+      fail("bench wrote the commit too close to a receive boundary");
+    for (int s = q + 2; s < SYMBOLS; s++) symbol_tx_map[0][s] = m;
+    for (int s = frame; s < SYMBOLS; s++) symbol_rx_map[0][s] = m;
+    ctrl_request(0, 4);
+    wait_commit(0);
+    first = (q + 2 > frame) ? q + 2 : frame;
+  endtask
+
+  // The commit is written just after the boundary that closes frame F, and RX_OFFSET then moves
+  // the next boundary 3 samples on. That boundary closes a dropped frame and is the first after the
+  // commit, so F keeps the map in place and the frame opened there is the first demapped with m.
+  // The transmit side takes m from the symbol decided at its next boundary, three symbols after F.
+  task automatic commit_at_dropped_boundary(input int first, input int m, output int frame);
+    int boundary;
+    int commit_acked;
+    int offset_acked;
+    int delay;
+
+    program_map(0, m);
+    wait_rx_window(0, 100, 300, first, frame);
+    boundary = rx_delay[0] + SYMBOL_SAMPLES * (frame + 1);
+    offset_acked = rx_take_edge(boundary + 3) - 1;
+    commit_acked = offset_acked - write_latency - 4;
+    if (commit_acked <= rx_take_edge(boundary))
+      fail($sformatf("bench cannot place the commit between the boundaries at samples %0d and %0d", boundary,
+                     boundary + 3));
+    for (int s = frame + 1; s < SYMBOLS; s++) symbol_rx_map[0][s] = m;
+    for (int s = frame + 3; s < SYMBOLS; s++) symbol_tx_map[0][s] = m;
+
+    delay = rx_delay[0] + 3;
+    fork
+      lengthen_loop_at(boundary, delay);
+    join_none
+    write_acked_at(CTRL, {30'd0, ctrl_enables[0]} | 32'h0000_0010, commit_acked);
+    write_acked_at(RX_OFFSET, 32'(delay), offset_acked);
+    rx_delay[0] = delay;
+    $display("frame %0d closed at sample %0d (edge %0d), commit acknowledged at edge %0d, RX_OFFSET %0d at edge %0d",
+             frame, boundary, rx_take_edge(boundary), commit_acked, delay, offset_acked);
+    wait_commit(0);
+  endtask
+
+  // Two commits in a row. The first is written in the middle of frame F and switches the receive
+  // copy at F's boundary. The second is written as soon as commit_busy reads 0 and switches back
+  // at the boundary of a short frame that an RX_OFFSET write then drops, so F must keep the first
+  // commit's map even when its decision is still waiting for that map's list. The loopback is
+  // lengthened only once the move is known, which puts zeros into the new frame's prefix, so the
+  // move must come within the prefix.
+  task automatic commit_twice_across_dropped_boundary(input int first, input int m, output int frame);
+    int q;
+    int boundary;
+    int commit_acked;
+    int acked;
+    int move;
+    logic [31:0] value;
+
+    // first commit in the middle of frame F
+    program_map(0, m);
+    wait_tx_samples(0, SYMBOL_SAMPLES * first);
+    wait_tx_window(0, 60, 140, q);
+    frame = rx_frame(0);
+    if (frame != q || rx_position(0) < 6) fail("bench wrote the first commit outside the frame of its symbol");
+    boundary = rx_delay[0] + SYMBOL_SAMPLES * (frame + 1);
+    symbol_tx_map[0][q + 2] = m;
+    symbol_rx_map[0][frame] = m;
+    ctrl_request(0, 4);
+    if (tx_samples(0) >= SYMBOL_SAMPLES * (q + 1) - TX_BOUNDARY - 10) fail("bench too slow to commit within one symbol");
+
+    // second commit as soon as the first has ended
+    wait_rx_samples(0, boundary + 1);
+    do begin
+      lane_read(0, STATUS, value);
+    end while (value[3] && rx_samples(0) < boundary + 24);
+
+    if (value[3]) begin
+      $display("frame %0d closed at sample %0d, second commit left out with commit_busy still 1 at sample %0d", frame,
+               boundary, rx_samples(0));
+      for (int s = q + 3; s < SYMBOLS; s++) symbol_tx_map[0][s] = m;
+      for (int s = frame + 1; s < SYMBOLS; s++) symbol_rx_map[0][s] = m;
+    end else begin
+      ctrl_request(0, 4);
+      commit_acked = ack_edge;
+
+      // the new boundary is the first sample taken after the RX_OFFSET write
+      acked = int'(cycle) + write_latency + 3;
+      move = 1;
+      while (rx_take_edge(boundary + move) <= acked) move++;
+      if (rx_samples(0) > boundary + 32)
+        fail($sformatf("bench moved the loopback at sample %0d, past the new frame's prefix", rx_samples(0)));
+      u_adc.set_delay(0, rx_delay[0] + move);
+      write_acked_at(RX_OFFSET, 32'(rx_delay[0] + move), acked);
+      rx_delay[0] = rx_delay[0] + move;
+      $display("frame %0d closed at sample %0d (edge %0d), second commit acknowledged at edge %0d, RX_OFFSET %0d at edge %0d",
+               frame, boundary, rx_take_edge(boundary), commit_acked, rx_delay[0], acked);
+    end
+    wait_commit(0);
+  endtask
+
   // RX_OFFSET moved to less than a frame after the boundary just passed: written in the cycle
   // after sample b + 2 with the new boundary 2, 4 or 68 samples later, or in the cycle after
   // sample b with the new boundary at b + 1. The frame closed at b and every frame from the new
-  // boundary on must come back whole, so the loopback returns every symbol.
+  // boundary on must come back whole, so the loopback returns every symbol. The last moves come
+  // with tone-map commits, and every frame must be demapped with the map of the last commit
+  // written before the boundary that closes it.
   task automatic test_offset_after_boundary();
     int gaps [4] = '{2, 4, 68, 0};
     int frame;
@@ -453,6 +560,7 @@ module dmt_lane_tb;
     int move;
     int acked;
     int delay;
+    int first;
 
     start_loopback_traffic();
     wait_rx_window(0, 100, 300, rx_frame(0) + 2, frame);
@@ -480,7 +588,24 @@ module dmt_lane_tb;
       check_rx_stream(0);
     end
 
-    finish_loopback_traffic(frame + 2, "after RX_OFFSET writes just after a boundary");
+    // the same move by 3 samples with a commit written in between, from RX_OFFSET 12
+    move_offset(0, 12);
+    lane_map[0] = MAP_48_60_LOW;
+    flat_taps(0);
+    commit_in_traffic(MAP_48_60_LOW, first);
+    commit_at_dropped_boundary(first, MAP_60_24_LOW, frame);
+
+    // With the full map at this offset the frame before F is still in its demap at the dropped
+    // frame's boundary, and its packet must come back whole.
+    lane_map[0] = MAP_120_120_12;
+    flat_taps(0);
+    commit_in_traffic(MAP_120_120_12, first);
+    commit_at_dropped_boundary(first + 1, MAP_240_12, frame);
+
+    // a second commit right behind the first, switching back at a dropped frame's boundary
+    commit_twice_across_dropped_boundary(frame + 4, MAP_60_24_LOW, frame);
+
+    finish_loopback_traffic(frame + 3, "after RX_OFFSET writes just after a boundary");
     $display("RX_OFFSET writes just after a boundary: %0d packets checked", rx_good[0]);
   endtask
 

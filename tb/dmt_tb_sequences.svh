@@ -29,7 +29,7 @@
   // TX_SHIFT and RX_SHIFT of the level plan, both 7
   localparam logic [31:0] SHIFTS_RESET = 32'h0000_0707;
   localparam int MAX_PACKETS = 4096;
-  localparam int MAPS = 8;
+  localparam int MAPS = 10;
   localparam int LOG_DEPTH = 2048;
 
   int    errors = 0;
@@ -126,6 +126,8 @@
   localparam int MAP_SPARSE = 5;
   localparam int MAP_LOOP12 = 6;
   localparam int MAP_LOOP24 = 7;
+  localparam int MAP_48_60_LOW = 8;
+  localparam int MAP_60_24_LOW = 9;
 
   int bench_gain = 128;
   int bench_loading = 3;
@@ -156,6 +158,15 @@
     map_add(MAP_LOOP12, 50, 0, 2, bench_gain);
     map_clear(MAP_LOOP24);
     map_add(MAP_LOOP24, 50, 1, 2, bench_gain);
+
+    // two lists over the low bins with different subsets and loadings: 216 bits in 7 words and
+    // 264 bits in 9 words
+    map_clear(MAP_48_60_LOW);
+    map_add(MAP_48_60_LOW, 1, 2, 2, bench_gain);
+    map_add(MAP_48_60_LOW, 49, 3, 2, bench_gain);
+    map_clear(MAP_60_24_LOW);
+    map_add(MAP_60_24_LOW, 1, 3, 3, bench_gain);
+    map_add(MAP_60_24_LOW, 61, 1, 1, bench_gain);
 
     map_clear(MAP_SPARSE);
     map_add(MAP_SPARSE, 10, 1, bench_loading, bench_gain);
