@@ -34,18 +34,24 @@ estimate_parasitics -global_routing
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
-# Timing repair on global-route parasitics
+# Electrical repair
 # The repairs are routed incrementally after the legalizer has made room for them.
 # The slew margin covers extraction: in pass i, 73 pins passed here and reached up to 378 ps
 # against the 320 ps limit after routing, most of them on 100 um wires from a bank's read
 # registers to the inverters beside the crossbars, and on the transmit buffer's 106-pin select.
-estimate_parasitics -global_routing
+# This repair judges placement wires, and its nets are rerouted once at the end of the
+# incremental section. On global-route wires the router rerouted each repaired net inside its
+# own box as the repair went, and in run lane-route-w it stopped on the first one (GRT-0183,
+# heap underflow during 3D maze routing, a bank read register's net beside the pin channels),
+# also with the incremental route started first. grt_final.tcl repairs again on the guides.
+global_route -start_incremental
+estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
-global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_repair_design.rpt
 
+# Timing repair on global-route parasitics
 # Setup repair is bounded more tightly than after the tree, since each move reroutes its nets,
 # and hold keeps the tree stage's margin.
 estimate_parasitics -global_routing

@@ -15,10 +15,19 @@ source [file join [file dirname [info script]] grt_layers.tcl]
 # take a long detour. In run lane-route-e one 29-pin multiplier net was routed with 52 fF of wire
 # for a 34 x 20 um box, with slews of 966 ps and setup at -272 ps, after the setup repair had
 # reached -7 ps. Both repairs therefore run once more on the final guides.
-estimate_parasitics -global_routing
+# The electrical repair judges placement wires, because on the guides the router stops on a
+# repaired net beside the banks' pin channels (GRT-0183, see grt.tcl), and its nets are routed
+# before the setup repair reads the guides. The ECO rounds repair the slews that extraction
+# then finds.
 global_route -start_incremental
+estimate_parasitics -placement
 set_max_fanout 24 [current_design]
 repair_design -slew_margin 20 -cap_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(RESULTS)/reports/5_1_grt_congestion_design.rpt
+
+estimate_parasitics -global_routing
+global_route -start_incremental
 source [file join [file dirname [info script]] .. margins.tcl]
 repair_timing -setup -setup_margin $stage_margin(dmt_lane,grt,setup) -skip_last_gasp -repair_tns 0 -max_iterations 50 -verbose
 detailed_placement
