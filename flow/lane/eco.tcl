@@ -87,6 +87,68 @@ foreach inst [$block getInsts] {
 source [file join [file dirname [info script]] grt_layers.tcl]
 global_route -start_incremental
 
+# Cells across a bank from their driver
+# A net from one bank's pin channel to a buffer or inverter in the next channel has to cross the
+# bank, and the router can leave it shorted to the bank. In run lane-route-w a bank 7 read flop's
+# net to a repair buffer beside bank 5 ended on M4 inside bank 6's edge through every iteration of
+# the route and of this round's full reroute. For each net that the last route's report names
+# with a bank, the buffers and inverters it drives beyond that bank move beside its driver, so
+# that their own output nets take the long way round, and they count as changed cells below.
+proc cells_across_banks {drc_report} {
+  set block [ord::get_db_block]
+  if {![file exists $drc_report]} {
+    return {}
+  }
+  set stream [open $drc_report]
+  set lines [split [read $stream] \n]
+  close $stream
+  set moves {}
+  foreach line $lines {
+    if {![regexp {inst:(\S+)\s+net:(\S+)} $line -> macro_name net_name]} {
+      continue
+    }
+    set macro [$block findInst $macro_name]
+    if {$macro eq "NULL"} {
+      set macro [$block findInst [string map {\\ {}} $macro_name]]
+    }
+    set net [$block findNet $net_name]
+    if {$macro eq "NULL" || $net eq "NULL" || [[$macro getMaster] getType] ne "BLOCK"} {
+      continue
+    }
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set bank [$macro getBBox]
+    set driver_x [[$driver getBBox] xMin]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {$inst eq $driver || ![$iterm isInputSignal] || ![regexp {^(BUF|INV)} $master]} {
+        continue
+      }
+      set x [[$inst getBBox] xMin]
+      if {($driver_x > [$bank xMax] && $x < [$bank xMin]) || ($driver_x < [$bank xMin] && $x > [$bank xMax])} {
+        lappend moves [list $inst $driver]
+      }
+    }
+  }
+  return $moves
+}
+
+foreach move [cells_across_banks $reports/$::env(ECO_SOURCE)_drc.rpt] {
+  lassign $move inst driver
+  set box [$driver getBBox]
+  puts "eco: [$inst getName] moves from [um [[$inst getBBox] xMin]] um beside its driver [$driver getName]"
+  $inst setLocation [$box xMin] [$box yMin]
+  dict unset original [$inst getName]
+}
+
 # Port skew
 # Clock buffers in front of the clock gates of early port registers (flow/lane/port_skew.tcl),
 # then the SDC again, so that the port budgets follow the mean arrival that they leave.
