@@ -15,53 +15,48 @@ The lane partition after detailed routing, both post-route ECO rounds and fill (
 
 ## Status
 
-Both levels pass sign-off on the RTL mended at commits 48a07b2 and 6a26661 (receive framing
-around RX_OFFSET writes, the converter output after a one-cycle core reset, `m_axis_tvalid` in a
-core reset, `SOLVER` at the start of a solve, and an AHB transfer after a short fabric reset).
-Each mend has a bench run that fails on the RTL before it (lane: `offset_after_boundary`,
-`offset_at_boundary`, `one_cycle_reset`; top: `host_stream_reset`, `solver_busy_lane`,
-`short_fabric_reset`). Every stage of both levels ran by `make` from an empty build folder on a
-new machine. No ECO script or patch of the earlier builds is left out of this one.
+Commit 14bfaed changes the lane's sequencer: at a tone-map commit the receive subset list now
+stays with every frame closed before the switch (chains running or still to start, and a
+decision pending at a dropped frame's boundary), the commit stays busy until the new receive
+list is in, and a dropped frame no longer reloads a receive chain's deadline. Bench run
+`offset_after_boundary` holds three cases that fail on the RTL before it (a commit and an
+RX_OFFSET write that put the receive switch on a dropped frame's boundary three samples after the
+last whole one, the same with the full 120 + 120 + 12 map, and a second commit right behind the
+first). Both benches pass, and sign-off's bench, coverage and mutants checks pass at both levels
+on this RTL (runs with `--only`, see the targets). The deadline part has no bench run that fails
+before it: a probe with the earlier frame still in its demap 57 cycles after the dropped
+boundary got its packet right on both RTLs.
+
+**Neither level is signed off on this RTL yet.** The lane is being laid out again (run
+lane-route-w, runs/lane_route_w.rst). Its global route and its first post-route ECO round each
+stopped on the router, and the flow changed for both (commits 6369584 and abc5c19). The top
+has not been run on the new lane. The last sign-off of both levels, on the RTL before this
+change (commits 48a07b2 and 6a26661), was:
 
 - Lane: run lane-route-v (runs/lane_route_v.rst). Run signoff-lane-v2 (`signoff run --release`,
-  commit 4f054e6) says SIGNOFF PASS dmt_lane with 30 checks passed (frozen, antenna, levels and
-  faults have nothing to judge): setup +15.8 ps at SS, hold +5.3 ps at FF, IR drop 0.64%,
-  111.9 mW.
-- Top: run top-route-v (runs/top_route_v.rst), routed with 0 markers, with its post-route ECO
-  round 1 as the final database (`TOP_ECO=1`, now the default; round 2 did not converge). Run
-  signoff-top-v2 (`signoff run --release`, commit b6a93a1, after the lane's run) says SIGNOFF PASS
-  dmt_top with 31 checks passed (frozen, antenna and faults have nothing to judge): setup
+  commit 4f054e6) said SIGNOFF PASS dmt_lane with 30 checks passed: setup +15.8 ps at SS, hold
+  +5.3 ps at FF, IR drop 0.64%, 111.9 mW.
+- Top: run top-route-v (runs/top_route_v.rst), with its post-route ECO round 1 as the final
+  database (`TOP_ECO=1`, the default). Run signoff-top-v2 (`signoff run --release`, commit
+  b6a93a1, after the lane's run) said SIGNOFF PASS dmt_top with 31 checks passed: setup
   +10.3 ps at SS, hold +18.0 ps at FF, IR drop 0.85%, 901.5 mW for the die, drc on 670 windows
-  and lvs pass, levels on the lane's passing run.
-- Scan shift through every chain (4 in the lane, 34 at the top) and the four-state reset check
-  pass on the final netlists of both levels. Flat timing across the levels: see the targets.
-  Each own check fails on its bad case (`scripts/run_own_checks.sh selftest`, this session).
-- The hand-off package of this build is written (views/MANIFEST, commit dcb4b4f), and every
-  committed view equals the one in it.
+  and lvs pass.
+- The scan shift simulation, the four-state reset check and the own checks passed or missed as
+  the targets give, on that build.
 
-The top was built on the lane's views from before the lane's clock-sink stage, which then
-changed the lane's area by +0.2 um2 and its latest register's insertion (`max_clock_tree_path`,
-405.1 ps for 381.4 ps at SS). The top's stages do read those: a stray rebuild of the top's early
-stages on the new views placed at -30.1 ps against -40.9 ps. Sign-off and flat timing judge the
-top with the final lane views and netlist. A replay on the views the run had read repeated its
-placement, tree and global route exactly, and those databases are the ones the own checks read.
-A plain `make` on this build folder would redo the top, because its rules take the lane's views
-by date, and would redo the top's ECO round 1, whose script changed after it ran only in the
-retry after DRT-1231 that round 1 never reached (commit 16268c2). The hand-off package was
-written with `make -o` on the lane's views and the top's routed and round-1 databases, and ran
-no stage.
-
-The RTL of the lane changed after its freeze at commit bc8b069 for these faults only, and the
-top's at commit 323d24c (converter registers at the die edge) and for these faults. The lane
-outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the die 928.4 x 354.2 um
-(328,865 um2, goal at most 329,000).
+The lane outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the die 928.4 x
+354.2 um (328,865 um2, goal at most 329,000).
 
 What is open, in order of weight:
 
-- Release 1.0 and one clean `make signoff`: this build ran every stage from an empty folder, but
-  the lane's clock-sink stage was added after the lane's views had been written, the top's ECO
-  round 1 was kept with `make -o` while round 2 was tried, and the sign-off runs were separate
-  commands.
+- Sign-off of both levels on the RTL of 14bfaed: the lane's layout (run lane-route-w), an ECO of
+  the top on the new lane's views, both release runs, flat timing, the own checks, the scan
+  shift and four-state checks and the hand-off package. The figures in the targets below are of
+  the build before it unless a row names a run of this RTL.
+- Release 1.0 and one clean `make signoff`: the last signed-off build ran every stage from an
+  empty folder, but the lane's clock-sink stage was added after the lane's views had been
+  written, the top's ECO round 1 was kept with `make -o` while round 2 was tried, and the
+  sign-off runs were separate commands.
 - The RC table misses requirement 7: lane 83.87% of 15,107 nets above 5 fF within 10% of
   extraction and 99 of the worst 1,000 setup endpoints more than 20 ps off (worst 52.6 ps);
   top 61.33% of 8,194 nets and 429 endpoints beyond 20 ps (worst 82.3 ps), own checks of
@@ -72,12 +67,15 @@ What is open, in order of weight:
   stage of both levels is above the table (lane tree setup 125 ps against 15 ps, see the
   targets): a miss. The stages cannot repair to such margins, since they are the largest loss of
   the worst 1,000 endpoints.
-- Mutant survivors that no short test reaches: six at the top (0, 19, 20, 93, 100 and 109 of
-  signoff-top-v2's draw) are redundant logic or change only internal timing that the interface
+- Mutant survivors that no short test reaches: five at the top in the draw on this RTL (0, 19,
+  20, 93 and 101 of run signoff-top-w-src; 0, 19, 20, 93 and 100 of signoff-top-v2's draw were
+  the same mutants) are redundant logic or change only internal timing that the interface
   leaves free, and the lane's 27 is equivalent (tests/equivalent_mutants/run.sh). The reasons
   are in runs/top_route_v.rst. The redundant logic itself (the demapper's `idle`, the `!done`
   term of `cross_start`, the reset of `loader_receive`, chain 1's branch of `map_pick`) was left
-  in, since this change set allows no other RTL change.
+  in, since the change sets allowed no other RTL change.
+- The deadline part of commit 14bfaed (a dropped frame sets no receive deadline) has no bench
+  run that fails before it.
 - The top bench takes 40.8 to 44.4 s for its 11 runs on this machine under load (about 9 of 15
   cores busy), against the 40 s that the sign-off command allows; sign-off's bench check passed
   in both release runs, but `tb/run.sh dmt_top` fails on the time under such load.
@@ -96,13 +94,13 @@ What is open, in order of weight:
 | scan shift | 100 MHz | shift-mode timing passes at both levels; the shift simulation passes through every chain of the final netlists (4 in the lane, 34 at the top) | signoff-lane-v2, signoff-top-v2, tests/scan_shift on lane-route-v and top-route-v |
 | SLVT share | at most 25% of cells | lane 3.43% (4,252 cells); die 3.37% (34,541 of 1,023,585 cells); the own check passes | own checks of signoff-lane-v2 and signoff-top-v2 |
 | starting utilization | 54% | lane 54.3% after placement (taps and macros counted), 57.8% routed | lane-route-v |
-| lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | 101,291 synthesized without buffers and ties (112,523 with them), 124,068 routed; the size check passes | signoff-lane-v, RTL 48a07b2 |
+| lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | RTL of 14bfaed: 101,630 synthesized without buffers and ties (112,883 with them); RTL 48a07b2: 101,291 (112,523), 124,068 routed, the size check passes | lane-route-w synthesis; signoff-lane-v |
 | top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,912 placed, 31,041 routed | top-route-v |
 | lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2; die 928.4 x 354.2 um, 328,865 um2; both goal checks pass | signoff-lane-v2, signoff-top-v2 |
-| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top) | signoff-lane-v2, signoff-top-v2 |
+| symbol period | at most 1,600 cycles | RTL of 14bfaed: `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top) | signoff-lane-w-src, signoff-top-w-src |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
-| mutants | 85% of 30 drawn, 70% of 20 control | lane 96.7% and 100% of control (survivor 27 is equivalent); top 90.0% and 85.0% of control (six survivors that no short test reaches, see the open items) | signoff-lane-v2, signoff-top-v2 |
-| coverage | 90% of lines and branches | lane 99.8% of lines and 99.0% of branches; top 97.7% and 96.0% | signoff-lane-v2, signoff-top-v2 |
+| mutants | 85% of 30 drawn, 70% of 20 control | RTL of 14bfaed: lane 96.7% and 100% of control (survivor 27 is equivalent); top 90.0% and 90.0% of control (five survivors that no short test reaches, see the open items) | signoff-lane-w-src and signoff-top-w-src (`--only bench,coverage,mutants`, commits 14bfaed and 1d2b9c1) |
+| coverage | 90% of lines and branches | RTL of 14bfaed: lane 99.8% of lines and 99.0% of branches; top 97.7% and 96.0% | signoff-lane-w-src, signoff-top-w-src |
 | clock trees | skew within the port-register window (30 ps between the levels) | lane: latency 326.2 ps, register skew 165.8 ps (two bank write registers behind their own buffers), port skew 40.8 ps, clocks check passes; top: `clk` to the top's registers 600.4 ps at SS and 357.7 ps at FF, lane pins within 10.4 ps at SS and 8.2 ps at FF (plan 5 ps), clocks check passes (latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps); flat timing puts the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF (window 30 ps) | signoff-lane-v2, signoff-top-v2, own checks of signoff-top-v2 |
 | routing | no overflow, no DRC | 0 router markers at both levels; drc (lane 74 of 368 windows, top 670 of 3,348, as the command draws them) and lvs pass at both | signoff-lane-v2, signoff-top-v2 |
 | static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane 0.64% (4.48 mV, 111.9 mW in the workload); top 0.85% on VSS and 0.77% on VDD (5.96 mV, 901.5 mW for the die with each lane's own power) | signoff-lane-v2, signoff-top-v2 |
