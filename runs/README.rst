@@ -583,3 +583,14 @@ diagnosis only.
      - not routed
      - 30,878
      - 4,300
+   * - lane-route-w
+     - RTL 14bfaed, scripts to abc5c19 (global route after 6369584, ECO round 1 after abc5c19), 8 threads, in lane-route-v's build folder
+     - dmt_lane
+     - synthesis to ECO round 1 (0 markers); round 2 not finished, its route of the changed nets stood at 460 markers (runs/lane_route_w.rst); no views or sign-off
+     - -23.1
+     - -105.1
+     - +8.2
+     - 0
+     - 0 markers after round 1
+     - 123,738 at global route
+     - 16,755 at global route

@@ -27,11 +27,16 @@ on this RTL (runs with `--only`, see the targets). The deadline part has no benc
 before it: a probe with the earlier frame still in its demap 57 cycles after the dropped
 boundary got its packet right on both RTLs.
 
-**Neither level is signed off on this RTL yet.** The lane is being laid out again (run
-lane-route-w, runs/lane_route_w.rst). Its global route and its first post-route ECO round each
-stopped on the router, and the flow changed for both (commits 6369584 and abc5c19). The top
-has not been run on the new lane. The last sign-off of both levels, on the RTL before this
-change (commits 48a07b2 and 6a26661), was:
+**Neither level is signed off on this RTL yet.** The lane's new layout (run lane-route-w,
+runs/lane_route_w.rst) reached the end of its first post-route ECO round with no router marker
+and setup at -23.1 ps at SS extracted (11 endpoints), hold +8.2 ps at FF. On the way its global
+route stopped in the router (GRT-0183) and its detailed route left a short to a bank, and the
+flow changed for both (commits 6369584 and abc5c19). The second ECO round, which has to win the
+setup back with every unchanged wire kept, did not route: its changed nets stood at 460 markers,
+mostly where its new slew buffers cross the crossbar area, and the script's marker rounds had
+not cleared them when this was written. So the lane has no final database, views or sign-off of
+this RTL, and the top has not been run on it. The last sign-off of both levels, on the RTL
+before this change (commits 48a07b2 and 6a26661), was:
 
 - Lane: run lane-route-v (runs/lane_route_v.rst). Run signoff-lane-v2 (`signoff run --release`,
   commit 4f054e6) said SIGNOFF PASS dmt_lane with 30 checks passed: setup +15.8 ps at SS, hold
@@ -53,6 +58,11 @@ What is open, in order of weight:
   the top on the new lane's views, both release runs, flat timing, the own checks, the scan
   shift and four-state checks and the hand-off package. The figures in the targets below are of
   the build before it unless a row names a run of this RTL.
+- The lane's global-route stage now repairs slew on placement wires, to keep clear of the
+  router's stop (GRT-0183), and extraction of lane-route-w then found 848 pins over the slew
+  limit at SS, against 25 in lane-route-v. The ECO rounds repair them, and round 2's new slew
+  buffers are the nets that it could not route. A repair on the guides that the router survives
+  has not been found; the next run of the lane has to settle this first.
 - Release 1.0 and one clean `make signoff`: the last signed-off build ran every stage from an
   empty folder, but the lane's clock-sink stage was added after the lane's views had been
   written, the top's ECO round 1 was kept with `make -o` while round 2 was tried, and the
