@@ -160,7 +160,15 @@ read_sdc $::env(SDC_FILE)
 # repair_design judges a net by its own estimate, which on the routed lane misses long nets whose
 # extracted far-end slew is over the limit (a 134-load net in the transmit buffer, bank read flops).
 # Each net still over at any corner is repaired once more on its own, with a wider margin.
+# ECO_SLEW_WIRE_UM also splits those nets' wires at that length: in the second round their wires
+# are the extracted ones, and the estimate of a read-data net from a bank's repair buffer across
+# the crossbar area to the read inverters (60 to 100 um, run lane-route-w) was under the limit
+# while extraction gave up to 651 ps at SS against 320, so the estimate alone buffered none.
 repair_design -slew_margin 10
+set slew_wire 0
+if {[info exists ::env(ECO_SLEW_WIRE_UM)] && $::env(ECO_SLEW_WIRE_UM) > 0} {
+  set slew_wire [sta::distance_ui_sta $::env(ECO_SLEW_WIRE_UM)]
+}
 set over [dict create]
 foreach corner $corners {
   foreach pin [slew_violators $corner] {
@@ -168,10 +176,85 @@ foreach corner $corners {
     dict set over [get_full_name $net] $net
   }
 }
-dict for {name net} $over {
-  rsz::repair_net_cmd $net 0 30 0
+set before_split [dict create]
+foreach inst [$block getInsts] {
+  dict set before_split [$inst getName] 1
 }
-puts "eco: [dict size $over] nets repaired again for slew"
+dict for {name net} $over {
+  rsz::repair_net_cmd $net $slew_wire 30 0
+}
+# A buffer that splits a wire lands on the wire's path, and for a read-data net from one bank
+# channel to another that is in a channel between banks: in run lane-route-w, the nets of such
+# buffers left three M4 spacing markers at a bank's pin edge that no marker round removed. Each
+# buffer that the split puts level with a macro therefore moves out of the macro's band, to the
+# core's side of it (below the bank row), and the legalizer places it there.
+if {$slew_wire > 0} {
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set die [$block getDieArea]
+  set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+  foreach inst [$block getInsts] {
+    if {[dict exists $before_split [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set level {}
+    foreach macro $macros {
+      if {$y >= [$macro yMin] && $y <= [$macro yMax]} {
+        lappend level $macro
+      }
+    }
+    if {![llength $level]} {
+      continue
+    }
+    set left [tcl::mathfunc::min {*}[lmap macro $level {$macro xMin}]]
+    set right [tcl::mathfunc::max {*}[lmap macro $level {$macro xMax}]]
+    if {$x < $left || $x > $right} {
+      continue
+    }
+    set bottom [tcl::mathfunc::min {*}[lmap macro $level {$macro yMin}]]
+    set top [tcl::mathfunc::max {*}[lmap macro $level {$macro yMax}]]
+    if {($bottom + $top) / 2 > $middle} {
+      set target [expr {$bottom - 2 * [$box getDY]}]
+    } else {
+      set target [expr {$top + [$box getDY]}]
+    }
+    puts "eco: split buffer [$inst getName] moves from [um $y] um out of the macros' band to [um $target] um"
+    $inst setLocation [$box xMin] $target
+  }
+}
+puts "eco: [dict size $over] nets repaired again for slew ([expr {$slew_wire > 0 ? "wires split at $::env(ECO_SLEW_WIRE_UM) um" : "no wire length"}])"
+# ECO_SLEW_DRIVER_BUFFER gives each net still over at any corner a buffer of that cell beside its
+# driver, which then drives the net's wire and loads in the driver's place: an AOI211x1 driving
+# one load 23 um away read 431 ps at its own output at SS (run lane-route-w), below the split
+# length and with no larger size to take.
+if {[info exists ::env(ECO_SLEW_DRIVER_BUFFER)] && $::env(ECO_SLEW_DRIVER_BUFFER) ne ""} {
+  set still [dict create]
+  foreach corner $corners {
+    foreach pin [slew_violators $corner] {
+      set net [get_nets -of_objects [get_pins $pin]]
+      dict set still [get_full_name $net] $net
+    }
+  }
+  set index 0
+  dict for {name net} $still {
+    set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+    if {$driver eq ""} {
+      error "eco: net $name over the slew limit has no driving pin"
+    }
+    set box [[[sta::sta_to_db_pin $driver] getInst] getBBox]
+    insert_buffer -net $net -buffer_cell $::env(ECO_SLEW_DRIVER_BUFFER) \
+      -location [list [um [$box xMin]] [um [$box yMin]]] -buffer_name eco_slew_buf_$index -net_name eco_slew_net_$index
+    puts "eco: net $name over the slew limit gets $::env(ECO_SLEW_DRIVER_BUFFER) beside its driver [get_full_name $driver]"
+    incr index
+  }
+}
 
 # Setup
 # Without pin swaps, gate cloning or buffer removal. A pin swap would reconnect routed nets in
@@ -362,8 +445,7 @@ puts "eco: [llength $changed] new or resized cells"
 # reroute (run lane-route-l) left setup at -11.1 ps extracted where the repair had it at +19.9 ps,
 # because every net's route changed; with the unchanged wires kept, only the changed nets move.
 # Should the router stop on a pin without an access point (DRT-1231, seen on scan flops' SE pins
-# with wires in place on the lanes of passes e and g), route_changes below removes that pin's net's
-# wires and runs again.
+# with wires in place), route_changes below lists that pin's net and the stage runs again.
 set touched [dict create]
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -407,41 +489,68 @@ if {[info exists ::env(ROUTE_THREADS)]} {
 set drc_report $reports/${::eco_name}_drc.rpt
 file delete -force $drc_report
 
-# Should the router stop on a pin with no access point (DRT-1231), that pin's net loses its wires
-# and the router runs again. The error returns to the script with its code only, so the router's
-# output is captured to find the pin. With wires in place, pin access found none on some scan
-# flops' SE pins (SDFHx1, whose SE pin has an M2 strap inside the cell) in every run so far.
-proc route_changes {drc_report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
+# Should the router stop on a pin with no access point (DRT-1231), that pin's net is added to a
+# list and the stage stops; make runs it again in a new session (flow/lane/stages.mk), which
+# removes the wires of every listed net before its first route. A second detailed_route in the
+# session that stopped was seen to start with the stopped route's markers, which no iteration or
+# marker round then removed (runs/lane_route_w.rst). The error returns to the script with its code only, so the
+# router's output is captured to find the pin. With wires in place, pin access found none on some
+# scan flops' SE pins (SDFHx1, whose SE pin has an M2 strap inside the cell) in most runs so far.
+set no_access_list $reports/${::eco_name}_no_access.txt
+if {[file exists $no_access_list]} {
+  set stream [open $no_access_list]
+  set listed [split [string trim [read $stream]] \n]
+  close $stream
+  foreach name $listed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of $no_access_list is not found"
     }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error $message
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    set split [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: router stopped on $pin, whose instance is not found"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco: router stopped on $pin, whose net has no wire to remove"
-    }
-    puts "eco: no access point on $pin, attempt $attempt: the wires of [$net getName] are routed again"
-    odb::dbWire_destroy [$net getWire]
   }
-  error "eco: the router stopped on pins without access eight times"
+  puts "eco: [llength $listed] nets listed for pins without access lose their wires ([join $listed {, }])"
 }
-route_changes $drc_report
+proc route_changes {drc_report no_access_list} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  set split [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: router stopped on $pin, whose instance is not found"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    error "eco: router stopped on $pin, which has no net"
+  }
+  if {[file exists $no_access_list]} {
+    set stream [open $no_access_list]
+    set listed [split [string trim [read $stream]] \n]
+    close $stream
+    if {[$net getName] in $listed} {
+      error "eco: router stopped on $pin again, whose net [$net getName] was routed anew"
+    }
+  }
+  set stream [open $no_access_list a]
+  puts $stream [$net getName]
+  close $stream
+  puts "eco: no access point on $pin: [$net getName] is listed in $no_access_list"
+  error "eco: the router stopped on a pin without access, the stage runs again"
+}
+route_changes $drc_report $no_access_list
 
 # Markers left by the router
 # The full route of the ECO on pass g ended with two markers, an M4 spacing between one signal net
@@ -543,13 +652,13 @@ for {set round 1} {$round <= 5} {incr round} {
     }
   }
   puts "eco: markers left, round $round: the wires of [llength $nets] nets are routed again ([join [lmap net [lrange $nets 0 29] {$net getName}] {, }])"
-  route_changes $drc_report
+  route_changes $drc_report $no_access_list
 }
 
 # Antennas
 if {[check_antennas -report_file $reports/${::eco_name}_antennas.rpt]} {
   repair_antennas -iterations 5 -ratio_margin 20
-  route_changes $drc_report
+  route_changes $drc_report $no_access_list
   check_antennas -report_file $reports/${::eco_name}_antennas.rpt
 }
 write_router_figures $drc_report ${::eco_name}_route

@@ -58,6 +58,26 @@ define pd_stage
 	  || { grep -v -e '^\[WARNING' -e '^\[INFO' $(2)/logs/$(3).out | tail -20; exit 1; }
 endef
 
+# An ECO round of either level that stops on a pin without an access point lists the pin's net and
+# says that the stage runs again (flow/lane/eco.tcl, flow/top/eco.tcl); it then runs in a new
+# session, up to four times, with the log of each stopped session kept beside the stage's own.
+define pd_stage_again
+	@mkdir -p $(2)/logs $(2)/reports
+	rm -f $(2)/reports/$(3)_no_access.txt $(2)/logs/$(3)_stopped_*.log
+	for attempt in 1 2 3 4; do \
+	  env TECH_LEF='$(TECH_LEF)' CELL_LEFS='$(CELL_LEFS)' PLACE_SITE='$(PLACE_SITE)' \
+	    MAKE_TRACKS='$(MAKE_TRACKS)' SET_RC_TCL='$(SET_RC_TCL)' \
+	    TAP_CELL_NAME='$(TAP_CELL_NAME)' TAP_DISTANCE_UM='$(TAP_DISTANCE_UM)' \
+	    TIELO_CELL_AND_PORT='$(TIELO_CELL_AND_PORT)' TIEHI_CELL_AND_PORT='$(TIEHI_CELL_AND_PORT)' \
+	    DONT_USE_CELLS='$(DONT_USE_CELLS)' RESULTS='$(2)' $(4) \
+	    $(OPENROAD) -no_init -exit -threads 8 -log $(2)/logs/$(3).log $(1) > $(2)/logs/$(3).out 2>&1 && exit 0; \
+	  grep -q 'the stage runs again' $(2)/logs/$(3).out \
+	    || { grep -v -e '^\[WARNING' -e '^\[INFO' $(2)/logs/$(3).out | tail -20; exit 1; }; \
+	  cp $(2)/logs/$(3).log $(2)/logs/$(3)_stopped_$$attempt.log; \
+	done; \
+	echo "$(3): stopped on pins without access four times"; exit 1
+endef
+
 LANE_ENV = NETLIST='$(LANE_NETLIST)' SDC_FILE='$(LANE_SDC)' ADDITIONAL_LEFS='$(MACRO_LEFS)' \
   SLOW_LIB_FILES='$(SLOW_LIB_FILES) $(MACRO_LIBS)' FAST_LIB_FILES='$(FAST_LIB_FILES) $(MACRO_LIBS)' \
   TYPICAL_LIB_FILES='$(TYPICAL_LIB_FILES) $(MACRO_LIBS)'
@@ -130,6 +150,11 @@ $(LANE_DIR)/5_2_route.odb: $(call stamps,flow/lane/route.tcl $(PD_COMMON) $(LANE
 LANE_ECO ?= 2
 ECO_REROUTE ?= all
 ECO_REROUTE2 ?= changed
+# The second round splits the wires of nets that its extraction finds over the slew limit at this
+# length (flow/lane/eco.tcl, "Slew"),
+ECO_SLEW_WIRE_UM ?= 40
+# and gives a net still over after that a buffer of this cell beside its driver.
+ECO_SLEW_DRIVER_BUFFER ?= BUFx4_ASAP7_75t_R
 ECO_INPUTS = $(call stamps,flow/lane/eco.tcl flow/lane/port_skew.tcl flow/lane/hold.tcl flow/lane/grt_layers.tcl \
   $(PD_COMMON) $(LANE_SDC))
 ECO_ENV = $(LANE_ENV) FILL_CELLS='$(FILL_CELLS)' HOLD_BUF_CELLS='$(HOLD_BUF_CELLS)'
@@ -143,11 +168,11 @@ $(LANE_DIR)/5_2_route.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(
 
 ifeq ($(LANE_ECO),1)
 $(LANE_DIR)/6_final.odb: $(ECO_INPUTS) $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.spef
-	$(call pd_stage,flow/lane/eco.tcl,$(LANE_DIR),5_3_eco,$(ECO_ENV) ECO_SOURCE=5_2_route \
+	$(call pd_stage_again,flow/lane/eco.tcl,$(LANE_DIR),5_3_eco,$(ECO_ENV) ECO_SOURCE=5_2_route \
 	  ECO_REROUTE=$(ECO_REROUTE) ECO_NAME=5_3_eco ECO_TARGET=6_final)
 else
 $(LANE_DIR)/5_3_eco.odb: $(ECO_INPUTS) $(LANE_DIR)/5_2_route.odb $(LANE_DIR)/5_2_route.spef
-	$(call pd_stage,flow/lane/eco.tcl,$(LANE_DIR),5_3_eco,$(ECO_ENV) ECO_SOURCE=5_2_route \
+	$(call pd_stage_again,flow/lane/eco.tcl,$(LANE_DIR),5_3_eco,$(ECO_ENV) ECO_SOURCE=5_2_route \
 	  ECO_REROUTE=$(ECO_REROUTE) ECO_NAME=5_3_eco ECO_TARGET=5_3_eco)
 
 $(LANE_DIR)/5_3_eco.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(LANE_DIR)/5_3_eco.odb
@@ -155,8 +180,9 @@ $(LANE_DIR)/5_3_eco.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(LA
 	  EXTRACT_STAGE=5_3_eco)
 
 $(LANE_DIR)/5_4_eco.odb: $(ECO_INPUTS) $(LANE_DIR)/5_3_eco.odb $(LANE_DIR)/5_3_eco.spef
-	$(call pd_stage,flow/lane/eco.tcl,$(LANE_DIR),5_4_eco,$(ECO_ENV) ECO_SOURCE=5_3_eco \
-	  ECO_REROUTE=$(ECO_REROUTE2) ECO_NAME=5_4_eco ECO_TARGET=5_4_eco)
+	$(call pd_stage_again,flow/lane/eco.tcl,$(LANE_DIR),5_4_eco,$(ECO_ENV) ECO_SOURCE=5_3_eco \
+	  ECO_REROUTE=$(ECO_REROUTE2) ECO_NAME=5_4_eco ECO_TARGET=5_4_eco ECO_SLEW_WIRE_UM=$(ECO_SLEW_WIRE_UM) \
+	  ECO_SLEW_DRIVER_BUFFER=$(ECO_SLEW_DRIVER_BUFFER))
 
 $(LANE_DIR)/5_4_eco.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(LANE_DIR)/5_4_eco.odb
 	$(call pd_stage,flow/lane/extract.tcl,$(LANE_DIR),5_4_extract,$(LANE_ENV) RCX_RULES='$(RCX_RULES)' \

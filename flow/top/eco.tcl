@@ -210,39 +210,66 @@ global_route -end_incremental -congestion_report_file $reports/${::eco_name}_con
 # Detailed route
 # The router routes the nets without wires and keeps the others in place. On the lane's ECO with
 # wires kept, pin access found no access point on the SE pin of a scan flop whose net was not
-# touched (DRT-1231), and the router stopped. That net then loses its wires too and the router runs
-# again. The error reaches the script with its code only, so the router's output is captured for
-# the pin's name.
-proc route_changed_nets {drc_report} {
-  set block [ord::get_db_block]
-  for {set attempt 1} {$attempt <= 8} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
-    set output [utl::teeStringEnd]
-    if {!$failed} {
-      return
+# touched (DRT-1231), and the router stopped. That pin's net is then added to a list and the stage
+# stops; make runs it again in a new session (flow/top/stages.mk), which removes the wires of every
+# listed net before its first route. A second detailed_route in the session that stopped was seen
+# on the lane to start with the stopped route's markers, which no iteration then removed
+# (runs/lane_route_w.rst). The error reaches the script with its code only, so the router's output
+# is captured for the pin's name.
+set no_access_list $reports/${::eco_name}_no_access.txt
+if {[file exists $no_access_list]} {
+  set stream [open $no_access_list]
+  set listed [split [string trim [read $stream]] \n]
+  close $stream
+  foreach name $listed {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco: net $name of $no_access_list is not found"
     }
-    if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
-      error $message
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
-    # The router prints the name as the database holds it, escapes included, as in the lane.
-    set split [string last / $pin]
-    set inst_name [string range $pin 0 [expr {$split - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
-    }
-    if {$inst eq "NULL"} {
-      error "eco: the router stopped on $pin, whose instance is not found"
-    }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    if {$net eq "NULL" || [$net getWire] eq "NULL"} {
-      error "eco: the router stopped on $pin, whose net has no wire to remove"
-    }
-    puts "eco: no access point on $pin (attempt $attempt), [$net getName] is routed again"
-    odb::dbWire_destroy [$net getWire]
   }
-  error "eco: the router stopped on pins without an access point eight times"
+  puts "eco: [llength $listed] nets listed for pins without access lose their wires ([join $listed {, }])"
+}
+proc route_changed_nets {drc_report no_access_list} {
+  set block [ord::get_db_block]
+  utl::teeStringBegin
+  set failed [catch {detailed_route -output_drc $drc_report -verbose 1} message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    return
+  }
+  if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+    error $message
+  }
+  # The router prints the name as the database holds it, escapes included, as in the lane.
+  set split [string last / $pin]
+  set inst_name [string range $pin 0 [expr {$split - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: the router stopped on $pin, whose instance is not found"
+  }
+  set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+  if {$net eq "NULL"} {
+    error "eco: the router stopped on $pin, which has no net"
+  }
+  if {[file exists $no_access_list]} {
+    set stream [open $no_access_list]
+    set listed [split [string trim [read $stream]] \n]
+    close $stream
+    if {[$net getName] in $listed} {
+      error "eco: the router stopped on $pin again, whose net [$net getName] was routed anew"
+    }
+  }
+  set stream [open $no_access_list a]
+  puts $stream [$net getName]
+  close $stream
+  puts "eco: no access point on $pin: [$net getName] is listed in $no_access_list"
+  error "eco: the router stopped on a pin without access, the stage runs again"
 }
 
 # Signal nets named by the router's markers
@@ -273,7 +300,7 @@ proc marker_nets {drc_report} {
 
 set drc_report $reports/${::eco_name}_drc.rpt
 file delete -force $drc_report
-route_changed_nets $drc_report
+route_changed_nets $drc_report $no_access_list
 
 # Markers
 # The nets that a marker names lose their wires and are routed again, twice at most. On the lane,
@@ -289,13 +316,13 @@ for {set round 1} {$round <= 2} {incr round} {
     }
   }
   puts "eco: markers left, round $round, [llength $nets] nets routed again"
-  route_changed_nets $drc_report
+  route_changed_nets $drc_report $no_access_list
 }
 
 # Antennas
 if {[check_antennas -report_file $reports/${::eco_name}_antennas.rpt]} {
   repair_antennas -iterations 5 -ratio_margin 20
-  route_changed_nets $drc_report
+  route_changed_nets $drc_report $no_access_list
   check_antennas -report_file $reports/${::eco_name}_antennas.rpt
 }
 write_router_figures $drc_report ${::eco_name}_route

@@ -61,11 +61,11 @@ $(TOP_DIR)/5_2_route.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(T
 
 $(TOP_DIR)/5_3_eco.odb: $(call stamps,flow/top/eco.tcl flow/top/grt_layers.tcl $(TOP_SCRIPTS) $(TOP_SDC)) \
 		$(TOP_DIR)/5_route.odb $(TOP_DIR)/5_2_route.spef $(LANE_VIEWS)
-	$(call pd_stage,flow/top/eco.tcl,$(TOP_DIR),5_3_eco,$(TOP_STAGE_ENV))
+	$(call pd_stage_again,flow/top/eco.tcl,$(TOP_DIR),5_3_eco,$(TOP_STAGE_ENV))
 
 $(TOP_DIR)/5_4_eco.odb: $(call stamps,flow/top/eco.tcl flow/top/grt_layers.tcl $(TOP_SCRIPTS) $(TOP_SDC)) \
 		$(TOP_DIR)/5_3_eco.odb $(LANE_VIEWS)
-	$(call pd_stage,flow/top/eco.tcl,$(TOP_DIR),5_4_eco,$(TOP_STAGE_ENV) ECO_NAME=5_4_eco ECO_SOURCE=5_3_eco \
+	$(call pd_stage_again,flow/top/eco.tcl,$(TOP_DIR),5_4_eco,$(TOP_STAGE_ENV) ECO_NAME=5_4_eco ECO_SOURCE=5_3_eco \
 	  ECO_SPEF=5_3_eco.spef ECO_SETUP_MARGIN=$(TOP_ECO2_SETUP_MARGIN))
 endif
 
