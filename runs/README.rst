@@ -584,13 +584,13 @@ diagnosis only.
      - 30,878
      - 4,300
    * - lane-route-w
-     - RTL 14bfaed, scripts to abc5c19 (global route after 6369584, ECO round 1 after abc5c19), 8 threads, in lane-route-v's build folder
+     - RTL 14bfaed, scripts to abc5c19 (global route after 6369584, ECO round 1 after abc5c19), ECO round 2 on of 5fcea4c, views 6f3d781, 8 threads, in lane-route-v's build folder
      - dmt_lane
-     - synthesis to ECO round 1 (0 markers); round 2 not finished, its route of the changed nets stood at 460 markers (runs/lane_route_w.rst); no views or sign-off
-     - -23.1
-     - -105.1
-     - +8.2
+     - synthesis to views; ECO round 2 ran four times (the route retried in a new session, slew nets split at 40 um, runs/lane_route_w.rst); figures of the final database by the flow's extraction
+     - +1.4
+     - 0.0
+     - +9.6
      - 0
-     - 0 markers after round 1
-     - 123,738 at global route
-     - 16,755 at global route
+     - 0 markers
+     - 124,165
+     - 16,845

@@ -27,16 +27,25 @@ on this RTL (runs with `--only`, see the targets). The deadline part has no benc
 before it: a probe with the earlier frame still in its demap 57 cycles after the dropped
 boundary got its packet right on both RTLs.
 
-**Neither level is signed off on this RTL yet.** The lane's new layout (run lane-route-w,
-runs/lane_route_w.rst) reached the end of its first post-route ECO round with no router marker
-and setup at -23.1 ps at SS extracted (11 endpoints), hold +8.2 ps at FF. On the way its global
-route stopped in the router (GRT-0183) and its detailed route left a short to a bank, and the
-flow changed for both (commits 6369584 and abc5c19). The second ECO round, which has to win the
-setup back with every unchanged wire kept, did not route: its changed nets stood at 460 markers,
-mostly where its new slew buffers cross the crossbar area, and the script's marker rounds had
-not cleared them when this was written. So the lane has no final database, views or sign-off of
-this RTL, and the top has not been run on it. The last sign-off of both levels, on the RTL
-before this change (commits 48a07b2 and 6a26661), was:
+**Neither level is signed off on this RTL yet.** The lane's new layout, run lane-route-w
+(runs/lane_route_w.rst), now reaches the end of its flow. The flow changed to get there:
+
+- Commits 6369584 and abc5c19: the global route stopped in the router (GRT-0183), and the
+  detailed route left a short to a bank.
+- Commit 5fcea4c, ECO round 2. An ECO round that stops on a pin without an access point now
+  runs again in a new session. Calling the router again in the session that had stopped left
+  460 markers, which no iteration removed. Round 2 also splits the wires of nets that
+  extraction finds over the slew limit, moves the new buffers out of the bank row, and gives a
+  net still over a buffer beside its driver.
+
+Round 2 routed its changed nets with 0 markers. By the flow's extraction the final lane has
++1.4 ps setup at SS and +9.6 ps hold at FF, with no pin over a slew or capacitance limit. Its
+views are committed (6f3d781). The scan shift simulation of its netlist passes through all four
+chains, and the four-state reset check passes.
+
+Still to run on this RTL: the lane's record and release runs of sign-off, the top's ECO on the
+new lane views, the top's runs, flat timing and the own checks. The last sign-off of both
+levels, on the RTL before this change (commits 48a07b2 and 6a26661), was:
 
 - Lane: run lane-route-v (runs/lane_route_v.rst). Run signoff-lane-v2 (`signoff run --release`,
   commit 4f054e6) said SIGNOFF PASS dmt_lane with 30 checks passed: setup +15.8 ps at SS, hold
@@ -54,15 +63,17 @@ The lane outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the d
 
 What is open, in order of weight:
 
-- Sign-off of both levels on the RTL of 14bfaed: the lane's layout (run lane-route-w), an ECO of
-  the top on the new lane's views, both release runs, flat timing, the own checks, the scan
+- Sign-off of both levels on the RTL of 14bfaed: the lane's record and release runs, an ECO of
+  the top on the new lane's views, the top's runs, flat timing, the own checks, the top's scan
   shift and four-state checks and the hand-off package. The figures in the targets below are of
   the build before it unless a row names a run of this RTL.
-- The lane's global-route stage now repairs slew on placement wires, to keep clear of the
-  router's stop (GRT-0183), and extraction of lane-route-w then found 848 pins over the slew
-  limit at SS, against 25 in lane-route-v. The ECO rounds repair them, and round 2's new slew
-  buffers are the nets that it could not route. A repair on the guides that the router survives
-  has not been found; the next run of the lane has to settle this first.
+- The lane's global-route stage repairs slew on placement wires, to keep clear of the router's
+  stop (GRT-0183). Extraction of lane-route-w then found 848 pins over the slew limit at SS,
+  against 25 in lane-route-v. The ECO rounds repair them now, and round 2 has to split long
+  extracted wires to do it. A repair on the guides that the router survives has not been
+  found. The lane's final setup (+1.4 ps at SS in the flow's extraction) leaves little room.
+- Every run of the lane's ECO round 2 stops once on the same scan flop's SE pin
+  (DRT-1231) and runs again in a new session, which repeats about 10 minutes of repairs.
 - Release 1.0 and one clean `make signoff`: the last signed-off build ran every stage from an
   empty folder, but the lane's clock-sink stage was added after the lane's views had been
   written, the top's ECO round 1 was kept with `make -o` while round 2 was tried, and the
