@@ -586,10 +586,10 @@ diagnosis only.
    * - lane-route-w
      - RTL 14bfaed, scripts to abc5c19 (global route after 6369584, ECO round 1 after abc5c19), ECO round 2 on of 5fcea4c, views 6f3d781, 8 threads, in lane-route-v's build folder
      - dmt_lane
-     - synthesis to views; ECO round 2 ran four times (the route retried in a new session, slew nets split at 40 um, runs/lane_route_w.rst); figures of the final database by the flow's extraction
+     - synthesis to GDS and views; ECO round 2 ran four times (the route retried in a new session, slew nets split at 40 um, runs/lane_route_w.rst); record run signoff-lane-w-record (9e8871e) and sign-off signoff-lane-w (release, commit 9e8871e): SIGNOFF PASS
      - +1.4
      - 0.0
-     - +9.6
+     - +8.8
      - 0
      - 0 markers
      - 124,165

@@ -195,6 +195,24 @@ Commits 5fcea4c and 6f3d781 name the scripts. Round 1's database and SPEF were k
 the session before with ``make -o``. They were built by the same round-1 code: the new
 variables are not set for round 1, and its full reroute never stopped on a pin.
 
+Sign-off
+--------
+
+``signoff run signoff/dmt_lane.toml --record --only
+bench,size,placement,routing,power,slack,exceptions,constrained`` (run signoff-lane-w-record, 26
+minutes at ``-j 6``) came first, because the wire length had moved from 693,069 to 669,273 um.
+It wrote the figures of commit 9e8871e. The release run that followed (run signoff-lane-w,
+``--release -j 7``, 50 minutes, beside the top's ECO) said::
+
+  SIGNOFF PASS dmt_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Its figures: setup +1.4 ps at SS, +105.3 ps at TT and +155.8 ps at FF; hold +8.8 ps at FF and
++18.6 ps at SS in both modes; 111.6 mW and 0.64% IR drop (4.48 mV); clock latency 316.3 ps,
+register skew 92.8 ps, port skew 13.7 ps and clock slew 40.3 ps; drc on 74 of 368 windows and
+lvs pass; mutants 96.7% and 100% of control (survivor 27, the equivalent one). The scan shift
+simulation of ``6_final.v`` passed through its four chains (3,681 flops each), and the
+four-state reset check passed.
+
 What this run leaves open
 -------------------------
 

@@ -11,7 +11,7 @@ distributor. It is built on the ASAP7 kit at a 1.0 GHz core clock.
 
 ![Routed lane partition, banks along the back edge and pins on the spine edge](runs/dmt_lane_route.png)
 
-The lane partition after detailed routing, both post-route ECO rounds and fill (run lane-route-v, RTL 48a07b2, before its clock-sink stage).
+The lane partition after detailed routing, both post-route ECO rounds, the clock-sink stage and fill (run lane-route-w, RTL 14bfaed, final database).
 
 ## Status
 
@@ -27,8 +27,8 @@ on this RTL (runs with `--only`, see the targets). The deadline part has no benc
 before it: a probe with the earlier frame still in its demap 57 cycles after the dropped
 boundary got its packet right on both RTLs.
 
-**Neither level is signed off on this RTL yet.** The lane's new layout, run lane-route-w
-(runs/lane_route_w.rst), now reaches the end of its flow. The flow changed to get there:
+**The lane is signed off on this RTL; the top is not yet.** The lane's new layout, run
+lane-route-w (runs/lane_route_w.rst), needed flow changes to reach the end:
 
 - Commits 6369584 and abc5c19: the global route stopped in the router (GRT-0183), and the
   detailed route left a short to a bank.
@@ -38,14 +38,23 @@ boundary got its packet right on both RTLs.
   extraction finds over the slew limit, moves the new buffers out of the bank row, and gives a
   net still over a buffer beside its driver.
 
-Round 2 routed its changed nets with 0 markers. By the flow's extraction the final lane has
-+1.4 ps setup at SS and +9.6 ps hold at FF, with no pin over a slew or capacitance limit. Its
-views are committed (6f3d781). The scan shift simulation of its netlist passes through all four
-chains, and the four-state reset check passes.
+Results on this RTL:
 
-Still to run on this RTL: the lane's record and release runs of sign-off, the top's ECO on the
-new lane views, the top's runs, flat timing and the own checks. The last sign-off of both
-levels, on the RTL before this change (commits 48a07b2 and 6a26661), was:
+- Lane: run signoff-lane-w (`signoff run --release`, commit 9e8871e, on the lane views of
+  6f3d781) said SIGNOFF PASS dmt_lane with 30 checks passed. Setup +1.4 ps at SS, hold
+  +8.8 ps at FF, IR drop 0.64%, 111.6 mW. Record run signoff-lane-w-record (9e8871e) came
+  first, because the wire length had moved 3.4%. The scan shift simulation of the lane's
+  netlist passes through all four chains, and the four-state reset check passes.
+- Top: its post-route ECO round 1 ran again on the new lane views, with the top's floorplan to
+  route kept from top-route-v (`make -o`). It routed 780 nets with 0 markers, at +6.8 ps setup
+  at SS and +17.9 ps hold at FF by the flow's extraction. Its views are committed (abfb2f3). Its
+  release run of sign-off was still running when this was written. Its four-state reset check
+  passes. Its scan shift simulation failed to link (Verilator's hierarchical build lost the
+  lane's model) and is being run again.
+
+Still to run on this RTL: the top's sign-off, flat timing, the own checks of the top, and the
+hand-off package. The last sign-off of both levels, on the RTL before this change (commits
+48a07b2 and 6a26661), was:
 
 - Lane: run lane-route-v (runs/lane_route_v.rst). Run signoff-lane-v2 (`signoff run --release`,
   commit 4f054e6) said SIGNOFF PASS dmt_lane with 30 checks passed: setup +15.8 ps at SS, hold
@@ -63,10 +72,9 @@ The lane outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the d
 
 What is open, in order of weight:
 
-- Sign-off of both levels on the RTL of 14bfaed: the lane's record and release runs, an ECO of
-  the top on the new lane's views, the top's runs, flat timing, the own checks, the top's scan
-  shift and four-state checks and the hand-off package. The figures in the targets below are of
-  the build before it unless a row names a run of this RTL.
+- Sign-off of the top on the RTL of 14bfaed: its release run, flat timing, its own checks, its
+  scan shift simulation and the hand-off package (views/MANIFEST is still that of the build
+  before). Rows of the targets below that name no run of this RTL give the build before it.
 - The lane's global-route stage repairs slew on placement wires, to keep clear of the router's
   stop (GRT-0183). Extraction of lane-route-w then found 848 pins over the slew limit at SS,
   against 25 in lane-route-v. The ECO rounds repair them now, and round 2 has to split long
@@ -108,23 +116,23 @@ What is open, in order of weight:
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | sign-off +15.8 ps setup at SS (+103.5 at TT, +148.4 at FF), SIGNOFF PASS under `--release`; stages: -3.0 ps placed, -3.0 ps after the tree, +11.0 ps at global route, -12.5 ps routed, +4.2 ps after ECO round 1, +15.8 ps after round 2 | signoff-lane-v2 (4f054e6, build lane-route-v) |
+| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | RTL of 14bfaed: sign-off +1.4 ps setup at SS (+105.3 at TT, +155.8 at FF), SIGNOFF PASS under `--release`; stages: -4.7 ps placed, +0.3 ps after the tree, +55.5 ps at global route (the stage's own figure, not checked again), -22.7 ps routed, -23.1 ps after ECO round 1, +1.4 ps after round 2 and the clock-sink stage | signoff-lane-w (9e8871e, build lane-route-w) |
 | core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | sign-off +10.3 ps at SS (+119.3 at TT, +168.6 at FF), SIGNOFF PASS under `--release`; flow figures: -40.9 ps placed (the tap solver's lane select across the die), -15.6 ps after the tree, -15.1 ps at global route, -38.6 ps routed (77 endpoints), +10.3 ps after ECO round 1, the final database | signoff-top-v2 (b6a93a1, build top-route-v) |
-| hold at FF | no violation | lane +5.3 ps at FF and +21.7 ps at SS, both modes; top +18.0 ps at FF and +22.4 ps at SS, both modes; flat timing +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off), +11.2 ps in the top at FF | signoff-lane-v2, signoff-top-v2, own checks of signoff-top-v2 |
-| fabric clock | 250 MHz, asynchronous | crossings pass at both levels, the top's with the host-stream gate flop's entry (listed, not verified) | signoff-lane-v2, signoff-top-v2 |
-| scan shift | 100 MHz | shift-mode timing passes at both levels; the shift simulation passes through every chain of the final netlists (4 in the lane, 34 at the top) | signoff-lane-v2, signoff-top-v2, tests/scan_shift on lane-route-v and top-route-v |
+| hold at FF | no violation | lane (RTL of 14bfaed) +8.8 ps at FF and +18.6 ps at SS, both modes; top (build before) +18.0 ps at FF and +22.4 ps at SS, both modes; flat timing of the build before +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off), +11.2 ps in the top at FF | signoff-lane-w, signoff-top-v2, own checks of signoff-top-v2 |
+| fabric clock | 250 MHz, asynchronous | crossings pass at both levels, the top's with the host-stream gate flop's entry (listed, not verified) | signoff-lane-w, signoff-top-v2 |
+| scan shift | 100 MHz | shift-mode timing passes in the lane of 14bfaed and at the top of the build before; the shift simulation passes through the 4 chains of the lane of 14bfaed (3,681 flops each) and through the 34 chains of the build before at the top | signoff-lane-w, signoff-top-v2, tests/scan_shift on lane-route-w and top-route-v |
 | SLVT share | at most 25% of cells | lane 3.43% (4,252 cells); die 3.37% (34,541 of 1,023,585 cells); the own check passes | own checks of signoff-lane-v2 and signoff-top-v2 |
-| starting utilization | 54% | lane 54.3% after placement (taps and macros counted), 57.8% routed | lane-route-v |
-| lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | RTL of 14bfaed: 101,630 synthesized without buffers and ties (112,883 with them); RTL 48a07b2: 101,291 (112,523), 124,068 routed, the size check passes | lane-route-w synthesis; signoff-lane-v |
+| starting utilization | 54% | RTL of 14bfaed: lane 57.7% routed; lane-route-v 54.3% after placement (taps and macros counted), 57.8% routed | signoff-lane-w, lane-route-v |
+| lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | RTL of 14bfaed: 101,630 synthesized without buffers and ties (112,883 with them), 124,165 routed, the size check passes | signoff-lane-w |
 | top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,912 placed, 31,041 routed | top-route-v |
-| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2; die 928.4 x 354.2 um, 328,865 um2; both goal checks pass | signoff-lane-v2, signoff-top-v2 |
+| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2; die 928.4 x 354.2 um, 328,865 um2; both goal checks pass | signoff-lane-w, signoff-top-v2 |
 | symbol period | at most 1,600 cycles | RTL of 14bfaed: `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top) | signoff-lane-w-src, signoff-top-w-src |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
 | mutants | 85% of 30 drawn, 70% of 20 control | RTL of 14bfaed: lane 96.7% and 100% of control (survivor 27 is equivalent); top 90.0% and 90.0% of control (five survivors that no short test reaches, see the open items) | signoff-lane-w-src and signoff-top-w-src (`--only bench,coverage,mutants`, commits 14bfaed and 1d2b9c1) |
 | coverage | 90% of lines and branches | RTL of 14bfaed: lane 99.8% of lines and 99.0% of branches; top 97.7% and 96.0% | signoff-lane-w-src, signoff-top-w-src |
-| clock trees | skew within the port-register window (30 ps between the levels) | lane: latency 326.2 ps, register skew 165.8 ps (two bank write registers behind their own buffers), port skew 40.8 ps, clocks check passes; top: `clk` to the top's registers 600.4 ps at SS and 357.7 ps at FF, lane pins within 10.4 ps at SS and 8.2 ps at FF (plan 5 ps), clocks check passes (latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps); flat timing puts the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF (window 30 ps) | signoff-lane-v2, signoff-top-v2, own checks of signoff-top-v2 |
-| routing | no overflow, no DRC | 0 router markers at both levels; drc (lane 74 of 368 windows, top 670 of 3,348, as the command draws them) and lvs pass at both | signoff-lane-v2, signoff-top-v2 |
-| static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane 0.64% (4.48 mV, 111.9 mW in the workload); top 0.85% on VSS and 0.77% on VDD (5.96 mV, 901.5 mW for the die with each lane's own power) | signoff-lane-v2, signoff-top-v2 |
+| clock trees | skew within the port-register window (30 ps between the levels) | lane of 14bfaed: latency 316.3 ps, register skew 92.8 ps, port skew 13.7 ps, clock slew 40.3 ps, clocks check passes; top of the build before: `clk` to the top's registers 600.4 ps at SS and 357.7 ps at FF, lane pins within 10.4 ps at SS and 8.2 ps at FF (plan 5 ps), clocks check passes (latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps); flat timing puts the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF (window 30 ps) | signoff-lane-w, signoff-top-v2, own checks of signoff-top-v2 |
+| routing | no overflow, no DRC | 0 router markers at both levels; drc (lane 74 of 368 windows, top 670 of 3,348, as the command draws them) and lvs pass at both | signoff-lane-w, signoff-top-v2 |
+| static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane of 14bfaed 0.64% (4.48 mV, 111.6 mW in the workload); top of the build before 0.85% on VSS and 0.77% on VDD (5.96 mV, 901.5 mW for the die with each lane's own power) | signoff-lane-w, signoff-top-v2 |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 83.87% of 15,107 nets, 99 endpoints beyond 20 ps (worst 52.6 ps); top 61.33% of 8,194 nets, 429 beyond 20 ps (worst 82.3 ps); missed, see the open items | own checks of signoff-lane-v2 and signoff-top-v2 |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | met at both levels (no endpoint fails sign-off). The margins that the losses call for exceed the table at every stage, a miss: lane tree 125 ps setup and 60 ps hold against 15 and 12, global route 65 and 35 against 10 and 12, detailed route 65 and 35 against the ECO's 20 and 10, placement 235 and 70 against 0; top tree 120 and 30 against 0 and 20, global route 130 and 35 against 0 and 15, route 130 and 35 against 30 and 20, placement 355 and 70 against 0 | own checks of signoff-lane-v2 and signoff-top-v2 (margins, margin_table; the top's stages from replay top-replay-v) |
 | flat timing across the levels | the levels' own results hold when timed together | met at SS and FF (func): setup +5.4 ps at worst at SS (top into lane 4), +28.0 ps in the top; hold +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off), +11.2 ps in the top at FF; the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF | own checks of signoff-top-v2 |
