@@ -50,7 +50,8 @@ Results on this RTL:
   at SS and +17.9 ps hold at FF by the flow's extraction. Its views are committed (abfb2f3). Its
   release run of sign-off was still running when this was written. Its four-state reset check
   passes. Its scan shift simulation failed to link (Verilator's hierarchical build lost the
-  lane's model) and is being run again.
+  lane's model). Its second try was stopped, to keep memory for the release run, and has not
+  run again yet.
 
 Still to run on this RTL: the top's sign-off, flat timing, the own checks of the top, and the
 hand-off package. The last sign-off of both levels, on the RTL before this change (commits
