@@ -87,15 +87,16 @@ What is open, in order of weight:
   empty folder, but the lane's clock-sink stage was added after the lane's views had been
   written, the top's ECO round 1 was kept with `make -o` while round 2 was tried, and the
   sign-off runs were separate commands.
-- The RC table misses requirement 7: lane 83.87% of 15,107 nets above 5 fF within 10% of
-  extraction and 99 of the worst 1,000 setup endpoints more than 20 ps off (worst 52.6 ps);
-  top 61.33% of 8,194 nets and 429 endpoints beyond 20 ps (worst 82.3 ps), own checks of
-  signoff-lane-v2 and signoff-top-v2. Only table fits have been tried (runs/rc_breakdown_i.rst); global-route
-  layer settings matched to detailed route and coupling by layer were not.
+- The RC table misses requirement 7: lane 81.43% of 14,624 nets above 5 fF within 10% of
+  extraction and 194 of the worst 1,000 setup endpoints more than 20 ps off (worst 42.1 ps),
+  own checks of signoff-lane-w; top 61.33% of 8,194 nets and 429 endpoints beyond 20 ps (worst
+  82.3 ps), own checks of signoff-top-v2. Only table fits have been tried
+  (runs/rc_breakdown_i.rst); global-route layer settings matched to detailed route and coupling
+  by layer were not.
 - The stage margin table is the one the stages repair to (flow/margins.tcl), and the own check
-  `margin_table` compares it with the margins that a build's losses call for. On this build every
-  stage of both levels is above the table (lane tree setup 125 ps against 15 ps, see the
-  targets): a miss. The stages cannot repair to such margins, since they are the largest loss of
+  `margin_table` compares it with the margins that a build's losses call for. On the lane of
+  14bfaed and the top of the build before, every stage is above the table (lane tree setup 85 ps
+  against 15 ps, see the targets): a miss. The stages cannot repair to such margins, since they are the largest loss of
   the worst 1,000 endpoints.
 - Mutant survivors that no short test reaches: five at the top in the draw on this RTL (0, 19,
   20, 93 and 101 of run signoff-top-w-src; 0, 19, 20, 93 and 100 of signoff-top-v2's draw were
@@ -122,7 +123,7 @@ What is open, in order of weight:
 | hold at FF | no violation | lane (RTL of 14bfaed) +8.8 ps at FF and +18.6 ps at SS, both modes; top (build before) +18.0 ps at FF and +22.4 ps at SS, both modes; flat timing of the build before +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off), +11.2 ps in the top at FF | signoff-lane-w, signoff-top-v2, own checks of signoff-top-v2 |
 | fabric clock | 250 MHz, asynchronous | crossings pass at both levels, the top's with the host-stream gate flop's entry (listed, not verified) | signoff-lane-w, signoff-top-v2 |
 | scan shift | 100 MHz | shift-mode timing passes in the lane of 14bfaed and at the top of the build before; the shift simulation passes through the 4 chains of the lane of 14bfaed (3,681 flops each) and through the 34 chains of the build before at the top | signoff-lane-w, signoff-top-v2, tests/scan_shift on lane-route-w and top-route-v |
-| SLVT share | at most 25% of cells | lane 3.43% (4,252 cells); die 3.37% (34,541 of 1,023,585 cells); the own check passes | own checks of signoff-lane-v2 and signoff-top-v2 |
+| SLVT share | at most 25% of cells | lane of 14bfaed 3.24% (4,021 of 124,165 cells); die of the build before 3.37% (34,541 of 1,023,585 cells); the own check passes at both | own checks of signoff-lane-w and signoff-top-v2 |
 | starting utilization | 54% | RTL of 14bfaed: lane 57.7% routed; lane-route-v 54.3% after placement (taps and macros counted), 57.8% routed | signoff-lane-w, lane-route-v |
 | lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | RTL of 14bfaed: 101,630 synthesized without buffers and ties (112,883 with them), 124,165 routed, the size check passes | signoff-lane-w |
 | top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,912 placed, 31,041 routed | top-route-v |
@@ -134,8 +135,8 @@ What is open, in order of weight:
 | clock trees | skew within the port-register window (30 ps between the levels) | lane of 14bfaed: latency 316.3 ps, register skew 92.8 ps, port skew 13.7 ps, clock slew 40.3 ps, clocks check passes; top of the build before: `clk` to the top's registers 600.4 ps at SS and 357.7 ps at FF, lane pins within 10.4 ps at SS and 8.2 ps at FF (plan 5 ps), clocks check passes (latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps); flat timing puts the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF (window 30 ps) | signoff-lane-w, signoff-top-v2, own checks of signoff-top-v2 |
 | routing | no overflow, no DRC | 0 router markers at both levels; drc (lane 74 of 368 windows, top 670 of 3,348, as the command draws them) and lvs pass at both | signoff-lane-w, signoff-top-v2 |
 | static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane of 14bfaed 0.64% (4.48 mV, 111.6 mW in the workload); top of the build before 0.85% on VSS and 0.77% on VDD (5.96 mV, 901.5 mW for the die with each lane's own power) | signoff-lane-w, signoff-top-v2 |
-| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane 83.87% of 15,107 nets, 99 endpoints beyond 20 ps (worst 52.6 ps); top 61.33% of 8,194 nets, 429 beyond 20 ps (worst 82.3 ps); missed, see the open items | own checks of signoff-lane-v2 and signoff-top-v2 |
-| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | met at both levels (no endpoint fails sign-off). The margins that the losses call for exceed the table at every stage, a miss: lane tree 125 ps setup and 60 ps hold against 15 and 12, global route 65 and 35 against 10 and 12, detailed route 65 and 35 against the ECO's 20 and 10, placement 235 and 70 against 0; top tree 120 and 30 against 0 and 20, global route 130 and 35 against 0 and 15, route 130 and 35 against 30 and 20, placement 355 and 70 against 0 | own checks of signoff-lane-v2 and signoff-top-v2 (margins, margin_table; the top's stages from replay top-replay-v) |
+| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane of 14bfaed 81.43% of 14,624 nets, 194 endpoints beyond 20 ps (worst 42.1 ps); top of the build before 61.33% of 8,194 nets, 429 beyond 20 ps (worst 82.3 ps); missed, see the open items | own checks of signoff-lane-w and signoff-top-v2 |
+| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | met at both levels (no endpoint fails sign-off). The margins that the losses call for exceed the table at every stage, a miss: lane of 14bfaed tree 85 ps setup and 30 ps hold against 15 and 12, global route 60 and 35 against 10 and 12, detailed route 60 and 35 against the ECO's 20 and 10, placement 140 and 60 against 0; top of the build before tree 120 and 30 against 0 and 20, global route 130 and 35 against 0 and 15, route 130 and 35 against 30 and 20, placement 355 and 70 against 0 | own checks of signoff-lane-w and signoff-top-v2 (margins, margin_table; the top's stages from replay top-replay-v) |
 | flat timing across the levels | the levels' own results hold when timed together | met at SS and FF (func): setup +5.4 ps at worst at SS (top into lane 4), +28.0 ps in the top; hold +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off), +11.2 ps in the top at FF; the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF | own checks of signoff-top-v2 |
 
 ## Building
