@@ -49,9 +49,9 @@ Results on this RTL:
   route kept from top-route-v (`make -o`). It routed 780 nets with 0 markers, at +6.8 ps setup
   at SS and +17.9 ps hold at FF by the flow's extraction. Its views are committed (abfb2f3). Its
   release run of sign-off was still running when this was written. Its four-state reset check
-  passes. Its scan shift simulation failed to link (Verilator's hierarchical build lost the
-  lane's model). Its second try was stopped, to keep memory for the release run, and has not
-  run again yet.
+  passes. Its scan shift simulation passes through all 34 chains; a first try had failed to
+  link in a build folder left from an earlier run (Verilator's hierarchical build lost the
+  lane's model), and passed once that folder was removed.
 
 Still to run on this RTL: the top's sign-off, flat timing, the own checks of the top, and the
 hand-off package. The last sign-off of both levels, on the RTL before this change (commits
@@ -73,9 +73,8 @@ The lane outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the d
 
 What is open, in order of weight:
 
-- Sign-off of the top on the RTL of 14bfaed: its release run, flat timing, its own checks, its
-  scan shift simulation and the hand-off package (views/MANIFEST is still that of the build
-  before). Rows of the targets below that name no run of this RTL give the build before it.
+- Sign-off of the top on the RTL of 14bfaed: its release run, flat timing, its own checks and
+  the hand-off package (views/MANIFEST is still that of the build before). Rows of the targets below that name no run of this RTL give the build before it.
 - The lane's global-route stage repairs slew on placement wires, to keep clear of the router's
   stop (GRT-0183). Extraction of lane-route-w then found 848 pins over the slew limit at SS,
   against 25 in lane-route-v. The ECO rounds repair them now, and round 2 has to split long
@@ -122,7 +121,7 @@ What is open, in order of weight:
 | core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | sign-off +10.3 ps at SS (+119.3 at TT, +168.6 at FF), SIGNOFF PASS under `--release`; flow figures: -40.9 ps placed (the tap solver's lane select across the die), -15.6 ps after the tree, -15.1 ps at global route, -38.6 ps routed (77 endpoints), +10.3 ps after ECO round 1, the final database | signoff-top-v2 (b6a93a1, build top-route-v) |
 | hold at FF | no violation | lane (RTL of 14bfaed) +8.8 ps at FF and +18.6 ps at SS, both modes; top (build before) +18.0 ps at FF and +22.4 ps at SS, both modes; flat timing of the build before +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off), +11.2 ps in the top at FF | signoff-lane-w, signoff-top-v2, own checks of signoff-top-v2 |
 | fabric clock | 250 MHz, asynchronous | crossings pass at both levels, the top's with the host-stream gate flop's entry (listed, not verified) | signoff-lane-w, signoff-top-v2 |
-| scan shift | 100 MHz | shift-mode timing passes in the lane of 14bfaed and at the top of the build before; the shift simulation passes through the 4 chains of the lane of 14bfaed (3,681 flops each) and through the 34 chains of the build before at the top | signoff-lane-w, signoff-top-v2, tests/scan_shift on lane-route-w and top-route-v |
+| scan shift | 100 MHz | shift-mode timing passes in the lane of 14bfaed and at the top of the build before; the shift simulation passes through the 4 chains of the lane (3,681 flops each) and the 34 chains of the top, both on the final netlists of 14bfaed | signoff-lane-w, signoff-top-v2, tests/scan_shift on lane-route-w and the top's ECO on it |
 | SLVT share | at most 25% of cells | lane of 14bfaed 3.24% (4,021 of 124,165 cells); die of the build before 3.37% (34,541 of 1,023,585 cells); the own check passes at both | own checks of signoff-lane-w and signoff-top-v2 |
 | starting utilization | 54% | RTL of 14bfaed: lane 57.7% routed; lane-route-v 54.3% after placement (taps and macros counted), 57.8% routed | signoff-lane-w, lane-route-v |
 | lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | RTL of 14bfaed: 101,630 synthesized without buffers and ties (112,883 with them), 124,165 routed, the size check passes | signoff-lane-w |
