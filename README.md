@@ -49,9 +49,9 @@ Results on this RTL:
   route kept from top-route-v (`make -o`). It routed 780 nets with 0 markers, at +6.8 ps setup
   at SS and +17.9 ps hold at FF by the flow's extraction. Its views are committed (abfb2f3). Its
   release run of sign-off was still running when this was written. Its four-state reset check
-  passes. Its scan shift simulation passes through all 34 chains; a first try had failed to
-  link in a build folder left from an earlier run (Verilator's hierarchical build lost the
-  lane's model), and passed once that folder was removed.
+  passes. Its scan shift simulation passes through all 34 chains on a third try from an empty
+  build folder; the first had failed to link (Verilator's hierarchical build lost the lane's
+  model) for a reason not found.
 
 Still to run on this RTL: the top's sign-off, flat timing, the own checks of the top, and the
 hand-off package. The last sign-off of both levels, on the RTL before this change (commits
