@@ -594,3 +594,14 @@ diagnosis only.
      - 0 markers
      - 124,165
      - 16,845
+   * - top-eco-w
+     - RTL 14bfaed and 6a26661, floorplan to route of top-route-v kept with ``make -o``, ECO round 1 and views on lane-route-w's views (6f3d781) with the scripts of 5fcea4c, views abfb2f3, 8 threads
+     - dmt_top
+     - ECO round 1 to GDS and views (runs/top_eco_w.rst); sign-off signoff-top-w (release): SIGNOFF FAIL on macros only, the top's database holding lane-route-v's abstract
+     - +6.8
+     - 0.0
+     - +16.9
+     - 0
+     - 0 markers
+     - 31,059
+     - 4,321

@@ -27,7 +27,7 @@ on this RTL (runs with `--only`, see the targets). The deadline part has no benc
 before it: a probe with the earlier frame still in its demap 57 cycles after the dropped
 boundary got its packet right on both RTLs.
 
-**The lane is signed off on this RTL; the top is not yet.** The lane's new layout, run
+**The lane is signed off on this RTL; the top is not.** The lane's new layout, run
 lane-route-w (runs/lane_route_w.rst), needed flow changes to reach the end:
 
 - Commits 6369584 and abc5c19: the global route stopped in the router (GRT-0183), and the
@@ -45,17 +45,20 @@ Results on this RTL:
   +8.8 ps at FF, IR drop 0.64%, 111.6 mW. Record run signoff-lane-w-record (9e8871e) came
   first, because the wire length had moved 3.4%. The scan shift simulation of the lane's
   netlist passes through all four chains, and the four-state reset check passes.
-- Top: its post-route ECO round 1 ran again on the new lane views, with the top's floorplan to
-  route kept from top-route-v (`make -o`). It routed 780 nets with 0 markers, at +6.8 ps setup
-  at SS and +17.9 ps hold at FF by the flow's extraction. Its views are committed (abfb2f3). Its
-  release run of sign-off was still running when this was written. Its four-state reset check
-  passes. Its scan shift simulation passes through all 34 chains on a third try from an empty
-  build folder; the first had failed to link (Verilator's hierarchical build lost the lane's
-  model) for a reason not found.
+- Top: run top-eco-w (runs/top_eco_w.rst) ran its post-route ECO round 1 again on the new lane
+  views, with the top's floorplan to route kept from top-route-v (`make -o`). The round routed
+  780 nets with 0 markers. Its views are committed (abfb2f3). Run signoff-top-w (`signoff run
+  --release`) said **SIGNOFF FAIL dmt_top**: 30 checks passed and `macros` failed. The top's
+  database still holds the lane abstract from lane-route-v, whose obstructions differ from
+  lane-route-w's LEF in 11 places. So the top has to be laid out again from its floorplan. Every
+  other check passed: setup +6.8 ps at SS, hold +16.9 ps at FF, 899.0 mW, IR drop 0.85%, drc,
+  lvs and levels. The scan shift simulation passes through all 34 chains, on a third try from an
+  empty build folder. The first try had failed to link (Verilator's hierarchical build lost the
+  lane's model), for a reason that was not found. The four-state reset check passes.
 
-Still to run on this RTL: the top's sign-off, flat timing, the own checks of the top, and the
-hand-off package. The last sign-off of both levels, on the RTL before this change (commits
-48a07b2 and 6a26661), was:
+Still to do on this RTL: the top's layout from its floorplan on the new lane views, its release
+run, flat timing and the hand-off package. The last sign-off of both levels, on the RTL before
+this change (commits 48a07b2 and 6a26661), was:
 
 - Lane: run lane-route-v (runs/lane_route_v.rst). Run signoff-lane-v2 (`signoff run --release`,
   commit 4f054e6) said SIGNOFF PASS dmt_lane with 30 checks passed: setup +15.8 ps at SS, hold
@@ -73,8 +76,11 @@ The lane outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the d
 
 What is open, in order of weight:
 
-- Sign-off of the top on the RTL of 14bfaed: its release run, flat timing, its own checks and
-  the hand-off package (views/MANIFEST is still that of the build before). Rows of the targets below that name no run of this RTL give the build before it.
+- Sign-off of the top on the RTL of 14bfaed. Keeping its floorplan to route across a change of
+  the lane's LEF fails sign-off's `macros` check (run signoff-top-w), so the top must be laid out
+  again from its floorplan. After that come its release run, flat timing, its own checks and the
+  hand-off package (views/MANIFEST is still that of the build before). Rows of the targets below
+  that name no run of this RTL give the build before.
 - The lane's global-route stage repairs slew on placement wires, to keep clear of the router's
   stop (GRT-0183). Extraction of lane-route-w then found 848 pins over the slew limit at SS,
   against 25 in lane-route-v. The ECO rounds repair them now, and round 2 has to split long
