@@ -63,11 +63,14 @@ latency 597.6 ps, port skew 29.1 ps, clock slew 38.0 ps, drc and lvs pass, level
 The own checks (``scripts/run_own_checks.sh top`` with the lane's sign-off folder only, while
 the release ran): cell_mix passes; rc_fit misses (61.36% of 8,211 nets within 10%, 377 of the
 worst 1,000 endpoints beyond 20 ps, worst 82.7 ps); margins passes; margin_table misses with the
-same 8 derived margins as signoff-top-v2's build. Flat timing had waited for memory while the
-release ran and was still running at the end of the session.
+same 8 derived margins as signoff-top-v2's build. Flat timing waited for memory while the
+release ran. At SS (func) it was met: setup +1.4 ps at worst, inside each lane as in its own
+sign-off, +24.0 ps in the top and +2.6 ps at worst into a lane (lane 0); hold +23.0 ps; the
+lanes' registers -9.2 to +2.2 ps from the top's. The FF session was still running at the end of
+the session.
 
 What this run leaves open
 -------------------------
 
 - The top's layout from its floorplan on lane-route-w's views, and its release run.
-- Flat timing across the levels of this build.
+- Flat timing of this build at FF.

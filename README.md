@@ -56,8 +56,12 @@ Results on this RTL:
   empty build folder. The first try had failed to link (Verilator's hierarchical build lost the
   lane's model), for a reason that was not found. The four-state reset check passes.
 
+Flat timing of the lanes of lane-route-w in the top of top-eco-w is met at SS (func): setup
++1.4 ps at worst, inside each lane as in its own sign-off, +2.6 ps into a lane, +24.0 ps in the
+top; hold +23.0 ps (own check flat_func_slow). Its FF session did not finish in the session.
+
 Still to do on this RTL: the top's layout from its floorplan on the new lane views, its release
-run, flat timing and the hand-off package. The last sign-off of both levels, on the RTL before
+run, flat timing of that build and the hand-off package. The last sign-off of both levels, on the RTL before
 this change (commits 48a07b2 and 6a26661), was:
 
 - Lane: run lane-route-v (runs/lane_route_v.rst). Run signoff-lane-v2 (`signoff run --release`,
