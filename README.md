@@ -61,7 +61,11 @@ Flat timing of the lanes of lane-route-w in the top of top-eco-w is met at SS (f
 top; hold +23.0 ps (own check flat_func_slow). Its FF session did not finish in the session.
 
 Still to do on this RTL: the top's layout from its floorplan on the new lane views, its release
-run, flat timing of that build and the hand-off package. The last sign-off of both levels, on the RTL before
+run, flat timing of that build and the hand-off package. The build folder of lane-route-w and
+top-eco-w went with the machine it was on, so both levels are being built again from an empty
+folder at commit 8fbedcb (`make -j2 NUM_CORES=8 lane-final lane-views top-final top-views`,
+started 2026-12-27); the figures above are those of the lost builds until that run's records
+replace them. The last sign-off of both levels, on the RTL before
 this change (commits 48a07b2 and 6a26661), was:
 
 - Lane: run lane-route-v (runs/lane_route_v.rst). Run signoff-lane-v2 (`signoff run --release`,
