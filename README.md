@@ -27,8 +27,8 @@ on this RTL (runs with `--only`, see the targets). The deadline part has no benc
 before it: a probe with the earlier frame still in its demap 57 cycles after the dropped
 boundary got its packet right on both RTLs.
 
-**The lane is signed off on this RTL; the top is not.** The lane's new layout, run
-lane-route-w (runs/lane_route_w.rst), needed flow changes to reach the end:
+**Layout of this RTL.** The lane is the layout of run lane-route-w (runs/lane_route_w.rst),
+which needed these flow changes to reach the end:
 
 - Commits 6369584 and abc5c19: the global route stopped in the router (GRT-0183), and the
   detailed route left a short to a bank.
@@ -38,34 +38,27 @@ lane-route-w (runs/lane_route_w.rst), needed flow changes to reach the end:
   extraction finds over the slew limit, moves the new buffers out of the bank row, and gives a
   net still over a buffer beside its driver.
 
-Results on this RTL:
+Run lane-route-x (runs/lane_route_x.rst) built that lane again from an empty folder at commit
+9ae136b: every stage gave lane-route-w's figures, and its seven views equal the committed ones
+byte for byte. The top is run top-route-x (runs/top_route_x.rst), laid out from synthesis on
+those views: setup +20.1 ps at SS and hold +15.3 ps at FF in the flow's extraction after ECO
+round 1, 0 router markers. Its views are committed at a2de6df. No ECO script or metal patch
+outside the flow's stages was used on either level.
 
-- Lane: run signoff-lane-w (`signoff run --release`, commit 9e8871e, on the lane views of
-  6f3d781) said SIGNOFF PASS dmt_lane with 30 checks passed. Setup +1.4 ps at SS, hold
-  +8.8 ps at FF, IR drop 0.64%, 111.6 mW. Record run signoff-lane-w-record (9e8871e) came
-  first, because the wire length had moved 3.4%. The scan shift simulation of the lane's
-  netlist passes through all four chains, and the four-state reset check passes.
-- Top: run top-eco-w (runs/top_eco_w.rst) ran its post-route ECO round 1 again on the new lane
-  views, with the top's floorplan to route kept from top-route-v (`make -o`). The round routed
-  780 nets with 0 markers. Its views are committed (abfb2f3). Run signoff-top-w (`signoff run
-  --release`) said **SIGNOFF FAIL dmt_top**: 30 checks passed and `macros` failed. The top's
-  database still holds the lane abstract from lane-route-v, whose obstructions differ from
-  lane-route-w's LEF in 11 places. So the top has to be laid out again from its floorplan. Every
-  other check passed: setup +6.8 ps at SS, hold +16.9 ps at FF, 899.0 mW, IR drop 0.85%, drc,
-  lvs and levels. The scan shift simulation passes through all 34 chains, on a third try from an
-  empty build folder. The first try had failed to link (Verilator's hierarchical build lost the
-  lane's model), for a reason that was not found. The four-state reset check passes.
+Sign-off on this RTL:
 
-Flat timing of the lanes of lane-route-w in the top of top-eco-w is met at SS (func): setup
-+1.4 ps at worst, inside each lane as in its own sign-off, +2.6 ps into a lane, +24.0 ps in the
-top; hold +23.0 ps (own check flat_func_slow). Its FF session did not finish in the session.
+- Lane: the release run signoff-lane-x on lane-route-x is running. Run signoff-lane-w
+  (`signoff run --release`, commit 9e8871e) had said SIGNOFF PASS dmt_lane with 30 checks on
+  lane-route-w, whose build folder is gone: setup +1.4 ps at SS, hold +8.8 ps at FF, IR drop
+  0.64%, 111.6 mW. The scan shift simulation of lane-route-x's netlist passes through all four
+  chains.
+- Top: no release run yet. A first reading, signoff-top-x-try (`--only
+  placement,routing,slack,clocks,electrical,record`, no sign-off), passed all six checks:
+  setup +23.0 ps at SS, hold +19.5 ps at FF. Run signoff-top-w had failed `macros` on
+  top-eco-w, whose floorplan to route was kept from the top before on lane-route-v's abstract
+  (runs/top_eco_w.rst); top-route-x replaces that build.
 
-Still to do on this RTL: the top's layout from its floorplan on the new lane views, its release
-run, flat timing of that build and the hand-off package. The build folder of lane-route-w and
-top-eco-w went with the machine it was on, so both levels are being built again from an empty
-folder at commit 8fbedcb (`make -j2 NUM_CORES=8 lane-final lane-views top-final top-views`,
-started 2026-12-27); the figures above are those of the lost builds until that run's records
-replace them. The last sign-off of both levels, on the RTL before
+The last sign-off of both levels, on the RTL before
 this change (commits 48a07b2 and 6a26661), was:
 
 - Lane: run lane-route-v (runs/lane_route_v.rst). Run signoff-lane-v2 (`signoff run --release`,
@@ -84,11 +77,10 @@ The lane outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the d
 
 What is open, in order of weight:
 
-- Sign-off of the top on the RTL of 14bfaed. Keeping its floorplan to route across a change of
-  the lane's LEF fails sign-off's `macros` check (run signoff-top-w), so the top must be laid out
-  again from its floorplan. After that come its release run, flat timing, its own checks and the
-  hand-off package (views/MANIFEST is still that of the build before). Rows of the targets below
-  that name no run of this RTL give the build before.
+- Sign-off of both levels on the RTL of 14bfaed, on lane-route-x and top-route-x: the release
+  runs, flat timing, the own checks and the hand-off package (views/MANIFEST is still that of
+  the build before). Rows of the targets below that name no run of this RTL give the build
+  before.
 - The lane's global-route stage repairs slew on placement wires, to keep clear of the router's
   stop (GRT-0183). Extraction of lane-route-w then found 848 pins over the slew limit at SS,
   against 25 in lane-route-v. The ECO rounds repair them now, and round 2 has to split long
