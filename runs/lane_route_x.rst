@@ -54,4 +54,4 @@ insertion figures), each written in a session of its own, are byte for byte thos
 on the committed copies, was laid out on this lane's views, and nothing under views/dmt_lane
 changed.
 
-SIGNOFF_LANE
+Sign-off of this build is in progress (run signoff-lane-x, `signoff run --release -j 12`).

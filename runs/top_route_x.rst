@@ -64,4 +64,4 @@ signoff-top-x-try, 32 minutes beside the lane's ECO round 1), said SIGNOFF PARTI
 checks passed: setup +23.0 ps at SS, hold +19.5 ps at FF, 557,140 um of wire (555,881 recorded),
 record within 2%. It is no sign-off.
 
-SIGNOFF_TOP
+The release run (signoff-top-x) follows the lane's.
