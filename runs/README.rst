@@ -605,3 +605,25 @@ diagnosis only.
      - 0 markers
      - 31,059
      - 4,321
+   * - lane-route-x
+     - commit 9ae136b (RTL 14bfaed, scripts of 5fcea4c), from an empty folder, 8 threads
+     - dmt_lane
+     - synthesis to GDS and views, every figure and view as lane-route-w's (runs/lane_route_x.rst); sign-off signoff-lane-x (release, commit a2de6df): SIGNOFF PASS
+     - +1.4
+     - 0.0
+     - +8.8
+     - 0
+     - 0 markers
+     - 124,165
+     - 16,845
+   * - top-route-x
+     - commit 9ae136b (RTL 14bfaed and 6a26661, scripts of 5fcea4c), from an empty folder on lane-route-w's committed views, 8 threads, views a2de6df
+     - dmt_top
+     - synthesis to GDS and views, ECO round 1 as the final database (runs/top_route_x.rst); first reading signoff-top-x-try (``--only``, six checks passed)
+     - +23.0
+     - 0.0
+     - +19.5
+     - 0
+     - 0 markers
+     - 31,126
+     - 4,326

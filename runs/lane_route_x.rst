@@ -54,4 +54,21 @@ insertion figures), each written in a session of its own, are byte for byte thos
 on the committed copies, was laid out on this lane's views, and nothing under views/dmt_lane
 changed.
 
-Sign-off of this build is in progress (run signoff-lane-x, `signoff run --release -j 12`).
+Sign-off
+--------
+
+``signoff run signoff/dmt_lane.toml --release -j 12`` (run signoff-lane-x, commit a2de6df, 04:55
+to 05:38, beside the netlist checks below) said::
+
+  SIGNOFF PASS dmt_lane: 30 passed; not applicable: frozen, antenna, levels, faults
+
+Every figure equals signoff-lane-w's, so the record check passed against the figures of commit
+9e8871e with no record run: setup +1.4 ps at SS, +105.3 ps at TT and +155.8 ps at FF; hold
++8.8 ps at FF and +18.6 ps at SS in both modes; 111.6 mW and 0.64% IR drop (4.48 mV); clock
+latency 316.3 ps, register skew 92.8 ps, port skew 13.7 ps and clock slew 40.3 ps; 669,273 um
+of wire; drc on 74 of 368 windows (258 rules) and lvs pass; lines 99.8%, branches 99.0%,
+mutants 96.7% and 100% of control.
+
+The scan shift simulation of ``6_final.v`` (``tests/scan_shift/run.sh --simulator verilator``)
+passed through its four chains (3,681 flops each), the four-state reset check of the netlist
+passed, and the sweep of the equivalent mutant (tests/equivalent_mutants/run.sh) passed.

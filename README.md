@@ -47,14 +47,16 @@ outside the flow's stages was used on either level.
 
 Sign-off on this RTL:
 
-- Lane: the release run signoff-lane-x on lane-route-x is running. Run signoff-lane-w
-  (`signoff run --release`, commit 9e8871e) had said SIGNOFF PASS dmt_lane with 30 checks on
-  lane-route-w, whose build folder is gone: setup +1.4 ps at SS, hold +8.8 ps at FF, IR drop
-  0.64%, 111.6 mW. The scan shift simulation of lane-route-x's netlist passes through all four
-  chains.
+- Lane: run signoff-lane-x (`signoff run --release`, commit a2de6df, on lane-route-x) said
+  SIGNOFF PASS dmt_lane with 30 checks passed, every figure equal to signoff-lane-w's on
+  lane-route-w: setup +1.4 ps at SS, hold +8.8 ps at FF, IR drop 0.64%, 111.6 mW. The scan
+  shift simulation of its netlist passes through all four chains, and the four-state reset
+  check passes.
 - Top: no release run yet. A first reading, signoff-top-x-try (`--only
   placement,routing,slack,clocks,electrical,record`, no sign-off), passed all six checks:
-  setup +23.0 ps at SS, hold +19.5 ps at FF. Run signoff-top-w had failed `macros` on
+  setup +23.0 ps at SS, hold +19.5 ps at FF. The release run signoff-top-x is running. The
+  scan shift simulation of top-route-x's netlist passes through all 34 chains at the first try,
+  and the four-state reset check passes. Run signoff-top-w had failed `macros` on
   top-eco-w, whose floorplan to route was kept from the top before on lane-route-v's abstract
   (runs/top_eco_w.rst); top-route-x replaces that build.
 
