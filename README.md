@@ -96,14 +96,14 @@ What is open, in order of weight:
   sign-off runs were separate commands.
 - The RC table misses requirement 7: lane 81.43% of 14,624 nets above 5 fF within 10% of
   extraction and 194 of the worst 1,000 setup endpoints more than 20 ps off (worst 42.1 ps),
-  own checks of signoff-lane-w; top 61.36% of 8,211 nets and 377 endpoints beyond 20 ps (worst
-  82.7 ps), own checks of signoff-top-w. Only table fits have been tried
+  own checks of signoff-lane-x; top 62.91% of 8,162 nets and 516 endpoints beyond 20 ps (worst
+  68.6 ps), own checks on the folder of signoff-top-x-try. Only table fits have been tried
   (runs/rc_breakdown_i.rst); global-route layer settings matched to detailed route and coupling
   by layer were not.
 - The stage margin table is the one the stages repair to (flow/margins.tcl), and the own check
-  `margin_table` compares it with the margins that a build's losses call for. On the lane of
-  14bfaed and the top of the build before, every stage is above the table (lane tree setup 85 ps
-  against 15 ps, see the targets): a miss. The stages cannot repair to such margins, since they are the largest loss of
+  `margin_table` compares it with the margins that a build's losses call for. On lane-route-x
+  and top-route-x every stage is above the table (lane tree setup 85 ps against 15 ps, top tree
+  setup 135 ps against 0, see the targets): a miss. The stages cannot repair to such margins, since they are the largest loss of
   the worst 1,000 endpoints.
 - Mutant survivors that no short test reaches: five at the top in the draw on this RTL (0, 19,
   20, 93 and 101 of run signoff-top-w-src; 0, 19, 20, 93 and 100 of signoff-top-v2's draw were
@@ -142,8 +142,8 @@ What is open, in order of weight:
 | clock trees | skew within the port-register window (30 ps between the levels) | lane of 14bfaed: latency 316.3 ps, register skew 92.8 ps, port skew 13.7 ps, clock slew 40.3 ps, clocks check passes; top of the build before: `clk` to the top's registers 600.4 ps at SS and 357.7 ps at FF, lane pins within 10.4 ps at SS and 8.2 ps at FF (plan 5 ps), clocks check passes (latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps); flat timing puts the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF (window 30 ps) | signoff-lane-w, signoff-top-v2, own checks of signoff-top-v2 |
 | routing | no overflow, no DRC | 0 router markers at both levels; drc (lane 74 of 368 windows, top 670 of 3,348, as the command draws them) and lvs pass at both | signoff-lane-w, signoff-top-v2 |
 | static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane of 14bfaed 0.64% (4.48 mV, 111.6 mW in the workload); top of the build before 0.85% on VSS and 0.77% on VDD (5.96 mV, 901.5 mW for the die with each lane's own power) | signoff-lane-w, signoff-top-v2 |
-| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane of 14bfaed 81.43% of 14,624 nets, 194 endpoints beyond 20 ps (worst 42.1 ps); top of top-eco-w 61.36% of 8,211 nets, 377 beyond 20 ps (worst 82.7 ps); missed, see the open items | own checks of signoff-lane-w and signoff-top-w |
-| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | met at both levels (no endpoint fails sign-off). The margins that the losses call for exceed the table at every stage, a miss: lane of 14bfaed tree 85 ps setup and 30 ps hold against 15 and 12, global route 60 and 35 against 10 and 12, detailed route 60 and 35 against the ECO's 20 and 10, placement 140 and 60 against 0; top (signoff-top-v2's and signoff-top-w's builds alike) tree 120 and 30 against 0 and 20, global route 130 and 35 against 0 and 15, route 130 and 35 against 30 and 20, placement 355 and 70 against 0 | own checks of signoff-lane-w, signoff-top-v2 and signoff-top-w (margins, margin_table; the top's stages from replay top-replay-v) |
+| RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane of 14bfaed 81.43% of 14,624 nets, 194 endpoints beyond 20 ps (worst 42.1 ps); top of top-route-x 62.91% of 8,162 nets, 516 beyond 20 ps (worst 68.6 ps); missed, see the open items | own checks of signoff-lane-x and of signoff-top-x-try's folder |
+| stage margins | no endpoint that met its margin after CTS or global route fails sign-off | met at both levels (no endpoint fails sign-off). The margins that the losses call for exceed the table at every stage, a miss: lane of 14bfaed tree 85 ps setup and 30 ps hold against 15 and 12, global route 60 and 35 against 10 and 12, detailed route 60 and 35 against the ECO's 20 and 10, placement 140 and 60 against 0; top of top-route-x tree 135 and 30 against 0 and 20, global route 115 and 30 against 0 and 15, route 115 and 30 against 30 and 20, placement 315 and 40 against 0 | own checks of signoff-lane-x and of signoff-top-x-try's folder (margins, margin_table) |
 | flat timing across the levels | the levels' own results hold when timed together | met at SS and FF (func): setup +5.4 ps at worst at SS (top into lane 4), +28.0 ps in the top; hold +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off), +11.2 ps in the top at FF; the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF | own checks of signoff-top-v2 |
 
 ## Building
