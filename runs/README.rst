@@ -619,7 +619,7 @@ diagnosis only.
    * - top-route-x
      - commit 9ae136b (RTL 14bfaed and 6a26661, scripts of 5fcea4c), from an empty folder on lane-route-w's committed views, 8 threads, views a2de6df
      - dmt_top
-     - synthesis to GDS and views, ECO round 1 as the final database (runs/top_route_x.rst); first reading signoff-top-x-try (``--only``, six checks passed)
+     - synthesis to GDS and views, ECO round 1 as the final database (runs/top_route_x.rst); first reading signoff-top-x-try (``--only``, six checks passed); sign-off signoff-top-x (release, commit 1a9fe48): SIGNOFF PASS
      - +23.0
      - 0.0
      - +19.5

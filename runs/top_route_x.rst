@@ -64,4 +64,57 @@ signoff-top-x-try, 32 minutes beside the lane's ECO round 1), said SIGNOFF PARTI
 checks passed: setup +23.0 ps at SS, hold +19.5 ps at FF, 557,140 um of wire (555,881 recorded),
 record within 2%. It is no sign-off.
 
-The release run (signoff-top-x) follows the lane's.
+``signoff run signoff/dmt_top.toml --release -j 12`` (run signoff-top-x, commit 1a9fe48 with the
+README commits after it, 05:39 to 07:18, after the lane's release run signoff-lane-x) said::
+
+  SIGNOFF PASS dmt_top: 31 passed; not applicable: frozen, antenna, faults
+
+The record check passed against runs/signoff.csv with no record run (cell area 4,325.7 um2 and
+557,139 um of wire, both within 2%). Its figures: setup +23.0 ps at SS, +123.5 ps at TT and
++169.3 ps at FF; hold +19.5 ps at FF and +41.6 ps at SS in both modes; 899.1 mW for the die and
+0.82% IR drop (5.75 mV); clock latency 588.7 ps, register skew 90.2 ps, port skew 42.4 ps and
+clock slew 43.9 ps; drc on 670 of 3,348 windows and lvs pass; macros (the database's lane
+abstract against the lane's LEF) and levels (signoff-lane-x) pass; lines 97.7%, branches 96.0%,
+mutants 90.0% and 90.0% of control.
+
+The scan shift simulation of the final netlist (``tests/scan_shift/run.sh --simulator verilator
+--top dmt_top build/dmt_top/6_final.odb build/dmt_lane/6_final.v``) passed through its 34
+chains at the first try, in an empty folder (15 minutes), and the four-state reset check of the
+netlist passed.
+
+Own checks
+----------
+
+``scripts/run_own_checks.sh top`` ran on the folder of signoff-top-x-try and the lane's release
+folder (``TOP_SIGNOFF=build/signoff_try/top_x LANE_SIGNOFF=build/signoff/dmt_lane
+OWN_CHECKS_OUT=build/own_checks_try``), beside the top's release run, with ``FLAT_MEMORY_GB=20``
+so that a flat session (12 GB) could start beside it. Both folders hold sign-off's extraction of
+the final databases that the release judged; the release's own folder was not read by them.
+
+- cell_mix passes.
+- rc_fit misses: 62.91% of 8,162 nets above 5 fF within 10% of extraction, and 516 of the worst
+  1,000 setup endpoints more than 20 ps off (worst 68.6 ps).
+- margins passes (no endpoint that met its margin after the tree or global route fails
+  sign-off); margin_table misses: placement 315 ps setup and 40 ps hold, tree 135 and 30,
+  global route 115 and 30, route 115 and 30, against the table's 0 and 0, 0 and 20, 0 and 15,
+  30 and 20.
+- flat_func_slow passes (12.6 minutes): setup +1.4 ps at worst inside a lane, as in its own
+  sign-off, +19.2 ps from the top into a lane, +36.5 ps from a lane to the top, +25.0 ps in the
+  top; hold +26.9 ps; the lanes' registers -1.5 to +10.3 ps from the top's.
+- flat_func_fast passes (13.1 minutes): hold +9.6 ps inside lane 0 (+8.8 ps in the lane's own
+  sign-off), +10.5 ps from the top into a lane, +19.5 ps in the top; the lanes' registers +9.8
+  to +18.5 ps from the top's.
+
+The lane's own checks (signoff-lane-x's folder) gave signoff-lane-w's figures: rc_fit misses
+(81.43% of 14,624 nets, 194 endpoints beyond 20 ps, worst 42.1 ps) and margin_table misses with
+the same 8 margins. ``scripts/run_own_checks.sh selftest`` (the checks on their faulty cases, each seen to fail)
+passed.
+
+What this run leaves open
+-------------------------
+
+- The top relies on ECO round 1 for setup: global route ends at -47.1 ps and the routed top at
+  -56.2 ps on the tap bus from the tap solver to lane 0.
+- rc_fit and margin_table miss (signoff/pending).
+- The top's stages read the lane's views from a copy of the committed ones rather than from the
+  lane's build folder, so this build is not one plain ``make`` from an empty folder.

@@ -45,20 +45,21 @@ those views: setup +20.1 ps at SS and hold +15.3 ps at FF in the flow's extracti
 round 1, 0 router markers. Its views are committed at a2de6df. No ECO script or metal patch
 outside the flow's stages was used on either level.
 
-Sign-off on this RTL:
+**Both levels are signed off on this RTL** (SIGNOFF PASS at both):
 
 - Lane: run signoff-lane-x (`signoff run --release`, commit a2de6df, on lane-route-x) said
   SIGNOFF PASS dmt_lane with 30 checks passed, every figure equal to signoff-lane-w's on
   lane-route-w: setup +1.4 ps at SS, hold +8.8 ps at FF, IR drop 0.64%, 111.6 mW. The scan
   shift simulation of its netlist passes through all four chains, and the four-state reset
   check passes.
-- Top: no release run yet. A first reading, signoff-top-x-try (`--only
-  placement,routing,slack,clocks,electrical,record`, no sign-off), passed all six checks:
-  setup +23.0 ps at SS, hold +19.5 ps at FF. The release run signoff-top-x is running. The
-  scan shift simulation of top-route-x's netlist passes through all 34 chains at the first try,
-  and the four-state reset check passes. Run signoff-top-w had failed `macros` on
-  top-eco-w, whose floorplan to route was kept from the top before on lane-route-v's abstract
-  (runs/top_eco_w.rst); top-route-x replaces that build.
+- Top: run signoff-top-x (`signoff run --release`, commit 1a9fe48, on top-route-x and
+  lane-route-x) said SIGNOFF PASS dmt_top with 31 checks passed: setup +23.0 ps at SS, hold
+  +19.5 ps at FF, IR drop 0.82%, 899.1 mW for the die, drc on 670 windows and lvs pass, macros
+  and levels pass. The scan shift simulation of its netlist passes through all 34 chains, and
+  the four-state reset check passes. Flat timing of the two builds is met at SS and FF (own
+  checks, see the targets). Run signoff-top-w had failed `macros` on top-eco-w, whose floorplan
+  to route was kept from the top before on lane-route-v's abstract (runs/top_eco_w.rst);
+  top-route-x replaces that build.
 
 The last sign-off of both levels, on the RTL before
 this change (commits 48a07b2 and 6a26661), was:
@@ -79,10 +80,6 @@ The lane outline is 220.3 x 157.7 um (34,740 um2, goal at most 34,750) and the d
 
 What is open, in order of weight:
 
-- Sign-off of both levels on the RTL of 14bfaed, on lane-route-x and top-route-x: the release
-  runs, flat timing, the own checks and the hand-off package (views/MANIFEST is still that of
-  the build before). Rows of the targets below that name no run of this RTL give the build
-  before.
 - The lane's global-route stage repairs slew on placement wires, to keep clear of the router's
   stop (GRT-0183). Extraction of lane-route-w then found 848 pins over the slew limit at SS,
   against 25 in lane-route-v. The ECO rounds repair them now, and round 2 has to split long
@@ -90,10 +87,10 @@ What is open, in order of weight:
   found. The lane's final setup (+1.4 ps at SS in the flow's extraction) leaves little room.
 - Every run of the lane's ECO round 2 stops once on the same scan flop's SE pin
   (DRT-1231) and runs again in a new session, which repeats about 10 minutes of repairs.
-- Release 1.0 and one clean `make signoff`: the last signed-off build ran every stage from an
-  empty folder, but the lane's clock-sink stage was added after the lane's views had been
-  written, the top's ECO round 1 was kept with `make -o` while round 2 was tried, and the
-  sign-off runs were separate commands.
+- Release 1.0 and one clean `make signoff`: lane-route-x and top-route-x ran every stage from
+  an empty folder, but the top's stages read the lane's committed views from a folder of their
+  own (`LANE_DIR` and `make -o`, runs/top_route_x.rst) while the lane was built again, and the
+  sign-off runs and own checks were separate commands.
 - The RC table misses requirement 7: lane 81.43% of 14,624 nets above 5 fF within 10% of
   extraction and 194 of the worst 1,000 setup endpoints more than 20 ps off (worst 42.1 ps),
   own checks of signoff-lane-x; top 62.91% of 8,162 nets and 516 endpoints beyond 20 ps (worst
@@ -125,26 +122,26 @@ What is open, in order of weight:
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
-| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | RTL of 14bfaed: sign-off +1.4 ps setup at SS (+105.3 at TT, +155.8 at FF), SIGNOFF PASS under `--release`; stages: -4.7 ps placed, +0.3 ps after the tree, +55.5 ps at global route (the stage's own figure, not checked again), -22.7 ps routed, -23.1 ps after ECO round 1, +1.4 ps after round 2 and the clock-sink stage | signoff-lane-w (9e8871e, build lane-route-w) |
-| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | sign-off +10.3 ps at SS (+119.3 at TT, +168.6 at FF), SIGNOFF PASS under `--release`; flow figures: -40.9 ps placed (the tap solver's lane select across the die), -15.6 ps after the tree, -15.1 ps at global route, -38.6 ps routed (77 endpoints), +10.3 ps after ECO round 1, the final database | signoff-top-v2 (b6a93a1, build top-route-v) |
-| hold at FF | no violation | lane (RTL of 14bfaed) +8.8 ps at FF and +18.6 ps at SS, both modes; top (build before) +18.0 ps at FF and +22.4 ps at SS, both modes; flat timing of the build before +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off), +11.2 ps in the top at FF | signoff-lane-w, signoff-top-v2, own checks of signoff-top-v2 |
-| fabric clock | 250 MHz, asynchronous | crossings pass at both levels, the top's with the host-stream gate flop's entry (listed, not verified) | signoff-lane-w, signoff-top-v2 |
-| scan shift | 100 MHz | shift-mode timing passes in the lane of 14bfaed and at the top of the build before; the shift simulation passes through the 4 chains of the lane (3,681 flops each) and the 34 chains of the top, both on the final netlists of 14bfaed | signoff-lane-w, signoff-top-v2, tests/scan_shift on lane-route-w and the top's ECO on it |
-| SLVT share | at most 25% of cells | lane of 14bfaed 3.24% (4,021 of 124,165 cells); die of the build before 3.37% (34,541 of 1,023,585 cells); the own check passes at both | own checks of signoff-lane-w and signoff-top-v2 |
+| core clock at SS, lane | 1.0 GHz, placed WNS within -50 ps | RTL of 14bfaed: sign-off +1.4 ps setup at SS (+105.3 at TT, +155.8 at FF), SIGNOFF PASS under `--release`; stages: -4.7 ps placed, +0.3 ps after the tree, +55.5 ps at global route (the stage's own figure, not checked again), -22.7 ps routed, -23.1 ps after ECO round 1, +1.4 ps after round 2 and the clock-sink stage | signoff-lane-x (a2de6df, build lane-route-x; signoff-lane-w on lane-route-w gave the same figures) |
+| core clock at SS, top's own paths | 1.0 GHz, placed WNS within -50 ps | RTL of 14bfaed: sign-off +23.0 ps at SS (+123.5 at TT, +169.3 at FF), SIGNOFF PASS under `--release`; flow figures: -25.7 ps placed, -10.4 ps after the tree, -47.1 ps at global route (the tap bus from the tap solver to lane 0), -56.2 ps routed (77 endpoints), +20.1 ps after ECO round 1, the final database | signoff-top-x (1a9fe48, build top-route-x) |
+| hold at FF | no violation | lane (RTL of 14bfaed) +8.8 ps at FF and +18.6 ps at SS, both modes; top +19.5 ps at FF and +41.6 ps at SS, both modes; flat timing +26.9 ps at SS and +9.6 ps at FF (inside lane 0), +10.5 ps from the top into a lane and +19.5 ps in the top at FF | signoff-lane-x, signoff-top-x, own checks on the folders of signoff-lane-x and signoff-top-x-try |
+| fabric clock | 250 MHz, asynchronous | crossings pass at both levels, the top's with the host-stream gate flop's entry (listed, not verified) | signoff-lane-x, signoff-top-x |
+| scan shift | 100 MHz | shift-mode timing passes at both levels; the shift simulation passes through the 4 chains of the lane (3,681 flops each) and the 34 chains of the top, on the final netlists of lane-route-x and top-route-x | signoff-lane-x, signoff-top-x, tests/scan_shift |
+| SLVT share | at most 25% of cells | lane of 14bfaed 3.24% (4,021 of 124,165 cells); top of top-route-x 1.53% (475 of 31,126 cells), die 3.19% (32,643 of 1,024,446 cells); the own check passes at both | own checks of signoff-lane-x and on signoff-top-x-try's folder |
 | starting utilization | 54% | RTL of 14bfaed: lane 57.7% routed; lane-route-v 54.3% after placement (taps and macros counted), 57.8% routed | signoff-lane-w, lane-route-v |
 | lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | RTL of 14bfaed: 101,630 synthesized without buffers and ties (112,883 with them), 124,165 routed, the size check passes | signoff-lane-w |
-| top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,912 placed, 31,041 routed | top-route-v |
+| top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,889 placed, 31,126 routed | top-route-x |
 | lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2; die 928.4 x 354.2 um, 328,865 um2; both goal checks pass | signoff-lane-w, signoff-top-v2 |
 | symbol period | at most 1,600 cycles | RTL of 14bfaed: `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top) | signoff-lane-w-src, signoff-top-w-src |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
 | mutants | 85% of 30 drawn, 70% of 20 control | RTL of 14bfaed: lane 96.7% and 100% of control (survivor 27 is equivalent); top 90.0% and 90.0% of control (five survivors that no short test reaches, see the open items) | signoff-lane-w-src and signoff-top-w-src (`--only bench,coverage,mutants`, commits 14bfaed and 1d2b9c1) |
 | coverage | 90% of lines and branches | RTL of 14bfaed: lane 99.8% of lines and 99.0% of branches; top 97.7% and 96.0% | signoff-lane-w-src, signoff-top-w-src |
-| clock trees | skew within the port-register window (30 ps between the levels) | lane of 14bfaed: latency 316.3 ps, register skew 92.8 ps, port skew 13.7 ps, clock slew 40.3 ps, clocks check passes; top of the build before: `clk` to the top's registers 600.4 ps at SS and 357.7 ps at FF, lane pins within 10.4 ps at SS and 8.2 ps at FF (plan 5 ps), clocks check passes (latency 600.4 ps, port skew 29.2 ps, clock slew 38.0 ps); flat timing puts the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF (window 30 ps) | signoff-lane-w, signoff-top-v2, own checks of signoff-top-v2 |
-| routing | no overflow, no DRC | 0 router markers at both levels; drc (lane 74 of 368 windows, top 670 of 3,348, as the command draws them) and lvs pass at both | signoff-lane-w, signoff-top-v2 |
-| static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane of 14bfaed 0.64% (4.48 mV, 111.6 mW in the workload); top of the build before 0.85% on VSS and 0.77% on VDD (5.96 mV, 901.5 mW for the die with each lane's own power) | signoff-lane-w, signoff-top-v2 |
+| clock trees | skew within the port-register window (30 ps between the levels) | lane of 14bfaed: latency 316.3 ps, register skew 92.8 ps, port skew 13.7 ps, clock slew 40.3 ps, clocks check passes; top of top-route-x: `clk` to the top's registers 588.7 ps at SS and 355.4 ps at FF, lane pins within 11.1 ps at SS and 8.4 ps at FF (plan 5 ps), clocks check passes (latency 588.7 ps, register skew 90.2 ps, port skew 42.4 ps, clock slew 43.9 ps); flat timing puts the lanes' registers -1.5 to +10.3 ps from the top's at SS and +9.8 to +18.5 ps at FF (window 30 ps) | signoff-lane-x, signoff-top-x, flow figures of top-route-x, own checks on signoff-top-x-try's folder |
+| routing | no overflow, no DRC | 0 router markers at both levels; drc (lane 74 of 368 windows, top 670 of 3,348, as the command draws them) and lvs pass at both | signoff-lane-x, signoff-top-x |
+| static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane of 14bfaed 0.64% (4.48 mV, 111.6 mW in the workload); top of top-route-x 0.82% (5.75 mV, 899.1 mW for the die with each lane's own power) | signoff-lane-x, signoff-top-x |
 | RC estimate against extraction | 95% of nets within 10%, worst 1,000 endpoints within 20 ps | lane of 14bfaed 81.43% of 14,624 nets, 194 endpoints beyond 20 ps (worst 42.1 ps); top of top-route-x 62.91% of 8,162 nets, 516 beyond 20 ps (worst 68.6 ps); missed, see the open items | own checks of signoff-lane-x and of signoff-top-x-try's folder |
 | stage margins | no endpoint that met its margin after CTS or global route fails sign-off | met at both levels (no endpoint fails sign-off). The margins that the losses call for exceed the table at every stage, a miss: lane of 14bfaed tree 85 ps setup and 30 ps hold against 15 and 12, global route 60 and 35 against 10 and 12, detailed route 60 and 35 against the ECO's 20 and 10, placement 140 and 60 against 0; top of top-route-x tree 135 and 30 against 0 and 20, global route 115 and 30 against 0 and 15, route 115 and 30 against 30 and 20, placement 315 and 40 against 0 | own checks of signoff-lane-x and of signoff-top-x-try's folder (margins, margin_table) |
-| flat timing across the levels | the levels' own results hold when timed together | met at SS and FF (func): setup +5.4 ps at worst at SS (top into lane 4), +28.0 ps in the top; hold +21.9 ps at SS and +5.3 ps at FF (inside a lane, as its own sign-off), +11.2 ps in the top at FF; the lanes' registers -4.0 to +7.7 ps from the top's at SS and +11.5 to +20.6 ps at FF | own checks of signoff-top-v2 |
+| flat timing across the levels | the levels' own results hold when timed together | lane-route-x in top-route-x, met at SS and FF (func): setup +1.4 ps at worst at SS (inside a lane, as its own sign-off), +19.2 ps from the top into a lane, +25.0 ps in the top; hold +26.9 ps at SS and +9.6 ps at FF (inside lane 0), +10.5 ps from the top into a lane and +19.5 ps in the top at FF; the lanes' registers -1.5 to +10.3 ps from the top's at SS and +9.8 to +18.5 ps at FF | own checks flat_func_slow and flat_func_fast on the folders of signoff-lane-x and signoff-top-x-try |
 
 ## Building
 
