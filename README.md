@@ -128,10 +128,10 @@ What is open, in order of weight:
 | fabric clock | 250 MHz, asynchronous | crossings pass at both levels, the top's with the host-stream gate flop's entry (listed, not verified) | signoff-lane-x, signoff-top-x |
 | scan shift | 100 MHz | shift-mode timing passes at both levels; the shift simulation passes through the 4 chains of the lane (3,681 flops each) and the 34 chains of the top, on the final netlists of lane-route-x and top-route-x | signoff-lane-x, signoff-top-x, tests/scan_shift |
 | SLVT share | at most 25% of cells | lane of 14bfaed 3.24% (4,021 of 124,165 cells); top of top-route-x 1.53% (475 of 31,126 cells), die 3.19% (32,643 of 1,024,446 cells); the own check passes at both | own checks of signoff-lane-x and on signoff-top-x-try's folder |
-| starting utilization | 54% | RTL of 14bfaed: lane 57.7% routed; lane-route-v 54.3% after placement (taps and macros counted), 57.8% routed | signoff-lane-w, lane-route-v |
-| lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | RTL of 14bfaed: 101,630 synthesized without buffers and ties (112,883 with them), 124,165 routed, the size check passes | signoff-lane-w |
+| starting utilization | 54% | RTL of 14bfaed: lane 57.7% routed; lane-route-v 54.3% after placement (taps and macros counted), 57.8% routed | signoff-lane-x (the same as signoff-lane-w), lane-route-v |
+| lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | RTL of 14bfaed: 101,630 synthesized without buffers and ties (112,883 with them), 124,165 routed, the size check passes | signoff-lane-x (the same as signoff-lane-w) |
 | top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,889 placed, 31,126 routed | top-route-x |
-| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2; die 928.4 x 354.2 um, 328,865 um2; both goal checks pass | signoff-lane-w, signoff-top-v2 |
+| lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2; die 928.4 x 354.2 um, 328,865 um2; both goal checks pass | signoff-lane-x, signoff-top-x |
 | symbol period | at most 1,600 cycles | RTL of 14bfaed: `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top) | signoff-lane-w-src, signoff-top-w-src |
 | schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
 | mutants | 85% of 30 drawn, 70% of 20 control | RTL of 14bfaed: lane 96.7% and 100% of control (survivor 27 is equivalent); top 90.0% and 90.0% of control (five survivors that no short test reaches, see the open items) | signoff-lane-w-src and signoff-top-w-src (`--only bench,coverage,mutants`, commits 14bfaed and 1d2b9c1) |
