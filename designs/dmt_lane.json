@@ -43,11 +43,11 @@
       "+test=reset",
       "+test=regs",
       "+test=loop",
-      "+test=offset_after_boundary",
-      "+test=offset_at_boundary",
-      "+test=one_cycle_reset"
+      "+test=offset_after_boundary,offset_at_boundary",
+      "+test=one_cycle_reset",
+      "+test=rx_offset_window"
     ],
-    "seconds": 8
+    "seconds": 10
   },
   "spec": "doc/plan.rst",
   "model": "model/dmt_lane_model.py",

@@ -696,36 +696,345 @@ module dmt_lane_tb;
     end
   endtask
 
+  // Transmit symbols against the model at steady receive offsets
+
+  // The packets and DAC samples of workload_21x12, whose lanes all carry 21 x 12 at 8 bits and
+  // gain 128 at the reset shifts. A symbol's samples follow from its packet alone, so any of
+  // these packets can be sent in any symbol, whatever the receive side is doing.
+  localparam int REFERENCE_PACKETS = 64;
+  localparam string REFERENCE_CASE = "workload_21x12";
+
+  logic [31:0] reference_word [REFERENCE_PACKETS][64];
+  logic [7:0]  reference_sample [REFERENCE_PACKETS][SYMBOL_SAMPLES];
+  int          reference_count = 0;
+
+  task automatic load_reference();
+    string folder;
+    int dac_first;
+    int dac_lines;
+    int start;
+    int release_count;
+    int symbol;
+    int line;
+    int words;
+    int differences;
+    logic [15:0] addr;
+    logic [31:0] data;
+    logic [63:0] expected;
+
+    folder = {"tests/cases/", REFERENCE_CASE, "/"};
+    for (int i = 0; i < 4; i++) case_control[i] = '1;
+    $readmemh({folder, "control.hex"}, case_control);
+    dac_first = int'(case_control[2]);
+    dac_lines = int'(case_control[3]) - dac_first;
+    if (case_control[3] == '1 || dac_lines > CASE_SAMPLES) begin
+      fail($sformatf("case %s has no usable control.hex", REFERENCE_CASE));
+      return;
+    end
+    $readmemh({folder, "dac.hex"}, case_dac);
+
+    // the case must program lane 0 as this run does
+    for (int i = 0; i < CASE_OPS; i++) case_op[i] = '0;
+    $readmemh({folder, "config.hex"}, case_op);
+    differences = 0;
+    for (int i = 0; i < CASE_OPS && case_op[i][127:120] != 8'h00; i++) begin
+      if (case_op[i][127:120] != 8'h01) continue;
+      addr = case_op[i][47:32];
+      data = case_op[i][31:0];
+      if (addr >= 16'h8800 && addr < 16'h8C00) begin
+        expected = map_word[MAP_21X12_FULL][7'((addr - 16'h8800) >> 3)];
+        if (data != (addr[2] ? expected[63:32] : expected[31:0])) differences++;
+      end
+      if (addr == 16'h800C && data != SHIFTS_RESET) differences++;
+    end
+    if (differences > 0)
+      fail($sformatf("case %s programs lane 0 other than 21 x 12 at 8 bits (%0d writes differ)", REFERENCE_CASE,
+                     differences));
+
+    // A packet released before B(q) is the one taken there, so it is sent as symbol q + 1.
+    reference_count = 0;
+    for (int n = 0; n < 8; n++) begin
+      for (int i = 0; i < CASE_WORDS; i++) case_tx[i] = '1;
+      $readmemh({folder, $sformatf("tx_%0d.hex", n)}, case_tx);
+      start = 0;
+      for (int i = 0; i < CASE_WORDS && case_tx[i] != '1 && reference_count < REFERENCE_PACKETS; i++) begin
+        if (!case_tx[i][32]) continue;
+        words = i - start + 1;
+        release_count = int'(case_tx[start][63:40]);
+        symbol = (release_count + TX_BOUNDARY) / SYMBOL_SAMPLES + 2;
+        line = SYMBOL_SAMPLES * symbol - dac_first;
+        if (words != map_packet_words(MAP_21X12_FULL) || line < 0 || line + SYMBOL_SAMPLES > dac_lines) begin
+          fail($sformatf("case %s lane %0d packet of %0d words for symbol %0d has no place in its DAC record",
+                         REFERENCE_CASE, n, words, symbol));
+        end else begin
+          for (int w = 0; w < words; w++) reference_word[reference_count][w] = case_tx[start + w][31:0];
+          for (int k = 0; k < SYMBOL_SAMPLES; k++)
+            reference_sample[reference_count][k] = case_dac[line + k][8 * n +: 8];
+          reference_count++;
+        end
+        start = i + 1;
+      end
+    end
+    if (reference_count < 8) fail($sformatf("case %s gives only %0d packets", REFERENCE_CASE, reference_count));
+    $display("%0d packets and their symbols taken from case %s", reference_count, REFERENCE_CASE);
+  endtask
+
+  // Each DAC sample is checked as it leaves. Symbols before first_data_symbol must be zero, and
+  // symbol first_data_symbol + i carries the bench's packet i.
+  logic  tx_check = 1'b0;
+  int    first_data_symbol = 0;
+  int    offset_in_force = 0;
+  string pacing_name = "transmit pacing";
+  int    lane_edge_zero = 0;
+  logic  rst_before = 1'b0;
+  int    symbol_wrong = 0;
+  int    samples_shown = 0;
+  int    symbols_checked = 0;
+  int    symbols_wrong = 0;
+  int    symbol_start_cycle = -1;
+
+  function automatic logic [7:0] expected_dac(input int n);
+    int symbol;
+    symbol = n / SYMBOL_SAMPLES;
+    if (symbol < first_data_symbol) return 8'd0;
+    return reference_sample[(symbol - first_data_symbol) % reference_count][n % SYMBOL_SAMPLES];
+  endfunction
+
+  always @(posedge clk) begin
+    int n;
+    int symbol;
+    int position;
+    int lane_cycle;
+    int wrong;
+    logic [7:0] expected;
+
+    // cycle 0 is the first one after the lane leaves reset
+    rst_before <= rst_n;
+    if (rst_n && !rst_before) lane_edge_zero <= int'(cycle);
+    lane_cycle = int'(cycle) - lane_edge_zero - 1;
+
+    if (rst_n && tx_check && dac_valid) begin
+      n = u_dac.count[0];
+      symbol = n / SYMBOL_SAMPLES;
+      position = n % SYMBOL_SAMPLES;
+      expected = expected_dac(n);
+      wrong = symbol_wrong + int'(dac_data !== expected);
+
+      if (position == 0) begin
+        if (symbol_start_cycle >= 0 && lane_cycle - symbol_start_cycle != 1600)
+          fail($sformatf("symbol %0d starts %0d cycles after the one before it", symbol, lane_cycle - symbol_start_cycle));
+        symbol_start_cycle <= lane_cycle;
+      end
+
+      if (dac_data !== expected) begin
+        if (samples_shown < 4)
+          $display("BENCH FAIL DAC sample %0d (symbol %0d, position %0d) in cycle %0d is %0d, the transform of its packet gives %0d",
+                   n, symbol, position, lane_cycle, $signed(dac_data), $signed(expected));
+        samples_shown <= samples_shown + 1;
+      end
+
+      if (position == SYMBOL_SAMPLES - 1) begin
+        symbols_checked <= symbols_checked + 1;
+        if (wrong > 0) begin
+          fail($sformatf("symbol %0d (%s) has %0d wrong samples of %0d at RX_OFFSET %0d with %s", symbol,
+                         symbol < first_data_symbol ? "zero" : $sformatf("packet %0d", symbol - first_data_symbol),
+                         wrong, SYMBOL_SAMPLES, offset_in_force, pacing_name));
+          symbols_wrong <= symbols_wrong + 1;
+        end
+        symbol_wrong <= 0;
+      end else begin
+        symbol_wrong <= wrong;
+      end
+    end
+  end
+
+  // each received frame gives one packet of map_packet_words words
+  logic rx_watch = 1'b0;
+  int   rx_words = 0;
+  int   rx_packets = 0;
+
+  always @(posedge clk) begin
+    if (rst_n && rx_watch && rx_valid && rx_ready) begin
+      if (rx_last) begin
+        if (rx_words + 1 != map_packet_words(MAP_21X12_FULL))
+          fail($sformatf("received packet of %0d words at RX_OFFSET %0d, the map gives %0d", rx_words + 1,
+                         offset_in_force, map_packet_words(MAP_21X12_FULL)));
+        rx_packets <= rx_packets + 1;
+        rx_words <= 0;
+      end else begin
+        rx_words <= rx_words + 1;
+      end
+    end
+  end
+
+  // a complete packet always waits behind the one in the buffer
+  int packets_put = 0;
+
+  task automatic reference_feeder(input int generation);
+    int entry;
+    int words;
+    words = map_packet_words(MAP_21X12_FULL);
+    while (feeding && generation == feeder_generation) begin
+      while (u_tx.put_count - u_tx.next_word < 2 * words) begin
+        entry = packets_put % reference_count;
+        for (int w = 0; w < words; w++) u_tx.put(reference_word[entry][w], 3'd0, w == words - 1);
+        packets_put++;
+      end
+      #(200.0 * period_ns);
+    end
+  endtask
+
+  // Written in this cycle, RX_OFFSET 447 closes its first whole frame 191 cycles before B(5),
+  // so the receive chain of that frame runs beside the spread of symbol 6.
+  localparam int OFFSET_WRITE_CYCLE = 4908;
+
+  int busy_largest = 0;
+  int offset_runs = 0;
+  string offsets_wrong [$];
+
+  // One receive offset from reset: the map, flat taps, both enables, then RX_OFFSET written once
+  // in cycle OFFSET_WRITE_CYCLE, and every symbol up to the end of symbol 6 + periods checked.
+  task automatic run_offset(input int pacing, input int phase, input int offset, input int periods);
+    logic [31:0] value;
+    int busy;
+    int p;
+    int wrong_before;
+
+    if (reference_count == 0) return;
+    pacing_name = (pacing == u_adc.NOISE_DENSE) ? $sformatf("dense pacing from cycle %0d", phase) : "transmit pacing";
+    tx_check = 1'b0;
+    rx_watch = 1'b0;
+    u_adc.mode[0] = pacing;
+    u_adc.dense_phase = phase;
+    u_tx.idle_percent = 0;
+    u_rx.ready_percent = 100;
+    lane_map[0] = MAP_21X12_FULL;
+    rx_delay[0] = 0;
+    offset_in_force = 0;
+
+    // the receive log is not used here, and a sweep would outgrow it
+    rx_scan = u_rx.count;
+    rx_log_count[0] = 0;
+    reset_lane(20);
+
+    first_data_symbol = 1 << 30;
+    symbol_wrong = 0;
+    symbol_start_cycle = -1;
+    wrong_before = symbols_wrong;
+    tx_check = 1'b1;
+    rx_watch = 1'b1;
+    rx_words = 0;
+    rx_packets = 0;
+    load_maps();
+    measure_write_latency();
+
+    // two packets queued before the enable, so symbol p + 2 carries the first
+    wait_tx_window(0, 60, 200, p);
+    packets_put = 0;
+    feeding = 1'b1;
+    feeder_generation++;
+    fork
+      reference_feeder(feeder_generation);
+    join_none
+    @(negedge clk);
+    set_enables(0, 1'b1, 1'b1);
+    first_data_symbol = p + 2;
+    if (tx_samples(0) >= SYMBOL_SAMPLES * (p + 1) - TX_BOUNDARY - 10)
+      fail("bench too slow to enable transmit within one symbol");
+
+    write_acked_at(RX_OFFSET, 32'(offset), lane_edge_zero + 1 + OFFSET_WRITE_CYCLE);
+    offset_in_force = offset;
+    rx_delay[0] = offset;
+
+    // BUSY and the flags once the first whole frame at the offset is in its chain
+    wait_tx_samples(0, SYMBOL_SAMPLES * 5);
+    lane_write(0, BUSY, 32'd0);
+    wait_tx_samples(0, SYMBOL_SAMPLES * (7 + periods));
+    lane_read(0, BUSY, value);
+    busy = int'(value[10:0]);
+    if (busy > busy_largest) busy_largest = busy;
+    if (busy == 0 || busy > 1600 || value[31:11] != 0)
+      fail($sformatf("BUSY reads 0x%08h at RX_OFFSET %0d with %s", value, offset, pacing_name));
+    lane_read(0, STATUS, value);
+    if (value[1:0] != 0 || value[4])
+      fail($sformatf("STATUS reads 0x%02h at RX_OFFSET %0d with %s", value, offset, pacing_name));
+    if (rx_packets < periods)
+      fail($sformatf("only %0d packets received at RX_OFFSET %0d with %s", rx_packets, offset, pacing_name));
+    if (symbols_wrong > wrong_before) offsets_wrong.push_back($sformatf("%0d (%s)", offset, pacing_name));
+    if ($test$plusargs("verbose") || symbols_wrong > wrong_before)
+      $display("RX_OFFSET %0d with %s: BUSY %0d, %0d packets received, %0d wrong symbols", offset, pacing_name,
+               busy, rx_packets, symbols_wrong - wrong_before);
+
+    feeding = 1'b0;
+    tx_check = 1'b0;
+    rx_watch = 1'b0;
+    offset_runs++;
+  endtask
+
+  task automatic report_offsets(input string what);
+    string list;
+    list = "";
+    foreach (offsets_wrong[i]) begin
+      if (i > 0) list = {list, ","};
+      list = {list, " ", offsets_wrong[i]};
+    end
+    $display("%s: %0d offsets, %0d symbols checked, %0d wrong, BUSY up to %0d", what, offset_runs, symbols_checked,
+             symbols_wrong, busy_largest);
+    if (offsets_wrong.size() > 0) $display("%s: offsets with wrong symbols:%s", what, list);
+  endtask
+
+  // At 445 to 447 with transmit pacing the spread of a symbol has read a bin before the map had
+  // written it, and the symbol left with wrong samples. We keep one offset each side as well.
+  // Dense bursts that start in cycle 0 of every 50 and ones that start two cycles earlier put
+  // the frame's samples in different cycles, so each alignment has its own offsets at risk.
+  task automatic test_rx_offset_window();
+    int transmit_paced [5] = '{444, 445, 446, 447, 448};
+    int dense [3] = '{448, 449, 450};
+    int phases [2] = '{0, 48};
+    taps_loaded[0] = 1'b0;
+    load_reference();
+    foreach (transmit_paced[i]) run_offset(u_adc.NOISE_PACED, 0, transmit_paced[i], 4);
+    foreach (phases[j]) foreach (dense[i]) run_offset(u_adc.NOISE_DENSE, phases[j], dense[i], 4);
+    report_offsets("rx_offset_window");
+  endtask
+
+  task automatic test_rx_offset_sweep();
+    int first;
+    int last;
+    int periods;
+    int phase;
+    string pacing;
+    first = 0;
+    last = 543;
+    periods = 4;
+    pacing = "transmit";
+
+    // dense bursts start two cycles ahead of the transmit pacing's blocks of 50 unless told otherwise
+    phase = 48;
+    void'($value$plusargs("offset_first=%d", first));
+    void'($value$plusargs("offset_last=%d", last));
+    void'($value$plusargs("periods=%d", periods));
+    void'($value$plusargs("pacing=%s", pacing));
+    void'($value$plusargs("dense_phase=%d", phase));
+    if (pacing != "transmit" && pacing != "dense") begin
+      fail($sformatf("unknown pacing %s", pacing));
+      return;
+    end
+    if (watchdog_us < 2.0 * 1.6 * (last - first + 1) * (periods + 9))
+      watchdog_us = 2.0 * 1.6 * (last - first + 1) * (periods + 9);
+    taps_loaded[0] = 1'b0;
+    load_reference();
+    for (int k = first; k <= last; k++)
+      run_offset(pacing == "dense" ? u_adc.NOISE_DENSE : u_adc.NOISE_PACED, phase, k, periods);
+    report_offsets($sformatf("rx_offset_sweep %0d to %0d with %s", first, last, pacing_name));
+  endtask
+
   // Main
 
   real watchdog_us = 2000.0;
 
-  initial begin
-    void'($value$plusargs("test=%s", test_name));
-    void'($value$plusargs("seed=%d", seed));
-    void'($value$plusargs("case_lane=%d", case_lane));
-    random_state = random_state ^ 32'(seed);
-    build_maps();
-    for (int n = 0; n < LANES; n++) begin
-      ctrl_enables[n] = 2'b00;
-      lane_packet_count[n] = 0;
-      rx_log_count[n] = 0;
-      rx_good[n] = 0;
-      rx_zero[n] = 0;
-      rx_delay[n] = 0;
-      lane_map[n] = MAP_240_12;
-      offset_stride[n] = 32;
-      taps_loaded[n] = 1'b0;
-    end
-    u_rx.ready_percent = 75;
-    u_tx.idle_percent = 10;
-
-    // the lane's reset is synchronous, so its outputs settle one cycle after rst_n falls
-    u_rx.reset_latency = 1;
-    u_dac.reset_latency = 1;
-    train_for_taps = 1'b0;
-
-    case (test_name)
+  task automatic run_test(input string name);
+    case (name)
       "workload": test_workload();
       // lanes 0, 2, 3 and 7 of the case carry 240 + 12, 21 x 12 at every loading on even first bins,
       // 48 + 60, and 12 + 24 high in the band, whose late receive boundary needs the whole case
@@ -797,8 +1106,47 @@ module dmt_lane_tb;
       "offset_after_boundary": test_offset_after_boundary();
       "offset_at_boundary": test_offset_at_boundary();
       "one_cycle_reset": test_one_cycle_reset();
-      default: fail($sformatf("unknown test %s", test_name));
+      "rx_offset_window": test_rx_offset_window();
+      "rx_offset_sweep": test_rx_offset_sweep();
+      default: fail($sformatf("unknown test %s", name));
     endcase
+  endtask
+
+  initial begin
+    int first;
+
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("case_lane=%d", case_lane));
+    random_state = random_state ^ 32'(seed);
+    build_maps();
+    for (int n = 0; n < LANES; n++) begin
+      ctrl_enables[n] = 2'b00;
+      lane_packet_count[n] = 0;
+      rx_log_count[n] = 0;
+      rx_good[n] = 0;
+      rx_zero[n] = 0;
+      rx_delay[n] = 0;
+      lane_map[n] = MAP_240_12;
+      offset_stride[n] = 32;
+      taps_loaded[n] = 1'b0;
+    end
+    u_rx.ready_percent = 75;
+    u_tx.idle_percent = 10;
+
+    // the lane's reset is synchronous, so its outputs settle one cycle after rst_n falls
+    u_rx.reset_latency = 1;
+    u_dac.reset_latency = 1;
+    train_for_taps = 1'b0;
+
+    // a run may name several tests, each of which starts from its own reset
+    first = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        run_test(test_name.substr(first, i - 1));
+        first = i + 1;
+      end
+    end
 
     repeat (10) @(negedge clk);
     errors += u_cfg.errors + u_rx.errors + u_dac.errors + u_solver.errors;
@@ -809,7 +1157,9 @@ module dmt_lane_tb;
 
   initial begin
     void'($value$plusargs("watchdog_us=%f", watchdog_us));
-    #(watchdog_us * 1000.0);
+
+    // checked once a microsecond, because a sweep sets its own limit after it starts
+    while ($realtime < watchdog_us * 1000.0) #1000.0;
     $display("BENCH FAIL watchdog: test %s still running after %0.0f us", test_name, watchdog_us);
     $finish;
   end

@@ -1,6 +1,6 @@
 `timescale 1ns/1ps
 
-// ADC senders: silence, each lane's own DAC looped back, or a recorded stream
+// ADC senders: silence, each lane's own DAC looped back, a recorded stream, or noise
 module dmt_tb_adc_source #(
   parameter int LANES = 1,
   parameter int DEPTH = 8192
@@ -17,6 +17,8 @@ module dmt_tb_adc_source #(
   localparam int SILENT = 0;
   localparam int LOOPBACK = 1;
   localparam int PLAYBACK = 2;
+  localparam int NOISE_PACED = 3;
+  localparam int NOISE_DENSE = 4;
 
   int mode [LANES];
 
@@ -34,6 +36,15 @@ module dmt_tb_adc_source #(
   logic play_repeat = 1'b0;
 
   int count [LANES];
+
+  // Noise of -20 to 20. NOISE_PACED sends in exactly the cycles of the lane's own dac_valid.
+  // NOISE_DENSE sends in every other cycle for 17 samples and then idles for 16 cycles, the
+  // densest pattern the receive rule allows. Its bursts start in cycle dense_phase of every 50
+  // counted from the first cycle after reset, so a burst cut by the reset comes out short.
+  int          dense_phase = 0;
+  int          dense_cycle = 0;
+  logic [31:0] noise_state = 32'h2545_F491;
+  logic [LANES-1:0] paced;
 
   // case samples, line a in the cycle in which lane 0 sends DAC sample adc_start + a
   logic        case_mode = 1'b0;
@@ -59,8 +70,10 @@ module dmt_tb_adc_source #(
   assign timed_index = cycle - timed_first;
   assign timed_active = timed_index >= 0 && timed_index < timed_lines;
 
+  always_comb for (int n = 0; n < LANES; n++) paced[n] = mode[n] == NOISE_PACED;
+
   assign adc_valid = timed_active ? timed_sample[timed_index][9*LANES-1:8*LANES]
-                   : case_mode ? {LANES{case_valid}} : own_valid;
+                   : case_mode ? {LANES{case_valid}} : (own_valid & ~paced) | (dac_valid & paced);
   assign adc_data = timed_active ? timed_sample[timed_index][8*LANES-1:0]
                   : case_mode ? (case_valid ? case_sample[case_index][8*LANES-1:0] : '0) : own_data;
 
@@ -78,8 +91,28 @@ module dmt_tb_adc_source #(
     end
   end
 
+  function automatic logic [31:0] next_noise(input logic [31:0] x);
+    logic [31:0] y;
+    y = x ^ (x << 13);
+    y = y ^ (y >> 17);
+    y = y ^ (y << 5);
+    return y;
+  endfunction
+
+  function automatic logic [7:0] noise_sample(input logic [31:0] state);
+    return 8'(int'(state % 41) - 20);
+  endfunction
+
   always @(posedge clk) begin
     int sum;
+    int phase;
+    logic [31:0] draw;
+    draw = noise_state;
+
+    // the lane counts a sample from the cycle after the one in which rst_n rises at its pin
+    phase = ((dense_cycle - dense_phase) % 50 + 50) % 50;
+    dense_cycle <= rst_n ? dense_cycle + 1 : 0;
+
     for (int n = 0; n < LANES; n++) begin
       own_valid[n] <= 1'b0;
 
@@ -111,8 +144,22 @@ module dmt_tb_adc_source #(
           if (play_index[n] + 1 == play_count && play_repeat) play_index[n] <= 0;
           else play_index[n] <= play_index[n] + 1;
         end
+      end else if (mode[n] == NOISE_PACED) begin
+        if (dac_valid[n]) begin
+          draw = next_noise(draw);
+          own_data[8*n +: 8] <= noise_sample(draw);
+          count[n] <= count[n] + 1;
+        end
+      end else if (mode[n] == NOISE_DENSE) begin
+        if (phase < 34 && phase % 2 == 0) begin
+          draw = next_noise(draw);
+          own_valid[n] <= 1'b1;
+          own_data[8*n +: 8] <= noise_sample(draw);
+          count[n] <= count[n] + 1;
+        end
       end
     end
+    noise_state <= draw;
   end
 
   // change a running loop's delay: zeros fill a longer delay, a shorter one skips samples

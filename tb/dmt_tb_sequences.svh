@@ -29,7 +29,7 @@
   // TX_SHIFT and RX_SHIFT of the level plan, both 7
   localparam logic [31:0] SHIFTS_RESET = 32'h0000_0707;
   localparam int MAX_PACKETS = 4096;
-  localparam int MAPS = 10;
+  localparam int MAPS = 11;
   localparam int LOG_DEPTH = 2048;
 
   int    errors = 0;
@@ -128,6 +128,7 @@
   localparam int MAP_LOOP24 = 7;
   localparam int MAP_48_60_LOW = 8;
   localparam int MAP_60_24_LOW = 9;
+  localparam int MAP_21X12_FULL = 10;
 
   int bench_gain = 128;
   int bench_loading = 3;
@@ -144,6 +145,10 @@
 
     map_clear(MAP_21X12);
     for (int i = 0; i < 21; i++) map_add(MAP_21X12, 1 + 12 * i, 0, bench_loading, bench_gain);
+
+    // 8 bits in every bin of 1 to 252, 63 words a packet
+    map_clear(MAP_21X12_FULL);
+    for (int i = 0; i < 21; i++) map_add(MAP_21X12_FULL, 1 + 12 * i, 0, 5, 128);
 
     map_clear(MAP_48_60);
     map_add(MAP_48_60, 20, 2, bench_loading, bench_gain);

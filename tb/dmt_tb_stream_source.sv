@@ -15,6 +15,7 @@ module dmt_tb_stream_source #(
   input  logic        tready
 );
 
+  // word i of the queue sits at i % DEPTH, so only DEPTH words can wait at once
   logic [31:0] word_data [DEPTH];
   logic [2:0]  word_id [DEPTH];
   logic        word_last [DEPTH];
@@ -102,18 +103,18 @@ module dmt_tb_stream_source #(
     end else begin
       following = next_word;
       if (tvalid && tready) begin
-        accept_cycle[next_word] <= cycle;
+        accept_cycle[next_word % DEPTH] <= cycle;
         sent_count <= sent_count + 1;
         following = next_word + 1;
         next_word <= following;
       end
       if (!tvalid || tready) begin
-        if (following < put_count && cycle + 1 >= word_release[following]
-            && ((draw % 100) >= idle_percent || word_release[following] != 0)) begin
+        if (following < put_count && cycle + 1 >= word_release[following % DEPTH]
+            && ((draw % 100) >= idle_percent || word_release[following % DEPTH] != 0)) begin
           tvalid <= 1'b1;
-          tdata <= word_data[following];
-          tid <= word_id[following];
-          tlast <= word_last[following];
+          tdata <= word_data[following % DEPTH];
+          tid <= word_id[following % DEPTH];
+          tlast <= word_last[following % DEPTH];
         end else begin
           tvalid <= 1'b0;
         end
@@ -122,14 +123,14 @@ module dmt_tb_stream_source #(
   end
 
   task automatic put(input logic [31:0] data, input logic [2:0] id, input logic last);
-    if (put_count >= DEPTH) begin
+    if (put_count - next_word >= DEPTH) begin
       $display("BENCH FAIL stream source queue full");
       $finish;
     end
-    word_data[put_count] = data;
-    word_id[put_count] = id;
-    word_last[put_count] = last;
-    word_release[put_count] = 0;
+    word_data[put_count % DEPTH] = data;
+    word_id[put_count % DEPTH] = id;
+    word_last[put_count % DEPTH] = last;
+    word_release[put_count % DEPTH] = 0;
     put_count++;
   endtask
 

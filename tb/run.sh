@@ -36,7 +36,7 @@ else
   period=1.0
   case $design in
     dmt_lane) runs=(+test=workload +test=tonemaps +test=training +test=commit +test=late_host +test=rx_stall
-                    +test=reset +test=regs +test=loop) ;;
+                    +test=reset +test=regs +test=loop +test=rx_offset_window) ;;
     dmt_top) runs=(+test=workload +test=training +test=rx_stall +test=core_reset +test=fabric_reset +test=regs
                    +test=rx_saturation +test=converter_reset) ;;
     *) echo "unknown design $design"; exit 2 ;;
