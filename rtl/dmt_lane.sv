@@ -149,6 +149,7 @@ module dmt_lane #(
   logic [1:0]  sif_wr_frame;
   logic [7:0]  sif_wr_index;
   logic [31:0] sif_wr_data;
+  logic        sif_wr_idle;
 
   lane_sample_if u_sample_if (
     .clk               (clk),
@@ -179,7 +180,8 @@ module dmt_lane #(
     .sif_wr_ready      (sif_wr_ready),
     .sif_wr_frame      (sif_wr_frame),
     .sif_wr_index      (sif_wr_index),
-    .sif_wr_data       (sif_wr_data)
+    .sif_wr_data       (sif_wr_data),
+    .sif_wr_idle       (sif_wr_idle)
   );
 
   // pass sequencer
@@ -289,6 +291,7 @@ module dmt_lane #(
   logic [1:0]   bin_wr_frame;
   logic [7:0]   bin_wr_index;
   logic [31:0]  bin_wr_data;
+  logic         bin_wr_landed;
 
   // split side words and estimates between the butterfly and the bin unit
   logic         split_receive_start;
@@ -364,6 +367,7 @@ module dmt_lane #(
     .sif_wr_frame  (sif_wr_frame),
     .sif_wr_index  (sif_wr_index),
     .sif_wr_data   (sif_wr_data),
+    .sif_wr_idle   (sif_wr_idle),
     .bin_rd_valid  (bin_rd_valid),
     .bin_rd_ready  (bin_rd_ready),
     .bin_rd_frame  (bin_rd_frame),
@@ -374,7 +378,8 @@ module dmt_lane #(
     .bin_wr_ready  (bin_wr_ready),
     .bin_wr_frame  (bin_wr_frame),
     .bin_wr_index  (bin_wr_index),
-    .bin_wr_data   (bin_wr_data)
+    .bin_wr_data   (bin_wr_data),
+    .bin_wr_landed (bin_wr_landed)
   );
 
   // bin unit
@@ -444,7 +449,8 @@ module dmt_lane #(
     .bin_wr_ready    (bin_wr_ready),
     .bin_wr_frame    (bin_wr_frame),
     .bin_wr_index    (bin_wr_index),
-    .bin_wr_data     (bin_wr_data)
+    .bin_wr_data     (bin_wr_data),
+    .bin_wr_landed   (bin_wr_landed)
   );
 
   // The chains are stitched after placement, so the outputs are tied low here

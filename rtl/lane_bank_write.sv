@@ -5,7 +5,9 @@
 // to a holding buffer each, whose ready is a flop, and the arbiter takes them from there one
 // cycle later at the earliest. Each granted entry is steered to its bank and registered, and
 // the bank writes it in the next cycle. Only one half of a word is ever written in a cycle,
-// so we register the entry once and let the mask pick the half.
+// so we register the entry once and let the mask pick the half. A held entry can wait many
+// cycles behind the butterfly, so the bin unit is told as each of its entries reaches its
+// bank, and the sample interface whether any of its entries is still held or on its way.
 module lane_bank_write (
   input  logic          clk,
   input  logic          rst_n,
@@ -29,6 +31,7 @@ module lane_bank_write (
   input  logic [1:0]    sif_wr_frame,
   input  logic [7:0]    sif_wr_index,
   input  logic [31:0]   sif_wr_data,
+  output logic          sif_wr_idle,
 
   // bin unit
   input  logic          bin_wr_valid,
@@ -36,6 +39,7 @@ module lane_bank_write (
   input  logic [1:0]    bin_wr_frame,
   input  logic [7:0]    bin_wr_index,
   input  logic [31:0]   bin_wr_data,
+  output logic          bin_wr_landed,
 
   // bank write ports, bank b in slice b
   output logic [7:0]    ram_wr_en,
@@ -192,23 +196,34 @@ module lane_bank_write (
     assign ram_wr_mask[64*b +: 64] = {{32{write_half[b]}}, {32{!write_half[b]}}};
   end
 
-  // held writes and butterfly reads
-  // The sample interface and the bin unit count a word as written once its buffer takes it,
-  // so a butterfly read of that entry while the word is held, or in the cycle after its grant,
-  // would see the old value. The schedule leaves more time than that, and this check shows it
-  // in simulation. Nothing here reaches an output.
+  // entries on their way to a bank
   logic       sample_taken;
   logic [9:0] sample_taken_entry;
   logic       bin_taken;
   logic [9:0] bin_taken_entry;
 
   always_ff @(posedge clk) begin
-    sample_taken <= grant[SAMPLE];
+    if (!rst_n) begin
+      sample_taken <= 1'b0;
+      bin_taken <= 1'b0;
+    end else begin
+      sample_taken <= grant[SAMPLE];
+      bin_taken <= grant[BIN];
+    end
+  end
+
+  always_ff @(posedge clk) begin
     sample_taken_entry <= {frame[SAMPLE], index[SAMPLE]};
-    bin_taken <= grant[BIN];
     bin_taken_entry <= {frame[BIN], index[BIN]};
   end
 
+  assign sif_wr_idle = !request[SAMPLE] && !held_sample_valid && !sample_taken;
+  assign bin_wr_landed = bin_taken;
+
+  // held writes and butterfly reads
+  // The sample interface and the bin unit let an entry be read only once its write is in the
+  // bank, so a butterfly read never meets one that is held or in the cycle after its grant.
+  // This check shows it in simulation and reaches no output.
   function automatic logic held(input logic [9:0] entry);
     held = (request[SAMPLE] && {frame[SAMPLE], index[SAMPLE]} == entry)
         || (held_sample_valid && held_sample_entry == entry)

@@ -7,7 +7,8 @@
 // read sees every butterfly write issued two or more cycles before it. A write accepted from
 // the sample interface or the bin unit is held in its port's buffer until its bank is free of
 // butterfly writes, so it reaches the bank one cycle later than a butterfly write at the
-// earliest. Operand arrays are flat packed vectors, operand j in slice j.
+// earliest. Those two ports are told when their writes are in the banks (sif_wr_idle and
+// bin_wr_landed), since only then may the entries be read. Operand arrays are flat packed vectors, operand j in slice j.
 module lane_banks (
   input  logic          clk,
   input  logic          rst_n,
@@ -40,6 +41,7 @@ module lane_banks (
   input  logic [1:0]    sif_wr_frame,
   input  logic [7:0]    sif_wr_index,
   input  logic [31:0]   sif_wr_data,
+  output logic          sif_wr_idle,
 
   // bin unit read
   input  logic          bin_rd_valid,
@@ -54,7 +56,8 @@ module lane_banks (
   output logic          bin_wr_ready,
   input  logic [1:0]    bin_wr_frame,
   input  logic [7:0]    bin_wr_index,
-  input  logic [31:0]   bin_wr_data
+  input  logic [31:0]   bin_wr_data,
+  output logic          bin_wr_landed
 );
 
   logic [7:0]   ram_rd_en;
@@ -107,11 +110,13 @@ module lane_banks (
     .sif_wr_frame (sif_wr_frame),
     .sif_wr_index (sif_wr_index),
     .sif_wr_data  (sif_wr_data),
+    .sif_wr_idle  (sif_wr_idle),
     .bin_wr_valid (bin_wr_valid),
     .bin_wr_ready (bin_wr_ready),
     .bin_wr_frame (bin_wr_frame),
     .bin_wr_index (bin_wr_index),
     .bin_wr_data  (bin_wr_data),
+    .bin_wr_landed (bin_wr_landed),
     .ram_wr_en    (ram_wr_en),
     .ram_wr_addr  (ram_wr_addr),
     .ram_wr_data  (ram_wr_data),

@@ -97,7 +97,8 @@ module lane_bin_unit #(
   input  logic         bin_wr_ready,
   output logic [1:0]   bin_wr_frame,
   output logic [7:0]   bin_wr_index,
-  output logic [31:0]  bin_wr_data
+  output logic [31:0]  bin_wr_data,
+  input  logic         bin_wr_landed
 );
 
   localparam logic [1:0] PASS_MAP = 2'd0;
@@ -305,6 +306,37 @@ module lane_bin_unit #(
   assign bin_wr_frame = map_frame;
   assign write_done = bin_wr_valid && bin_wr_ready;
 
+  // Points taken by the bank write port and not yet in their bank, oldest mark in bit 0. The
+  // port can hold a point for many cycles behind the butterfly, and the spread may read a
+  // subset's last point in the cycle after it is counted, so a subset counts only once its
+  // marked point has landed. At most three points are on their way (two held, one written).
+  logic [2:0] landing_count;
+  logic [3:0] landing_marks;
+  logic [3:0] landing_marks_next;
+  logic [2:0] landing_slot;
+
+  assign landing_slot = landing_count - {2'b0, bin_wr_landed};
+
+  always_comb begin
+    landing_marks_next = bin_wr_landed ? {1'b0, landing_marks[3:1]} : landing_marks;
+    if (write_done) begin
+      landing_marks_next[landing_slot[1:0]] = write_mark;
+    end
+    if (map_request) begin
+      landing_marks_next = '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      landing_count <= '0;
+      landing_marks <= '0;
+    end else begin
+      landing_count <= landing_slot + {2'b0, write_done};
+      landing_marks <= landing_marks_next;
+    end
+  end
+
   // Subsets of the map whose points are all in the banks, so their spread may start. The
   // pilots of a training symbol count as one subset.
   always_ff @(posedge clk) begin
@@ -312,7 +344,7 @@ module lane_bin_unit #(
       map_subsets <= '0;
     end else if (map_request) begin
       map_subsets <= '0;
-    end else if (write_done && write_mark) begin
+    end else if (bin_wr_landed && landing_marks[0]) begin
       map_subsets <= map_subsets + 5'd1;
     end
   end

@@ -36,7 +36,8 @@ module lane_sample_if (
   input  logic        sif_wr_ready,
   output logic [1:0]  sif_wr_frame,
   output logic [7:0]  sif_wr_index,
-  output logic [31:0] sif_wr_data
+  output logic [31:0] sif_wr_data,
+  input  logic        sif_wr_idle
 );
 
   lane_sif_transmit u_transmit (
@@ -73,7 +74,8 @@ module lane_sample_if (
     .wr_ready          (sif_wr_ready),
     .wr_frame          (sif_wr_frame),
     .wr_index          (sif_wr_index),
-    .wr_data           (sif_wr_data)
+    .wr_data           (sif_wr_data),
+    .wr_idle           (sif_wr_idle)
   );
 
 endmodule

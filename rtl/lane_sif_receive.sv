@@ -5,7 +5,8 @@
 // others wait in a 32-sample hold while the bank frame they go to is still being demapped.
 // From the hold they are paired into z[n] and written to the digit-reversed entry of the frame
 // through a four-entry queue. The frame closed at a boundary is reported once its last write
-// has landed.
+// is in the bank, not when the bank write port takes it, because the port can hold an entry
+// behind the butterfly's writes and the receive FFT starts on the report.
 module lane_sif_receive (
   input  logic        clk,
   input  logic        rst_n,
@@ -30,7 +31,8 @@ module lane_sif_receive (
   input  logic        wr_ready,
   output logic [1:0]  wr_frame,
   output logic [7:0]  wr_index,
-  output logic [31:0] wr_data
+  output logic [31:0] wr_data,
+  input  logic        wr_idle
 );
 
   localparam int QUEUE = 4;
@@ -215,8 +217,8 @@ module lane_sif_receive (
     end
   end
 
-  // closed frame reported once its last write has landed
-  assign drained = close_pending && (queue_count == '0) && (hold_count == '0);
+  // closed frame reported once its last write is in the bank
+  assign drained = close_pending && (queue_count == '0) && (hold_count == '0) && wr_idle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
