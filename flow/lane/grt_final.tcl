@@ -31,8 +31,15 @@ global_route -start_incremental
 source [file join [file dirname [info script]] .. margins.tcl]
 repair_timing -setup -setup_margin $stage_margin(dmt_lane,grt,setup) -skip_last_gasp -repair_tns 0 -max_iterations 50 -verbose
 detailed_placement
-global_route -end_incremental -congestion_report_file $::env(RESULTS)/reports/5_1_grt_congestion_final.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(RESULTS)/reports/5_1_grt_congestion_final.rpt
 check_placement -verbose
+
+# Full route on the repaired placement
+# The incremental route above reroutes only the nets of moved cells, and in run lane-route-y it
+# ended with overflow that it could not clear (GRT-0116) after 896 threshold swaps and 8 um of
+# legalizer moves. Routing every net again cleared it (0 overflow, under 5 minutes on 8 threads),
+# and this route stops on any overflow that remains.
+global_route -congestion_report_file $::env(RESULTS)/reports/5_1_grt_congestion_full.rpt
 
 # Reports
 estimate_parasitics -global_routing
