@@ -9,13 +9,22 @@ and M8 and M9 carry power only. The top's abstract therefore blocks every layer,
 routing must go around the block. The lane and its technology set-up are also the starting
 point of the blocks that follow on the same flow.
 
-Both levels pass sign-off on the build that this package holds (lane-route-v and top-route-v):
-the lane's release run signoff-lane-v2 (``signoff run --release`` on commit 4f054e6) and the
-top's release run signoff-top-v2 (on commit b6a93a1) gave SIGNOFF PASS, and flat timing of both
-levels together passes at SS and at FF (own checks of the same build). The block is not yet release 1.0,
-because that build is not one clean ``make signoff`` (see "What is open"). Sizes and positions
-below are read from the databases named with them, and every other figure names the run that
-made it.
+**Not signed off.** The RTL of commit 873fc67 mends the transmit fault in which, at some
+steady receive offsets, a subset's spread read its last point before the bank held it. No
+layout of that RTL has passed a sign-off command yet. The last layouts that did are
+lane-route-x and top-route-x, on the RTL of commit 14bfaed, which does not hold the mend:
+each level's sign-off command gave SIGNOFF PASS on them (runs signoff-lane-x and
+signoff-top-x), but the own checks ``rc_fit`` and ``margin_table`` miss, and the levels have
+not been signed off from one ``make signoff``.
+
+The package holds the lane of run lane-route-x and the top of run top-route-x, both built from
+an empty folder at commit 9ae136b on the RTL of commit 14bfaed, and signed off by the runs
+signoff-lane-x and signoff-top-x. Its lanes therefore have the transmit fault: with the
+receive boundary in a narrow window before the transmit boundary (``RX_OFFSET`` 445 to 447 with
+21 subsets of 12 points and ``adc_valid`` in the cycles of ``dac_valid``), every transmitted
+symbol of the lane is wrong (runs/rx_offset_sweep_y.rst). Sizes and positions below are read
+from the databases and views named with them, and every other figure names the run that made
+it.
 
 
 The package
@@ -121,11 +130,12 @@ A few things in these views are easy to miss:
 - The lane's timing models have scalar arcs. Their setup arcs are taken at a 50 ps transition
   on every data input and their hold arcs at none, and each data input carries
   ``max_transition`` 50 ps: whoever instantiates the lane must drive its inputs within 50 ps at
-  every corner, or the models no longer hold (in run top-route-s, before this limit, a
-  123.5 ps edge at ``tap_wdata[40]`` cost 100 ps inside the lane that the model did not show).
+  every corner, or the models no longer hold, because a slower edge costs delay inside the
+  lane that the model does not show.
 - The lane's port budgets count from its registers' mean clock arrival, which is the mean in
-  ``dmt_lane_CORNER_clock.txt`` (286.5 ps at SS, 176.8 ps at FF from the clock pin), not the
-  model's ``max_clock_tree_path`` (337.7 and 218.0 ps, the latest register). Balance the
+  ``dmt_lane_CORNER_clock.txt`` (272.3 ps at SS, 167.4 ps at FF from the clock pin in the
+  views of lane-route-x), not the model's ``max_clock_tree_path`` (323.4 and 206.3 ps, the
+  latest register). Balance the
   registers that talk to a lane against the clock pin plus the mean.
 
 - The kit ships no layout for its register files and RAM (``fakeregfile_64x64``,
@@ -149,10 +159,9 @@ Pins and edges
 --------------
 
 Every top pin is a 0.192 um deep shape on the die edge, on the track grid of its layer.
-Positions are from the origin at the die's south-west corner. They are read from the top's
-placed database of run top-route-s; the top's abstract of run top-route-v, which this package
-holds, has the same pins (the floorplan is unchanged). The floorplan places the pins and the lanes,
-and no later stage moves them.
+Positions are from the origin at the die's south-west corner, as read from the top's abstract
+of run top-route-x in this package. The floorplan places the pins and the lanes, and no later
+stage moves them.
 
 .. list-table::
    :header-rows: 1
@@ -207,8 +216,9 @@ halves. Within a south cluster the pins run lane by lane from west to east (lane
 lanes 2, 3, 6, 7), each lane's ``dac_data``, ``dac_valid``, ``adc_data`` and ``adc_valid``
 together, alternating between M5 and M7.
 
-The lanes stand at these positions (lower-left corner of the outline), as placed in the same
-database:
+The lanes stand at these positions (lower-left corner of the outline), as the top's floorplan
+places them. They are read from the floorplan database of run top-route-y, whose floorplan
+scripts are those of top-route-x:
 
 .. list-table::
    :header-rows: 1
@@ -287,40 +297,44 @@ the mean of SS and FF, takes its tap one trunk level higher. The hand-built nets
 take the trunk's double spacing. ``hclk`` keeps its west pin and its own small tree for the AHB
 unit.
 
-The figures below come from run top-route-v, the build that the package holds, measured with
-the flow's extraction in functional mode, and from flat timing of both levels together in the
-own checks of the same build. The flow measures SS and FF only.
+The figures below come from run top-route-x, the build that the package holds, measured by the
+flow with its extraction in functional mode, and from flat timing of both levels together in the
+own checks of the same build (``flat_func_slow`` and ``flat_func_fast``). The flow measures SS
+and FF only. The rows marked as not measured were not recorded for this build.
 
-.. list-table:: Core clock insertion in run top-route-v (ps)
+.. list-table:: Core clock insertion in run top-route-x (ps)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - ``clk`` pin to the top's registers, mean
-     - 600.4
-     - 357.7
+     - 588.7
+     - 355.4
    * - ``clk`` pin to the top's registers, earliest and latest
-     - 534.9, 636.1
-     - 324.1, 376.8
+     - 531.3, 621.5
+     - not measured
+   * - ``clk`` pin to the eight lane clock pins, spread
+     - 11.1
+     - 8.4
    * - ``clk`` pin to the eight lane clock pins, earliest and latest
-     - 307.3, 317.7
-     - 193.1, 201.3
+     - not measured
+     - not measured
    * - lane registers against the top's mean, by the lane's mean insertion
-     - -15.5, -5.1
-     - +6.1, +14.2
+     - -12.5, -1.3
+     - +4.6, +13.0
    * - lane registers against the top's mean, by flat timing (mean of each lane)
-     - -4.0, +7.7
-     - +11.5, +20.6
+     - -1.5, +10.3
+     - +9.8, +18.5
    * - ``hclk`` pin to its registers, mean
-     - 119.2
-     - 68.3
+     - not measured
+     - not measured
 
-Flat timing puts the lanes' registers 11.5 to 12.8 ps (SS) and 5.4 to 6.4 ps (FF) later than
+Flat timing puts the earliest and the latest lane about 11 ps (SS) and 5 ps (FF) later than
 the flow does. The lane's figures are measured from an ideal edge at its clock pin, which we take
 to be most of that difference; it was not isolated. Both corners stand inside the 30 ps window
-between the levels, at FF 9.4 ps from its edge. The lane pins spread 10.4 ps at SS and 8.2 ps at
-FF, more than the plan's 5 ps share (runs/top_route_v.rst).
+between the levels, at FF 11.5 ps from its edge. The lane pins spread 11.1 ps at SS and 8.4 ps at
+FF, more than the plan's 5 ps share (runs/top_route_x.rst).
 
 
 Converter interface
@@ -372,15 +386,14 @@ in the bumps, the package and the board comes on top of these figures.
      - Measured
    * - lane, M5 straps to its cells
      - 0.75% (5.2 mV)
-     - 0.64% VDD (4.48 mV) and 0.637% VSS (4.46 mV), 111.9 mW in the workload (run
-       signoff-lane-v2)
+     - 0.64% (4.48 mV), 111.6 mW in the workload (run signoff-lane-x)
    * - top, bumps to the lanes' straps
      - 1.75% (12.2 mV)
-     - 0.77% VDD (5.41 mV) and 0.85% VSS (5.96 mV) with every lane drawing its own workload,
-       901.5 mW for the die (run signoff-top-v2)
+     - 0.82% (5.75 mV) with every lane drawing its own workload, 899.1 mW for the die (run
+       signoff-top-x)
 
 The lane's power is that of the bench's sustained workload in functional mode at the typical
-corner, 69.0 mW of it in the macros. The kit's register files and RAM carry only the power
+corner. The kit's register files and RAM carry only the power
 that their Liberty and the sign-off configuration give them, so the lane's power and drop are
 estimates.
 
@@ -406,10 +419,10 @@ delay cells, which are placed by name), the clock and hold buffers, ties, taps 2
 in every VT, decaps, the kit's LEF and Liberty by corner, and the three macros.
 
 ``rc.tcl`` is sourced before any parasitic estimate. M1 to M7 and the vias take the platform's
-fit to OpenRCX, and M8 and M9 are derived from the kit's extraction rules. In pass k only 83.2%
-of the lane's nets above 5 fF were estimated within 10% of extraction (own checks on run
-signoff-lane-k), and 83.87% on the lane of this build, against the specification's 95%. A new block should take the table as a
-starting point and fit its own.
+fit to OpenRCX, and M8 and M9 are derived from the kit's extraction rules. It estimates 81.43%
+of the lane's nets above 5 fF within 10% of extraction (own checks of signoff-lane-x) and 62.91%
+of the top's (own checks on the folder of signoff-top-x-try), against the specification's 95%.
+A new block should take the table as a starting point and fit its own.
 
 The margin table gives, for each level and each stage from placement on, the setup and hold
 slack in ps that the stage's repairs aim at and that the own checks hold sign-off to (the plan,
@@ -430,30 +443,32 @@ What is open
    * - Level
      - State
    * - lane
-     - Passes sign-off. Run signoff-lane-v2 (``--release``, commit 4f054e6, build
-       lane-route-v) gave SIGNOFF PASS, with 30 of its 34 checks passed and frozen, antenna,
-       levels and faults with nothing to judge. Its worst setup slack is +15.8 ps at SS, and its
-       worst hold slack +21.7 ps at SS and +5.3 ps at FF.
+     - Run signoff-lane-x (``signoff run --release``, commit a2de6df, build lane-route-x) gave
+       SIGNOFF PASS, with 30 of its 34 checks passed and frozen, antenna, levels and faults with
+       nothing to judge. Its worst setup slack is +1.4 ps at SS, and its worst hold slack
+       +18.6 ps at SS and +8.8 ps at FF. The final database is the post-route ECO's round 2.
    * - top
-     - Passes sign-off. Run signoff-top-v2 (``--release``, commit b6a93a1, build top-route-v)
-       gave SIGNOFF PASS, with 31 of its 34 checks passed and frozen, antenna and faults with
-       nothing to judge. Its worst setup slack is +10.3 ps at SS, and its worst hold slack
-       +22.4 ps at SS and +18.0 ps at FF. The final database is the post-route ECO's round 1;
-       round 2 did not converge.
+     - Run signoff-top-x (``signoff run --release``, commit 1a9fe48, build top-route-x) gave
+       SIGNOFF PASS, with 31 of its 34 checks passed and frozen, antenna and faults with nothing
+       to judge. Its worst setup slack is +23.0 ps at SS, and its worst hold slack +41.6 ps at SS
+       and +19.5 ps at FF. The final database is the post-route ECO's round 1.
    * - die
-     - Flat timing of both levels together, on signoff-top-v2's extraction, is met at SS and FF
-       (setup +5.4 ps, hold +5.3 ps; the lanes' registers -4.0 to +7.7 ps from the top's at SS
-       and +11.5 to +20.6 ps at FF).
+     - Flat timing of both levels together, on the extraction of signoff-lane-x and of
+       signoff-top-x-try, is met at SS and FF (setup +1.4 ps inside a lane, hold +9.6 ps at FF
+       inside lane 0).
    * - both
-     - Not release 1.0: the build is not one clean ``make signoff`` (the lane's clock-sink stage
-       came after its views were first written, and the top's ECO round 1 was kept with
-       ``make -o`` while round 2 was tried).
+     - The RTL of this package (14bfaed) has the transmit fault that commit 873fc67 mends. No
+       package of the mended RTL has been built.
    * - both
-     - The RC table misses the specification's accuracy target: lane 83.87% of 15,107 nets
-       above 5 fF within 10% of extraction and 99 of the worst 1,000 setup endpoints more than
-       20 ps off, top 61.33% of 8,194 nets and 429 endpoints (worst 82.3 ps) (own checks of this build), against 95% and none. A new block
-       should fit its own table.
+     - Not release 1.0: the build is not one clean ``make signoff``. The levels were built and
+       signed off in separate runs, and the top's stages read a copy of the lane's committed
+       views (runs/top_route_x.rst).
+   * - both
+     - The RC table misses the specification's accuracy target: lane 81.43% of 14,624 nets
+       above 5 fF within 10% of extraction and 194 of the worst 1,000 setup endpoints more than
+       20 ps off (worst 42.1 ps), top 62.91% of 8,162 nets and 516 endpoints (worst 68.6 ps),
+       against 95% and none (own checks of this build). A new block should fit its own table.
    * - both
      - The margin table is below the margins that this build's stage losses call for at every
-       stage of both levels (own check ``margin_table``): a new block should not take it as
+       stage of both levels (own check ``margin_table``), so a new block should not take it as
        sufficient.

@@ -15,27 +15,36 @@ The lane partition after detailed routing, both post-route ECO rounds, the clock
 
 ## Status
 
-**Not signed off.** Each level's sign-off command gives SIGNOFF PASS on the RTL of commit
-14bfaed (runs signoff-lane-x and signoff-top-x), but the own checks `rc_fit` and
-`margin_table` miss (signoff/pending), and the levels have not been signed off from one
-`make signoff`.
+**Not signed off.** The RTL of commit 873fc67 mends the transmit fault in which, at some
+steady receive offsets, a subset's spread read its last point before the bank held it. No
+layout of that RTL has passed a sign-off command yet. The last layouts that did are
+lane-route-x and top-route-x, on the RTL of commit 14bfaed, which does not hold the mend:
+each level's sign-off command gave SIGNOFF PASS on them (runs signoff-lane-x and
+signoff-top-x), but the own checks `rc_fit` and `margin_table` miss (signoff/pending), and the
+levels have not been signed off from one `make signoff`.
 
 | Level | Layout run | Sign-off run | Result |
 | --- | --- | --- | --- |
-| `dmt_lane` | lane-route-x, from an empty folder at commit 9ae136b (runs/lane_route_x.rst) | signoff-lane-x, `signoff run --release` at commit a2de6df | SIGNOFF PASS, 30 checks |
-| `dmt_top` | top-route-x, from an empty folder at commit 9ae136b on the lane views in views/ (runs/top_route_x.rst) | signoff-top-x, `signoff run --release` at commit 1a9fe48 | SIGNOFF PASS, 31 checks |
+| `dmt_lane`, RTL 873fc67 | lane-route-y, from an empty folder (runs/lane_route_y.rst) | none | not finished at this commit |
+| `dmt_top`, lanes of RTL 873fc67 | top-route-y, from an empty folder at commit 3002bc9 on the lane views of lane-route-x (runs/top_route_y.rst) | none | laid out; no sign-off run with the mended lane's views |
+| `dmt_lane`, RTL 14bfaed | lane-route-x, from an empty folder at commit 9ae136b (runs/lane_route_x.rst) | signoff-lane-x, `signoff run --release` at commit a2de6df | SIGNOFF PASS, 30 checks |
+| `dmt_top`, RTL 14bfaed | top-route-x, from an empty folder at commit 9ae136b on the lane views in views/ (runs/top_route_x.rst) | signoff-top-x, `signoff run --release` at commit 1a9fe48 | SIGNOFF PASS, 31 checks |
 
-On these two builds the scan shift simulation passes through every chain and the four-state
-reset check passes at both levels. Both layouts come from the flow's stages alone, with no ECO
-script or metal patch outside them. The hand-off package of both runs is described in
-views/README.rst, and the figures are in the targets table below.
+On lane-route-x and top-route-x the scan shift simulation passes through every chain and the
+four-state reset check passes at both levels. Both layouts come from the flow's stages alone,
+with no ECO script or metal patch outside them. The hand-off package of these two runs is
+described in views/README.rst and doc/handoff.rst, and the figures below are theirs.
 
 What is open, in order of weight:
 
-- One `make signoff` from a clean checkout has not run on this RTL, so the block is not release
-  1.0. The levels were built and passed their sign-off command in separate runs, and the top's
-  stages read the lane's committed views from a folder of their own (`LANE_DIR` and `make -o`,
-  runs/top_route_x.rst).
+- The layout of the mended RTL has not finished, and neither level of it has run its sign-off
+  command (runs/lane_route_y.rst). The top of top-route-y stands only if the mended lane's
+  abstract equals the committed one.
+- One `make signoff` from a clean checkout has not run on this RTL or on that of 14bfaed (the
+  last whole run is runs/make_signoff_h.rst, on an earlier RTL), so the block is not release
+  1.0. The levels were built in separate runs, and the top's stages read the lane's committed
+  views from a folder of their own (`LANE_DIR` and `make -o`, runs/top_route_x.rst and
+  runs/top_route_y.rst).
 - The RC estimate misses requirement 7 at both levels (`rc_fit`, figures in the targets table).
   Only table fits have been tried (runs/rc_breakdown_i.rst), not global-route layer settings
   matched to detailed route or coupling by layer.
@@ -63,9 +72,6 @@ What is open, in order of weight:
   release runs, but `tb/run.sh dmt_top` fails on the time under such load.
 - The adc input budget loses about 65 ps at SS to the derates on the reference register's late
   and the cluster's early clock path, which the plan's budgets do not show.
-- doc/handoff.rst still describes the build of lane-route-v and top-route-v, with their sign-off
-  figures, while the hand-off package and views/MANIFEST are those of lane-route-x and
-  top-route-x.
 - CI took 3,027 s at the landing of commit 9f2c6ee, against its 20-minute aim.
 
 ## Targets and measured results
