@@ -627,3 +627,25 @@ diagnosis only.
      - 0 markers
      - 31,126
      - 4,326
+   * - top-route-y
+     - commit 3002bc9 (RTL 873fc67's top is the same as 14bfaed's), from an empty folder on lane-route-x's committed views, 8 threads
+     - dmt_top
+     - synthesis to GDS and views, every stage and view as top-route-x's (runs/top_route_y.rst); no sign-off run
+     - +20.1 (ECO round 1, flow's figure)
+     - 0.0
+     - +15.3 (flow's figure)
+     - 0
+     - 0 markers
+     - 31,126
+     - 4,326
+   * - lane-route-y
+     - RTL 873fc67, flow 0757803, from an empty folder, 8 threads
+     - dmt_lane
+     - ECO round 1's detailed route, stopped with the machine (runs/lane_route_y.rst)
+     - -135.6 (routed, extracted)
+     - -5,327
+     - -9.6
+     - 0
+     - 0 violations
+     - not read
+     - not read

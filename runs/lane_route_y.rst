@@ -33,4 +33,18 @@ operand unit's ``lane_real[19]`` and ``lane_real[27]``). The net ``twiddle_real[
 pins span 35.7 x 8.1 um, was routed with 196 um of wire (27.3 fF) and has a 367 ps slew at its
 INVx1 driver. The same route with ``-critical_nets_percentage 10`` gave the same figures.
 
-Detailed route and later stages had not finished at this commit.
+Detailed route and ECO round 1
+------------------------------
+
+Detailed route ended with 0 violations. Extracted, the routed lane was at -135.6 ps setup at SS
+(183 endpoints, TNS -5,327) and -9.6 ps hold at FF (34 endpoints), with 558 pins over the slew
+limit. ECO round 1 repaired to +3.8 ps setup at SS and +7.0 ps hold at FF on its own estimate,
+with 775 new or resized cells, destroyed every signal wire and began to route again.
+
+The machine was stopped during that route, and the run ended there: ECO round 1's extracted
+result, round 2, the clock-sink stage and the views were never made. A trial of the stage
+without the full route (the incremental route ended with ``-allow_congestion`` and its overflow
+left to the detailed router), in a folder of its own and from an uncommitted script, was in
+detailed route at the same stop and gave no result; it was not run again. Run lane-route-z
+(runs/lane_route_z.rst) repeated this build through global route with the same figures, and
+went on with a setup repair after the full route.

@@ -41,6 +41,18 @@ check_placement -verbose
 # and this route stops on any overflow that remains.
 global_route -congestion_report_file $::env(RESULTS)/reports/5_1_grt_congestion_full.rpt
 
+# Setup repair on the full route
+# The full route makes detours of its own that the repair above did not see: in run lane-route-y
+# it routed the multipliers' operand nets with up to 4.5 times their span, and setup fell from
+# -4.6 to -102.6 ps at SS. The repair runs once more on its guides, and the nets that it changes
+# are rerouted incrementally; overflow that remains is left to the detailed router.
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin $stage_margin(dmt_lane,grt,setup) -skip_last_gasp -repair_tns 0 -max_iterations 50 -verbose
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(RESULTS)/reports/5_1_grt_congestion_after_full.rpt
+check_placement -verbose
+
 # Reports
 estimate_parasitics -global_routing
 report_clock_skew -setup > $::env(RESULTS)/reports/5_1_grt_skew.rpt

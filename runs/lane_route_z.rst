@@ -1,0 +1,37 @@
+lane-route-z: the lane of the mended RTL, with a setup repair after the full global route
+=========================================================================================
+
+The lane of RTL 873fc67 was built again from an empty folder on 8 threads, on the machine
+that replaced the one of run lane-route-y::
+
+  make -j2 NUM_CORES=8 build/dmt_lane/5_1_1_grt.odb
+  make -j2 NUM_CORES=8 lane-final lane-views
+
+Synthesis (112,855 cells, 101,590 without buffers and ties), placement (-5.5 ps setup at SS,
+TNS -21.1, -12.9 ps hold at FF), the tree (-2.9 ps, +2.5 ps) and the first global-route session
+gave the figures of lane-route-y, and so did the last global-route session at commit 0757803:
+-102.6 ps setup at SS (TNS -5,624.1), -8.9 ps hold at FF, after the full route that detours the
+multipliers' operand nets (runs/lane_route_y.rst).
+
+Global route
+------------
+
+The last global-route session (flow/lane/grt_final.tcl) now repairs setup once more on the
+guides of the full route, reroutes the changed nets incrementally and leaves any overflow to
+the detailed router. The two sessions ran side by side from the same first session's database
+(the second in a folder of its own, on the script as committed here):
+
+==============================  ============================  ======================
+last global-route session       setup at SS                   hold at FF
+==============================  ============================  ======================
+commit 0757803, full route      -102.6 ps (TNS -5,624.1)      -8.9 ps (TNS -372.3)
+this commit, repair after it    -21.4 ps (TNS -458.2)         -8.9 ps (TNS -372.3)
+==============================  ============================  ======================
+
+The repair resized 454 cells (447 threshold swaps, 7 upsized), and the incremental route
+after it ended without overflow (no GRT-0115). 123,121 cells, 16,705.9 um2, 4.3% SLVT. The
+worst endpoints left are the transmit buffer's clock gate enables from the port ``tx_valid``,
+whose budget the ECO rounds repair.
+
+The build at commit 0757803 was stopped in its detailed route: the three detailed-route and ECO
+sessions then running (both lanes and the top) held 46 of the machine's 47 GB.
