@@ -649,3 +649,14 @@ diagnosis only.
      - 0 violations
      - not read
      - not read
+   * - top-route-z
+     - commit a229ad8 (the top's RTL and scripts as in top-route-x), from an empty folder on lane-route-x's committed views, 8 threads
+     - dmt_top
+     - synthesis to views, every stage and view as top-route-x's (runs/top_route_z.rst)
+     - +20.1 (ECO round 1, flow's figure)
+     - 0.0
+     - +15.3 (flow's figure)
+     - 0
+     - 0 markers
+     - 31,126
+     - 4,326
