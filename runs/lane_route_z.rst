@@ -33,5 +33,42 @@ after it ended without overflow (no GRT-0115). 123,121 cells, 16,705.9 um2, 4.3%
 worst endpoints left are the transmit buffer's clock gate enables from the port ``tx_valid``,
 whose budget the ECO rounds repair.
 
+Detailed route and ECO rounds
+-----------------------------
+
+The build went on from this session's database in its own folder (the build at commit 0757803
+beside it was stopped, below):
+
+.. list-table:: Stage figures of lane-route-z after global route
+   :header-rows: 1
+
+   * - Stage
+     - Setup at SS
+     - Hold
+     - Other
+   * - routed (21:06 to 21:54), extracted
+     - -17.7 ps (50 endpoints, TNS -351.5)
+     - -10.7 ps at FF (44 endpoints), +16.5 ps at SS
+     - 0 router violations, 535 slew pins at SS
+   * - ECO round 1, on its own estimate
+     - +5.5 ps
+     - +7.0 ps at FF, +11.2 ps at SS
+     - 755 new or resized cells, every signal wire removed and routed again (0 violations)
+   * - ECO round 1, extracted
+     - -30.0 ps (29 endpoints, TNS -307.4)
+     - +5.4 ps at FF, +3.8 ps at SS
+     - 45 slew pins at SS
+   * - ECO round 2, on its own estimate
+     - +7.1 ps
+     - 0.0 ps at FF, +9.8 ps at SS
+     - no slew pin
+
+The lane of lane-route-y, from the full route without the repair after it, had -135.6 ps
+routed and +3.8 ps on ECO round 1's estimate (runs/lane_route_y.rst).
+
 The build at commit 0757803 was stopped in its detailed route: the three detailed-route and ECO
 sessions then running (both lanes and the top) held 46 of the machine's 47 GB.
+
+At this commit ECO round 2 (which did not stop on a pin without access this time) and the
+clock-sink stage had ended with 0 router violations, and the final extraction, GDS and views
+were being written. Their figures and the lane's sign-off are not in this record yet.

@@ -17,29 +17,31 @@ The lane partition after detailed routing, both post-route ECO rounds, the clock
 
 **Not signed off.** The RTL of commit 873fc67 mends the transmit fault in which, at some
 steady receive offsets, a subset's spread read its last point before the bank held it. No
-layout of that RTL has passed a sign-off command yet. The last layouts that did are
-lane-route-x and top-route-x, on the RTL of commit 14bfaed, which does not hold the mend:
-each level's sign-off command gave SIGNOFF PASS on them (runs signoff-lane-x and
-signoff-top-x), but the own checks `rc_fit` and `margin_table` miss (signoff/pending), and the
-levels have not been signed off from one `make signoff`.
+layout of that RTL has passed a sign-off command yet: its lane (run lane-route-z) was in its
+last flow stages at this commit, and its top has not run its sign-off command. The
+last layouts that did pass are lane-route-x and top-route-x, on the RTL of commit 14bfaed,
+which does not hold the mend: each level's sign-off command gave SIGNOFF PASS on them (runs
+signoff-lane-x and signoff-top-x), but the own checks `rc_fit` and `margin_table` miss
+(signoff/pending), and the levels have not been signed off from one `make signoff`.
 
 | Level | Layout run | Sign-off run | Result |
 | --- | --- | --- | --- |
-| `dmt_lane`, RTL 873fc67 | lane-route-y, from an empty folder (runs/lane_route_y.rst) | none | not finished at this commit |
-| `dmt_top`, lanes of RTL 873fc67 | top-route-y, from an empty folder at commit 3002bc9 on the lane views of lane-route-x (runs/top_route_y.rst) | none | laid out; no sign-off run with the mended lane's views |
+| `dmt_lane`, RTL 873fc67 | lane-route-z, from an empty folder with the flow of commit 5745d72 (runs/lane_route_z.rst) | none yet | ECO round 2 and the clock-sink stage ended with 0 router violations; extraction, GDS and views were being written at this commit |
+| `dmt_top`, lanes of RTL 873fc67 | top-route-z, from an empty folder at commit a229ad8 on the lane views of lane-route-x (runs/top_route_z.rst) | none | laid out; no sign-off run with the mended lane's views |
 | `dmt_lane`, RTL 14bfaed | lane-route-x, from an empty folder at commit 9ae136b (runs/lane_route_x.rst) | signoff-lane-x, `signoff run --release` at commit a2de6df | SIGNOFF PASS, 30 checks |
 | `dmt_top`, RTL 14bfaed | top-route-x, from an empty folder at commit 9ae136b on the lane views in views/ (runs/top_route_x.rst) | signoff-top-x, `signoff run --release` at commit 1a9fe48 | SIGNOFF PASS, 31 checks |
 
 On lane-route-x and top-route-x the scan shift simulation passes through every chain and the
 four-state reset check passes at both levels. Both layouts come from the flow's stages alone,
 with no ECO script or metal patch outside them. The hand-off package of these two runs is
-described in views/README.rst and doc/handoff.rst, and the figures below are theirs.
+described in views/README.rst and doc/handoff.rst, and the layout figures below are theirs.
 
 What is open, in order of weight:
 
-- The layout of the mended RTL has not finished, and neither level of it has run its sign-off
-  command (runs/lane_route_y.rst). The top of top-route-y stands only if the mended lane's
-  abstract equals the committed one.
+- The mended RTL is not signed off at either level. The lane of lane-route-z has not run its
+  sign-off command. The top of top-route-z was laid out on lane-route-x's views; its layout
+  stands for the mended lane only if that lane's abstract equals the committed one, and its GDS
+  and views are then to be written again with the mended lane's.
 - One `make signoff` from a clean checkout has not run on this RTL or on that of 14bfaed (the
   last whole run is runs/make_signoff_h.rst, on an earlier RTL), so the block is not release
   1.0. The levels were built in separate runs, and the top's stages read the lane's committed
@@ -51,19 +53,25 @@ What is open, in order of weight:
 - The stage margins that the builds' losses call for are above the table that the stages repair
   to (flow/margins.tcl) at every stage of both levels (`margin_table`). The stages cannot repair
   to such margins, since they are the largest loss of the worst 1,000 endpoints.
-- Both levels rely on their post-route ECO for setup. The lane is -22.7 ps at SS after detailed
-  route and +1.4 ps after ECO round 2, which leaves little room. Its global-route stage repairs
-  slew on placement wires to keep clear of the router's stop (GRT-0183), so extraction finds 848
-  pins over the slew limit, which the ECO rounds repair, round 2 by splitting long extracted
-  wires, since no repair on the guides that the router survives has been found. The top is -56.2
+- Both levels rely on their post-route ECO for setup. The lane of lane-route-x is -22.7 ps at
+  SS after detailed route and +1.4 ps after ECO round 2; that of lane-route-z is -17.7 ps after
+  detailed route, -30.0 ps after round 1 and +7.1 ps on
+  round 2's own estimate (0.0 ps hold at FF), its extracted figure not read at this commit. Its global-route stage repairs
+  slew on placement wires to keep clear of the router's stop (GRT-0183), so extraction finds
+  535 to 848 pins over the slew limit, which the ECO rounds repair, round 2 by splitting long
+  extracted wires. The full global route in the stage's last session detours the multipliers'
+  operand nets, which a setup repair on its guides then mends (runs/lane_route_z.rst); the
+  cause, crowding in the butterfly's multipliers at placement, is not mended. The top is -56.2
   ps after detailed route, on the tap bus from the tap solver to lane 0, and +20.1 ps after ECO
   round 1.
-- Every run of the lane's ECO round 2 stops once on the same scan flop's SE pin (DRT-1231) and
-  runs again in a new session, which repeats about 10 minutes of repairs.
-- Five mutants at the top (0, 19, 20, 93 and 101 of run signoff-top-w-src) survive, and no short
-  test reaches them. They sit in redundant logic (the demapper's `idle`, the `!done` term of
-  `cross_start`, the reset of `loader_receive`, chain 1's branch of `map_pick`) or change only
-  internal timing that the interface leaves free (runs/top_route_v.rst). The lane's survivor 27
+- The lane's ECO round 2 stopped once on the same scan flop's SE pin (DRT-1231) in lane-route-w
+  and lane-route-x and ran again in a new session, which repeats about 10 minutes of repairs;
+  in lane-route-z it did not stop.
+- Five mutants at the top survive in CI at a229ad8, and no short test reaches them: 19 (the
+  demapper's `idle`) and 101 (the `!done` term of `cross_start`) sit in redundant logic, 93
+  (chain 1's branch of `map_pick`) is unreachable, and 0 (`issue_valid` of a sequencer) and 20
+  (`pre_tick` of the transmit sample interface) change only internal timing that the interface
+  leaves free (runs/top_route_v.rst, where the same changes survived). The lane's survivor 27
   is equivalent (tests/equivalent_mutants/run.sh).
 - The deadline part of commit 14bfaed (a dropped frame sets no receive deadline) has no bench
   run that fails before it.
@@ -72,12 +80,15 @@ What is open, in order of weight:
   release runs, but `tb/run.sh dmt_top` fails on the time under such load.
 - The adc input budget loses about 65 ps at SS to the derates on the reference register's late
   and the cluster's early clock path, which the plan's budgets do not show.
-- CI took 3,027 s at the landing of commit 9f2c6ee, against its 20-minute aim.
+- CI took 4,552 s at commit a229ad8 (CI PASS, with two layout runs beside it on the same
+  machine), against its 20-minute aim.
 
 ## Targets and measured results
 
-Every figure is of the RTL of commit 14bfaed, except the lane's utilization after placement,
-which is run lane-route-v's on the RTL before it.
+The layout figures are of the RTL of commit 14bfaed (the signed-off layouts lane-route-x and
+top-route-x), and the lane's utilization after placement is run lane-route-v's on the RTL before
+it. The rows for the symbol period, the schedule, mutants and coverage are of the mended RTL
+of commit 873fc67.
 
 | Target | Specification | Measured | Run, commit |
 | --- | --- | --- | --- |
@@ -91,10 +102,10 @@ which is run lane-route-v's on the RTL before it.
 | lane cells | about 102,000 planned (corrected at the first synthesis from 28,000), 204,000 at most synthesized without buffers and ties | 101,630 synthesized without buffers and ties (112,883 with them), 124,165 routed, the size check passes | signoff-lane-x |
 | top cells | 15,000 planned, 45,000 at most synthesized | 18,976 synthesized without buffers and ties (20,358 with them), 27,889 placed, 31,126 routed | top-route-x |
 | lane outline and die | at most 34,750 um2 and 329,000 um2 (the frozen outline) | lane 220.3 x 157.7 um, 34,740 um2; die 928.4 x 354.2 um, 328,865 um2; both goal checks pass | signoff-lane-x, signoff-top-x |
-| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top) | signoff-lane-w-src, signoff-top-w-src |
-| schedule at every receive offset | fits 1,600 cycles | cycle model: 0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12 | model/schedule.py, bc8b069 |
-| mutants | 85% of 30 drawn, 70% of 20 control | lane 96.7% and 100% of control (survivor 27 is equivalent); top 90.0% and 90.0% of control (five survivors that no short test reaches, see the open items) | signoff-lane-w-src and signoff-top-w-src (`--only bench,coverage,mutants`, commits 14bfaed and 1d2b9c1) |
-| coverage | 90% of lines and branches | lane 99.8% of lines and 99.0% of branches; top 97.7% and 96.0% | signoff-lane-w-src, signoff-top-w-src |
+| symbol period | at most 1,600 cycles | `symbol_cycles` 1,600, `busy_cycles` 1,558 (lane) and 1,564 (top) | CI at a229ad8 (`--only lock,design,bench,coverage,mutants` at both levels) |
+| schedule at every receive offset | fits 1,600 cycles | RTL: every `RX_OFFSET` from 0 to 543 with 21 x 12, with the transmit pacing and with dense bursts from cycles 0 and 48, gives no wrong symbol and BUSY at most 1,486 (lane bench run `rx_offset_sweep`); other maps not swept on the RTL. The cycle model (0 of 100 offsets fail for 240 + 12, 120 + 120 + 12 and 21 x 12) does not model the bank write port | runs/rx_offset_sweep_y.rst (873fc67); model/schedule.py (bc8b069) |
+| mutants | 85% of 30 drawn, 70% of 20 control | lane 96.7% and 100% of control (survivor 27 is equivalent, and the command proved one other equivalent); top 90.0% and 90.0% of control (five survivors that no short test reaches, see the open items) | CI at a229ad8 |
+| coverage | 90% of lines and branches | lane 99.8% of lines and 99.1% of branches; top 97.7% and 96.1% | CI at a229ad8 |
 | clock trees | skew within the port-register window (30 ps between the levels) | lane: latency 316.3 ps, register skew 92.8 ps, port skew 13.7 ps, clock slew 40.3 ps, clocks check passes; top: `clk` to the top's registers 588.7 ps at SS and 355.4 ps at FF, lane pins within 11.1 ps at SS and 8.4 ps at FF (plan 5 ps), clocks check passes (latency 588.7 ps, register skew 90.2 ps, port skew 42.4 ps, clock slew 43.9 ps); flat timing puts the lanes' registers -1.5 to +10.3 ps from the top's at SS and +9.8 to +18.5 ps at FF (window 30 ps) | signoff-lane-x, signoff-top-x, flow figures of top-route-x, own checks on signoff-top-x-try's folder |
 | routing | no overflow, no DRC | 0 router markers at both levels; drc (lane 74 of 368 windows, top 670 of 3,348, as the command draws them) and lvs pass at both | signoff-lane-x, signoff-top-x |
 | static IR drop | 0.75% lane, 1.75% top | with supply bumps of 16 um at 25.6 um pitch: lane 0.64% (4.48 mV, 111.6 mW in the workload); top 0.82% (5.75 mV, 899.1 mW for the die with each lane's own power) | signoff-lane-x, signoff-top-x |
