@@ -11,8 +11,9 @@ point of the blocks that follow on the same flow.
 
 **Not signed off.** The RTL of commit 873fc67 mends the transmit fault in which, at some
 steady receive offsets, a subset's spread read its last point before the bank held it. No
-layout of that RTL has passed a sign-off command yet: its lane (run lane-route-z) was in its
-last flow stages at this commit, and its top has not run its sign-off command. The
+layout of that RTL has passed a sign-off command yet: its lane (run lane-route-z) misses setup
+at SS by 13.0 ps after the post-route ECO, and neither level of it has run its sign-off command
+in full. The
 last layouts that did pass are lane-route-x and top-route-x, on the RTL of commit 14bfaed,
 which does not hold the mend: each level's sign-off command gave SIGNOFF PASS on them (runs
 signoff-lane-x and signoff-top-x), but the own checks ``rc_fit`` and ``margin_table`` miss

@@ -660,3 +660,14 @@ diagnosis only.
      - 0 markers
      - 31,126
      - 4,326
+   * - lane-route-z
+     - RTL 873fc67, flow 5745d72, from an empty folder, 8 threads
+     - dmt_lane
+     - synthesis to GDS and views, ECO round 2 and the clock-sink stage (runs/lane_route_z.rst); views not committed, no sign-off run
+     - -13.0 (flow's extraction)
+     - -38.0
+     - +1.4
+     - 0
+     - 0 violations
+     - 123,861
+     - 16,815

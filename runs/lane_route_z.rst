@@ -69,6 +69,28 @@ routed and +3.8 ps on ECO round 1's estimate (runs/lane_route_y.rst).
 The build at commit 0757803 was stopped in its detailed route: the three detailed-route and ECO
 sessions then running (both lanes and the top) held 46 of the machine's 47 GB.
 
-At this commit ECO round 2 (which did not stop on a pin without access this time) and the
-clock-sink stage had ended with 0 router violations, and the final extraction, GDS and views
-were being written. Their figures and the lane's sign-off are not in this record yet.
+ECO round 2 did not stop on a pin without access this time, and it and the clock-sink stage
+(two register clock pins over the clock slew limit at 59.8 ps given a buffer each) ended with 0
+router violations. The final database, extracted by the flow, misses setup:
+
+==============================  ============================  ======================
+final database (00:37)          setup at SS                   hold
+==============================  ============================  ======================
+6_final, flow's extraction      -13.0 ps (TNS -38.0)          +1.4 ps at FF, +10.1 ps at SS
+==============================  ============================  ======================
+
+123,861 cells, 16,815.0 um2, 4.3% SLVT, 57.7% utilization, 670,329 um of wire. The worst
+paths run from the ports ``tap_addr`` and ``tap_wdata`` to the write pins of the tap register
+file (``u_bin_unit/u_tap_port.u_taps/u_macro``): ``tap_addr[3]`` arrives at ``waddr_in[3]``
+at 1,261.3 ps against 1,248.4 ps required, after two hold buffers of the ECO (``eco_hold_74``,
+96.0 ps, and ``eco_hold_297``, 44.3 ps) that meet the macro's 50 ps hold requirement. Round 2
+had these endpoints at +7.1 ps on its own estimate; whether the 20 ps came from its routes or
+from the clock-sink stage's was not separated.
+
+The views (abstract LEF, the Liberty of each corner, each corner's register insertion figures)
+all differ from those committed from lane-route-x. In the LEF only the obstruction rectangles
+differ, 157.469 um high where the committed ones are 157.424; the pins are the same. The views
+were not committed, since the lane misses setup, and the top was not laid out on them.
+
+Not run on this build: the lane's sign-off command in full, the scan shift simulation and the
+four-state check of its netlist, and the own checks.

@@ -17,8 +17,9 @@ The lane partition after detailed routing, both post-route ECO rounds, the clock
 
 **Not signed off.** The RTL of commit 873fc67 mends the transmit fault in which, at some
 steady receive offsets, a subset's spread read its last point before the bank held it. No
-layout of that RTL has passed a sign-off command yet: its lane (run lane-route-z) was in its
-last flow stages at this commit, and its top has not run its sign-off command. The
+layout of that RTL has passed a sign-off command yet: its lane (run lane-route-z) misses setup
+at SS by 13.0 ps after the post-route ECO, and neither level of it has run its sign-off command
+in full. The
 last layouts that did pass are lane-route-x and top-route-x, on the RTL of commit 14bfaed,
 which does not hold the mend: each level's sign-off command gave SIGNOFF PASS on them (runs
 signoff-lane-x and signoff-top-x), but the own checks `rc_fit` and `margin_table` miss
@@ -26,7 +27,7 @@ signoff-lane-x and signoff-top-x), but the own checks `rc_fit` and `margin_table
 
 | Level | Layout run | Sign-off run | Result |
 | --- | --- | --- | --- |
-| `dmt_lane`, RTL 873fc67 | lane-route-z, from an empty folder with the flow of commit 5745d72 (runs/lane_route_z.rst) | none yet | ECO round 2 and the clock-sink stage ended with 0 router violations; extraction, GDS and views were being written at this commit |
+| `dmt_lane`, RTL 873fc67 | lane-route-z, from an empty folder with the flow of commit 5745d72 (runs/lane_route_z.rst) | none | to GDS and views; setup -13.0 ps at SS (flow's extraction, tap port inputs to the tap register file behind two ECO hold buffers), hold +1.4 ps at FF; views not committed |
 | `dmt_top`, lanes of RTL 873fc67 | top-route-z, from an empty folder at commit a229ad8 on the lane views of lane-route-x (runs/top_route_z.rst) | none | laid out; no sign-off run with the mended lane's views |
 | `dmt_lane`, RTL 14bfaed | lane-route-x, from an empty folder at commit 9ae136b (runs/lane_route_x.rst) | signoff-lane-x, `signoff run --release` at commit a2de6df | SIGNOFF PASS, 30 checks |
 | `dmt_top`, RTL 14bfaed | top-route-x, from an empty folder at commit 9ae136b on the lane views in views/ (runs/top_route_x.rst) | signoff-top-x, `signoff run --release` at commit 1a9fe48 | SIGNOFF PASS, 31 checks |
@@ -38,10 +39,13 @@ described in views/README.rst and doc/handoff.rst, and the layout figures below 
 
 What is open, in order of weight:
 
-- The mended RTL is not signed off at either level. The lane of lane-route-z has not run its
-  sign-off command. The top of top-route-z was laid out on lane-route-x's views; its layout
-  stands for the mended lane only if that lane's abstract equals the committed one, and its GDS
-  and views are then to be written again with the mended lane's.
+- The mended RTL is not signed off at either level. The lane of lane-route-z misses setup by
+  13.0 ps at SS on the tap port's inputs to the tap register file, where ECO round 2 had +7.1
+  ps; it needs a repair of those paths on the routed database, as a stage of the flow, before
+  its sign-off. The top of top-route-z was laid out on lane-route-x's views, and the mended
+  lane's abstract differs from those in its obstruction rectangles (157.469 um high against
+  157.424), so the top is to be laid out, or at least checked, again on the mended lane's
+  views before its sign-off (runs/lane_route_z.rst).
 - One `make signoff` from a clean checkout has not run on this RTL or on that of 14bfaed (the
   last whole run is runs/make_signoff_h.rst, on an earlier RTL), so the block is not release
   1.0. The levels were built in separate runs, and the top's stages read the lane's committed
@@ -55,8 +59,8 @@ What is open, in order of weight:
   to such margins, since they are the largest loss of the worst 1,000 endpoints.
 - Both levels rely on their post-route ECO for setup. The lane of lane-route-x is -22.7 ps at
   SS after detailed route and +1.4 ps after ECO round 2; that of lane-route-z is -17.7 ps after
-  detailed route, -30.0 ps after round 1 and +7.1 ps on
-  round 2's own estimate (0.0 ps hold at FF), its extracted figure not read at this commit. Its global-route stage repairs
+  detailed route, -30.0 ps after round 1, +7.1 ps on
+  round 2's own estimate and -13.0 ps in the final extraction. Its global-route stage repairs
   slew on placement wires to keep clear of the router's stop (GRT-0183), so extraction finds
   535 to 848 pins over the slew limit, which the ECO rounds repair, round 2 by splitting long
   extracted wires. The full global route in the stage's last session detours the multipliers'
