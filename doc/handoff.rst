@@ -9,15 +9,15 @@ and M8 and M9 carry power only. The top's abstract therefore blocks every layer,
 routing must go around the block. The lane and its technology set-up are also the starting
 point of the blocks that follow on the same flow.
 
-**Not signed off.** The RTL of commit 873fc67 mends the transmit fault in which, at some
-steady receive offsets, a subset's spread read its last point before the bank held it. No
-layout of that RTL has passed a sign-off command yet: its lane (run lane-route-z) misses setup
-at SS by 13.0 ps after the post-route ECO, and neither level of it has run its sign-off command
-in full. The
-last layouts that did pass are lane-route-x and top-route-x, on the RTL of commit 14bfaed,
-which does not hold the mend: each level's sign-off command gave SIGNOFF PASS on them (runs
-signoff-lane-x and signoff-top-x), but the own checks ``rc_fit`` and ``margin_table`` miss
-(signoff/pending), and the levels have not been signed off from one ``make signoff``.
+**Not signed off.** The RTL of commit 873fc67 mends the transmit fault in which, at some steady
+receive offsets, a subset's spread read its last point before the bank held it. No layout of
+that RTL has passed a sign-off command yet: its lane (run lane-route-z) misses setup at SS by
+17.8 ps after the post-route ECO in its sign-off command's timing check, and neither level of
+it has run its sign-off command in full. The last layouts that did pass are lane-route-x and
+top-route-x, on the RTL of commit 14bfaed, which does not hold the mend: each level's sign-off
+command gave SIGNOFF PASS on them (runs signoff-lane-x and signoff-top-x), but the own checks
+``rc_fit`` and ``margin_table`` miss (signoff/pending), and the levels have not been signed off
+from one ``make signoff``.
 
 The package holds the lane of run lane-route-x and the top of run top-route-x, both built from
 an empty folder at commit 9ae136b on the RTL of commit 14bfaed, and signed off by the runs

@@ -92,5 +92,20 @@ all differ from those committed from lane-route-x. In the LEF only the obstructi
 differ, 157.469 um high where the committed ones are 157.424; the pins are the same. The views
 were not committed, since the lane misses setup, and the top was not laid out on them.
 
+A reading of the sign-off command's timing group, run signoff-lane-z-timing
+(``signoff run signoff/dmt_lane.toml --only timing -j 8 --out build/signoff_try/lane_z``, at
+commit ff2fe43), said::
+
+  PASS  parasitics   3 of 3 items passed
+  FAIL  electrical   11 of 13 items passed
+        fail slew/func/SS: 1 pins over; worst u_banks.g_bank[3].u_ram/_105_/A 0.3363 ns (at most 0.32)
+        fail slew/shift/SS: 1 pins over; worst u_banks.g_bank[3].u_ram/_105_/A 0.3363 ns (at most 0.32)
+  FAIL  slack        35 of 36 items passed
+        fail setup/func/SS: -0.017811 ns (at least 0), tap_addr[3] to u_bin_unit/u_tap_port.u_taps/u_macro/waddr_in[3]; 7 of 30985 endpoints miss, by 0.07084 ns in all
+  PASS  corners      11 of 11 items passed
+
+so the sign-off command finds the same paths 4.8 ps worse than the flow, and one slew pin that
+the flow's last stages left.
+
 Not run on this build: the lane's sign-off command in full, the scan shift simulation and the
 four-state check of its netlist, and the own checks.

@@ -15,19 +15,19 @@ The lane partition after detailed routing, both post-route ECO rounds, the clock
 
 ## Status
 
-**Not signed off.** The RTL of commit 873fc67 mends the transmit fault in which, at some
-steady receive offsets, a subset's spread read its last point before the bank held it. No
-layout of that RTL has passed a sign-off command yet: its lane (run lane-route-z) misses setup
-at SS by 13.0 ps after the post-route ECO, and neither level of it has run its sign-off command
-in full. The
-last layouts that did pass are lane-route-x and top-route-x, on the RTL of commit 14bfaed,
-which does not hold the mend: each level's sign-off command gave SIGNOFF PASS on them (runs
-signoff-lane-x and signoff-top-x), but the own checks `rc_fit` and `margin_table` miss
-(signoff/pending), and the levels have not been signed off from one `make signoff`.
+**Not signed off.** The RTL of commit 873fc67 mends the transmit fault in which, at some steady
+receive offsets, a subset's spread read its last point before the bank held it. No layout of
+that RTL has passed a sign-off command yet: its lane (run lane-route-z) misses setup at SS by
+17.8 ps after the post-route ECO in its sign-off command's timing check, and neither level of
+it has run its sign-off command in full. The last layouts that did pass are lane-route-x and
+top-route-x, on the RTL of commit 14bfaed, which does not hold the mend: each level's sign-off
+command gave SIGNOFF PASS on them (runs signoff-lane-x and signoff-top-x), but the own checks
+`rc_fit` and `margin_table` miss (signoff/pending), and the levels have not been signed off
+from one `make signoff`.
 
 | Level | Layout run | Sign-off run | Result |
 | --- | --- | --- | --- |
-| `dmt_lane`, RTL 873fc67 | lane-route-z, from an empty folder with the flow of commit 5745d72 (runs/lane_route_z.rst) | none | to GDS and views; setup -13.0 ps at SS (flow's extraction, tap port inputs to the tap register file behind two ECO hold buffers), hold +1.4 ps at FF; views not committed |
+| `dmt_lane`, RTL 873fc67 | lane-route-z, from an empty folder with the flow of commit 5745d72 (runs/lane_route_z.rst) | signoff-lane-z-timing (`--only timing`, commit ff2fe43): FAIL, setup -17.8 ps at SS (7 endpoints) and 1 slew pin over | to GDS and views; setup -13.0 ps at SS (flow's extraction, tap port inputs to the tap register file behind two ECO hold buffers), hold +1.4 ps at FF; views not committed |
 | `dmt_top`, lanes of RTL 873fc67 | top-route-z, from an empty folder at commit a229ad8 on the lane views of lane-route-x (runs/top_route_z.rst) | none | laid out; no sign-off run with the mended lane's views |
 | `dmt_lane`, RTL 14bfaed | lane-route-x, from an empty folder at commit 9ae136b (runs/lane_route_x.rst) | signoff-lane-x, `signoff run --release` at commit a2de6df | SIGNOFF PASS, 30 checks |
 | `dmt_top`, RTL 14bfaed | top-route-x, from an empty folder at commit 9ae136b on the lane views in views/ (runs/top_route_x.rst) | signoff-top-x, `signoff run --release` at commit 1a9fe48 | SIGNOFF PASS, 31 checks |
@@ -40,8 +40,9 @@ described in views/README.rst and doc/handoff.rst, and the layout figures below 
 What is open, in order of weight:
 
 - The mended RTL is not signed off at either level. The lane of lane-route-z misses setup by
-  13.0 ps at SS on the tap port's inputs to the tap register file, where ECO round 2 had +7.1
-  ps; it needs a repair of those paths on the routed database, as a stage of the flow, before
+  17.8 ps at SS in the sign-off command's timing (13.0 ps by the flow) on the tap port's inputs
+  to the tap register file, where ECO round 2 had +7.1 ps, and one bank pin is over the slew
+  limit (336 ps against 320); it needs a repair of those paths on the routed database, as a stage of the flow, before
   its sign-off. The top of top-route-z was laid out on lane-route-x's views, and the mended
   lane's abstract differs from those in its obstruction rectangles (157.469 um high against
   157.424), so the top is to be laid out, or at least checked, again on the mended lane's
