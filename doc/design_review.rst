@@ -85,8 +85,10 @@ First review
      - A core reset in mid-traffic has no defined outcome for an access in flight or a packet
        that it cuts.
      - High
-     - An access in flight ends with ERROR and its write may have landed. The core reset is the
-       reset of both sides of the host streams.
+     - An access in flight when the core enters reset ends with ERROR, or with OKAY if the lane
+       had acknowledged it before the reset reached the configuration crossing; near that point
+       either answer may come. An OKAY read returns the lane's data, and a write may have landed
+       with either answer. The core reset is the reset of both sides of the host streams.
      - Core reset alone in mid-traffic, fabric reset alone, and an access in the first cycle
        after each reset (``core_reset``, ``fabric_reset``). Result: the lane's ``reset`` and the top's ``core_reset`` and ``fabric_reset`` pass, including the access in the first cycle after each reset (run bench-c). The top's reset runs use one lane with a sparse map.
 

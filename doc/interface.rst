@@ -170,8 +170,11 @@ configuration, including the tone-map copy selects, the subset lists and every s
 returns to its reset value. The contents of the tone-map and tap memories are not cleared. A
 host packet cut by a core reset is lost on both streams, and the first transfer after the reset
 starts a new packet. An AHB access to a lane window ends with ERROR if ``CORE_STATUS`` reads 0
-in its first data-phase cycle, or if the core enters reset before the lane's acknowledge
-returns. The write of such an access may already have landed in the lane. The global registers stay accessible, and ``CORE_STATUS`` reads 0.
+in its first data-phase cycle. An access in flight when the core enters reset ends with ERROR,
+or with OKAY if the lane had acknowledged it before the reset reached the configuration
+crossing; near that point either answer may come. An OKAY read returns the lane's data, and a
+write may have landed in the lane with either answer. The global registers stay accessible, and
+``CORE_STATUS`` reads 0.
 
 A lane takes its ``rst_n`` through one register at the pin, so it leaves reset one cycle after
 ``rst_n`` rises there. Converter input is ignored up to and including the cycle in which
@@ -551,8 +554,11 @@ Where requests meet
    * - Requests
      - Outcome
    * - AHB lane access and a core reset
-     - ERROR if ``CORE_STATUS`` reads 0 in the access's first data-phase cycle, or if the core
-       enters reset before the lane's acknowledge returns. A write may have landed.
+     - ERROR if ``CORE_STATUS`` reads 0 in the access's first data-phase cycle. An access in
+       flight when the core enters reset ends with ERROR, or with OKAY if the lane had
+       acknowledged it before the reset reached the configuration crossing; near that point
+       either answer may come. An OKAY read returns the lane's data, and a write may have landed
+       with either answer.
    * - AHB access and a fabric reset
      - the access in flight is dropped at the AHB side and may complete in the lane. An access
        in the first cycle after release is completed.

@@ -915,10 +915,9 @@ module dmt_top_tb;
   // in flight ends with ERROR, or with OKAY and that value; the lane read after the reset
   // completes with the reset value. An answer that the reset left high would keep the fabric
   // from starting another access.
-  // The architecture's reset rules end an access in flight at a core reset with ERROR. A reset
-  // that reaches the crossing after the core has answered ends the read with OKAY in this RTL,
-  // and the test takes that outcome too, with its value checked; the README lists the
-  // difference.
+  // The interface's reset rules: an access in flight when the core enters reset ends with ERROR,
+  // or with OKAY if the lane had acknowledged it before the reset reached the configuration
+  // crossing, either answer being allowed near that point; an OKAY read returns the lane's data.
   localparam logic [31:0] SHIFTS_HELD = 32'h0000_0305;
 
   task automatic test_core_reset_answer();

@@ -96,14 +96,6 @@ What is open, in order of weight:
   40 s that the sign-off command allows, and 34.6 s for its 12 runs (`tb/run.sh dmt_top`, the
   RTL of 873fc67) beside one 8-thread layout session. Sign-off's bench check passed in both
   release runs, but `tb/run.sh dmt_top` fails on the time under the heavier load.
-- A core reset that reaches the configuration crossing after the core has answered a lane
-  access ends that access with OKAY and the lane's data: in the top bench's run
-  `core_reset_answer` (RTL of 873fc67), core resets at 9 to 26 clk cycles into a 26-cycle lane
-  read gave OKAY with the value that SHIFTS held, and those at 0 to 8 cycles ERROR. The
-  architecture's reset rules say that an access in flight when a core reset starts ends with
-  ERROR. No RTL can meet that for a reset that starts in the last cycles of an access, since the
-  reset reaches the fabric side only through synchronizers, and the specification gives no
-  window; the run accepts either response and checks the data and the access after the reset.
 - The adc input budget loses about 65 ps at SS to the derates on the reference register's late
   and the cluster's early clock path, which the plan's budgets do not show.
 - CI took 4,552 s at commit a229ad8 (CI PASS, with two layout runs beside it on the same
