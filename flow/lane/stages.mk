@@ -197,6 +197,23 @@ $(LANE_DIR)/5_5_clock_sinks.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMO
 	$(call pd_stage,flow/lane/extract.tcl,$(LANE_DIR),5_5_extract,$(LANE_ENV) RCX_RULES='$(RCX_RULES)' \
 	  EXTRACT_STAGE=5_5_clock_sinks)
 
+# Signal pins that extraction reads over SLEW_SPLIT_PS at any corner, where the wire and not the
+# driver sets the slew, get repeaters of SLEW_SPLIT_BUFFER at most SLEW_SPLIT_WIRE_UM apart, and
+# only the changed nets are routed again (flow/lane/slew_split.tcl); a threshold swap can't mend
+# such a pin.
+SLEW_SPLIT_PS ?= 288
+SLEW_SPLIT_WIRE_UM ?= 60
+SLEW_SPLIT_BUFFER ?= BUFx6f_ASAP7_75t_R
+$(LANE_DIR)/5_6_slew.odb: $(call stamps,flow/lane/slew_split.tcl flow/lane/slew.tcl flow/lane/grt_layers.tcl \
+  $(PD_COMMON) $(LANE_SDC)) $(LANE_DIR)/5_5_clock_sinks.odb $(LANE_DIR)/5_5_clock_sinks.spef
+	$(call pd_stage,flow/lane/slew_split.tcl,$(LANE_DIR),6_slew_split,$(ECO_ENV) SLEW_SPLIT_SOURCE=5_5_clock_sinks \
+	  SLEW_SPLIT_TARGET=5_6_slew SLEW_SPLIT_PS=$(SLEW_SPLIT_PS) SLEW_SPLIT_WIRE_UM=$(SLEW_SPLIT_WIRE_UM) \
+	  SLEW_SPLIT_BUFFER=$(SLEW_SPLIT_BUFFER))
+
+$(LANE_DIR)/5_6_slew.spef: $(call stamps,flow/lane/extract.tcl $(PD_COMMON)) $(LANE_DIR)/5_6_slew.odb
+	$(call pd_stage,flow/lane/extract.tcl,$(LANE_DIR),5_6_extract,$(LANE_ENV) RCX_RULES='$(RCX_RULES)' \
+	  EXTRACT_STAGE=5_6_slew)
+
 # The last setup, hold and slew repairs swap cells to their twins of another threshold voltage on
 # the extracted lane, which moves no cell and no wire (flow/lane/vt_swap.tcl). The margins are in
 # ps, and the slew limit is the one that the stage repairs to, under sign-off's 320 ps.
@@ -204,8 +221,8 @@ VT_SWAP_SETUP_PS ?= 10
 VT_SWAP_HOLD_PS ?= 5
 VT_SWAP_SLEW_PS ?= 288
 $(LANE_DIR)/6_final.odb: $(call stamps,flow/lane/vt_swap.tcl flow/lane/slew.tcl $(PD_COMMON) $(LANE_SDC)) \
-  $(LANE_DIR)/5_5_clock_sinks.odb $(LANE_DIR)/5_5_clock_sinks.spef
-	$(call pd_stage,flow/lane/vt_swap.tcl,$(LANE_DIR),6_vt_swap,$(LANE_ENV) VT_SWAP_SOURCE=5_5_clock_sinks \
+  $(LANE_DIR)/5_6_slew.odb $(LANE_DIR)/5_6_slew.spef
+	$(call pd_stage,flow/lane/vt_swap.tcl,$(LANE_DIR),6_vt_swap,$(LANE_ENV) VT_SWAP_SOURCE=5_6_slew \
 	  VT_SWAP_TARGET=6_final VT_SWAP_SETUP_PS=$(VT_SWAP_SETUP_PS) VT_SWAP_HOLD_PS=$(VT_SWAP_HOLD_PS) \
 	  VT_SWAP_SLEW_PS=$(VT_SWAP_SLEW_PS))
 endif
