@@ -2,18 +2,18 @@ name,figure,value
 dmt_lane,bench_busy_cycles,1558
 dmt_lane,bench_loop_cycles,11
 dmt_lane,bench_symbol_cycles,1600
-dmt_lane,cell_area_um2,16845.2
+dmt_lane,cell_area_um2,16819.7
 dmt_lane,core_area_um2,34366.8
 dmt_lane,die_area_um2,34740.1
 dmt_lane,excepted_endpoints,0
 dmt_lane,exceptions,2
-dmt_lane,hold_slack_ns,0.008821
+dmt_lane,hold_slack_ns,0.005111
 dmt_lane,period_ns,1
-dmt_lane,power_mw,111.603
-dmt_lane,setup_slack_ns,0.001377
-dmt_lane,synth_cells,112883
-dmt_lane,timed_endpoints,62234
-dmt_lane,wire_length_um,669273
+dmt_lane,power_mw,111.671
+dmt_lane,setup_slack_ns,0.003336
+dmt_lane,synth_cells,112855
+dmt_lane,timed_endpoints,62266
+dmt_lane,wire_length_um,671580
 dmt_top,bench_busy_cycles,1564
 dmt_top,bench_symbol_cycles,1600
 dmt_top,cell_area_um2,4318.25
