@@ -682,3 +682,47 @@ diagnosis only.
      - 0 violations
      - 123,883
      - 16,817
+   * - lane-route-aa (repeater stage)
+     - RTL 873fc67, flow e4107ec, from lane-route-aa's clock-sink stage
+     - dmt_lane
+     - repeater stage, threshold swaps, GDS and views; views committed at 89dbb98 (runs/lane_route_aa.rst)
+     - +3.5 (flow's extraction)
+     - 0.0
+     - +5.1
+     - 0
+     - 0 violations
+     - 123,902
+     - 16,820
+   * - signoff-lane-aa
+     - 89dbb98, signoff run --record -j 12
+     - dmt_lane
+     - full sign-off: SIGNOFF PASS, 29 passed (runs/lane_route_aa.rst)
+     - +3.3
+     - 0.0
+     - +5.1
+     - 0
+     - drc passed, 0 router violations
+     - 123,902
+     - 16,820
+   * - top-route-aa
+     - ece22a9, from an empty folder on lane-route-aa's views before the repeater stage, 8 threads
+     - dmt_top
+     - synthesis to views; Liberty views written again with the final lane views, committed at df37aee (runs/top_route_aa.rst)
+     - +17.8 (ECO round 1, flow's figure)
+     - 0.0
+     - +9.1 (flow's figure)
+     - 0
+     - 0 markers
+     - 31,115
+     - 4,337
+   * - signoff-top-aa
+     - df37aee, signoff run --record -j 12
+     - dmt_top
+     - full sign-off: SIGNOFF PASS, 30 passed (runs/top_route_aa.rst)
+     - +17.8
+     - 0.0
+     - +9.1
+     - 0
+     - drc passed, 0 router markers
+     - 31,115
+     - 4,337

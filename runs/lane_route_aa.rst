@@ -166,6 +166,90 @@ said SIGNOFF PARTIAL with electrical OPEN:
 So on this build the stage meets setup and hold in sign-off, by the figures the flow read, and
 the slew of three pins stays over the limit.
 
-The final stage, GDS and the three views then ended without error; the views are not compared
-with the committed ones or committed. Not run on this build: the lane's sign-off command in full, the scan shift simulation, the four-state check and the own
-checks. The top was not laid out on this lane.
+The final stage, GDS and the three views then ended without error. Those views were the ones
+that run top-route-aa was laid out on (runs/top_route_aa.rst); they were not committed.
+
+Repeaters on wire-limited slew pins (flow of e4107ec)
+-----------------------------------------------------
+
+The three pins over 320 ps each sat at the far end of a 75 to 112 um wire that round 2's
+repair_design had given one BUFx16f or BUFx12f at the driver's end: the driver's own slew was
+13 to 16 ps and the wire's resistance made the rest, so no swap of the driver could mend them.
+A new stage, flow/lane/slew_split.tcl, runs on the clock-sink stage's lane and its extraction
+(the same files as above), and the threshold swaps then run on its extracted result::
+
+  make NUM_CORES=8 build/dmt_lane/5_6_slew.spef
+  make NUM_CORES=8 lane-final lane-abstract
+
+Two forms of the stage were tried on this lane and dropped before the committed one:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Form
+     - Result
+   * - the resizer's net repair (``rsz::repair_net_cmd`` at 40 um, as round 2) on the 44 nets
+       with a pin over 288 ps, buffers in the banks' band moved below it, no excluded cells
+     - 68 buffers, 11 resized drivers, HB1xp67 delay cells taken as wire buffers; setup at SS
+       -490.7 ps before the swaps; stopped
+   * - the same with the flow's excluded cells and the HB family barred
+     - 0 router violations, but three BUFx2 on one 116 um write-data net, one driving 29 fF of
+       routed wire; setup -107.5 ps at SS and 5 pins over 320 ps before the swaps; stopped
+   * - committed: BUFx6f repeaters on the line from the driver, at most 60 um apart, only for
+       pins whose driver's slew is under half of the pin's, one chain for the pins of a net
+     - see below
+
+The committed stage found 69 pins over 288 ps at some corner, 30 of them wire-limited on 16
+nets (the rest left to the swaps), and put in 19 repeaters; the router ended with 0 violations
+after 35 nets were routed again. Then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 5_6_slew, flow's extraction
+     - Setup at SS
+     - Hold
+     - Pins over 288 ps at SS
+   * - before the swaps
+     - -24.4 ps (16 endpoints, TNS -136.7)
+     - +0.8 ps at FF, +10.2 ps at SS
+     - 39
+   * - after 58 swaps (6_final)
+     - +3.5 ps (0 endpoints)
+     - +5.1 ps at FF, +10.2 ps at SS
+     - 4, two of them macro address pins (waddr_in[3] of banks 2 and 3, 341.3 and 306.7 ps); the
+       worst other pin 305.4 ps
+
+123,902 cells, 16,819.7 um2, 4.3% SLVT, 57.7% utilization. The final stage, GDS and views ran
+again; the abstract LEF equals the one that top-route-aa was laid out on, and the Liberty views
+differ from those by at most 0.2 ps in register insertion and the lane's arcs. These views are
+committed (89dbb98).
+
+The layout picture runs/dmt_lane_route.png is this build's final database (flow/lane/image.tcl).
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/dmt_lane.toml --record -j 12`` (run signoff-lane-aa, commit 89dbb98, 17:03
+to 17:54) said::
+
+  SIGNOFF PASS dmt_lane: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+Its figures, recorded in runs/signoff.csv: setup +3.3 ps at SS, +96.1 ps at TT and +148.3 ps at
+FF; hold +9.8 ps at SS, +12.7 ps at TT and +5.1 ps at FF, in both modes; 111.7 mW in the workload
+and 0.71% IR drop (4.96 mV); clock latency 340.0 ps, register skew 146.0 ps, port skew 34.1 ps,
+clock slew 31.2 ps; 671,580 um of wire, 0 router violations, drc and lvs pass; 123,902 cells,
+16,819.7 um2, 57.7% utilization; lines 99.8%, branches 99.1%, mutants 96.7% and 100% of control.
+The release bars (``--release``) were not applied.
+
+On the final netlist the scan shift simulation (``tests/scan_shift/run.sh --simulator verilator
+--top dmt_lane build/dmt_lane/6_final.v``) shifted through the 4 chains of 3,683 flops each at
+100 MHz, and the four-state reset check (``tests/four_state/netlist.sh``) passed.
+
+The own checks (``scripts/run_own_checks.sh lane``) passed cell_mix (SLVT 4.31%, 5,334 of
+123,902 cells), the endpoint dumps and ``margins`` (no endpoint that met its margin after the tree
+or global route fails sign-off), and missed ``rc_fit`` (81.41% of 14,597 nets above 5 fF within
+10% of extraction, 149 of the worst 1,000 setup endpoints off by more than 20 ps, worst 68.4 ps)
+and ``margin_table`` (derived margins: placement 210 and 60 ps, tree 80 and 35, global route 130
+and 40, detailed route 130 and 40 for setup and hold, against 0 and 0, 15 and 12, 10 and 12, 20
+and 10), both listed in signoff/pending.
