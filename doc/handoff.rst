@@ -9,28 +9,14 @@ and M8 and M9 carry power only. The top's abstract therefore blocks every layer,
 routing must go around the block. The lane and its technology set-up are also the starting
 point of the blocks that follow on the same flow.
 
-**Not signed off.** The RTL of commit 873fc67 mends the transmit fault in which, at some steady
-receive offsets, a subset's spread read its last point before the bank held it. No layout of
-that RTL has passed a sign-off command yet: its lane (run lane-route-z) misses setup at SS by
-17.8 ps after the post-route ECO in its sign-off command's timing check, and neither level of
-it has run its sign-off command in full. A ``make signoff`` from a clean checkout of commit
-c8b0865, as reported from two machines, failed on the lane's setup at SS (-17.3 ps), hold at
-FF (-0.2 ps) and slew at bank read pins (up to 385.2 ps against 320). The flow now ends the
-lane with a stage of threshold swaps: its lane of run lane-route-aa met setup (+3.5 ps at SS)
-and hold (+5.1 ps at FF) in the sign-off command's timing groups (run signoff-lane-aa-timing),
-and three pins stay over the slew limit (up to 410.1 ps), listed in signoff/pending. That lane
-has not had its sign-off command in full, and its views are not committed. The last layouts that did pass are lane-route-x and
-top-route-x, on the RTL of commit 14bfaed, which does not hold the mend: each level's sign-off
-command gave SIGNOFF PASS on them (runs signoff-lane-x and signoff-top-x), but the own checks
-``rc_fit`` and ``margin_table`` miss (signoff/pending), and the levels have not been signed off
-from one ``make signoff``.
+**Both levels of the mended RTL (commit 873fc67) give SIGNOFF PASS on one build; the own checks
+``rc_fit`` and ``margin_table`` miss, and no ``make signoff`` from a clean checkout has run.**
 
-The package holds the lane of run lane-route-x and the top of run top-route-x, both built from
-an empty folder at commit 9ae136b on the RTL of commit 14bfaed, and signed off by the runs
-signoff-lane-x and signoff-top-x. Its lanes therefore have the transmit fault: with the
-receive boundary in a narrow window before the transmit boundary (``RX_OFFSET`` 445 to 447 with
-21 subsets of 12 points and ``adc_valid`` in the cycles of ``dac_valid``), every transmitted
-symbol of the lane is wrong (runs/rx_offset_sweep_y.rst). Sizes and positions below are read
+The package holds the lane of run lane-route-aa and the top of run top-route-aa, on the RTL of
+commit 873fc67, signed off by the runs signoff-lane-aa and signoff-top-aa (SIGNOFF PASS at each).
+The top was laid out on the lane's views from before the lane's last repeater stage (the same
+abstract, Liberty within 0.2 ps), and its Liberty views and GDS were written with the final
+lane's. What is open is listed at the end of this document. Sizes and positions below are read
 from the databases and views named with them, and every other figure names the run that made
 it.
 
@@ -141,8 +127,8 @@ A few things in these views are easy to miss:
   every corner, or the models no longer hold, because a slower edge costs delay inside the
   lane that the model does not show.
 - The lane's port budgets count from its registers' mean clock arrival, which is the mean in
-  ``dmt_lane_CORNER_clock.txt`` (272.3 ps at SS, 167.4 ps at FF from the clock pin in the
-  views of lane-route-x), not the model's ``max_clock_tree_path`` (323.4 and 206.3 ps, the
+  ``dmt_lane_CORNER_clock.txt`` (284.8 ps at SS, 179.0 ps at FF from the clock pin in the
+  views of lane-route-aa), not the model's ``max_clock_tree_path`` (386.9 and 251.7 ps, the
   latest register). Balance the
   registers that talk to a lane against the clock pin plus the mean.
 
@@ -168,7 +154,7 @@ Pins and edges
 
 Every top pin is a 0.192 um deep shape on the die edge, on the track grid of its layer.
 Positions are from the origin at the die's south-west corner, as read from the top's abstract
-of run top-route-x in this package. The floorplan places the pins and the lanes, and no later
+of run top-route-aa in this package. The floorplan places the pins and the lanes, and no later
 stage moves them.
 
 .. list-table::
@@ -225,8 +211,7 @@ lanes 2, 3, 6, 7), each lane's ``dac_data``, ``dac_valid``, ``adc_data`` and ``a
 together, alternating between M5 and M7.
 
 The lanes stand at these positions (lower-left corner of the outline), as the top's floorplan
-places them. They are read from the floorplan database of run top-route-y, whose floorplan
-scripts are those of top-route-x:
+places them. They are read from the floorplan database of run top-route-aa:
 
 .. list-table::
    :header-rows: 1
@@ -305,44 +290,44 @@ the mean of SS and FF, takes its tap one trunk level higher. The hand-built nets
 take the trunk's double spacing. ``hclk`` keeps its west pin and its own small tree for the AHB
 unit.
 
-The figures below come from run top-route-x, the build that the package holds, measured by the
+The figures below come from run top-route-aa, the build that the package holds, measured by the
 flow with its extraction in functional mode, and from flat timing of both levels together in the
 own checks of the same build (``flat_func_slow`` and ``flat_func_fast``). The flow measures SS
 and FF only. The rows marked as not measured were not recorded for this build.
 
-.. list-table:: Core clock insertion in run top-route-x (ps)
+.. list-table:: Core clock insertion in run top-route-aa (ps)
    :header-rows: 1
 
    * - Figure
      - SS
      - FF
    * - ``clk`` pin to the top's registers, mean
-     - 588.7
-     - 355.4
+     - 611.4
+     - 367.1
    * - ``clk`` pin to the top's registers, earliest and latest
-     - 531.3, 621.5
-     - not measured
+     - 571.0, 638.8
+     - 346.7, 389.3
    * - ``clk`` pin to the eight lane clock pins, spread
-     - 11.1
-     - 8.4
+     - 8.2
+     - 7.9
    * - ``clk`` pin to the eight lane clock pins, earliest and latest
      - not measured
      - not measured
    * - lane registers against the top's mean, by the lane's mean insertion
-     - -12.5, -1.3
-     - +4.6, +13.0
+     - -17.8, -9.6
+     - +5.7, +13.6
    * - lane registers against the top's mean, by flat timing (mean of each lane)
-     - -1.5, +10.3
-     - +9.8, +18.5
+     - -5.8, +2.9
+     - +11.3, +19.5
    * - ``hclk`` pin to its registers, mean
-     - not measured
-     - not measured
+     - 114.4
+     - 66.0
 
-Flat timing puts the earliest and the latest lane about 11 ps (SS) and 5 ps (FF) later than
-the flow does. The lane's figures are measured from an ideal edge at its clock pin, which we take
-to be most of that difference; it was not isolated. Both corners stand inside the 30 ps window
-between the levels, at FF 11.5 ps from its edge. The lane pins spread 11.1 ps at SS and 8.4 ps at
-FF, more than the plan's 5 ps share (runs/top_route_x.rst).
+Flat timing puts the lanes' registers about 12 ps later than the flow's estimate from the lane
+views at SS and about 6 ps later at FF. The lane's figures are measured from an ideal edge at its
+clock pin, which we take to be most of that difference; it was not isolated. Both corners stand
+inside the 30 ps window between the levels, at FF 10.5 ps from its edge. The lane pins spread
+8.2 ps at SS and 7.9 ps at FF, more than the plan's 5 ps share (runs/top_route_aa.rst).
 
 
 Converter interface
@@ -394,11 +379,11 @@ in the bumps, the package and the board comes on top of these figures.
      - Measured
    * - lane, M5 straps to its cells
      - 0.75% (5.2 mV)
-     - 0.64% (4.48 mV), 111.6 mW in the workload (run signoff-lane-x)
+     - 0.71% (4.96 mV), 111.7 mW in the workload (run signoff-lane-aa)
    * - top, bumps to the lanes' straps
      - 1.75% (12.2 mV)
-     - 0.82% (5.75 mV) with every lane drawing its own workload, 899.1 mW for the die (run
-       signoff-top-x)
+     - 0.87% (6.06 mV) with every lane drawing its own workload, 899.7 mW for the die
+       (run signoff-top-aa)
 
 The lane's power is that of the bench's sustained workload in functional mode at the typical
 corner. The kit's register files and RAM carry only the power
@@ -427,9 +412,9 @@ delay cells, which are placed by name), the clock and hold buffers, ties, taps 2
 in every VT, decaps, the kit's LEF and Liberty by corner, and the three macros.
 
 ``rc.tcl`` is sourced before any parasitic estimate. M1 to M7 and the vias take the platform's
-fit to OpenRCX, and M8 and M9 are derived from the kit's extraction rules. It estimates 81.43%
-of the lane's nets above 5 fF within 10% of extraction (own checks of signoff-lane-x) and 62.91%
-of the top's (own checks on the folder of signoff-top-x-try), against the specification's 95%.
+fit to OpenRCX, and M8 and M9 are derived from the kit's extraction rules. It estimates 81.41%
+of the lane's nets above 5 fF within 10% of extraction (own checks of signoff-lane-aa) and
+62.49% of the top's (own checks of signoff-top-aa), against the specification's 95%.
 A new block should take the table as a starting point and fit its own.
 
 The margin table gives, for each level and each stage from placement on, the setup and hold
@@ -451,31 +436,32 @@ What is open
    * - Level
      - State
    * - lane
-     - Run signoff-lane-x (``signoff run --release``, commit a2de6df, build lane-route-x) gave
-       SIGNOFF PASS, with 30 of its 34 checks passed and frozen, antenna, levels and faults with
-       nothing to judge. Its worst setup slack is +1.4 ps at SS, and its worst hold slack
-       +18.6 ps at SS and +8.8 ps at FF. The final database is the post-route ECO's round 2.
+     - Run signoff-lane-aa (``signoff run --record``, commit 89dbb98, build lane-route-aa) gave
+       SIGNOFF PASS, with 29 of its 34 checks passed and frozen, antenna, levels, faults and
+       record with nothing to judge (record wrote its figures). Its worst setup slack is +3.3 ps
+       at SS, and its worst hold slack +9.8 ps at SS and +5.1 ps at FF. The final database is
+       the threshold-swap stage's, after both post-route ECO rounds, the clock-sink stage and the
+       repeater stage.
    * - top
-     - Run signoff-top-x (``signoff run --release``, commit 1a9fe48, build top-route-x) gave
-       SIGNOFF PASS, with 31 of its 34 checks passed and frozen, antenna and faults with nothing
-       to judge. Its worst setup slack is +23.0 ps at SS, and its worst hold slack +41.6 ps at SS
-       and +19.5 ps at FF. The final database is the post-route ECO's round 1.
+     - Run signoff-top-aa (``signoff run --record``, commit df37aee, build top-route-aa) gave
+       SIGNOFF PASS, with 30 of its 34 checks passed and frozen, antenna, faults and record with
+       nothing to judge (record wrote its figures). Its worst setup slack is +17.8 ps at SS, and
+       its worst hold slack +33.7 ps at SS and +9.1 ps at FF. The final database is the
+       post-route ECO's round 1.
    * - die
-     - Flat timing of both levels together, on the extraction of signoff-lane-x and of
-       signoff-top-x-try, is met at SS and FF (setup +1.4 ps inside a lane, hold +9.6 ps at FF
-       inside lane 0).
+     - Flat timing of both levels together, on the flow's extraction of this build, is met at SS
+       and FF (setup +10.9 ps inside a lane, hold +5.1 ps at FF inside lane 0; own checks of
+       signoff-top-aa).
    * - both
-     - The RTL of this package (14bfaed) has the transmit fault that commit 873fc67 mends. No
-       package of the mended RTL has been built.
+     - Not release 1.0: the build is not one clean ``make signoff``, and the release bars
+       (``--release``) were not applied to it. The lane was built in several make runs while its
+       last stages were added, and the top's stages read a copy of the lane's views from before
+       its repeater stage (runs/lane_route_aa.rst, runs/top_route_aa.rst).
    * - both
-     - Not release 1.0: the build is not one clean ``make signoff``. The levels were built and
-       signed off in separate runs, and the top's stages read a copy of the lane's committed
-       views (runs/top_route_x.rst).
-   * - both
-     - The RC table misses the specification's accuracy target: lane 81.43% of 14,624 nets
-       above 5 fF within 10% of extraction and 194 of the worst 1,000 setup endpoints more than
-       20 ps off (worst 42.1 ps), top 62.91% of 8,162 nets and 516 endpoints (worst 68.6 ps),
-       against 95% and none (own checks of this build). A new block should fit its own table.
+     - The RC table misses the specification's accuracy target: lane 81.41% of 14,597 nets
+       above 5 fF within 10% of extraction and 149 of the worst 1,000 setup endpoints more than
+       20 ps off (worst 68.4 ps), top 62.49% of 8,160 nets and 398 endpoints (worst 84.0 ps), against 95% and none (own checks of this build). A
+       new block should fit its own table.
    * - both
      - The margin table is below the margins that this build's stage losses call for at every
        stage of both levels (own check ``margin_table``), so a new block should not take it as

@@ -96,3 +96,18 @@ drop (6.06 mV); clock latency 611.4 ps, register skew 67.8 ps, port skew 36.6 ps
 LEF) and levels (signoff-lane-aa) pass; lines 97.7%, branches 96.1%, mutants 90.0% and 90.0% of
 control, with the survivors 0, 19, 20, 93 and 101 of earlier runs. The release bars
 (``--release``) were not applied.
+
+Own checks
+----------
+
+``scripts/run_own_checks.sh top`` (with ``FLAT_THREADS=4``) on this build and signoff-top-aa:
+flat timing of both levels in functional mode passes at SS (setup +10.9 ps inside every lane,
++15.2 ps from the top into a lane, +24.6 ps in the top, +51.9 ps from a lane to the top; hold
++23.0 ps inside a lane, +33.7 ps in the top) and at FF (hold +5.1 ps inside lane 0, +22.1 ps
+from the top into a lane, +9.2 ps in the top, +39.5 ps from a lane to the top), with the lanes'
+registers -5.8 to +2.9 ps from the top's at SS and +11.3 to +19.5 ps at FF. cell_mix passes
+(top 2.01% SLVT, 625 of 31,115 cells; die 4.24%, 43,297 of 1,022,331), and so do the endpoint
+dumps and ``margins``. ``rc_fit`` misses (62.49% of 8,160 nets above 5 fF within 10%, 398 of the
+worst 1,000 setup endpoints more than 20 ps off, worst 84.0 ps), and ``margin_table`` misses
+(derived placement 340 and 55 ps, tree 80 and 35, global route 90 and 35, route 90 and 35 for
+setup and hold, against 0 and 0, 0 and 20, 0 and 15, 30 and 20); both are in signoff/pending.
