@@ -13,7 +13,8 @@ export FLOW_HOME
 # ABC can hang with a long TMPDIR when no terminal is set, as in CI.
 export TMPDIR := /tmp
 
-.PHONY: all tech synth synth-lane synth-top cells cts route final views early-lane early-top signoff own-checks clean handoff handoff-check
+.PHONY: all tech synth synth-lane synth-top cells cts route final views early-lane early-top signoff signoff-lane own-checks \
+  clean handoff handoff-check
 
 # content stamps
 # Rules name the repository files they read through $(call stamps,FILES), which gives a stamp
@@ -137,10 +138,24 @@ OWN_CHECKS = status=0; \
 # Sign-off of both levels, then the own checks on the same results. Every step runs, and the
 # target fails if any of them failed. It needs the GDS of both levels (final) besides the views:
 # its first whole run (runs/make_signoff_h.rst) had only views and found no GDS for drc and lvs.
-# The recipe names no $(MAKE), so that make -n prints it instead of running it.
-signoff: views final
+# The lane's sign-off starts once the lane's views and GDS exist, so that under make -j2 it runs
+# beside the top's layout, which needs only the lane's views; it takes SIGNOFF_LANE_JOBS jobs, so
+# that with the top's stage (NUM_CORES threads) the machine is not oversubscribed. Its verdict goes
+# to a file that the signoff recipe reads, and the top's sign-off, whose levels check reads the
+# lane's report, starts after it. signoff-lane is phony: every make signoff runs it again.
+# The recipes name no $(MAKE), so that make -n prints them instead of running them.
+SIGNOFF_LANE_JOBS ?= 6
+LANE_SIGNOFF_STATUS = build/signoff/dmt_lane.status
+
+signoff-lane: lane-views lane-final
 	status=0; \
-	$(SIGNOFF) signoff/dmt_lane.toml || status=1; \
+	rm -f $(LANE_SIGNOFF_STATUS); \
+	signoff run -j $(SIGNOFF_LANE_JOBS) signoff/dmt_lane.toml || status=1; \
+	mkdir -p $(dir $(LANE_SIGNOFF_STATUS)) && echo $$status > $(LANE_SIGNOFF_STATUS); \
+	exit 0
+
+signoff: signoff-lane views final
+	status=$$(cat $(LANE_SIGNOFF_STATUS)); \
 	$(SIGNOFF) signoff/dmt_top.toml || status=1; \
 	( $(OWN_CHECKS); exit $$status ) || status=1; \
 	exit $$status
