@@ -9,16 +9,18 @@ and M8 and M9 carry power only. The top's abstract therefore blocks every layer,
 routing must go around the block. The lane and its technology set-up are also the starting
 point of the blocks that follow on the same flow.
 
-**Both levels of the mended RTL (commit 873fc67) give SIGNOFF PASS on one build; the own checks
-``rc_fit`` and ``margin_table`` miss, and no ``make signoff`` from a clean checkout has run.**
+**Both levels of the mended RTL (commit 873fc67) give SIGNOFF PASS on the build that this
+package holds; the own checks ``rc_fit`` and ``margin_table`` miss, and that build is not one
+``make signoff`` from a clean checkout.**
 
 The package holds the lane of run lane-route-aa and the top of run top-route-aa, on the RTL of
 commit 873fc67, signed off by the runs signoff-lane-aa and signoff-top-aa (SIGNOFF PASS at each).
-The top was laid out on the lane's views from before the lane's last repeater stage (the same
-abstract, Liberty within 0.2 ps), and its Liberty views and GDS were written with the final
-lane's. What is open is listed at the end of this document. Sizes and positions below are read
-from the databases and views named with them, and every other figure names the run that made
-it.
+The lane was made by several make runs from one empty folder as its last stages joined the flow,
+and the top was laid out on the lane's views from before the lane's last stage, the repeater
+stage (the same abstract, Liberty within 0.2 ps), with its Liberty views and GDS written again on
+the final lane's (runs/lane_route_aa.rst, runs/top_route_aa.rst). What is open is listed at the
+end of this document. Sizes and positions below are read from the databases and views named with
+them, and every other figure names the run that made it.
 
 
 The package
@@ -453,10 +455,9 @@ What is open
        and FF (setup +10.9 ps inside a lane, hold +5.1 ps at FF inside lane 0; own checks of
        signoff-top-aa).
    * - both
-     - Not release 1.0: the build is not one clean ``make signoff``, and the release bars
-       (``--release``) were not applied to it. The lane was built in several make runs while its
-       last stages were added, and the top's stages read a copy of the lane's views from before
-       its repeater stage (runs/lane_route_aa.rst, runs/top_route_aa.rst).
+     - Not release 1.0: the build is not one clean ``make signoff`` (see the top of this
+       document), and the release bars (``--release``) were not applied to it. A clean ``make
+       signoff`` of this RTL has not finished (README, status).
    * - both
      - The RC table misses the specification's accuracy target: lane 81.41% of 14,597 nets
        above 5 fF within 10% of extraction and 149 of the worst 1,000 setup endpoints more than

@@ -726,3 +726,14 @@ diagnosis only.
      - drc passed, 0 router markers
      - 31,115
      - 4,337
+   * - lane-route-ab
+     - 0f763ba, clean make -j2 signoff from an empty folder, 8 threads
+     - dmt_lane
+     - to ECO round 2 and the clock-sink stage (running at 07:10); the rest not yet run (runs/lane_route_ab.rst)
+     - +8.0 (ECO round 2's estimate; -32.1 extracted after round 1)
+     - 0.0
+     - +7.7 (estimate)
+     - 0
+     - 0 violations
+     - not read
+     - not read
