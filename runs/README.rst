@@ -729,11 +729,11 @@ diagnosis only.
    * - lane-route-ab
      - 0f763ba, clean make -j2 signoff from an empty folder, 8 threads
      - dmt_lane
-     - to ECO round 2 and the clock-sink stage (running at 07:10); the rest not yet run (runs/lane_route_ab.rst)
-     - +8.0 (ECO round 2's estimate; -32.1 extracted after round 1)
+     - every stage to 6_final, GDS and views (08:32); views committed in the run's checkout at 82991ca; signoff-lane-ab and top-route-ab running at 09:00 (runs/lane_route_ab.rst)
+     - +10.7 (flow's extraction)
      - 0.0
-     - +7.7 (estimate)
+     - +6.8
      - 0
      - 0 violations
-     - not read
-     - not read
+     - 123,892
+     - 16,819

@@ -67,6 +67,46 @@ picosecond. Detailed route gave lane-route-z's (-17.7 ps, -10.7 ps), not lane-ro
 (-12.2 ps, -9.5 ps), from the same global route at the same thread count.
 
 ECO round 2 was routed with 0 violations at 06:47, and the clock-sink stage found 2 register
-clock pins over 55 ps at TT, as in lane-route-aa. The stages that follow (the repeater stage, the
-threshold swaps, GDS and views) and the lane's sign-off had not ended when this was written
-(07:10).
+clock pins over 55 ps at TT, as in lane-route-aa, and routed their buffers with 0 violations
+(07:22). The repeater stage (flow/lane/slew_split.tcl) found 71 pins over 288 ps at some corner,
+37 of them limited by their wire on 13 nets, and put in 14 BUFx6f repeaters; its router ended
+with 0 violations at 08:10. The threshold swaps (flow/lane/vt_swap.tcl) then ran on its
+extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - 5_6_slew, flow's extraction
+     - Setup at SS
+     - Hold
+     - Pins over 288 ps at SS
+   * - before the swaps
+     - -13.4 ps (9 endpoints, TNS -65.0)
+     - +0.2 ps at FF, +9.1 ps at SS
+     - 32
+   * - after 50 swaps (08:18)
+     - +10.7 ps (0 endpoints; +100.7 ps at TT, +149.4 ps at FF)
+     - +6.8 ps at FF, +9.1 ps at SS
+     - 7, none over sign-off's 320 ps (worst waddr_in[3] of bank 2, 313.4 ps)
+
+The swaps were 24 for setup, 2 for hold and 24 for slew. 123,892 cells, 16,818.7 um2, 4.3% SLVT,
+57.7% utilization. This lane ends the flow's stages 7.2 ps better at SS than lane-route-aa's
+(+3.5 ps).
+
+The final stage saved the database at 08:18 with the same figures (clock insertion 338.8 ps at
+SS, register arrivals 290.0 to 436.5 ps), and the GDS (08:30) and the three corners' views
+(08:29 to 08:32, each corner in a session of its own) followed. The views differ from
+lane-route-aa's committed ones in the abstract's obstructions (11 lines) and in the register
+insertion by at most 1.0 ps (mean 284.7 ps at SS against 284.8).
+
+The copy step that was to commit the views before the lane's sign-off started matched its own
+command line and waited; the views were copied and committed in the run's checkout at 08:40
+(82991ca, not on main), eight minutes after the lane's sign-off (signoff-lane-ab, ``signoff run
+-j 6``) had started beside the top's layout (top-route-ab). That sign-off therefore may read the
+earlier views in its ``rebuilt`` check, and make runs it again whenever ``make signoff`` runs.
+
+The layout picture runs/dmt_lane_route_ab.png is this build's final database
+(flow/lane/image.tcl).
+
+When this was written (09:00), signoff-lane-ab and top-route-ab were running.
+

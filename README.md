@@ -37,12 +37,14 @@ the layout figures below are its own.
 
 A clean `make -j2 signoff` of commit 0f763ba, in a checkout of its own with an empty build folder
 (runs lane-route-ab, top-route-ab, signoff-lane-ab and signoff-top-ab), started on 2026-12-30 at
-01:45. When this was written (07:10) its lane had finished ECO round 2 (routed with 0
-violations) and was in the clock-sink stage; its top, its sign-off runs and its own checks had
-not started (runs/lane_route_ab.rst). On this machine the lane's stages take about 1.9 times as
-long as lane-route-aa's, so the run does not end within one working session: make goes on from
-the last finished stage in the same build folder, whose stages are stamped by content. Until it
-ends with SIGNOFF PASS at both levels, the package stays that of lane-route-aa / top-route-aa.
+01:45. Its lane finished every stage of the flow at 08:32, with setup +10.7 ps at SS and hold
++6.8 ps at FF by the flow's extraction and no pin over the 320 ps slew limit, and its GDS and
+views were written (runs/lane_route_ab.rst, picture runs/dmt_lane_route_ab.png). When this was
+written (09:00) the lane's sign-off and the top's layout were running, and the top's sign-off and
+the own checks had not started. On this machine the stages take about 1.9 times as long as
+lane-route-aa's, so the run does not end within one working session: make goes on from the last
+finished stage in the same build folder, whose stages are stamped by content. Until it ends with
+SIGNOFF PASS at both levels, the package stays that of lane-route-aa / top-route-aa.
 
 What is open, in order of weight:
 
